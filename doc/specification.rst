@@ -1,0 +1,269 @@
+Enshi-LFM specification
+=======================
+
+Enshi-LFM removes LED flicker from the front sensor's HDR stream in the camera SoC. It sits behind the front sensor's CSI-2 receiver. Each Bayer pixel arrives as four 12-bit sub-captures taken at different exposures. The block normalizes them to one linear scale, flags pixels whose sub-captures disagree by more than a noise model allows, replaces a flagged pixel by its scaled maximum, and matches the level of every replaced pixel to its same-color neighbors with a gain that is smoothed along the line. One pixel enters and one pixel leaves every core clock, and the block never stalls.
+
+The block is one flat level, ``enshi_lfm``, implemented in IHP SG13G2. Ports and registers are specified in ``interface.rst``. This document fixes the function bit-exactly, the timing of the pixel stream, the clocks, resets and modes, and the physical plan.
+
+Frame format
+------------
+
+A frame is ``FRAME_WIDTH`` columns by ``FRAME_HEIGHT`` rows, at most 1920 by 1536. Both are even, the width is at least 16 and the height at least 4. At the sensor's timing a line takes 2400 clocks of 115.2 MHz and a frame 1600 lines, so a 1920 x 1536 frame leaves 480 clocks of horizontal and 64 lines of vertical blanking.
+
+The pixels of one line arrive on consecutive clocks. Row ``y`` of a frame starts on the clock of its first pixel. The first pixel of a frame carries TUSER, and the last pixel of every line carries TLAST. Lines start ``LINE_PERIOD`` clocks apart (2400 at the sensor's timing), and the next frame starts no earlier than three line periods after the start of the last line of the previous frame. Input that breaks these rules is handled as described under `Malformed input`_.
+
+The color of pixel ``(x, y)`` is the channel ``c = 2 * (y[0] xor CFA_PHASE[1]) + (x[0] xor CFA_PHASE[0])``, so channel 0 is the top-left color of a 2 x 2 cell when ``CFA_PHASE`` is 0.
+
+Pixel function
+--------------
+
+All arithmetic is on unsigned integers unless it is called signed. ``>>`` truncates toward minus infinity, ``sat(a, n)`` limits ``a`` to ``2^n - 1`` and ``clamp(a, lo, hi)`` limits it to the range ``lo`` to ``hi``. The registers named in capitals are the shadow copies that apply to the frame (see `Settings and commit`_).
+
+Input normalizer
+~~~~~~~~~~~~~~~~
+
+The four sub-captures are ``s_axis_tdata[12i+11:12i]`` for ``i`` from 0 to 3. Each is normalized to a 20-bit linear value::
+
+    d_i = max(c_i - BLACK_i, 0)                 12 bits
+    v_i = sat((d_i * RATIO_i) >> 8, 20)         RATIO_i is unsigned 8.8
+
+Sub-frame estimator
+~~~~~~~~~~~~~~~~~~~
+
+::
+
+    sum    = v_0 + v_1 + v_2 + v_3              22 bits
+    mean   = sum >> 2                           20 bits
+    vmax   = max(v_i), vmin = min(v_i)
+    spread = vmax - vmin
+
+The noise model is a piecewise-linear curve through 16 points ``NOISE_0`` to ``NOISE_15`` (20 bits each), evenly spaced over the mean, with ``NOISE_16`` taken equal to ``NOISE_15``::
+
+    k      = mean[19:16]
+    f      = mean[15:8]
+    thr    = NOISE_k + ((NOISE_(k+1) - NOISE_k) * f >> 8)     signed difference and product, 20-bit result
+    flag   = LFM_ENABLE and (spread > thr)
+    smax   = sat((vmax * SMAX_FACTOR) >> 8, 20)              SMAX_FACTOR is unsigned 4.8
+    value  = smax if flag else mean
+    margin = sat(|spread - thr| >> 6, 11)
+
+The scaled maximum is formed only for flagged pixels; its operands hold their value otherwise. The estimator result is the 32-bit word ``{margin[10:0], flag, value[19:0]}``. It is the unit of storage in the line buffers and of the window.
+
+Gain match
+~~~~~~~~~~
+
+Only flagged pixels are changed by the gain match. The window has ``W`` columns and five rows around the centre pixel ``(x, y)``, with ``h = (W - 1) / 2``. The parameter ``W`` is odd, from 3 to 9, and is 5 in this implementation. The same-color neighbors are the positions ``(x + dx, y + dy)`` with ``dy`` in {-2, 0, 2}, ``dx`` even and ``|dx| <= h``, the centre excluded. That gives N = 2 neighbors at W = 3, 8 at W = 5 and W = 7, and 14 at W = 9. A position outside the frame is mirrored about the edge pixel (``-1`` reads ``1``, ``FRAME_WIDTH`` reads ``FRAME_WIDTH - 2``, rows alike), which keeps the color.
+
+For a flagged centre with value ``v`` and neighbors ``(n_j, f_j)``::
+
+    m_j   = not f_j;  if every f_j is set, m_j = 1 for every j
+    count = sum of m_j                            1 to N
+    total = sum of m_j * n_j
+    ref   = sat((total * RECIPROCAL[count]) >> 18, 20)
+            RECIPROCAL[c] = floor((2^18 + floor(c / 2)) / c), so RECIPROCAL[1] = 262144
+
+The reference is always defined, at full load too, because a centre with only flagged neighbors averages all of them.
+
+The reciprocal of ``v`` is formed from a normalized mantissa with a 32-entry seed and one Newton-Raphson step::
+
+    if v = 0:  g_new = GAIN_MAX
+    lz    = leading zeros of v in 20 bits          0 to 19
+    m     = (v << lz)[19:0]                         2^19 <= m < 2^20
+    M     = m >> 4                                  16 bits, unsigned 1.15
+    T     = SEED[M[14:10]]                          SEED[i] = floor(2^22 / (65 + 2i) + 1/2), 16 bits
+    e     = 2^32 - M * T                            32 bits
+    r     = (T * e) >> 31                           17 bits, about 2^16 / (M / 2^15)
+    p     = ref * r                                 37 bits
+    q     = p >> (23 - lz)
+    g_new = clamp(q, GAIN_MIN, GAIN_MAX)            unsigned 4.12
+
+The gain recurrence has one state ``g`` (unsigned 4.12) for all channels. It is loaded with 4096 (unity) at the start of every output line and holds its value on unflagged pixels. On a flagged pixel::
+
+    d   = g_new - g                                 17 bits signed
+    g   = g + (d >>> SMOOTH_SHIFT)                  arithmetic shift, 0 to 7
+    out = sat((v * g + 2048) >> 12, 20)             with the updated g
+
+The recurrence closes in one clock, because adjacent pixels of different colors can both be flagged.
+
+Output
+~~~~~~
+
+An unflagged pixel leaves with ``out = value`` (the mean). Every pixel leaves as ``m_axis_tdata = {confidence[2:0], flag, out[19:0]}`` with ``confidence = margin[10:8]``. TUSER marks pixel ``(0, 0)`` and TLAST the last pixel of each row.
+
+Pixel timing and latency
+------------------------
+
+Output row ``r`` uses input rows ``r - 2`` to ``r + 2``, so it leaves while input row ``r + 2`` arrives. Its first pixel leaves exactly ``D = 38`` clocks after the first pixel of input row ``r + 2`` entered, and its pixels leave on consecutive clocks. The last two rows of a frame have no row ``r + 2``. They are flushed ``LINE_PERIOD`` and ``2 x LINE_PERIOD`` clocks after the start of the last input row, again with a lead of ``D``. The latency of every pixel is therefore ``2 x LINE_PERIOD + 38`` clocks, which is 4838 clocks at the sensor's timing, against the specification's bound of two lines plus 40 clocks. ``D`` is the same for every ``W`` from 3 to 9.
+
+Output rows 0 and 1 read mirrored rows above the frame and leave while input rows 2 and 3 arrive. No output row leaves during input rows 0 and 1 of a frame.
+
+The stages that make up ``D`` are planned as follows. A balancing delay in the output takes up what is left, so that ``D`` holds for every ``W``.
+
+======================================  =========================
+Unit                                    Clocks
+======================================  =========================
+Input register                          1
+Input normalizer                        3
+Sub-frame estimator                     6
+Window (write and column lead)          1 + h
+Gain match, recurrence included         16
+Output format and port register         2
+Balancing delay                         9 - h
+Total                                   38
+======================================  =========================
+
+Malformed input
+---------------
+
+Each fault below sets its bit in ``STATUS`` and is handled as stated. Output pixels of a frame that contains a fault are not specified, except that the output keeps the line timing of the rows that the block accepted. The first well-formed frame after the fault is processed exactly.
+
+=================  ==========================================================  ===================================================
+Fault              Condition                                                   Handling
+=================  ==========================================================  ===================================================
+EARLY_START        TUSER on a pixel that is not the first of a line, before     The new frame starts with this pixel as (0, 0). Rows
+                   the previous frame has received ``FRAME_HEIGHT`` rows, or    of the old frame that have not started are dropped.
+                   before its last flush row has started
+MISSING_START      A pixel without TUSER after a frame has received all its     The pixel is discarded.
+                   rows
+SHORT_LINE         TLAST on a column below ``FRAME_WIDTH - 1``                  The row ends there. Its missing columns keep old
+                                                                                line-buffer contents.
+LONG_LINE          A pixel at column ``FRAME_WIDTH`` or beyond                 The pixel is discarded, up to and including TLAST.
+=================  ==========================================================  ===================================================
+
+Pixels that arrive after a core reset or after BIST, before the next frame start, are discarded without an error. A gap in ``s_axis_tvalid`` inside a line is not detected, and the output of such a line is not specified.
+
+Line buffers and window
+-----------------------
+
+The window holds rows ``y - 4`` to ``y`` of the input when input row ``y`` arrives. Row ``y`` comes straight from the estimator and rows ``y - 1`` to ``y - 4`` from a ring of four line buffers. Line ``l`` of the ring is held in the SRAMs ``lb<l>a`` and ``lb<l>b`` (512 words of 64 bits each), and input row ``y`` is written into line ``y mod 4``, replacing row ``y - 4``.
+
+A line of 1920 results is 960 words of two results, with the even column in bits 31:0. Even words go to SRAM ``a`` and odd words to SRAM ``b``, at address ``word / 2``, so each SRAM holds 480 words of a line. Over each group of four columns the a-SRAMs are read in one clock, the ring's a-SRAM is written in another, and the b-SRAMs follow two clocks later. The read of row ``y - 4`` at an address always comes before the write of row ``y`` there.
+
+The centre row (``y - 2``) is read for every column, a few clocks ahead of the window, so that its flags are known early. The three other stored rows are read, and all four neighbor rows are written into the window, only for the groups of four columns that hold a column within ``h`` of a flagged centre pixel. Reads are issued ahead of the window column that needs them, so the read latency of the SRAMs adds nothing to ``D``.
+
+SRAM enable budget
+~~~~~~~~~~~~~~~~~~
+
+============================  =============  ================
+SRAM                          Clocks a line  Share of 2400
+============================  =============  ================
+Read only (full load)         480            20 %
+Rewritten line (full load)    960            40 %
+Limit                         1080           45 %
+============================  =============  ================
+
+No line-buffer SRAM is enabled from the end of a frame's last output row until the next frame start, nor while a core reset lasts.
+
+The window is written one column a clock into a rotating set of ``W`` column registers instead of a shift register. For the flush rows at the bottom and the ``h`` flush columns at the end of each line no new data is written, and the mirroring selects rows and columns that are in the window.
+
+Tile statistics
+---------------
+
+The statistics are an output for software. A tile is 16 columns by 8 rows, so a 1920 x 1536 frame has 120 tile columns and 192 tile rows. For each tile and channel the block sums the values of the unflagged pixels of the input rows and counts them. An entry is ``{1'b0, count[5:0], sum[24:0]}`` and counts at most 32 pixels. Entry ``e = 4 * tile_column + channel`` (0 to 479) is stored at address ``e`` of the bank ``tile_row mod 2``.
+
+The sums of each 16-column span of a line are kept in registers for both channels of the line, and each entry is written once at the end of the span. On the first two rows of a tile row (``y mod 8`` of 0 or 1) the entry is written without reading, because each channel has its first row there. On the other rows port A reads the entry and port B writes the sum. No bank is ever cleared.
+
+A tile row is finished after its last row (``y mod 8 = 7``, or the last row of the frame). Its bank then becomes the finished bank, its valid bit is set, ``STATS_STATUS`` records the frame number and tile row, and ``STATUS.STATS_READY`` is set. The finished bank is read over AXI4-Lite through port A. It stays readable until the bank is filled again two tile rows later. Frame start, a core reset and BIST clear both valid bits. A read of an invalid bank returns zero.
+
+Clocks
+------
+
+=============  ===========  =======================  =============================================
+Clock          Port         Period                   Use
+=============  ===========  =======================  =============================================
+core_clk       core_clk     8.68 ns (115.2 MHz)      pixel pipeline, line buffers, statistics, BIST
+axi_clk        axi_clk      17.36 ns (57.6 MHz)      AXI4-Lite slave, register file, interrupt
+scan_clk       scan_clk     40 ns (25 MHz)           scan shift of every flop
+=============  ===========  =======================  =============================================
+
+The SoC divides ``axi_clk`` from ``core_clk``, and each rising edge of ``axi_clk`` coincides with every other rising edge of ``core_clk``. The two clocks are related, every path between them is a timed synchronous path, and the block has no synchronizer. Because the core domain does not know which of its edges is an axi edge, every event passed from core to axi is held for exactly two core clocks (or until read, for sticky status), and every request passed from axi to core is a toggle, which acts on the first core clock that sees it change.
+
+Each clock enters through a clock multiplexer (``lfm_clock_mux``) that selects ``scan_clk`` while ``test_mode`` is high. The trees are built below the multiplexers, and the axi_clk tree is balanced to the core_clk tree with mean sink arrivals within 0.2 ns, so that paths between the two need no large hold repair.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are active low and are asserted and released synchronously to their own clocks. They are timed as inputs at half the period of their clock. Each reset acts on its domain's flops through their asynchronous reset pins, so it also acts behind a closed clock gate. The flops whose outputs enter the other domain are reset synchronously instead, through their data inputs, with their clock gates forced open while the reset lasts, so that the assertion of one reset never changes a signal of the other domain on an untimed path.
+
+Core reset alone
+    Clears the pixel pipeline, the line-buffer, statistics and gain state, the frame counter, the shadow settings and the BIST engine. The register file keeps its contents. Input is discarded until the next frame start after release, and that frame start copies the register file to the shadow settings whether or not a commit is pending. While the reset lasts, AXI4-Lite reads of the statistics window are not accepted, and a statistics read that was accepted before the reset completes with SLVERR. Register accesses are served.
+
+Axi reset alone
+    Returns the register file, ``COMMIT.PENDING`` (which resets to 1), the interrupt and the AXI4-Lite slave to their reset state. No AXI4-Lite transfer is accepted while it lasts. The pipeline finishes the current frame on its shadow settings, and the next frame start copies the reset values.
+
+Both resets
+    Return the whole block to its reset state.
+
+Settings and commit
+-------------------
+
+Software writes the settings into holding registers in the axi_clk domain. They are copied together into shadow registers in the core_clk domain at the first frame start after ``COMMIT.PENDING`` is set, or after a reset of either domain, and ``COMMIT.PENDING`` then clears. A holding register written in the clock of the frame start keeps its new value for the next frame, and a commit written then stays pending for the next frame start. The shadowed settings are ``CONTROL``, ``FRAME_WIDTH``, ``FRAME_HEIGHT``, ``LINE_PERIOD``, ``CFA_PHASE``, ``BLACK_0`` to ``BLACK_3``, ``RATIO_0`` to ``RATIO_3``, ``NOISE_0`` to ``NOISE_15``, ``SMAX_FACTOR``, ``SMOOTH_SHIFT``, ``GAIN_MIN`` and ``GAIN_MAX``.
+
+Modes
+-----
+
+======  ================================================  ===================
+Mode    Case analysis                                     Clocks timed
+======  ================================================  ===================
+func    test_mode = 0, scan_en = 0, bist_en = 0           core_clk, axi_clk
+shift   test_mode = 1, scan_en = 1                        scan_clk
+bist    test_mode = 0, scan_en = 0                        core_clk, axi_clk
+======  ================================================  ===================
+
+``bist_en`` is an axi_clk input with the register bus's budget. It is captured in one axi_clk flop that is never gated, and the BIST sequencer reads that flop over a timed path, so the bist mode times its rising and falling edges.
+
+Memory BIST
+-----------
+
+On a rising edge of the captured ``bist_en`` the sequencer blocks every functional SRAM enable, waits one idle clock, raises ``A_BIST_EN`` of every SRAM from a flop, waits another idle clock and starts. It runs March C- (``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, with all-zero and all-one words) at the core clock through the SRAMs' BIST ports, in three groups so that its power stays near the full-load figure: ``lb0a`` to ``lb1b``, then ``lb2a`` to ``lb3b``, then ``ts0`` and ``ts1`` (port A). It records a fail bit for each SRAM and then raises ``bist_done``, with ``bist_fail`` as the OR of the fail bits.
+
+On the falling edge of ``bist_en`` the exit mirrors the entry: one idle clock, ``A_BIST_EN`` falls, one more idle clock. ``bist_done`` and ``bist_fail`` clear, the statistics valid bits are cleared, and the pipeline waits for the next frame start as after a core reset. Settings written during BIST are held and follow the usual commit rule. Statistics reads are not accepted while BIST runs, and one accepted before it started completes with SLVERR. Each SRAM wrapper contains an assertion that both enables of a port are low in the clock before and the clock after every change of ``A_BIST_EN``.
+
+Clock gating and power
+----------------------
+
+Every flop sits behind a clock gate (``lfm_clock_gate``, an ``sg13g2_slgcp_1`` whose test enable is ``test_mode``), except the port capture of ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``, the capture of ``bist_en`` and the flops that sample a reset. There are two levels of gates. A unit-level gate feeds each unit (normalizer, estimator, line buffer and window, statistics, gain match, output, BIST, register file) and is open only while that unit has work. For the gain match that is while a flagged pixel is in flight, and in the clock of each output line start, which loads the unity gain. Below it, stage-level gates clock each pipeline stage only when its valid bit is set. This freezes whole stages of the substitution path while it is lightly used, as in *Design of Hardware Accelerators with Configurable Pipeline*, section 3.2, without its bypass, which would change the latency. The SRAM clock pins hang on the line-buffer and statistics unit gates.
+
+Unflagged pixels pass the gain match through a delay of equal length, a circular register file written once a clock under the output unit's gate, so the latency does not depend on the flag. The multiplier operands are held when their product is not used.
+
+Partial load (about 3 % of pixels flagged) may use at most 45 % of the full-load standard-cell power, and idle (clocks running, no pixels, register traffic) at most 15 %. At 3 % substitution the gain-match unit gate is still open in about 39 % of clocks, so the logic that works on every pixel is budgeted at 40 % of full-load power. At least 92 % of the flops are behind a clock gate.
+
+Physical plan
+-------------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The eight line-buffer SRAMs are 784.48 x 191.34 um (0.150 mm2 each) and the two statistics SRAMs 685.49 x 219.77 um (0.151 mm2 each), 1.50 mm2 together. With about 0.73 mm2 of standard cells the 56 % utilization of the specification needs a core of 2.23 / 0.56 = 3.98 mm2, which at an aspect ratio of 1.5 is about 2445 x 1630 um. The outline is fixed from the measured cell area at RTL freeze.
+
+Floorplan
+~~~~~~~~~
+
+The SRAM signal pins lie along one long edge, so the SRAMs are placed in facing pairs whose pins open onto a shared band. Both SRAMs of one line form a pair, so the 64-bit words are unpacked in the band and only four 32-bit line streams leave the line buffers.
+
+=====================  =================================================================
+Region                 Content
+=====================  =================================================================
+North-west stack       line 0 pair (``lb0a`` N over ``lb0b`` FS) and line 1 pair, flush
+                       with the north edge, bands about 100 um high
+North-east stack       line 2 and line 3 pairs, mirrored
+Spine                  about 280 um between the stacks: window registers, line stream
+                       selection, neighbor reference
+West strip             input register, normalizer, estimator, write-data packing
+South-west             statistics pair (``ts0`` N over ``ts1`` FS) and the statistics unit
+South centre           gain match below the spine, BIST engine, register file
+East, lower half       output stage and m_axis pins
+South edge             AXI4-Lite, interrupt, BIST, scan, clock and reset pins
+=====================  =================================================================
+
+The bands and the spine are reserved for their logic by placement blockages, because the placer otherwise fills the channels beside the SRAMs and global routing overflows at their mouths. Macro orientations are N and FS only. The SRAMs are clocked from short early branches, which helps their 6.5 ns clock-to-output at the slow corner and the 0.7 to 1.0 ns hold at their inputs.
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1 straps (vertical) and TopMetal2 straps (horizontal) over the whole core, and Metal5 straps over each SRAM that pick up its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Each rail enters at five TopMetal2 pins on the north edge, which are the sources for the IR-drop analysis. The static drop is held to 1.6 % per rail at full-load power, which is the specification's 2 % at 1.25 times that power, because static drop scales with current.
+
+Test
+----
+
+Scan replaces every flop and stitches eight chains by placement, one for the axi_clk domain and seven for the core_clk domain, so no chain crosses between the two trees. Shift runs at 25 MHz from ``scan_clk``.

@@ -1,0 +1,136 @@
+module lfm_sram_tp512x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        read_men,
+  input  logic [8:0]  read_addr,
+  input  logic        write_men,
+  input  logic [8:0]  write_addr,
+  input  logic [31:0] write_data,
+
+  input  logic        bist_enable,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [31:0] bist_din,
+
+  output logic [31:0] dout
+);
+
+  logic        read_men_q;
+  logic [8:0]  read_addr_q;
+  logic        write_men_q;
+  logic [8:0]  write_addr_q;
+  logic [31:0] write_data_q;
+  logic        bist_men_q;
+  logic        bist_wen_q;
+  logic        bist_ren_q;
+  logic [8:0]  bist_addr_q;
+  logic [31:0] bist_din_q;
+  logic        read_done_q;
+  logic [31:0] macro_dout_a;
+  logic [31:0] macro_dout_b;
+
+  // macro input registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_men_q  <= 1'b0;
+      write_men_q <= 1'b0;
+      bist_men_q  <= 1'b0;
+      bist_wen_q  <= 1'b0;
+      bist_ren_q  <= 1'b0;
+    end else begin
+      read_men_q  <= read_men;
+      write_men_q <= write_men;
+      bist_men_q  <= bist_men;
+      bist_wen_q  <= bist_wen;
+      bist_ren_q  <= bist_ren;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_men) begin
+      read_addr_q <= read_addr;
+    end
+    if (write_men) begin
+      write_addr_q <= write_addr;
+      write_data_q <= write_data;
+    end
+    if (bist_men) begin
+      bist_addr_q <= bist_addr;
+      bist_din_q  <= bist_din;
+    end
+  end
+
+  // port a reads, port b writes, bist uses port a
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (read_men_q),
+    .A_WEN       (1'b0),
+    .A_REN       (1'b1),
+    .A_ADDR      (read_addr_q),
+    .A_DIN       ({32{1'b0}}),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout_a),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_men_q),
+    .A_BIST_WEN  (bist_wen_q),
+    .A_BIST_REN  (bist_ren_q),
+    .A_BIST_ADDR (bist_addr_q),
+    .A_BIST_DIN  (bist_din_q),
+    .A_BIST_BM   ({32{1'b1}}),
+    .B_CLK       (clk),
+    .B_MEN       (write_men_q),
+    .B_WEN       (1'b1),
+    .B_REN       (1'b0),
+    .B_ADDR      (write_addr_q),
+    .B_DIN       (write_data_q),
+    .B_DLY       (1'b1),
+    .B_DOUT      (macro_dout_b),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR ({9{1'b0}}),
+    .B_BIST_DIN  ({32{1'b0}}),
+    .B_BIST_BM   ({32{1'b1}})
+  );
+
+  // read capture, shared by function and bist
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done_q <= 1'b0;
+    end else begin
+      read_done_q <= (read_men_q && !bist_enable) || (bist_men_q && bist_ren_q && bist_enable);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done_q) begin
+      dout <= macro_dout_a;
+    end
+  end
+
+  // the datasheet forbids any access in the clock before and after A_BIST_EN changes
+  logic bist_enable_q;
+  logic quiet_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_enable_q <= 1'b0;
+      quiet_q       <= 1'b1;
+    end else begin
+      bist_enable_q <= bist_enable;
+      quiet_q       <= !read_men_q && !write_men_q && !bist_men_q;
+    end
+  end
+
+  bist_switch_quiet : assert property (@(posedge clk) disable iff (!rst_n)
+    (bist_enable != bist_enable_q) |-> (quiet_q && !read_men_q && !write_men_q && !bist_men_q));
+
+endmodule

@@ -1,0 +1,36 @@
+include = "signoff/enshi_lfm.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/enshi_lfm/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/enshi_lfm/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/enshi_lfm/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/enshi_lfm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/enshi_lfm_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/enshi_lfm_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[power]
+workload = "test=workload_full"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the RTL's flops and are stitched into chains after placement"
