@@ -21,26 +21,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.68, "target_ns": 8.68},
-    {"port": "axi_clk", "period_ns": 17.36, "target_ns": 17.36},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 17.36,
+      "target_ns": 17.36
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "enshi_lfm_tb",
-    "files": ["tb/enshi_lfm_tb.sv"],
+    "files": [
+      "tb/enshi_lfm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload_full"]
+    "plusargs": [
+      "+test=workload_full",
+      "+test=workload_partial",
+      "+test=workload_idle",
+      "+test=frame_edges",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=idle_resets",
+      "+test=registers",
+      "+test=statistics",
+      "+test=bist",
+      "+test=malformed",
+      "+test=events"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lfm_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/enshi_lfm_func.sdc"]},
-  "goal": {"figure": "placed_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/enshi_lfm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

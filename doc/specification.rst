@@ -135,11 +135,11 @@ Pixels that arrive after a core reset or after BIST, before the next frame start
 Line buffers and window
 -----------------------
 
-The window holds rows ``y - 4`` to ``y`` of the input when input row ``y`` arrives. Row ``y`` comes straight from the estimator and rows ``y - 1`` to ``y - 4`` from a ring of four line buffers. Line ``l`` of the ring is held in the SRAMs ``lb<l>a`` and ``lb<l>b`` (512 words of 64 bits each), and input row ``y`` is written into line ``y mod 4``, replacing row ``y - 4``.
+The window is centred on row ``y - 2`` when input row ``y`` arrives. Its same-color neighbors lie in rows ``y - 4``, ``y - 2`` and ``y``, so rows ``y - 1`` and ``y - 3`` are stored for later use but never read into the window. Row ``y`` comes straight from the estimator and the stored rows from a ring of four line buffers. Line ``l`` of the ring is held in the SRAMs ``lb<l>a`` and ``lb<l>b`` (512 words of 64 bits each), and input row ``y`` is written into line ``y mod 4``, replacing row ``y - 4``.
 
-A line of 1920 results is 960 words of two results, with the even column in bits 31:0. Even words go to SRAM ``a`` and odd words to SRAM ``b``, at address ``word / 2``, so each SRAM holds 480 words of a line. Over each group of four columns the a-SRAMs are read in one clock, the ring's a-SRAM is written in another, and the b-SRAMs follow two clocks later. The read of row ``y - 4`` at an address always comes before the write of row ``y`` there.
+A line of 1920 results is 960 words of two results, with the even column in bits 31:0. Even words go to SRAM ``a`` and odd words to SRAM ``b``, at address ``word / 2``, so each SRAM holds 480 words of a line. Over each group of four columns each SRAM is read in at most one clock and the ring's SRAM is written in one other clock. The read of row ``y - 4`` at an address always comes before the write of row ``y`` there.
 
-The centre row (``y - 2``) is read for every column, a few clocks ahead of the window, so that its flags are known early. The three other stored rows are read, and all four neighbor rows are written into the window, only for the groups of four columns that hold a column within ``h`` of a flagged centre pixel. Reads are issued ahead of the window column that needs them, so the read latency of the SRAMs adds nothing to ``D``.
+The centre row (``y - 2``) is read for every word, ahead of the window, and held in a five-entry delay so that its flags are known early. Row ``y - 4`` is read, and rows ``y - 4`` and ``y`` are written into the window, only for the words that hold a same-color neighbor of a flagged centre pixel (columns within ``2 x floor(h / 2)`` of it). Reads are issued ahead of the window column that needs them, so the read latency of the SRAMs adds nothing to ``D``. Each SRAM has its own stage clock gate below the line-buffer unit gate, which opens only for that SRAM's accesses and during BIST.
 
 SRAM enable budget
 ~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,216 @@
+module lfm_frame_timing #(
+  parameter  int WINDOW_WIDTH = 5,
+  localparam int HALF         = (WINDOW_WIDTH - 1) / 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        in_row_start,
+  input  logic        in_frame_start,
+  input  logic [10:0] in_y,
+
+  input  logic [10:0] frame_width,
+  input  logic [10:0] frame_height,
+  input  logic [11:0] line_period,
+  input  logic        bist_active,
+
+  output logic        window_busy,
+  output logic        frame_quiet,
+
+  output logic        row_run,
+  output logic [11:0] row_phase,
+  output logic [1:0]  row_line,
+  output logic        row_upper,
+  output logic        row_lower,
+  output logic [1:0]  upper_source,
+  output logic [1:0]  lower_source,
+
+  output logic        win_valid,
+  output logic [10:0] win_x,
+  output logic [10:0] win_y,
+  output logic        win_line_start,
+  output logic        win_line_end,
+  output logic        win_frame_start,
+  output logic        win_frame_end
+);
+
+  localparam logic [1:0] SOURCE_UPPER  = 2'd0;
+  localparam logic [1:0] SOURCE_CENTRE = 2'd1;
+  localparam logic [1:0] SOURCE_LOWER  = 2'd2;
+
+  localparam logic [11:0] OUTPUT_LEAD = 12'(HALF + 10);
+
+  logic        unit_clk;
+  logic        row_clk;
+
+  logic        frame_active;
+  logic        flush_pending;
+  logic        flush_second;
+  logic [11:0] flush_count;
+  logic        row_last;
+
+  logic        last_input_row;
+  logic        real_start;
+  logic        flush_start;
+  logic        launch;
+  logic [10:0] launch_row;
+  logic [11:0] phase_last;
+  logic [11:0] phase_output_end;
+  logic        row_end;
+  logic        output_next;
+  logic        line_start_next;
+  logic        line_end_next;
+
+  // row launch
+  assign last_input_row = in_y == frame_height - 11'd1;
+  assign real_start     = in_row_start && frame_active && !bist_active && (in_y[10:1] != 10'd0);
+  assign flush_start    = flush_pending && (flush_count == 12'd0) && !bist_active;
+  assign launch         = real_start || flush_start;
+
+  always_comb begin
+    if (real_start) begin
+      launch_row = in_y;
+    end else if (flush_second) begin
+      launch_row = frame_height + 11'd1;
+    end else begin
+      launch_row = frame_height;
+    end
+  end
+
+  // phase limits
+  assign phase_output_end = {1'b0, frame_width} + OUTPUT_LEAD - 12'd1;
+  assign phase_last       = {1'b0, frame_width} + OUTPUT_LEAD;
+  assign row_end          = row_phase == phase_last;
+
+  assign output_next     = row_run && !launch && !bist_active && (row_phase >= OUTPUT_LEAD) && (row_phase <= phase_output_end);
+  assign line_start_next = output_next && (row_phase == OUTPUT_LEAD);
+  assign line_end_next   = output_next && (row_phase == phase_output_end);
+
+  // unit gate
+  lfm_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (row_run || flush_pending || in_row_start || (bist_active && frame_active)),
+    .test_mode (test_mode),
+    .gated_clk (unit_clk)
+  );
+
+  // frame state
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_active <= 1'b0;
+    end else if (bist_active) begin
+      frame_active <= 1'b0;
+    end else if (in_row_start && in_frame_start) begin
+      frame_active <= 1'b1;
+    end else if (row_run && row_end && row_last) begin
+      frame_active <= 1'b0;
+    end
+  end
+
+  assign frame_quiet = !frame_active && !bist_active;
+
+  // flush rows after the last input row
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_pending <= 1'b0;
+      flush_second  <= 1'b0;
+      flush_count   <= 12'd0;
+      window_busy   <= 1'b0;
+    end else if (bist_active || (in_row_start && in_frame_start)) begin
+      flush_pending <= 1'b0;
+      window_busy   <= 1'b0;
+    end else if (in_row_start && frame_active && last_input_row) begin
+      flush_pending <= 1'b1;
+      flush_second  <= 1'b0;
+      flush_count   <= line_period - 12'd1;
+      window_busy   <= 1'b1;
+    end else if (flush_pending) begin
+      if (flush_count == 12'd0) begin
+        flush_pending <= !flush_second;
+        flush_second  <= 1'b1;
+        flush_count   <= line_period - 12'd1;
+      end else begin
+        flush_count <= flush_count - 12'd1;
+      end
+      // the last flush row starts on the port cycle with count 1
+      if (flush_second && (flush_count == 12'd2)) begin
+        window_busy <= 1'b0;
+      end
+    end
+  end
+
+  // row stream
+  lfm_clock_gate u_row_gate (
+    .clk       (unit_clk),
+    .enable    (row_run || launch),
+    .test_mode (test_mode),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_run   <= 1'b0;
+      row_phase <= 12'd0;
+      row_last  <= 1'b0;
+    end else if (bist_active) begin
+      row_run  <= 1'b0;
+      row_last <= 1'b0;
+    end else if (launch) begin
+      row_run   <= 1'b1;
+      row_phase <= 12'd2;
+      row_last  <= flush_start && flush_second;
+    end else begin
+      row_run   <= !row_end;
+      row_phase <= row_phase + 12'd1;
+      if (in_row_start && in_frame_start) begin
+        row_last <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge row_clk) begin
+    if (launch) begin
+      row_line  <= launch_row[1:0];
+      row_upper <= launch_row[10:2] != 9'd0;
+      row_lower <= real_start;
+      win_y     <= launch_row - 11'd2;
+      if (launch_row == 11'd2) begin
+        upper_source <= SOURCE_LOWER;
+      end else if (launch_row == 11'd3) begin
+        upper_source <= SOURCE_CENTRE;
+      end else begin
+        upper_source <= SOURCE_UPPER;
+      end
+      if (real_start) begin
+        lower_source <= SOURCE_LOWER;
+      end else if (flush_second) begin
+        lower_source <= SOURCE_UPPER;
+      end else begin
+        lower_source <= SOURCE_CENTRE;
+      end
+    end
+  end
+
+  // output framing
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_valid       <= 1'b0;
+      win_line_start  <= 1'b0;
+      win_line_end    <= 1'b0;
+      win_frame_start <= 1'b0;
+      win_frame_end   <= 1'b0;
+    end else begin
+      win_valid       <= output_next;
+      win_line_start  <= line_start_next;
+      win_line_end    <= line_end_next;
+      win_frame_start <= line_start_next && (win_y == 11'd0);
+      win_frame_end   <= line_end_next && row_last;
+    end
+  end
+
+  always_ff @(posedge row_clk) begin
+    win_x <= row_phase[10:0] - OUTPUT_LEAD[10:0];
+  end
+
+endmodule

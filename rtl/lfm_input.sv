@@ -1,0 +1,159 @@
+module lfm_input (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic [47:0] s_axis_tdata,
+  input  logic        s_axis_tvalid,
+  input  logic        s_axis_tuser,
+  input  logic        s_axis_tlast,
+
+  input  logic [10:0] frame_width,
+  input  logic [10:0] frame_height,
+  input  logic        bist_active,
+  input  logic        window_busy,
+
+  output logic        frame_load,
+
+  output logic        in_valid,
+  output logic [47:0] in_data,
+  output logic [10:0] in_x,
+  output logic [10:0] in_y,
+  output logic        in_line_start,
+  output logic        in_frame_start,
+  output logic        in_row_start,
+
+  output logic        error_early_start,
+  output logic        error_missing_start,
+  output logic        error_short_line,
+  output logic        error_long_line,
+
+  output logic        frame_started
+);
+
+  typedef enum logic [1:0] {
+    DISCARD,
+    RECEIVING,
+    COMPLETE
+  } frame_state_t;
+
+  frame_state_t frame_state;
+  logic         row_open;
+
+  logic         unit_clk;
+  logic         data_clk;
+
+  logic         start;
+  logic         pixel;
+  logic         receiving;
+  logic         line_full;
+  logic         accept;
+  logic         row_end;
+  logic [10:0]  column;
+  logic [10:0]  row;
+  logic         last_row;
+
+  // port decode
+  assign start     = s_axis_tvalid && s_axis_tuser && !bist_active;
+  assign pixel     = s_axis_tvalid && !s_axis_tuser && !bist_active;
+  assign receiving = pixel && (frame_state == RECEIVING);
+  assign line_full = row_open && (in_x == frame_width - 11'd1);
+  assign accept    = start || (receiving && !line_full);
+  assign row_end   = (start || receiving) && s_axis_tlast;
+
+  assign frame_load = start && rst_n;
+
+  always_comb begin
+    if (start) begin
+      column = '0;
+      row    = '0;
+    end else if (row_open) begin
+      column = in_x + 11'd1;
+      row    = in_y;
+    end else begin
+      column = '0;
+      row    = in_y + 11'd1;
+    end
+  end
+
+  assign last_row = row == frame_height - 11'd1;
+
+  // port capture of valid and sideband, never gated
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid       <= 1'b0;
+      in_frame_start <= 1'b0;
+      in_line_start  <= 1'b0;
+    end else begin
+      in_valid       <= accept;
+      in_frame_start <= start;
+      in_line_start  <= accept && (column == '0);
+    end
+  end
+
+  assign in_row_start  = in_line_start;
+  assign frame_started = in_frame_start;
+
+  lfm_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (s_axis_tvalid || bist_active || error_early_start || error_missing_start || error_short_line || error_long_line),
+    .test_mode (test_mode),
+    .gated_clk (unit_clk)
+  );
+
+  // frame and row state
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_state <= DISCARD;
+      row_open    <= 1'b0;
+    end else if (bist_active) begin
+      frame_state <= DISCARD;
+      row_open    <= 1'b0;
+    end else if (start || receiving) begin
+      if (row_end && last_row) begin
+        frame_state <= COMPLETE;
+      end else begin
+        frame_state <= RECEIVING;
+      end
+      row_open <= !s_axis_tlast;
+    end
+  end
+
+  // malformed input
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_early_start   <= 1'b0;
+      error_missing_start <= 1'b0;
+      error_short_line    <= 1'b0;
+      error_long_line     <= 1'b0;
+    end else begin
+      error_early_start   <= start && ((frame_state == RECEIVING) || ((frame_state == COMPLETE) && window_busy));
+      error_missing_start <= pixel && (frame_state == COMPLETE);
+      error_short_line    <= accept && s_axis_tlast && (column != frame_width - 11'd1);
+      error_long_line     <= receiving && line_full;
+    end
+  end
+
+  // pixel and position
+  lfm_clock_gate u_data_gate (
+    .clk       (unit_clk),
+    .enable    (accept),
+    .test_mode (test_mode),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_x <= '0;
+      in_y <= '0;
+    end else begin
+      in_x <= column;
+      in_y <= row;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    in_data <= s_axis_tdata;
+  end
+
+endmodule

@@ -1,0 +1,363 @@
+module lfm_tile_stats (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        est_valid,
+  input  logic [20:0] est_result,
+  input  logic [10:0] est_x,
+  input  logic [10:0] est_y,
+
+  input  logic [10:0] frame_width,
+  input  logic [10:0] frame_height,
+  input  logic [1:0]  cfa_phase,
+  input  logic        bist_active,
+
+  input  logic        stats_valid,
+  input  logic        stats_bank,
+  input  logic        stats_read_request,
+  input  logic [8:0]  stats_read_index,
+  output logic        stats_read_done,
+  output logic [31:0] stats_read_data,
+  output logic        stats_ready,
+  output logic [7:0]  stats_tile_row,
+
+  input  logic        bist_sram_enable,
+  input  logic [1:0]  ts_bist_men,
+  input  logic [1:0]  ts_bist_wen,
+  input  logic [1:0]  ts_bist_ren,
+  input  logic [8:0]  ts_bist_addr,
+  input  logic [31:0] ts_bist_din,
+  output logic [63:0] ts_dout
+);
+
+  // entry update
+  typedef struct packed {
+    logic        bank;
+    logic [8:0]  address;
+    logic        read;
+    logic        finish;
+    logic [22:0] sum;
+    logic [3:0]  count;
+  } update_t;
+
+  // entry write, with the sum added in two halves over two clocks
+  typedef struct packed {
+    logic        bank;
+    logic [8:0]  address;
+    logic        finish;
+    logic [5:0]  count;
+    logic [11:0] high_base;
+    logic [9:0]  high_sum;
+    logic        carry;
+    logic [12:0] low;
+  } write_t;
+
+  logic        unit_clk;
+  logic        unit_enable;
+  logic        even_clk;
+  logic        odd_clk;
+  logic        pending_clk;
+  logic        issue_clk;
+  logic        delay1_clk;
+  logic        delay2_clk;
+  logic        delay3_clk;
+  logic        write_clk;
+
+  logic        pixel_odd;
+  logic        pixel_counted;
+  logic        span_first;
+  logic        span_end;
+  logic        row_last;
+  logic        row_finish;
+  logic [1:0]  row_channel;
+  logic [22:0] sum_base;
+  logic [3:0]  count_base;
+  logic [22:0] sum_next;
+  logic [3:0]  count_next;
+  logic [22:0] even_sum;
+  logic [3:0]  even_count;
+  logic [22:0] odd_sum;
+  logic [3:0]  odd_count;
+
+  logic [22:0] even_sum_q;
+  logic [3:0]  even_count_q;
+  logic [22:0] odd_sum_q;
+  logic [3:0]  odd_count_q;
+
+  update_t     even_update;
+  update_t     odd_update;
+  update_t     pending_q;
+  logic        pending_valid_q;
+  update_t     update0_q;
+  update_t     update1_q;
+  update_t     update2_q;
+  update_t     update3_q;
+  logic [3:0]  update_valid_q;
+  write_t      write_q;
+  logic        write_valid_q;
+  write_t      write_next;
+  logic        write_tail_q;
+  logic        ready_q;
+  logic [7:0]  tile_row_q;
+
+  logic [2:0]  read_valid_q;
+  logic [2:0]  read_hit_q;
+  logic [2:0]  read_bank_q;
+
+  logic        update_read;
+  logic        host_read;
+  logic [1:0]  read_men;
+  logic [8:0]  read_address [2];
+  logic [1:0]  write_men;
+  logic [31:0] bank_dout [2];
+  logic [30:0] entry_base;
+  logic [13:0] entry_low;
+  logic [11:0] entry_high;
+
+  // unit clock gate, kept open through the sram read and write latency and during bist
+  assign unit_enable = est_valid || pending_valid_q || (|update_valid_q) || write_valid_q || write_tail_q || ready_q
+                    || stats_read_request || (|read_valid_q) || bist_active;
+
+  lfm_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .test_mode (test_mode),
+    .gated_clk (unit_clk)
+  );
+
+  // span accumulation
+  assign pixel_odd     = est_x[0];
+  assign pixel_counted = !est_result[20];
+  assign span_first    = (est_x[3:1] == 3'd0);
+  assign sum_base      = span_first ? 23'd0 : (pixel_odd ? odd_sum_q : even_sum_q);
+  assign count_base    = span_first ? 4'd0 : (pixel_odd ? odd_count_q : even_count_q);
+  assign sum_next      = sum_base + (pixel_counted ? {3'd0, est_result[19:0]} : 23'd0);
+  assign count_next    = count_base + {3'd0, pixel_counted};
+
+  lfm_clock_gate u_even_gate (
+    .clk       (unit_clk),
+    .enable    (est_valid && !pixel_odd),
+    .test_mode (test_mode),
+    .gated_clk (even_clk)
+  );
+
+  lfm_clock_gate u_odd_gate (
+    .clk       (unit_clk),
+    .enable    (est_valid && pixel_odd),
+    .test_mode (test_mode),
+    .gated_clk (odd_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_sum_q   <= sum_next;
+    even_count_q <= count_next;
+  end
+
+  always_ff @(posedge odd_clk) begin
+    odd_sum_q   <= sum_next;
+    odd_count_q <= count_next;
+  end
+
+  // span end, both channels of the line
+  assign span_end    = est_valid && ((est_x[3:0] == 4'd15) || (est_x == frame_width - 11'd1));
+  assign row_last    = (est_y[2:0] == 3'd7) || (est_y == frame_height - 11'd1);
+  assign row_finish  = (est_x == frame_width - 11'd1) && row_last;
+  assign row_channel = {est_y[0] ^ cfa_phase[1], cfa_phase[0]};
+  assign even_sum    = pixel_odd ? even_sum_q : sum_next;
+  assign even_count  = pixel_odd ? even_count_q : count_next;
+  assign odd_sum     = pixel_odd ? sum_next : odd_sum_q;
+  assign odd_count   = pixel_odd ? count_next : odd_count_q;
+
+  assign even_update = '{
+    bank:    est_y[3],
+    address: {est_x[10:4], row_channel},
+    read:    (est_y[2:1] != 2'd0),
+    finish:  1'b0,
+    sum:     even_sum,
+    count:   even_count
+  };
+
+  assign odd_update = '{
+    bank:    est_y[3],
+    address: {est_x[10:4], row_channel[1], !row_channel[0]},
+    read:    (est_y[2:1] != 2'd0),
+    finish:  row_finish,
+    sum:     odd_sum,
+    count:   odd_count
+  };
+
+  lfm_clock_gate u_pending_gate (
+    .clk       (unit_clk),
+    .enable    (span_end),
+    .test_mode (test_mode),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_q <= odd_update;
+  end
+
+  always_ff @(posedge pending_clk) begin
+    if (row_finish) begin
+      tile_row_q <= est_y[10:3];
+    end
+  end
+
+  // update pipeline, the read data is back three clocks after issue
+  lfm_clock_gate u_issue_gate (
+    .clk       (unit_clk),
+    .enable    (span_end || pending_valid_q),
+    .test_mode (test_mode),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    update0_q <= span_end ? even_update : pending_q;
+  end
+
+  lfm_clock_gate u_delay1_gate (
+    .clk       (unit_clk),
+    .enable    (update_valid_q[0]),
+    .test_mode (test_mode),
+    .gated_clk (delay1_clk)
+  );
+
+  lfm_clock_gate u_delay2_gate (
+    .clk       (unit_clk),
+    .enable    (update_valid_q[1]),
+    .test_mode (test_mode),
+    .gated_clk (delay2_clk)
+  );
+
+  lfm_clock_gate u_delay3_gate (
+    .clk       (unit_clk),
+    .enable    (update_valid_q[2]),
+    .test_mode (test_mode),
+    .gated_clk (delay3_clk)
+  );
+
+  always_ff @(posedge delay1_clk) begin
+    update1_q <= update0_q;
+  end
+
+  always_ff @(posedge delay2_clk) begin
+    update2_q <= update1_q;
+  end
+
+  always_ff @(posedge delay3_clk) begin
+    update3_q <= update2_q;
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid_q <= 1'b0;
+      update_valid_q  <= 4'd0;
+      write_valid_q   <= 1'b0;
+      write_tail_q    <= 1'b0;
+      ready_q         <= 1'b0;
+    end else begin
+      pending_valid_q <= span_end;
+      update_valid_q  <= {update_valid_q[2:0], span_end || pending_valid_q};
+      write_valid_q   <= update_valid_q[3];
+      write_tail_q    <= write_valid_q;
+      ready_q         <= write_valid_q && write_q.finish && !bist_active;
+    end
+  end
+
+  // host read pipeline
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_q <= 3'd0;
+      read_hit_q   <= 3'd0;
+      read_bank_q  <= 3'd0;
+    end else begin
+      read_valid_q <= {read_valid_q[1:0], stats_read_request};
+      read_hit_q   <= {read_hit_q[1:0], host_read};
+      read_bank_q  <= {read_bank_q[1:0], stats_bank};
+    end
+  end
+
+  assign update_read = update_valid_q[0] && update0_q.read;
+  assign host_read   = stats_read_request && stats_valid && (stats_read_index < 9'd480);
+
+  // port a reads, port b writes
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic rmw_read;
+
+    assign rmw_read        = update_read && (update0_q.bank == 1'(b));
+    assign read_men[b]     = !bist_active && (rmw_read || (host_read && stats_bank == 1'(b)));
+    assign read_address[b] = rmw_read ? update0_q.address : stats_read_index;
+    assign write_men[b]    = !bist_active && write_valid_q && (write_q.bank == 1'(b));
+  end
+
+  // entry read back, low half of the sum
+  assign entry_base = update3_q.read ? bank_dout[update3_q.bank][30:0] : 31'd0;
+  assign entry_low  = {1'b0, entry_base[12:0]} + {1'b0, update3_q.sum[12:0]};
+
+  assign write_next = '{
+    bank:      update3_q.bank,
+    address:   update3_q.address,
+    finish:    update3_q.finish,
+    count:     entry_base[30:25] + {2'd0, update3_q.count},
+    high_base: entry_base[24:13],
+    high_sum:  update3_q.sum[22:13],
+    carry:     entry_low[13],
+    low:       entry_low[12:0]
+  };
+
+  lfm_clock_gate u_write_gate (
+    .clk       (unit_clk),
+    .enable    (update_valid_q[3]),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_q <= write_next;
+  end
+
+  // high half
+  assign entry_high = write_q.high_base + {2'd0, write_q.high_sum} + {11'd0, write_q.carry};
+
+  lfm_sram_tp512x32 u_ts0 (
+    .clk         (unit_clk),
+    .rst_n       (rst_n),
+    .read_men    (read_men[0]),
+    .read_addr   (read_address[0]),
+    .write_men   (write_men[0]),
+    .write_addr  (write_q.address),
+    .write_data  ({1'b0, write_q.count, entry_high, write_q.low}),
+    .bist_enable (bist_sram_enable),
+    .bist_men    (ts_bist_men[0]),
+    .bist_wen    (ts_bist_wen[0]),
+    .bist_ren    (ts_bist_ren[0]),
+    .bist_addr   (ts_bist_addr),
+    .bist_din    (ts_bist_din),
+    .dout        (bank_dout[0])
+  );
+
+  lfm_sram_tp512x32 u_ts1 (
+    .clk         (unit_clk),
+    .rst_n       (rst_n),
+    .read_men    (read_men[1]),
+    .read_addr   (read_address[1]),
+    .write_men   (write_men[1]),
+    .write_addr  (write_q.address),
+    .write_data  ({1'b0, write_q.count, entry_high, write_q.low}),
+    .bist_enable (bist_sram_enable),
+    .bist_men    (ts_bist_men[1]),
+    .bist_wen    (ts_bist_wen[1]),
+    .bist_ren    (ts_bist_ren[1]),
+    .bist_addr   (ts_bist_addr),
+    .bist_din    (ts_bist_din),
+    .dout        (bank_dout[1])
+  );
+
+  assign ts_dout         = {bank_dout[1], bank_dout[0]};
+  assign stats_read_done = read_valid_q[2];
+  assign stats_read_data = read_hit_q[2] ? bank_dout[read_bank_q[2]] : 32'd0;
+  assign stats_ready     = ready_q;
+  assign stats_tile_row  = tile_row_q;
+
+endmodule
