@@ -4,6 +4,7 @@
 import os
 import random
 import sys
+from types import SimpleNamespace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import lfm_model as m  # noqa: E402
@@ -126,10 +127,6 @@ class Timeline:
         return value
 
 
-class Frame:
-    pass
-
-
 class Run:
     def __init__(self, name, flags=FLAG_LATENCY, seed=1):
         self.name = name
@@ -186,13 +183,14 @@ class Run:
     def _cost(self, base, ready):
         return base + (0 if ready == 7 else 2 * ready)
 
-    def write(self, where, data, strobe=0xF, ready=0, resp=0, not_before=0, droppable=False, apply=True):
+    def write(self, where, data, strobe=0xF, ready=0, resp=0, not_before=0, droppable=False, apply=True,
+              overlap=False):
         addr = A(where) if isinstance(where, str) else where
         data &= 0xFFFFFFFF
         start = max(self.now, not_before)
-        end = start + self._cost(COST_REGISTER, ready)
-        self.command(CMD_WRITE, addr | strobe << 12 | resp << 16 | ready << 18, data, not_before,
-                     int(droppable))
+        end = start + self._cost(COST_REGISTER, ready) * (2 if overlap else 1)
+        self.command(CMD_WRITE, addr | strobe << 12 | resp << 16 | ready << 18 | int(overlap) << 22, data,
+                     not_before, int(droppable))
         self.now = end
         if apply:
             self.apply_write(addr, data, strobe, start, end)
@@ -241,28 +239,27 @@ class Run:
             if busy == 1:
                 return 1 << 17, 0xFFFFFFFF
             if busy == 2:
-                return 1 << 16, 0xFFFFFFFF
-            if busy == 3:
                 return 0, 0xFFFEFFFF
             return 0, 0xFFFFFFFF
         return 0, 0xFFFFFFFF
 
-    def read(self, where, value=None, mask=None, ready=0, resp=0, not_before=0, droppable=False):
+    def read(self, where, value=None, mask=None, ready=0, resp=0, not_before=0, droppable=False, overlap=False):
         addr = A(where) if isinstance(where, str) else where
         start = max(self.now, not_before)
-        end = start + self._cost(COST_STATS if addr >= m.STATS_BASE else COST_REGISTER, ready)
+        end = start + self._cost(COST_STATS if addr >= m.STATS_BASE else COST_REGISTER, ready) * (
+            2 if overlap else 1)
         if value is None:
             value, auto_mask = self.expect(addr, start, end)
             if mask is None:
                 mask = auto_mask
         if mask is None:
             mask = 0xFFFFFFFF
-        self.command(CMD_READ, addr | resp << 16 | ready << 18 | int(droppable) << 21, value & mask, mask,
-                     not_before)
+        self.command(CMD_READ, addr | resp << 16 | ready << 18 | int(droppable) << 21 | int(overlap) << 22,
+                     value & mask, mask, not_before)
         self.now = end
 
-    def read_pair(self, addr, first, second, ready=0):
-        self.command(CMD_READ_PAIR, addr | ready << 18, first, second)
+    def read_pair(self, addr, first, second, ready=0, final=False):
+        self.command(CMD_READ_PAIR, addr | ready << 18, first, second, int(final))
         self.now += self._cost(COST_STATS, ready)
 
     def read_write(self, where, data, strobe=0xF):
@@ -335,7 +332,7 @@ class Run:
         self.events = [e for e in self.events if not (e[1] == EV_BURST and e[0] >= cycle)]
         self.input_busy_until = max([e[0] + e[2] for e in self.events if e[1] == EV_BURST] + [0])
 
-    def frame(self, start, image, check=True, alternatives=None, rows=None, settings=None):
+    def frame(self, start, image, alternatives=None, settings=None):
         """A well-formed frame from clock start; returns its timing and model results."""
         if alternatives is None:
             assert self.now + 8 <= start, "%s: commands planned up to %d, past the frame start %d" % (
@@ -347,18 +344,14 @@ class Run:
         assert width + 64 <= s.line_period
         period = s.line_period
         latency = s.latency()
-        if check:
-            assert self.latency in (None, latency)
-            self.latency = latency
-        f = Frame()
-        f.start, f.settings, f.period = start, s, period
-        f.width, f.height = width, height
+        assert self.latency in (None, latency)
+        self.latency = latency
+        f = SimpleNamespace(start=start, settings=s, period=period, width=width, height=height)
         self.count += 1
-        f.number = self.count
         self.frame_count.add(start, start + 16, self.count)
         self.stats.add(start, start + 16, None)
         f.index = []
-        for y in range(height if rows is None else rows):
+        for y in range(height):
             words = []
             for x in range(width):
                 w = image[y][x]
@@ -368,34 +361,30 @@ class Run:
                     w |= 1 << 49
                 words.append(w)
             f.index.append(self.burst(start + y * period, words))
-        f.est, f.out = m.process_frame(image, s)
         f.out_b = None
-        if alternatives is not None:
+        if alternatives is None:
+            f.est, f.out = m.process_frame(image, s)
+        else:
             f.est, f.out = m.process_frame(image, alternatives[0])
-            f.est_b, f.out_b = m.process_frame(image, alternatives[1])
+            _, f.out_b = m.process_frame(image, alternatives[1])
             assert f.out != f.out_b, "%s: settings race frames give one output" % self.name
-        f.out_first = start + latency
         f.out_last = start + (height - 1) * period + width - 1 + latency
         f.input_last = start + (height - 1) * period + width - 1
         f.entries = []
-        if check:
-            for y in range(height):
-                for x in range(width):
-                    a = f.out[y][x] | (x == 0 and y == 0) << 25 | (x == width - 1) << 24
-                    b = a if f.out_b is None else (
-                        f.out_b[y][x] | (x == 0 and y == 0) << 25 | (x == width - 1) << 24)
-                    entry = [start + y * period + x + latency, f.index[y] + x, a, b, f.out_b is not None]
-                    f.entries.append(entry)
-            self.expected.extend(f.entries)
+        for y in range(height):
+            for x in range(width):
+                sideband = (x == 0 and y == 0) << 25 | (x == width - 1) << 24
+                a = f.out[y][x] | sideband
+                b = a if f.out_b is None else f.out_b[y][x] | sideband
+                f.entries.append([start + y * period + x + latency, f.index[y] + x, a, b, f.out_b is not None])
+        self.expected.extend(f.entries)
+        self.status.add(f.out_last, f.out_last + 24, m.STATUS_FRAME_DONE)
         f.tile_rows = []
-        if rows is None:
-            self.status.add(f.out_last, f.out_last + 24, m.STATUS_FRAME_DONE)
-            est = f.est
-            for tile_row, last_row, entries in m.tile_rows(est, s):
-                done = start + last_row * period + width - 1
-                self.stats.add(done, done + 80, (self.count, tile_row, entries))
-                self.status.add(done, done + 80, m.STATUS_STATS_READY)
-                f.tile_rows.append((tile_row, done, entries))
+        for tile_row, last_row, entries in m.tile_rows(f.est, s):
+            done = start + last_row * period + width - 1
+            self.stats.add(done, done + 80, (self.count, tile_row, entries))
+            self.status.add(done, done + 80, m.STATUS_STATS_READY)
+            f.tile_rows.append((tile_row, done, entries))
         self.frames.append(f)
         self.end = max(self.end, f.out_last + 200)
         return f
@@ -471,9 +460,10 @@ class Run:
 # pixel content
 
 class PixelMaker:
-    def __init__(self, settings, rng):
+    def __init__(self, settings, rng, bright_share=0.3):
         self.s = settings
         self.rng = rng
+        self.bright_share = bright_share
 
     def _captures(self, level, jitter):
         words = 0
@@ -495,7 +485,7 @@ class PixelMaker:
         for attempt in range(60):
             w = self._captures(level, 2)
             i = self.rng.randrange(4)
-            if self.rng.random() < 0.7:
+            if self.rng.random() >= self.bright_share:
                 c = self.s.black[i] + self.rng.randint(0, 8)
             else:
                 c = 0xFFF - self.rng.randint(0, 40)
@@ -633,7 +623,10 @@ def workload(name, share, seed):
     else:
         flags = sparse_flags(width, height, rng, share)
     startup(run, s, irq_enable=m.STATUS_FRAME_DONE)
-    image = PixelMaker(s, rng).image(width, height, flags, top=900000)
+    if share >= 1.0:
+        image = PixelMaker(s, rng, bright_share=0.05).image(width, height, flags, top=500000)
+    else:
+        image = PixelMaker(s, rng).image(width, height, flags, top=900000)
     start = 1200
     run.wait(start - 100)
     f = run.frame(start, image)
@@ -715,7 +708,7 @@ def core_reset():
     image = PixelMaker(s1, rng).image(64, 8, sparse_flags(64, 8, rng, 0.1))
     a = run.frame(1200, image)
 
-    # new holding values without a commit: the frame after the reset must take them anyway
+    # new holding values without a commit, which the first frame after the reset takes anyway
     run.wait(a.start + 100)
     s2 = hdr_settings(rng, 32, 4, cfa=1, SMOOTH_SHIFT=5)
     run.set(s2, commit=False)
@@ -739,7 +732,7 @@ def core_reset():
     image_b = PixelMaker(run.holding_settings(), rng).image(32, 4, edge_flags(32, 4, rng))
     b = run.frame(release, image_b)
 
-    # statistics read issued during the reset: held until the first clock after it
+    # statistics read issued during the reset, held until the first clock after it
     run.wait(release - 60)
     run.read(m.STATS_BASE + 4, value=0, not_before=release)
     run.read("FRAME_COUNT")
@@ -752,7 +745,7 @@ def core_reset():
     run.read("STATS_STATUS")
     read_tile_row(run, b, 0)
 
-    # second reset in mid-line; the rest of the frame arrives and is discarded without an error
+    # second reset in mid-line, the rest of the frame discarded without an error
     s3 = hdr_settings(rng, 16, 4, SMOOTH_SHIFT=2)
     run.set(s3)
     c_start = run.next_start(b)
@@ -785,7 +778,7 @@ def axi_reset():
     run.wait(a.tile_rows[0][1] + 200)
     run.irq_level(1)
 
-    # a write in flight: accepted, response held by a late bready when the reset asserts
+    # write in flight, its response held by a late bready when the reset asserts
     issue = even(a.tile_rows[0][1] + 400)
     reset_at = issue + 10
     release = reset_at + 200
@@ -825,7 +818,7 @@ def idle_resets():
     image = PixelMaker(s1, rng).image(16, 4, edge_flags(16, 4, rng))
     a = run.frame(1200, image)
 
-    # core reset while idle; holding values written before it, without a commit
+    # core reset while idle, after holding values written without a commit
     run.wait(a.out_last + 100)
     s2 = hdr_settings(rng, 20, 4, cfa=3, SMOOTH_SHIFT=3)
     run.set(s2, commit=False)
@@ -840,7 +833,7 @@ def idle_resets():
     image = PixelMaker(s2, rng).image(20, 4, edge_flags(20, 4, rng))
     b = run.frame(run.now + 200, image)
 
-    # axi reset while idle; the next frame takes the reset values
+    # axi reset while idle, then a frame on the reset values
     run.wait(b.out_last + 100)
     run.write("SMAX_FACTOR", 0x321)
     reset_at = run.now + 100
@@ -904,6 +897,12 @@ def registers():
         run.read(addr)
     run.write("IRQ_ENABLE", 0)
 
+    # a second request while the response of the first waits
+    for ready in (1, 3):
+        run.write("GAIN_MIN", 0x0777, ready=ready, overlap=True)
+        run.read("GAIN_MIN", ready=ready, overlap=True)
+        run.read(m.STATS_BASE + 4 * 7, ready=ready, overlap=True)
+
     # byte strobes
     for name in ["NOISE_0", "GAIN_MAX", "RATIO_3", "FRAME_WIDTH"]:
         for strobe in (0x1, 0x2, 0x4, 0x8, 0x6, 0x0):
@@ -924,7 +923,7 @@ def registers():
     run.write("COMMIT", 1, strobe=0xE)
     run.read("COMMIT")
 
-    # commit after the frame start, with new holding values: applies from the next frame
+    # commit after the frame start applies from the next frame
     s2 = bright_settings(rng, 16, 4, cfa=1, SMOOTH_SHIFT=4)
     run.set(s2)
     run.read("COMMIT")
@@ -932,7 +931,7 @@ def registers():
     run.read("SMOOTH_SHIFT")
     run.read_write("SMOOTH_SHIFT", 4)
 
-    # status: W1C, strobes, interrupt enable and level
+    # status W1C, strobes, interrupt enable and level
     run.wait(f1.out_last + 100)
     run.read("STATUS")
     run.irq_level(0)
@@ -1031,9 +1030,11 @@ def statistics():
     run.read("STATS_STATUS")
     second = f.tile_rows[1][2]
     e = 4 * 119 + 2
-    while run.now < swap + 300:
-        run.read_pair(m.STATS_BASE + 4 * e, first[e], second[e])
-    run.wait(swap + 400)
+    assert first[e] != second[e]
+    for t in range(swap - 100, swap + 200, 16):
+        run.wait(t, strict=False)
+        run.read_pair(m.STATS_BASE + 4 * e, first[e], second[e], final=t + 16 >= swap + 200)
+    run.wait(swap + 600, strict=False)
     run.read("STATS_STATUS")
     read_tile_row(run, f, 1, ready=7)
     for e in range(480, 512, 3):
@@ -1061,9 +1062,9 @@ BIST_CLOCKS = 20000
 def bist():
     run = Run("bist", FLAG_LATENCY, 81)
     rng = run.rng
-    s1 = hdr_settings(rng, 64, 24, SMOOTH_SHIFT=3)
+    s1 = hdr_settings(rng, 64, 20, SMOOTH_SHIFT=3)
     startup(run, s1)
-    image = PixelMaker(s1, rng).image(64, 24, sparse_flags(64, 24, rng, 0.1))
+    image = PixelMaker(s1, rng).image(64, 20, sparse_flags(64, 20, rng, 0.1))
     a = run.frame(1200, image)
     run.wait(a.tile_rows[0][1] + 200)
     run.read("STATS_STATUS")
@@ -1073,6 +1074,7 @@ def bist():
     issue = even(a.tile_rows[0][1] + 600)
     rise = issue + 4
     fall = rise + BIST_CLOCKS
+    assert fall < a.input_last - a.period, "BIST must end in mid-frame"
     run.wait(issue)
     run.read(m.STATS_BASE + 12, value=0, resp=SLVERR)
     run.aborted += 1
@@ -1081,7 +1083,7 @@ def bist():
     run.cut(a, rise)
     run.stats.add(rise, rise, None)
     run.bist_busy.add(rise, rise + 40, 1)
-    run.bist_busy.add(fall - 40, fall + 40, 3)
+    run.bist_busy.add(fall - 40, fall + 40, 2)
     run.ignore(rise, fall + 100)
 
     run.wait(rise + 200)
@@ -1293,7 +1295,8 @@ def events():
         run.irq_level(0)
         clock = max(run.next_start(f), even(run.now + 60))
 
-    # commit written across the frame start: the output tells which settings the frame took
+    # commit swept across the frame start
+    # The output shows which settings each frame took, and COMMIT.PENDING must agree with it.
     settings = [s_old, s_new]
     current = 0
     for offset in range(-10, 8, 2):
@@ -1324,7 +1327,7 @@ def events():
         run.status.unknown = 0
         clock = max(run.next_start(g), even(run.now + 100))
 
-    # holding register written across the frame start, commit pending before it
+    # holding register swept across the frame start, with a commit pending
     for offset in range(-10, 8, 2):
         base = settings[current]
         changed = base.copy(SMAX_FACTOR=0x0E0 if base["SMAX_FACTOR"] != 0x0E0 else 0x1C0)

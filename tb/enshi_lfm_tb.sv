@@ -200,8 +200,8 @@ module enshi_lfm_tb;
 
   // load
   initial begin
-    core_rst_n     = 1'b1;
-    axi_rst_n      = 1'b1;
+    core_rst_n     = 1'b0;
+    axi_rst_n      = 1'b0;
     s_axis_tdata   = '0;
     s_axis_tvalid  = 1'b0;
     s_axis_tuser   = 1'b0;
@@ -220,6 +220,7 @@ module enshi_lfm_tb;
     scan_en        = 1'b0;
     scan_in        = '0;
 
+    loaded            = 0;
     cycle             = 0;
     errors            = 0;
     judging           = 0;
@@ -249,29 +250,32 @@ module enshi_lfm_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
       finish_run("no +test=NAME given");
+    end else begin
+      for (int i = 0; i < MAX_PIXELS; i++) in_clock[i] = -1;
+      for (int i = 0; i < 16; i++) meta[i] = '0;
+      $readmemh({"tests/cases/", test_name, "_meta.hex"}, meta);
+      pixel_count      = int'(meta[0]);
+      event_count      = int'(meta[1]);
+      expected_count   = int'(meta[2]);
+      command_count    = int'(meta[3]);
+      latency_expected = int'(meta[4]);
+      watchdog_cycles  = int'(meta[6]);
+      if (event_count == 0 || command_count == 0 || watchdog_cycles == 0) begin
+        finish_run($sformatf("no case data for test %s", test_name));
+      end else if (pixel_count > MAX_PIXELS || event_count > MAX_EVENTS || expected_count > MAX_EXPECTED ||
+                   command_count > MAX_COMMANDS) begin
+        finish_run("case data larger than the bench's memories");
+      end else begin
+        if (pixel_count > 0) $readmemh({"tests/cases/", test_name, "_pixels.hex"}, pixels);
+        $readmemh({"tests/cases/", test_name, "_events.hex"}, events);
+        if (expected_count > 0) $readmemh({"tests/cases/", test_name, "_expected.hex"}, expected);
+        $readmemh({"tests/cases/", test_name, "_commands.hex"}, commands);
+        loaded = 1;
+      end
     end
-    for (int i = 0; i < MAX_PIXELS; i++) in_clock[i] = -1;
-    for (int i = 0; i < 16; i++) meta[i] = '0;
-    $readmemh({"tests/cases/", test_name, "_meta.hex"}, meta);
-    pixel_count      = int'(meta[0]);
-    event_count      = int'(meta[1]);
-    expected_count   = int'(meta[2]);
-    command_count    = int'(meta[3]);
-    latency_expected = int'(meta[4]);
-    watchdog_cycles  = int'(meta[6]);
-    if (event_count == 0 || command_count == 0 || watchdog_cycles == 0)
-      finish_run($sformatf("no case data for test %s", test_name));
-    if (pixel_count > MAX_PIXELS || event_count > MAX_EVENTS || expected_count > MAX_EXPECTED ||
-        command_count > MAX_COMMANDS)
-      finish_run("case data larger than the bench's memories");
-    if (pixel_count > 0) $readmemh({"tests/cases/", test_name, "_pixels.hex"}, pixels);
-    $readmemh({"tests/cases/", test_name, "_events.hex"}, events);
-    if (expected_count > 0) $readmemh({"tests/cases/", test_name, "_expected.hex"}, expected);
-    $readmemh({"tests/cases/", test_name, "_commands.hex"}, commands);
-    loaded = 1;
   end
 
-  // core domain: events, pixel stream and output check
+  // core domain events, pixel stream and output check
   task automatic run_event(input logic [95:0] ev);
     case (ev[63:56])
       EV_BURST: begin
@@ -354,10 +358,6 @@ module enshi_lfm_tb;
     logic [51:0] word;
     if (loaded && !finished) begin
       cycle <= cycle + 1;
-      if (cycle == 0) begin
-        core_rst_n <= 1'b0;
-        axi_rst_n  <= 1'b0;
-      end
       if (cycle == 2) judging = 1;
 
       while (event_index < event_count && int'(events[event_index][95:64]) <= cycle) begin
@@ -499,7 +499,9 @@ module enshi_lfm_tb;
     end
   end
 
-  // axi domain master, a state machine so that every drive is a plain non-blocking assignment
+  // axi domain master
+  // It is a state machine in one always block because Verilator reorders non-blocking drives that
+  // tasks issue from a suspended process.
   localparam int ACCEPT_LIMIT = 16;
 
   typedef enum int {
@@ -519,6 +521,7 @@ module enshi_lfm_tb;
   int            ready_delay;
   int            not_before;
   bit            droppable;
+  bit            overlap;
   int            waited;
   int            response_clocks;
   int            write_edge;
@@ -565,6 +568,10 @@ module enshi_lfm_tb;
         if (data == arg_c) pair_state = 1;
         else if (data != arg_b || pair_state != 0)
           fail($sformatf("read of %h across the bank swap: %h, expected %h then %h", address, data, arg_b, arg_c));
+        if (arg_d[0]) begin
+          if (pair_state == 0) fail($sformatf("reads of %h never saw the bank swap", address));
+          pair_state = 0;
+        end
       end
       CMD_READ_ALT: alt_expect = int'(data[arg_b[4:0]]);
       CMD_READ_WRITE: begin
@@ -576,7 +583,7 @@ module enshi_lfm_tb;
     endcase
   endfunction
 
-  // starts the fetched command; instant ones leave the machine idle
+  // start of a fetched command, instant ones leave the machine idle
   function automatic void start_command();
     op    = command[127:120];
     arg_a = command[119:96];
@@ -585,6 +592,7 @@ module enshi_lfm_tb;
     arg_d = command[31:0];
     address = arg_a[11:0];
     ready_delay = int'(arg_a[20:18]);
+    overlap = arg_a[22] && ready_delay != 7 && ready_delay != 0;
     waited = 0;
     case (op)
       CMD_WAIT_UNTIL: begin
@@ -610,6 +618,7 @@ module enshi_lfm_tb;
         s_axil_araddr  <= address;
         s_axil_arvalid <= 1'b1;
         if (ready_delay == 7) s_axil_rready <= 1'b1;
+        if (op != CMD_READ) overlap = 0;
         master_state = M_READ_ADDR;
       end
       CMD_READ_WRITE: begin
@@ -650,7 +659,7 @@ module enshi_lfm_tb;
     endcase
   endfunction
 
-  // response handshake after the response was seen at this edge
+  // handshake of a response seen at this edge
   function automatic void respond(input bit is_read);
     if (ready_delay == 7) begin
       if (is_read) s_axil_rready <= 1'b0;
@@ -662,6 +671,19 @@ module enshi_lfm_tb;
       master_state = is_read ? M_READ_DONE : M_WRITE_DONE;
     end else begin
       master_state = is_read ? M_READ_DELAY : M_WRITE_DELAY;
+      // With overlap the same request is raised again while ready is held low, and it must not be
+      // accepted before the handshake.
+      if (overlap && is_read) begin
+        s_axil_arvalid <= 1'b1;
+        s_axil_araddr  <= address;
+      end
+      if (overlap && !is_read) begin
+        s_axil_awvalid <= 1'b1;
+        s_axil_wvalid  <= 1'b1;
+        s_axil_awaddr  <= address;
+        s_axil_wdata   <= arg_b;
+        s_axil_wstrb   <= arg_a[15:12];
+      end
     end
   endfunction
 
@@ -725,7 +747,9 @@ module enshi_lfm_tb;
         else begin
           if (!s_axil_bvalid) fail("bvalid fell before the handshake");
           s_axil_bready <= 1'b0;
-          master_state = M_IDLE;
+          master_state = overlap ? M_WRITE_ADDR : M_IDLE;
+          overlap = 0;
+          waited = 0;
         end
       end
 
@@ -775,7 +799,9 @@ module enshi_lfm_tb;
       M_READ_DONE: begin
         if (!s_axil_rvalid) fail("rvalid fell before the handshake");
         s_axil_rready <= 1'b0;
-        master_state = M_IDLE;
+        master_state = overlap ? M_READ_ADDR : M_IDLE;
+        overlap = 0;
+        waited = 0;
       end
 
       M_BOTH: begin
