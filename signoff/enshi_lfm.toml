@@ -34,3 +34,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the RTL's flops and are stitched into chains after placement"
+
+[[timing.port]]
+name = "bist_en"
+modes = ["bist"]
+input_ns = [0.0, 8.7]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.34]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 4.34]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 8.7]
+output_ns = [0.0, 8.7]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 8.7]
+
+[[timing.port]]
+name = "bist_*"
+modes = ["shift"]
+input_ns = [0.0, 8.7]
+output_ns = [0.0, 8.7]
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 20.0]

@@ -1,0 +1,73 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR := $(PROJECT_ROOT)/flow
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = enshi_lfm
+export DESIGN_NICKNAME = enshi_lfm
+
+# sources
+SOURCE_LIST := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(SOURCE_LIST))
+
+# The flow reads its own mode file, which leaves scan_en and bist_en free. The post-tree hook
+# reads it again under ENSHI_SDC, because SDC_FILE is no longer set by then.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/enshi_lfm_flow.sdc
+export ENSHI_SDC = $(SDC_FILE)
+
+# SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+# synthesis maps against the slow corner, where setup binds
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export CORE_UTILIZATION_TARGET = 56
+export CORE_ASPECT_TARGET = 1.5
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 5 5
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
+
+# placement
+# The cells take about 37 % of the area left free by SRAMs and blockages. A target below the
+# stock 0.65 keeps room for repair buffers and the clock tree near the logic.
+export PLACE_DENSITY = 0.55
+# Timing-driven placement keeps the buffers of its own repair pass, 15 % of the cell area on a
+# trial netlist, which breaks the utilization that the floorplan was sized for.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export SCAN_CHAINS = 8
+
+# clock tree
+# The kit's fanout limit of 8 binds the clock tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,173 @@
+"""Power of one workload on a placed database, split by unit, written as JSON.
+
+    openroad -no_init -no_splash -threads 1 -exit -python scripts/power_report.py PLACED.odb WORKLOAD.saif OUT.json
+
+A flat netlist (.v) is accepted in place of the database for early work. It has no placement,
+so wires are left out of the power.
+"""
+
+import collections
+import json
+import os
+import re
+import sys
+
+import openroad
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
+SRAM_DIR = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram")
+SRAMS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist")
+SDC = os.path.join(ROOT, "constraints/enshi_lfm_func.sdc")
+SCOPE = "power_bench/tb/dut"
+TOP = "enshi_lfm"
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+
+
+def tcl(command):
+    return design.evalTclString(command)
+
+
+def unit_of(name):
+    match = re.match(r"(u_[a-z_]+?)(_clock_mux)?\.", name)
+    if not match:
+        return None
+    return "u_clock_mux" if match.group(2) else match.group(1)
+
+
+def attribute(block):
+    """Unit of every instance: its own name, else the nearest named instance it feeds, else the
+    nearest named instance that feeds it. Logic mapped by ABC carries no hierarchical name."""
+    drivers = collections.defaultdict(list)
+    sinks = collections.defaultdict(list)
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                drivers[net.getName()].append(iterm.getInst().getName())
+            elif iterm.isInputSignal():
+                sinks[net.getName()].append(iterm.getInst().getName())
+    inputs = collections.defaultdict(list)
+    outputs = collections.defaultdict(list)
+    for net, names in sinks.items():
+        for name in names:
+            inputs[name].append(net)
+    for net, names in drivers.items():
+        for name in names:
+            outputs[name].append(net)
+
+    unit = {}
+    for inst in block.getInsts():
+        name = unit_of(inst.getName())
+        if name:
+            unit[inst.getName()] = name
+    for towards, away in ((inputs, drivers), (outputs, sinks)):
+        queue = collections.deque(unit)
+        while queue:
+            name = queue.popleft()
+            for net in towards[name]:
+                for other in away[net]:
+                    if other not in unit:
+                        unit[other] = unit[name]
+                        queue.append(other)
+    return {name.replace("\\", ""): value for name, value in unit.items()}
+
+
+def main():
+    if len(sys.argv) != 4:
+        print("FAIL  usage: power_report.py PLACED.odb|NETLIST.v WORKLOAD.saif OUT.json")
+        return 1
+    source, saif, out = sys.argv[1:]
+    for path in (source, saif, SDC):
+        if not os.path.exists(path):
+            print(f"FAIL  {path} does not exist")
+            return 1
+
+    # design, typical corner, func mode
+    placed = source.endswith(".odb")
+    if placed:
+        tcl(f"read_db {source}")
+    else:
+        tcl(f"read_lef {PLATFORM}/lef/sg13g2_tech.lef")
+        tcl(f"read_lef {PLATFORM}/lef/sg13g2_stdcell.lef")
+        for sram in SRAMS:
+            tcl(f"read_lef {SRAM_DIR}/lef/{sram}.lef")
+    tcl(f"read_liberty {PLATFORM}/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
+    for sram in SRAMS:
+        tcl(f"read_liberty {SRAM_DIR}/lib/{sram}_typ_1p20V_25C.lib")
+    if not placed:
+        tcl(f"read_verilog {source}")
+        tcl(f"link_design {TOP}")
+    tcl(f"read_sdc {SDC}")
+
+    # wires from placement
+    if placed:
+        tcl(f"source {PLATFORM}/setRC.tcl")
+        tcl("estimate_parasitics -placement")
+
+    # activity
+    tcl(f"read_saif -scope {SCOPE} {saif}")
+    tcl(f"report_activity_annotation > {out}.annotation")
+    with open(f"{out}.annotation") as handle:
+        annotation = handle.read()
+    print(annotation)
+    counts = {}
+    for line in annotation.splitlines():
+        match = re.match(r"(\w+)\s+(\d+)$", line.strip())
+        if match:
+            counts[match.group(1)] = int(match.group(2))
+    print(tcl("report_power"))
+
+    # every leaf instance
+    rows = tcl("""
+        set scene [sta::cmd_scene]
+        set rows {}
+        foreach inst [sta::network_leaf_instances] {
+          lassign [sta::instance_power $inst $scene] internal switching leakage total
+          lappend rows "[get_full_name $inst] [get_property $inst ref_name] $internal $switching $leakage"
+        }
+        join $rows "\\n"
+    """)
+    block = openroad.get_db_block()
+    unit = attribute(block)
+    macros = {inst.getName().replace("\\", "") for inst in block.getInsts() if inst.getMaster().isBlock()}
+
+    cells = [0.0, 0.0, 0.0]
+    macro_power = 0.0
+    units = collections.defaultdict(float)
+    count = 0
+    listing = open(out.replace(".json", "") + ".instances", "w")
+    for row in rows.splitlines():
+        name, master, *values = row.replace("\\", "").split()
+        values = [float(value) for value in values]
+        count += 1
+        listing.write(f"{name} {master} {unit.get(name, 'unassigned')} {sum(values):.4e}\n")
+        if name in macros:
+            macro_power += sum(values)
+            continue
+        cells = [a + b for a, b in zip(cells, values)]
+        units[unit.get(name, "unassigned")] += sum(values)
+    listing.close()
+
+    result = {
+        "source": os.path.abspath(source),
+        "stage": os.path.splitext(os.path.basename(source))[0],
+        "parasitics": "estimated from placement" if placed else "none (netlist without placement)",
+        "saif": os.path.abspath(saif),
+        "annotation": counts,
+        "instances": count,
+        "macros": len(macros),
+        "cells_w": {"internal": cells[0], "switching": cells[1], "leakage": cells[2], "total": sum(cells)},
+        "macros_w": macro_power,
+        "units_w": dict(sorted(units.items())),
+    }
+    with open(out, "w") as handle:
+        json.dump(result, handle, indent=1)
+    print(f"standard cells {1e3 * sum(cells):.3f} mW, SRAM macros {1e3 * macro_power:.3f} mW, {count} instances")
+    return 0 if count and macros else 1
+
+
+sys.exit(main())
