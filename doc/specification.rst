@@ -52,7 +52,7 @@ The scaled maximum is formed only for flagged pixels; its operands hold their va
 Gain match
 ~~~~~~~~~~
 
-Only flagged pixels are changed by the gain match. The window has ``W`` columns and five rows around the centre pixel ``(x, y)``, with ``h = (W - 1) / 2``. The parameter ``W`` is odd, from 3 to 9, and is 5 in this implementation. The same-color neighbors are the positions ``(x + dx, y + dy)`` with ``dy`` in {-2, 0, 2}, ``dx`` even and ``|dx| <= h``, the centre excluded. That gives N = 2 neighbors at W = 3, 8 at W = 5 and W = 7, and 14 at W = 9. A position outside the frame is mirrored about the edge pixel (``-1`` reads ``1``, ``FRAME_WIDTH`` reads ``FRAME_WIDTH - 2``, rows alike), which keeps the color.
+Only flagged pixels are changed by the gain match. The window has ``W`` columns and five rows around the centre pixel ``(x, y)``, with ``h = (W - 1) / 2``. The parameter ``W`` is odd, from 3 to 9, and is 3 in this implementation, the width that comes nearest to the planned cell count. The same-color neighbors are the positions ``(x + dx, y + dy)`` with ``dy`` in {-2, 0, 2}, ``dx`` even and ``|dx| <= h``, the centre excluded. That gives N = 2 neighbors at W = 3, 8 at W = 5 and W = 7, and 14 at W = 9. A position outside the frame is mirrored about the edge pixel (``-1`` reads ``1``, ``FRAME_WIDTH`` reads ``FRAME_WIDTH - 2``, rows alike), which keeps the color.
 
 For a flagged centre with value ``v`` and neighbors ``(n_j, f_j)``::
 
@@ -183,7 +183,7 @@ Each clock enters through a clock multiplexer (``lfm_clock_mux``) that selects `
 Resets
 ------
 
-``core_rst_n`` and ``axi_rst_n`` are active low and are asserted and released synchronously to their own clocks. They are timed as inputs at half the period of their clock. Each reset acts on its domain's flops through their asynchronous reset pins, so it also acts behind a closed clock gate. The flops whose outputs enter the other domain are reset synchronously instead, through their data inputs, with their clock gates forced open while the reset lasts, so that the assertion of one reset never changes a signal of the other domain on an untimed path.
+``core_rst_n`` and ``axi_rst_n`` are active low and are asserted and released synchronously to their own clocks. They are timed as inputs at half the period of their clock. Each reset acts on its domain's flops through their asynchronous reset pins, so it also acts behind a closed clock gate. The clock gates of flops with such a reset are opened while the reset lasts as well, so that a simulation in which the reset is already low at the first clock still clears them. The flops whose outputs enter the other domain are reset synchronously instead, through their data inputs, with their clock gates forced open while the reset lasts, so that the assertion of one reset never changes a signal of the other domain on an untimed path.
 
 Core reset alone
     Clears the pixel pipeline, the line-buffer, statistics and gain state, the frame counter, the shadow settings and the BIST engine. The register file keeps its contents. Input is discarded until the next frame start after release, and that frame start copies the register file to the shadow settings whether or not a commit is pending. While the reset lasts, AXI4-Lite reads of the statistics window are not accepted, and a statistics read that was accepted before the reset completes with SLVERR. Register accesses are served.

@@ -5,6 +5,7 @@ from collections import namedtuple
 MASK20 = (1 << 20) - 1
 UNITY_GAIN = 4096
 LATENCY_LEAD = 38
+WINDOW_WIDTH = 3
 TILE_WIDTH = 16
 TILE_HEIGHT = 8
 
@@ -244,7 +245,7 @@ def estimate_frame(words, settings):
     return [[estimate(w, settings) for w in row] for row in words]
 
 
-def gain_match_frame(est, settings, window=5):
+def gain_match_frame(est, settings, window=WINDOW_WIDTH):
     """Output words of a well-formed frame, given its estimator results."""
     height = len(est)
     width = len(est[0])
@@ -271,7 +272,7 @@ def gain_match_frame(est, settings, window=5):
     return outputs
 
 
-def process_frame(words, settings, window=5):
+def process_frame(words, settings, window=WINDOW_WIDTH):
     est = estimate_frame(words, settings)
     return est, gain_match_frame(est, settings, window)
 

@@ -1,5 +1,5 @@
 module enshi_lfm #(
-  parameter int WINDOW_WIDTH = 5
+  parameter int WINDOW_WIDTH = 3
 ) (
   input  logic        core_clk,
   input  logic        axi_clk,
@@ -73,7 +73,6 @@ module enshi_lfm #(
   logic [47:0]             in_data;
   logic [10:0]             in_x;
   logic [10:0]             in_y;
-  logic                    in_line_start;
   logic                    in_frame_start;
   logic                    in_row_start;
   logic                    error_early_start;
@@ -86,8 +85,6 @@ module enshi_lfm #(
   logic [79:0]             norm_value;
   logic [10:0]             norm_x;
   logic [10:0]             norm_y;
-  logic                    norm_line_start;
-  logic                    norm_frame_start;
   logic                    est_valid;
   logic [31:0]             est_result;
   logic [10:0]             est_x;
@@ -244,7 +241,6 @@ module enshi_lfm #(
     .in_data             (in_data),
     .in_x                (in_x),
     .in_y                (in_y),
-    .in_line_start       (in_line_start),
     .in_frame_start      (in_frame_start),
     .in_row_start        (in_row_start),
     .error_early_start   (error_early_start),
@@ -262,16 +258,12 @@ module enshi_lfm #(
     .in_data          (in_data),
     .in_x             (in_x),
     .in_y             (in_y),
-    .in_line_start    (in_line_start),
-    .in_frame_start   (in_frame_start),
     .black            (black),
     .ratio            (ratio),
     .norm_valid       (norm_valid),
     .norm_value       (norm_value),
     .norm_x           (norm_x),
-    .norm_y           (norm_y),
-    .norm_line_start  (norm_line_start),
-    .norm_frame_start (norm_frame_start)
+    .norm_y           (norm_y)
   );
 
   lfm_estimator u_estimator (
@@ -282,17 +274,13 @@ module enshi_lfm #(
     .norm_value       (norm_value),
     .norm_x           (norm_x),
     .norm_y           (norm_y),
-    .norm_line_start  (norm_line_start),
-    .norm_frame_start (norm_frame_start),
     .lfm_enable       (lfm_enable),
     .smax_factor      (smax_factor),
     .noise            (noise),
     .est_valid        (est_valid),
     .est_result       (est_result),
     .est_x            (est_x),
-    .est_y            (est_y),
-    .est_line_start   (),
-    .est_frame_start  ()
+    .est_y            (est_y)
   );
 
   lfm_frame_timing #(
@@ -309,7 +297,6 @@ module enshi_lfm #(
     .line_period     (line_period),
     .bist_active     (bist_active),
     .window_busy     (window_busy),
-    .frame_quiet     (),
     .row_run         (row_run),
     .row_phase       (row_phase),
     .row_line        (row_line),
@@ -318,8 +305,6 @@ module enshi_lfm #(
     .upper_source    (upper_source),
     .lower_source    (lower_source),
     .win_valid       (win_valid),
-    .win_x           (),
-    .win_y           (),
     .win_line_start  (win_line_start),
     .win_line_end    (win_line_end),
     .win_frame_start (win_frame_start),

@@ -7,8 +7,6 @@ module lfm_estimator (
   input  logic [79:0]  norm_value,
   input  logic [10:0]  norm_x,
   input  logic [10:0]  norm_y,
-  input  logic         norm_line_start,
-  input  logic         norm_frame_start,
 
   input  logic         lfm_enable,
   input  logic [11:0]  smax_factor,
@@ -17,15 +15,11 @@ module lfm_estimator (
   output logic         est_valid,
   output logic [31:0]  est_result,
   output logic [10:0]  est_x,
-  output logic [10:0]  est_y,
-  output logic         est_line_start,
-  output logic         est_frame_start
+  output logic [10:0]  est_y
 );
 
   logic                 unit_clk;
   logic [6:1]           valid;
-  logic [6:1]           line_start;
-  logic [6:1]           frame_start;
   logic [6:1]           stage_enable;
   logic [6:1]           stage_clk;
   logic                 operand_clk;
@@ -91,19 +85,13 @@ module lfm_estimator (
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid       <= '0;
-      line_start  <= '0;
-      frame_start <= '0;
+      valid <= '0;
     end else begin
-      valid       <= {valid[5:1], norm_valid};
-      line_start  <= {line_start[5:1], norm_line_start};
-      frame_start <= {frame_start[5:1], norm_frame_start};
+      valid <= {valid[5:1], norm_valid};
     end
   end
 
-  assign est_valid       = valid[6];
-  assign est_line_start  = line_start[6];
-  assign est_frame_start = frame_start[6];
+  assign est_valid = valid[6];
 
   assign stage_enable = {valid[5:1], norm_valid};
 

@@ -16,7 +16,6 @@ module lfm_frame_timing #(
   input  logic        bist_active,
 
   output logic        window_busy,
-  output logic        frame_quiet,
 
   output logic        row_run,
   output logic [11:0] row_phase,
@@ -27,8 +26,6 @@ module lfm_frame_timing #(
   output logic [1:0]  lower_source,
 
   output logic        win_valid,
-  output logic [10:0] win_x,
-  output logic [10:0] win_y,
   output logic        win_line_start,
   output logic        win_line_end,
   output logic        win_frame_start,
@@ -88,9 +85,11 @@ module lfm_frame_timing #(
   assign line_end_next   = output_next && (row_phase == phase_output_end);
 
   // unit gate
+  // This gate and the row gate also open during reset, because a simulation that starts with the
+  // reset low applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (row_run || flush_pending || in_row_start || (bist_active && frame_active)),
+    .enable    (row_run || flush_pending || in_row_start || (bist_active && frame_active) || !rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -107,8 +106,6 @@ module lfm_frame_timing #(
       frame_active <= 1'b0;
     end
   end
-
-  assign frame_quiet = !frame_active && !bist_active;
 
   // flush rows after the last input row
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -143,7 +140,7 @@ module lfm_frame_timing #(
   // row stream
   lfm_clock_gate u_row_gate (
     .clk       (unit_clk),
-    .enable    (row_run || launch),
+    .enable    (row_run || launch || !rst_n),
     .test_mode (test_mode),
     .gated_clk (row_clk)
   );
@@ -174,7 +171,6 @@ module lfm_frame_timing #(
       row_line  <= launch_row[1:0];
       row_upper <= launch_row[10:2] != 9'd0;
       row_lower <= real_start;
-      win_y     <= launch_row - 11'd2;
       if (launch_row == 11'd2) begin
         upper_source <= SOURCE_LOWER;
       end else if (launch_row == 11'd3) begin
@@ -193,6 +189,7 @@ module lfm_frame_timing #(
   end
 
   // output framing
+  // only the first output row takes its upper neighbors from the lower row
   always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid       <= 1'b0;
@@ -204,13 +201,9 @@ module lfm_frame_timing #(
       win_valid       <= output_next;
       win_line_start  <= line_start_next;
       win_line_end    <= line_end_next;
-      win_frame_start <= line_start_next && (win_y == 11'd0);
+      win_frame_start <= line_start_next && (upper_source == SOURCE_LOWER);
       win_frame_end   <= line_end_next && row_last;
     end
-  end
-
-  always_ff @(posedge row_clk) begin
-    win_x <= row_phase[10:0] - OUTPUT_LEAD[10:0];
   end
 
 endmodule

@@ -19,7 +19,6 @@ module lfm_input (
   output logic [47:0] in_data,
   output logic [10:0] in_x,
   output logic [10:0] in_y,
-  output logic        in_line_start,
   output logic        in_frame_start,
   output logic        in_row_start,
 
@@ -83,20 +82,22 @@ module lfm_input (
     if (!rst_n) begin
       in_valid       <= 1'b0;
       in_frame_start <= 1'b0;
-      in_line_start  <= 1'b0;
+      in_row_start   <= 1'b0;
     end else begin
       in_valid       <= accept;
       in_frame_start <= start;
-      in_line_start  <= accept && (column == '0);
+      in_row_start   <= accept && (column == '0);
     end
   end
 
-  assign in_row_start  = in_line_start;
   assign frame_started = in_frame_start;
 
+  // The gate also opens during reset, because a simulation that starts with the reset low
+  // applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (s_axis_tvalid || bist_active || error_early_start || error_missing_start || error_short_line || error_long_line),
+    .enable    (s_axis_tvalid || bist_active || error_early_start || error_missing_start || error_short_line || error_long_line
+                || !rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );

@@ -78,9 +78,11 @@ module lfm_line_buffer #(
   logic [1:0]   stream_column [4];
 
   // unit gate
+  // This gate and the SRAM gates also open during reset, because a simulation that starts with the
+  // reset low applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (row_run || est_valid || write_a || write_b || (write_drain != 8'd0) || bist_active),
+    .enable    (row_run || est_valid || write_a || write_b || (write_drain != 8'd0) || bist_active || !rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -211,7 +213,7 @@ module lfm_line_buffer #(
 
   // each SRAM is clocked for its own accesses: a read needs two more edges to reach the
   // wrapper output register, a write one more edge so that the wrapper enable returns low
-  assign sram_open = {8{bist_active}} | read_centre | read_upper | write | read_late | read_drain | write_drain;
+  assign sram_open = {8{bist_active || !rst_n}} | read_centre | read_upper | write | read_late | read_drain | write_drain;
 
   generate
     for (genvar i = 0; i < 8; i++) begin : g_sram_gate

@@ -67,7 +67,9 @@ module lfm_mbist (
   logic [9:0]  in_group;
 
   // unit clock gate
-  assign unit_enable = bist_request || (state_q != IDLE);
+  // The gate also opens during reset, because a simulation that starts with the reset low
+  // applies the asynchronous reset only at a clock edge.
+  assign unit_enable = bist_request || (state_q != IDLE) || !rst_n;
 
   lfm_clock_gate u_unit_gate (
     .clk       (clk),

@@ -7,8 +7,6 @@ module lfm_normalizer (
   input  logic [47:0] in_data,
   input  logic [10:0] in_x,
   input  logic [10:0] in_y,
-  input  logic        in_line_start,
-  input  logic        in_frame_start,
 
   input  logic [47:0] black,
   input  logic [63:0] ratio,
@@ -16,15 +14,11 @@ module lfm_normalizer (
   output logic        norm_valid,
   output logic [79:0] norm_value,
   output logic [10:0] norm_x,
-  output logic [10:0] norm_y,
-  output logic        norm_line_start,
-  output logic        norm_frame_start
+  output logic [10:0] norm_y
 );
 
   logic                unit_clk;
   logic [3:1]          valid;
-  logic [3:1]          line_start;
-  logic [3:1]          frame_start;
   logic [3:1]          stage_enable;
   logic [3:1]          stage_clk;
 
@@ -43,19 +37,13 @@ module lfm_normalizer (
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid       <= '0;
-      line_start  <= '0;
-      frame_start <= '0;
+      valid <= '0;
     end else begin
-      valid       <= {valid[2:1], in_valid};
-      line_start  <= {line_start[2:1], in_line_start};
-      frame_start <= {frame_start[2:1], in_frame_start};
+      valid <= {valid[2:1], in_valid};
     end
   end
 
-  assign norm_valid       = valid[3];
-  assign norm_line_start  = line_start[3];
-  assign norm_frame_start = frame_start[3];
+  assign norm_valid = valid[3];
 
   assign stage_enable = {valid[2:1], in_valid};
 

@@ -45,7 +45,7 @@ module lfm_output #(
   logic [BALANCE:1]                 balance_valid;
   logic [BALANCE:1]                 balance_enable;
   logic [BALANCE:1]                 balance_clk;
-  logic [BALANCE:1][ENTRY_BITS-1:0] balance_data;
+  logic [BALANCE:0][ENTRY_BITS-1:0] balance_data;
 
   logic                             format_valid;
   logic                             format_clk;
@@ -55,9 +55,11 @@ module lfm_output #(
   logic                             format_frame_end;
   logic                             port_clk;
 
+  // The unit, entry and port gates also open during reset, because a simulation that starts with
+  // the reset low applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (win_valid || (drain_count != '0)),
+    .enable    (win_valid || (drain_count != '0) || !rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -90,7 +92,7 @@ module lfm_output #(
 
     lfm_clock_gate u_gate (
       .clk       (unit_clk),
-      .enable    (write_pointer == 4'(entry)),
+      .enable    ((write_pointer == 4'(entry)) || !rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -131,27 +133,23 @@ module lfm_output #(
     end
   end
 
+  assign balance_data[0] = read_flag ? {read_entry[26:20], gain_value} : read_entry;
+
   for (genvar stage = 1; stage <= BALANCE; stage++) begin : g_balance
+    logic [ENTRY_BITS-1:0] data;
+
     lfm_clock_gate u_gate (
       .clk       (unit_clk),
       .enable    (balance_enable[stage]),
       .test_mode (test_mode),
       .gated_clk (balance_clk[stage])
     );
-  end
 
-  always_ff @(posedge balance_clk[1]) begin
-    if (read_flag) begin
-      balance_data[1] <= {read_entry[26:20], gain_value};
-    end else begin
-      balance_data[1] <= read_entry;
-    end
-  end
-
-  for (genvar stage = 2; stage <= BALANCE; stage++) begin : g_balance_data
     always_ff @(posedge balance_clk[stage]) begin
-      balance_data[stage] <= balance_data[stage - 1];
+      data <= balance_data[stage - 1];
     end
+
+    assign balance_data[stage] = data;
   end
 
   // format
@@ -172,7 +170,7 @@ module lfm_output #(
   // port register, zero while not valid
   lfm_clock_gate u_port_gate (
     .clk       (unit_clk),
-    .enable    (format_valid || m_axis_tvalid),
+    .enable    (format_valid || m_axis_tvalid || !rst_n),
     .test_mode (test_mode),
     .gated_clk (port_clk)
   );
@@ -196,7 +194,6 @@ module lfm_output #(
     end
   end
 
-  // entries come out of reset invalid, so no disable is needed
-  matched_gain_present : assert property (@(posedge clk) (read_valid && read_flag) |-> gain_valid);
+  matched_gain_present : assert property (@(posedge clk) disable iff (!rst_n) (read_valid && read_flag) |-> gain_valid);
 
 endmodule

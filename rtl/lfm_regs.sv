@@ -489,9 +489,11 @@ module lfm_regs (
   end
 
   // shadow settings
+  // The gate also opens during reset, because a simulation that starts with the reset low
+  // applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_shadow_gate (
     .clk       (core_unit_clk),
-    .enable    (shadow_copy),
+    .enable    (shadow_copy || !rst_n),
     .test_mode (test_mode),
     .gated_clk (shadow_clk)
   );

@@ -116,8 +116,10 @@ module lfm_tile_stats (
   logic [11:0] entry_high;
 
   // unit clock gate, kept open through the sram read and write latency and during bist
+  // It also opens during reset, because a simulation that starts with the reset low applies the
+  // asynchronous reset only at a clock edge.
   assign unit_enable = est_valid || pending_valid_q || (|update_valid_q) || write_valid_q || write_tail_q || ready_q
-                    || stats_read_request || (|read_valid_q) || bist_active;
+                    || stats_read_request || (|read_valid_q) || bist_active || !rst_n;
 
   lfm_clock_gate u_unit_gate (
     .clk       (clk),

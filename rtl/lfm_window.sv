@@ -80,9 +80,11 @@ module lfm_window #(
   logic [20:0]             above        [TAPS];
   logic [20:0]             below        [TAPS];
 
+  // The gate also opens during reset, because a simulation that starts with the reset low
+  // applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (row_run),
+    .enable    (row_run || !rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
