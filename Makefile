@@ -9,20 +9,60 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RESULTS = $(BUILD_DIR)/results/ihp-sg13g2/enshi_lfm/base
 
-.PHONY: synth floorplan place cts route finish
-synth floorplan place cts route finish:
+.PHONY: synth floorplan
+synth floorplan:
+	$(ORFS) $@
+
+# Placement ends with a setup repair step of its own, whose database becomes 3_place.odb, so
+# that the tree starts from repaired timing.
+.PHONY: place
+place:
+	$(ORFS) place
+	$(MAKE) --no-print-directory $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_6_place_repair.odb: $(RESULTS)/3_5_place_dp.odb flow/place_repair.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
+	test -f $@
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_6_place_repair.odb
+	cp $< $@
+
+.PHONY: cts route finish
+cts route finish: place
 	$(ORFS) $@
 
 # rerun one stage from the results of the stage before it
 .PHONY: redo-synth redo-floorplan redo-place redo-cts
 redo-synth redo-floorplan redo-place redo-cts:
 	$(ORFS) clean_$(@:redo-%=%)
-	$(ORFS) $(@:redo-%=%)
+	$(MAKE) --no-print-directory $(@:redo-%=%)
+
+.PHONY: redo-place-repair
+redo-place-repair:
+	rm -f $(RESULTS)/3_6_place_repair.odb
+	$(MAKE) --no-print-directory place
 
 .PHONY: check-floorplan
 check-floorplan: place
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
 		$(RESULTS)/3_place.odb flow/config.mk
+
+# timing of one stage's database in func mode, e.g. make timing STAGE=4_cts
+STAGE ?= 3_place
+.PHONY: timing
+timing:
+	TIMING_ODB=$(abspath $(RESULTS)/$(STAGE).odb) \
+	TIMING_SDC=$(CURDIR)/constraints/enshi_lfm_func.sdc \
+	TIMING_CLOCKS_BUILT=$(if $(filter 1_% 2_% 3_%,$(STAGE)),0,1) \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(STAGE)
+
+# picture of the placed layout, cells coloured by unit
+.PHONY: picture
+picture: place
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD_DIR)/enshi_lfm_placed.txt \
+		openroad -no_init -no_splash -exit flow/picture_boxes.tcl
+	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/enshi_lfm_placed.txt $(BUILD_DIR)/enshi_lfm_placed.png
 
 .PHONY: early
 early: place
@@ -31,3 +71,26 @@ early: place
 .PHONY: clean
 clean:
 	$(ORFS) clean_all
+
+# continuous integration: function checks, and the flow through global placement with its checks
+CI_CORES ?= 6
+GLOBAL_PLACED = $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci ci-function ci-flow global-place check-placed
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow NUM_CORES=8
+
+ci-function:
+	signoff run signoff/enshi_lfm.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/ci/function
+
+global-place:
+	$(ORFS) $(abspath $(GLOBAL_PLACED))
+
+check-placed:
+	CHECK_ODB=$(GLOBAL_PLACED) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_placed.tcl
+
+ci-flow: global-place
+	$(MAKE) --no-print-directory check-placed
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
+		$(GLOBAL_PLACED) flow/config.mk
+	signoff run signoff/enshi_lfm.toml --early $(GLOBAL_PLACED) -j $(NUM_CORES) --out build/ci/early

@@ -52,7 +52,7 @@ The scaled maximum is formed only for flagged pixels; its operands hold their va
 Gain match
 ~~~~~~~~~~
 
-Only flagged pixels are changed by the gain match. The window has ``W`` columns and five rows around the centre pixel ``(x, y)``, with ``h = (W - 1) / 2``. The parameter ``W`` is odd, from 3 to 9, and is 3 in this implementation, the width that comes nearest to the planned cell count. The same-color neighbors are the positions ``(x + dx, y + dy)`` with ``dy`` in {-2, 0, 2}, ``dx`` even and ``|dx| <= h``, the centre excluded. That gives N = 2 neighbors at W = 3, 8 at W = 5 and W = 7, and 14 at W = 9. A position outside the frame is mirrored about the edge pixel (``-1`` reads ``1``, ``FRAME_WIDTH`` reads ``FRAME_WIDTH - 2``, rows alike), which keeps the color.
+Only flagged pixels are changed by the gain match. The window has ``W`` columns and five rows around the centre pixel ``(x, y)``, with ``h = (W - 1) / 2``. The plan allows an odd ``W`` from 3 to 9. This implementation uses W = 3, the width that comes nearest to the planned cell count, and its line-buffer read schedule is built for that width (an assertion in the line buffer rejects any other). The same-color neighbors are the positions ``(x + dx, y + dy)`` with ``dy`` in {-2, 0, 2}, ``dx`` even and ``|dx| <= h``, the centre excluded. That gives N = 2 neighbors at W = 3, 8 at W = 5 and W = 7, and 14 at W = 9. A position outside the frame is mirrored about the edge pixel (``-1`` reads ``1``, ``FRAME_WIDTH`` reads ``FRAME_WIDTH - 2``, rows alike), which keeps the color.
 
 For a flagged centre with value ``v`` and neighbors ``(n_j, f_j)``::
 
@@ -93,7 +93,7 @@ An unflagged pixel leaves with ``out = value`` (the mean). Every pixel leaves as
 Pixel timing and latency
 ------------------------
 
-Output row ``r`` uses input rows ``r - 2`` to ``r + 2``, so it leaves while input row ``r + 2`` arrives. Its first pixel leaves exactly ``D = 38`` clocks after the first pixel of input row ``r + 2`` entered, and its pixels leave on consecutive clocks. The last two rows of a frame have no row ``r + 2``. They are flushed ``LINE_PERIOD`` and ``2 x LINE_PERIOD`` clocks after the start of the last input row, again with a lead of ``D``. The latency of every pixel is therefore ``2 x LINE_PERIOD + 38`` clocks, which is 4838 clocks at the sensor's timing, against the specification's bound of two lines plus 40 clocks. ``D`` is the same for every ``W`` from 3 to 9.
+Output row ``r`` uses input rows ``r - 2`` to ``r + 2``, so it leaves while input row ``r + 2`` arrives. Its first pixel leaves exactly ``D = 38`` clocks after the first pixel of input row ``r + 2`` entered, and its pixels leave on consecutive clocks. The last two rows of a frame have no row ``r + 2``. They are flushed ``LINE_PERIOD`` and ``2 x LINE_PERIOD`` clocks after the start of the last input row, again with a lead of ``D``. The latency of every pixel is therefore ``2 x LINE_PERIOD + 38`` clocks, which is 4838 clocks at the sensor's timing, against the specification's bound of two lines plus 40 clocks. The stage budget below keeps ``D`` the same for every ``W`` from 3 to 9.
 
 Output rows 0 and 1 read mirrored rows above the frame and leave while input rows 2 and 3 arrive. No output row leaves during input rows 0 and 1 of a frame.
 
@@ -152,7 +152,7 @@ Rewritten line (full load)    960            40 %
 Limit                         1080           45 %
 ============================  =============  ================
 
-No line-buffer SRAM is enabled from the end of a frame's last output row until the next frame start, nor while a core reset lasts.
+Because word 0 of each line is read back right after the line is written, and held until the line becomes the centre row, the busiest window of 2400 clocks holds 961 enabled clocks of the rewritten SRAM at full load. No line-buffer SRAM is enabled from the end of a frame's last output row until the next frame start, nor while a core reset lasts.
 
 The window is written one column a clock into a rotating set of ``W`` column registers instead of a shift register. For the flush rows at the bottom and the ``h`` flush columns at the end of each line no new data is written, and the mirroring selects rows and columns that are in the window.
 

@@ -42,7 +42,10 @@ export CORE_UTILIZATION_TARGET = 56
 export CORE_ASPECT_TARGET = 1.5
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+# The stock tie repair gives every tied pin a cell of its own. The post-floorplan hook groups
+# them under the kit's fanout limit instead, after scan replacement.
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 5 5
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -52,10 +55,16 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
 # The cells take about 37 % of the area left free by SRAMs and blockages. A target below the
 # stock 0.65 keeps room for repair buffers and the clock tree near the logic.
 export PLACE_DENSITY = 0.55
-# Timing-driven placement keeps the buffers of its own repair pass, 15 % of the cell area on a
-# trial netlist, which breaks the utilization that the floorplan was sized for.
-export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Timing-driven placement weights the nets of failing paths, which keeps shared control logic
+# near the SRAM wrappers that it feeds. Its own repair passes are reverted, because kept they
+# added 15 % of cell area on a trial netlist and broke the utilization of the floorplan.
+export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
+# Ties are regrouped by location after each global placement, so that each cell sits among its
+# loads. The first pass keeps the final placement from pulling apart loads that were grouped
+# by name.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tie_cells.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export SCAN_CHAINS = 8
 
@@ -63,9 +72,10 @@ export SCAN_CHAINS = 8
 # The kit's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.03
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -1,7 +1,7 @@
 # Sizes the core from the synthesized netlist and hands DIE_AREA and CORE_AREA to the stock
 # floorplan step. The area counts what the cells will be once placed: flops at the size of their
-# scan twin, one tie cell for each tied pin, a buffer at each port, and the buffers that the fanout
-# limit asks for. Synthesis buffers are left out, because the floorplan step removes them, so
+# scan twin, one tie cell for every eight tied pins, a buffer at each port, and the buffers that the
+# fanout limit asks for. Synthesis buffers are left out, because the floorplan step removes them, so
 # fanouts are counted through them. On a trial netlist the placer's repair put one buffer for about
 # every four loads of a net over the limit.
 
@@ -102,7 +102,8 @@ foreach net [$block getNets] {
   }
   set driver_master [$driver getMaster]
   if {[string match sg13g2_tie* [$driver_master getName]]} {
-    set tie_area [expr {$tie_area + ($loads - 1) * [master_area $driver_master]}]
+    set ties [expr {int(ceil($loads / double($max_fanout)))}]
+    set tie_area [expr {$tie_area + ($ties - 1) * [master_area $driver_master]}]
     continue
   }
   # the next flop of a scan chain

@@ -16,6 +16,10 @@ set back_gap [expr {2 * $::row_height}]
 set south_gap [expr {8 * $::row_height}]
 set band_density 50
 
+# The channel between the statistics pair and the line stacks holds no SRAM pins, so it may be
+# narrower than a band.
+set channel [expr {round(60.0 * $::dbu)}]
+
 proc um {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }
@@ -108,7 +112,7 @@ set stats_lower [grid_y_above [expr {$::core_bottom + $south_gap}]]
 set stats_upper [grid_y_above [expr {$stats_lower + $stats_height + $band}]]
 set stats_top [expr {$stats_upper + $stats_height}]
 
-if {$west_x < $::core_left || $stats_top + $band > $line1_lower} {
+if {$west_x < $::core_left || $stats_top + $channel > $line1_lower} {
   utl::error FLW 913 "The SRAM plan does not fit the core: grow the core or narrow the bands."
 }
 

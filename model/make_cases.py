@@ -128,7 +128,7 @@ class Timeline:
 
 
 class Run:
-    def __init__(self, name, flags=FLAG_LATENCY, seed=1):
+    def __init__(self, name, flags=FLAG_LATENCY, seed=1, core_release=RESET_RELEASE):
         self.name = name
         self.flags = flags
         self.rng = random.Random(seed)
@@ -154,7 +154,7 @@ class Run:
         self.input_busy_until = 0
         self.event(0, EV_CORE_RESET, 0)
         self.event(0, EV_AXI_RESET, 0)
-        self.event(RESET_RELEASE, EV_CORE_RESET, 1)
+        self.event(core_release, EV_CORE_RESET, 1)
         self.event(RESET_RELEASE, EV_AXI_RESET, 1)
 
     # tables
@@ -701,12 +701,17 @@ def frame_edges():
 
 
 def core_reset():
-    run = Run("core_reset", FLAG_LATENCY, 31)
+    # the core reset from power-up outlasts the axi reset
+    power_up = 400
+    run = Run("core_reset", FLAG_LATENCY, 31, core_release=power_up)
     rng = run.rng
     s1 = hdr_settings(rng, 64, 8, SMOOTH_SHIFT=1)
-    startup(run, s1)
+    run.wait(RESET_RELEASE + 4)
+    run.read("ID")
+    run.read(m.STATS_BASE + 4 * 6, value=0, not_before=power_up)
+    run.set(s1)
     image = PixelMaker(s1, rng).image(64, 8, sparse_flags(64, 8, rng, 0.1))
-    a = run.frame(1200, image)
+    a = run.frame(1400, image)
 
     # new holding values without a commit, which the first frame after the reset takes anyway
     run.wait(a.start + 100)
@@ -762,6 +767,17 @@ def core_reset():
     run.wait(d.out_last + 100)
     run.read("STATUS", value=0, mask=STATUS_ERRORS)
     run.read("FRAME_COUNT")
+
+    # core resets of one clock, on both phases, still abort a statistics read in flight
+    for phase in (0, 1):
+        issue = even(run.now + 100)
+        reset_at = issue + 6 + phase
+        run.wait(issue)
+        run.read(m.STATS_BASE + 4 * (8 + phase), value=0, resp=SLVERR)
+        run.aborted += 1
+        run.core_reset(reset_at, reset_at + 1)
+        run.read("FRAME_COUNT")
+        run.read(m.STATS_BASE + 4 * (8 + phase), value=0)
     run.finish()
     return run
 
@@ -867,6 +883,28 @@ def idle_resets():
     run.wait(d.out_last + 100)
     run.read("FRAME_COUNT")
     run.read("STATUS", mask=STATUS_ERRORS)
+
+    # axi reset inside a core reset, statistics read held until the core release
+    reset_at = even(run.now + 100)
+    release = reset_at + 400
+    run.core_reset(reset_at, release)
+    run.axi_reset(reset_at + 60, reset_at + 120)
+    run.wait(reset_at + 130)
+    run.read("COMMIT")
+    run.read(m.STATS_BASE + 4 * 3, value=0, not_before=release)
+    run.read("FRAME_COUNT")
+    run.read(m.STATS_BASE + 4 * 3, value=0)
+
+    # core reset inside an axi reset, statistics read accepted right after the axi release
+    reset_at = even(run.now + 100)
+    release = reset_at + 200
+    run.axi_reset(reset_at, release)
+    run.core_reset(reset_at + 60, reset_at + 120)
+    run.wait(release + 2)
+    run.read(m.STATS_BASE + 4 * 5, value=0)
+    run.read("STATS_STATUS")
+    run.read("FRAME_COUNT")
+    run.read("COMMIT")
     run.finish()
     return run
 
@@ -1063,52 +1101,91 @@ def bist():
     run = Run("bist", FLAG_LATENCY, 81)
     rng = run.rng
     s1 = hdr_settings(rng, 64, 20, SMOOTH_SHIFT=3)
-    startup(run, s1)
-    image = PixelMaker(s1, rng).image(64, 20, sparse_flags(64, 20, rng, 0.1))
+    startup(run, s1, irq_enable=m.STATUS_STATS_READY)
+    maker = PixelMaker(s1, rng)
+    image = maker.image(64, 20, sparse_flags(64, 20, rng, 0.1))
     a = run.frame(1200, image)
     run.wait(a.tile_rows[0][1] + 200)
     run.read("STATS_STATUS")
     run.read(m.STATS_BASE + 4)
+    run.read("STATUS", mask=m.STATUS_STATS_READY | STATUS_ERRORS)
+    run.irq_level(1)
+    run.write("STATUS", m.STATUS_STATS_READY)
+    run.settle_irq()
+    run.irq_level(0)
 
-    # statistics read accepted just before BIST, in mid-frame
-    issue = even(a.tile_rows[0][1] + 600)
-    rise = issue + 4
+    # BIST rises in the clock after the last pixel of tile row 1, with a statistics read in flight
+    done = a.tile_rows[1][1]
+    rise = even(done + 1)
+    issue = rise - 4
     fall = rise + BIST_CLOCKS
-    assert fall < a.input_last - a.period, "BIST must end in mid-frame"
     run.wait(issue)
     run.read(m.STATS_BASE + 12, value=0, resp=SLVERR)
     run.aborted += 1
     run.event(rise, EV_BIST, 1)
     run.event(fall, EV_BIST, 0)
     run.cut(a, rise)
+    # The last entries of tile row 1 are written after the SRAM enables are blocked, so the row is
+    # never finished and must not be reported.
+    run.status.events = [e for e in run.status.events if e[0] < done]
+    run.stats.drop_after(done)
     run.stats.add(rise, rise, None)
     run.bist_busy.add(rise, rise + 40, 1)
     run.bist_busy.add(fall - 40, fall + 40, 2)
-    run.ignore(rise, fall + 100)
+    run.ignore(rise - 4, fall + 100)
 
     run.wait(rise + 200)
     run.read("BIST_STATUS")
     run.command(CMD_BIST_PINS, 0)
+    run.read("STATUS", mask=m.STATUS_STATS_READY | STATUS_ERRORS)
+    run.read("STATS_STATUS")
+    run.irq_level(0)
     s2 = bright_settings(rng, 16, 4, cfa=2, SMOOTH_SHIFT=5)
     run.set(s2)
     run.read("COMMIT")
+
+    # frame starts during BIST, before and after bist_done, and the rows after the exit are discarded
+    false_starts = [a.start + 20 * a.period, a.start + 23 * a.period]
+    for first in false_starts:
+        rows = maker.image(64, 3, sparse_flags(64, 3, rng, 0.1))
+        for y, row in enumerate(rows):
+            words = [w | (1 << 48 if x == 0 and y == 0 else 0) | (1 << 49 if x == 63 else 0)
+                     for x, w in enumerate(row)]
+            run.burst(first + y * a.period, words)
+    assert false_starts[1] < fall < false_starts[1] + a.period
+    after = false_starts[1] + 3 * a.period
+
+    run.wait(false_starts[0] + 100)
+    run.read("FRAME_COUNT")
+    run.read("COMMIT")
+    run.read("STATS_STATUS")
     run.command(CMD_WAIT_BIST, 0, BIST_CLOCKS // 2)
     run.command(CMD_BIST_PINS, 1)
     run.read("BIST_STATUS", value=1 << 16)
+    run.wait(false_starts[1] + 100, strict=False)
+    run.read("FRAME_COUNT")
+    run.read("COMMIT")
+    run.read("STATUS", mask=m.STATUS_STATS_READY | STATUS_ERRORS)
     # a statistics read during BIST is held until it ends
     run.read(m.STATS_BASE + 16, value=0, not_before=fall)
     run.command(CMD_BIST_PINS, 0)
     run.read("BIST_STATUS")
     run.read("STATS_STATUS")
     run.read("STATUS", value=0, mask=STATUS_ERRORS)
+    run.wait(after - 200)
+    run.read("FRAME_COUNT")
+    run.read("COMMIT")
+    run.read("STATUS", mask=m.STATUS_STATS_READY | STATUS_ERRORS)
+    run.irq_level(0)
 
     image2 = PixelMaker(s2, rng).image(16, 4, edge_flags(16, 4, rng))
-    b = run.frame(max(run.next_start(a), run.now + 200), image2)
+    b = run.frame(after, image2)
     run.wait(b.out_last + 100)
     run.read("STATS_STATUS")
     read_tile_row(run, b, 0)
     run.read("STATUS", value=0, mask=STATUS_ERRORS)
     run.read("FRAME_COUNT")
+    run.irq_count(2)
     run.finish()
     return run
 

@@ -18,15 +18,27 @@ module lfm_estimator (
   output logic [10:0]  est_y
 );
 
+  localparam int DEPTH = 5;
+
+  typedef struct packed {
+    logic [19:0] mean;
+    logic [19:0] maximum;
+    logic [10:0] x;
+    logic [10:0] y;
+  } entry_t;
+
   logic                 unit_clk;
   logic [6:1]           valid;
   logic [6:1]           stage_enable;
   logic [6:1]           stage_clk;
+  logic [DEPTH-1:0]     entry_clk;
   logic                 operand_clk;
   logic                 product_clk;
 
-  logic [5:1][10:0]     x;
-  logic [5:1][10:0]     y;
+  logic [2:0]           pointer;
+  logic [2:0]           operand_pointer;
+  entry_t               entry [DEPTH];
+  entry_t               entry_in;
 
   logic [3:0][19:0]     value;
   logic [5:0]           greater_equal;
@@ -34,60 +46,63 @@ module lfm_estimator (
   logic [3:0]           select_min;
   logic [19:0]          maximum;
   logic [19:0]          minimum;
+  logic [21:0]          sum;
+  logic [19:0]          mean;
 
-  logic [19:0]          s1_mean;
+  logic [3:0]           s1_segment;
+  logic [7:0]           s1_fraction;
   logic [19:0]          s1_max;
   logic [19:0]          s1_min;
 
-  logic [3:0]           segment;
   logic [19:0]          noise_low;
   logic [19:0]          noise_high;
 
   logic [19:0]          s2_spread;
-  logic [19:0]          s2_noise;
-  logic signed [20:0]   s2_difference;
+  logic [19:0]          s2_low;
+  logic [19:0]          s2_high;
   logic [7:0]           s2_fraction;
-  logic [19:0]          s2_mean;
-  logic [19:0]          s2_max;
+
+  logic signed [20:0]   s3_difference;
+  logic signed [20:0]   s3_base;
+  logic [7:0]           s3_fraction;
 
   logic signed [29:0]   slope_product;
-  logic signed [20:0]   s3_slope;
-  logic [19:0]          s3_noise;
-  logic [19:0]          s3_spread;
-  logic [19:0]          s3_mean;
-  logic [19:0]          s3_max;
-
-  logic [19:0]          excess;
-  logic [20:0]          shortfall;
+  logic signed [29:0]   interpolation;
+  logic signed [20:0]   shortfall;
   logic                 flag;
-  logic [13:0]          distance;
 
   logic                 s4_flag;
-  logic [10:0]          s4_margin;
-  logic [19:0]          s4_mean;
+  logic signed [20:0]   s4_shortfall;
   logic [19:0]          smax_operand;
+
+  logic [13:0]          distance;
 
   logic                 s5_flag;
   logic [10:0]          s5_margin;
-  logic [19:0]          s5_mean;
   logic [19:0]          smax_low;
   logic [25:0]          smax_high;
 
   logic [23:0]          smax_wide;
   logic [19:0]          smax;
 
+  // The gate also opens during reset, because a simulation that starts with the reset low
+  // applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (norm_valid || (|valid)),
+    .enable    (norm_valid || (valid != '0) || !rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
 
+  // The pointer steps on every unit clock, and the unit clock runs while any pixel is in flight,
+  // so an entry is read back exactly DEPTH clocks after it was written.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= '0;
+      valid   <= '0;
+      pointer <= 3'd0;
     end else begin
-      valid <= {valid[5:1], norm_valid};
+      valid   <= {valid[5:1], norm_valid};
+      pointer <= (pointer == 3'(DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
     end
   end
 
@@ -106,6 +121,8 @@ module lfm_estimator (
 
   // stage 1: mean, maximum and minimum
   assign value = norm_value;
+  assign sum   = 22'(value[0]) + 22'(value[1]) + 22'(value[2]) + 22'(value[3]);
+  assign mean  = 20'(sum >> 2);
 
   // pairs 01 02 03 12 13 23
   assign greater_equal[0] = value[0] >= value[1];
@@ -135,70 +152,73 @@ module lfm_estimator (
   end
 
   always_ff @(posedge stage_clk[1]) begin
-    s1_mean <= 20'((22'(value[0]) + 22'(value[1]) + 22'(value[2]) + 22'(value[3])) >> 2);
-    s1_max  <= maximum;
-    s1_min  <= minimum;
-    x[1]    <= norm_x;
-    y[1]    <= norm_y;
+    s1_segment  <= mean[19:16];
+    s1_fraction <= mean[15:8];
+    s1_max      <= maximum;
+    s1_min      <= minimum;
+  end
+
+  // mean, maximum and position wait in a circular delay until the result stage
+  assign entry_in = '{mean: mean, maximum: maximum, x: norm_x, y: norm_y};
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    lfm_clock_gate u_gate (
+      .clk       (unit_clk),
+      .enable    (norm_valid && (pointer == 3'(slot))),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk[slot])
+    );
+
+    entry_t stored;
+
+    always_ff @(posedge entry_clk[slot]) begin
+      stored <= entry_in;
+    end
+
+    assign entry[slot] = stored;
   end
 
   // stage 2: spread, noise segment
-  assign segment = s1_mean[19:16];
-
   // point 16 repeats point 15
   always_comb begin
     noise_low  = '0;
     noise_high = '0;
     for (int point = 0; point < 16; point++) begin
-      noise_low  = noise_low | (noise[20 * point +: 20] & {20{segment == 4'(point)}});
-      noise_high = noise_high | (noise[20 * ((point < 15) ? point + 1 : 15) +: 20] & {20{segment == 4'(point)}});
+      noise_low  = noise_low | (noise[20 * point +: 20] & {20{s1_segment == 4'(point)}});
+      noise_high = noise_high | (noise[20 * ((point < 15) ? point + 1 : 15) +: 20] & {20{s1_segment == 4'(point)}});
     end
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    s2_spread     <= s1_max - s1_min;
-    s2_noise      <= noise_low;
-    s2_difference <= $signed(21'(noise_high) - 21'(noise_low));
-    s2_fraction   <= s1_mean[15:8];
-    s2_mean       <= s1_mean;
-    s2_max        <= s1_max;
-    x[2]          <= x[1];
-    y[2]          <= y[1];
+    s2_spread   <= s1_max - s1_min;
+    s2_low      <= noise_low;
+    s2_high     <= noise_high;
+    s2_fraction <= s1_fraction;
   end
 
-  // stage 3: interpolation slope
-  assign slope_product = s2_difference * $signed({1'b0, s2_fraction});
-
+  // stage 3: slope of the segment, threshold base
   always_ff @(posedge stage_clk[3]) begin
-    s3_slope  <= 21'(slope_product >>> 8);
-    s3_noise  <= s2_noise;
-    s3_spread <= s2_spread;
-    s3_mean   <= s2_mean;
-    s3_max    <= s2_max;
-    x[3]      <= x[2];
-    y[3]      <= y[2];
+    s3_difference <= $signed(21'(s2_high) - 21'(s2_low));
+    s3_base       <= $signed(21'(s2_low) - 21'(s2_spread));
+    s3_fraction   <= s2_fraction;
   end
 
-  // stage 4: threshold, flag, margin
-  // threshold and spread are both below 2^20, so 21 bits hold the signed difference
-  assign shortfall = 21'(s3_noise) + s3_slope - 21'(s3_spread);
-  assign excess    = s3_spread - s3_noise - 20'(s3_slope);
-  assign flag      = lfm_enable && shortfall[20];
-  assign distance  = 14'((shortfall[20] ? excess : shortfall[19:0]) >> 6);
+  // stage 4: interpolation and flag
+  // base * 256 is a multiple of 256, so adding it before the shift keeps the truncation of the
+  // product. Threshold and spread are both below 2^20, and 21 bits hold their signed difference.
+  assign slope_product = s3_difference * $signed({1'b0, s3_fraction});
+  assign interpolation = slope_product + $signed({s3_base, 8'd0});
+  assign shortfall     = 21'(interpolation >>> 8);
+  assign flag          = lfm_enable && shortfall[20];
 
   always_ff @(posedge stage_clk[4]) begin
-    s4_flag <= flag;
-    if (|distance[13:11]) begin
-      s4_margin <= '1;
-    end else begin
-      s4_margin <= distance[10:0];
-    end
-    s4_mean <= s3_mean;
-    x[4]    <= x[3];
-    y[4]    <= y[3];
+    s4_flag      <= flag;
+    s4_shortfall <= shortfall;
   end
 
   // the scaled-maximum operands load for flagged pixels only
+  assign operand_pointer = (pointer >= 3'd3) ? pointer - 3'd3 : pointer + 3'd2;
+
   lfm_clock_gate u_operand_gate (
     .clk       (unit_clk),
     .enable    (valid[3] && flag),
@@ -207,10 +227,23 @@ module lfm_estimator (
   );
 
   always_ff @(posedge operand_clk) begin
-    smax_operand <= s3_max;
+    smax_operand <= entry[operand_pointer].maximum;
   end
 
-  // stage 5: scaled-maximum partial products
+  // stage 5: margin, scaled-maximum partial products
+  // the magnitude of a negative shortfall is its complement plus one, and the one carries into
+  // bit 6 only when the low six bits are zero
+  assign distance = s4_shortfall[20] ? ~s4_shortfall[19:6] + {13'd0, s4_shortfall[5:0] == 6'd0} : s4_shortfall[19:6];
+
+  always_ff @(posedge stage_clk[5]) begin
+    s5_flag <= s4_flag;
+    if (|distance[13:11]) begin
+      s5_margin <= '1;
+    end else begin
+      s5_margin <= distance[10:0];
+    end
+  end
+
   lfm_clock_gate u_product_gate (
     .clk       (unit_clk),
     .enable    (valid[4] && s4_flag),
@@ -223,14 +256,6 @@ module lfm_estimator (
     smax_high <= 26'(smax_operand) * 26'(smax_factor[11:6]);
   end
 
-  always_ff @(posedge stage_clk[5]) begin
-    s5_flag   <= s4_flag;
-    s5_margin <= s4_margin;
-    s5_mean   <= s4_mean;
-    x[5]      <= x[4];
-    y[5]      <= y[4];
-  end
-
   // stage 6: scaled maximum, result
   assign smax_wide = 24'((26'(smax_low) + smax_high) >> 2);
   assign smax      = (|smax_wide[23:20]) ? '1 : smax_wide[19:0];
@@ -239,10 +264,10 @@ module lfm_estimator (
     if (s5_flag) begin
       est_result <= {s5_margin, 1'b1, smax};
     end else begin
-      est_result <= {s5_margin, 1'b0, s5_mean};
+      est_result <= {s5_margin, 1'b0, entry[pointer].mean};
     end
-    est_x <= x[5];
-    est_y <= y[5];
+    est_x <= entry[pointer].x;
+    est_y <= entry[pointer].y;
   end
 
 endmodule

@@ -1,5 +1,5 @@
 module lfm_frame_timing #(
-  parameter  int WINDOW_WIDTH = 5,
+  parameter  int WINDOW_WIDTH = 3,
   localparam int HALF         = (WINDOW_WIDTH - 1) / 2
 ) (
   input  logic        clk,
@@ -39,7 +39,9 @@ module lfm_frame_timing #(
   localparam logic [11:0] OUTPUT_LEAD = 12'(HALF + 10);
 
   logic        unit_clk;
+  logic        flush_clk;
   logic        row_clk;
+  logic        launch_clk;
 
   logic        frame_active;
   logic        flush_pending;
@@ -48,6 +50,7 @@ module lfm_frame_timing #(
   logic        row_last;
 
   logic        last_input_row;
+  logic        flush_arm;
   logic        real_start;
   logic        flush_start;
   logic        launch;
@@ -85,8 +88,8 @@ module lfm_frame_timing #(
   assign line_end_next   = output_next && (row_phase == phase_output_end);
 
   // unit gate
-  // This gate and the row gate also open during reset, because a simulation that starts with the
-  // reset low applies the asynchronous reset only at a clock edge.
+  // This gate and the ones below it that clock reset flops also open during reset, because a
+  // simulation that starts with the reset low applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
     .enable    (row_run || flush_pending || in_row_start || (bist_active && frame_active) || !rst_n),
@@ -108,7 +111,16 @@ module lfm_frame_timing #(
   end
 
   // flush rows after the last input row
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  assign flush_arm = in_row_start && frame_active && last_input_row;
+
+  lfm_clock_gate u_flush_gate (
+    .clk       (unit_clk),
+    .enable    (flush_pending || flush_arm || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_pending <= 1'b0;
       flush_second  <= 1'b0;
@@ -117,12 +129,12 @@ module lfm_frame_timing #(
     end else if (bist_active || (in_row_start && in_frame_start)) begin
       flush_pending <= 1'b0;
       window_busy   <= 1'b0;
-    end else if (in_row_start && frame_active && last_input_row) begin
+    end else if (flush_arm) begin
       flush_pending <= 1'b1;
       flush_second  <= 1'b0;
       flush_count   <= line_period - 12'd1;
       window_busy   <= 1'b1;
-    end else if (flush_pending) begin
+    end else begin
       if (flush_count == 12'd0) begin
         flush_pending <= !flush_second;
         flush_second  <= 1'b1;
@@ -150,41 +162,48 @@ module lfm_frame_timing #(
       row_run   <= 1'b0;
       row_phase <= 12'd0;
       row_last  <= 1'b0;
-    end else if (bist_active) begin
-      row_run  <= 1'b0;
-      row_last <= 1'b0;
-    end else if (launch) begin
-      row_run   <= 1'b1;
-      row_phase <= 12'd2;
-      row_last  <= flush_start && flush_second;
     end else begin
-      row_run   <= !row_end;
-      row_phase <= row_phase + 12'd1;
-      if (in_row_start && in_frame_start) begin
+      row_phase <= launch ? 12'd2 : row_phase + 12'd1;
+      if (bist_active) begin
+        row_run  <= 1'b0;
         row_last <= 1'b0;
+      end else if (launch) begin
+        row_run  <= 1'b1;
+        row_last <= flush_start && flush_second;
+      end else begin
+        row_run <= !row_end;
+        if (in_row_start && in_frame_start) begin
+          row_last <= 1'b0;
+        end
       end
     end
   end
 
-  always_ff @(posedge row_clk) begin
-    if (launch) begin
-      row_line  <= launch_row[1:0];
-      row_upper <= launch_row[10:2] != 9'd0;
-      row_lower <= real_start;
-      if (launch_row == 11'd2) begin
-        upper_source <= SOURCE_LOWER;
-      end else if (launch_row == 11'd3) begin
-        upper_source <= SOURCE_CENTRE;
-      end else begin
-        upper_source <= SOURCE_UPPER;
-      end
-      if (real_start) begin
-        lower_source <= SOURCE_LOWER;
-      end else if (flush_second) begin
-        lower_source <= SOURCE_UPPER;
-      end else begin
-        lower_source <= SOURCE_CENTRE;
-      end
+  // row settings, loaded once a row
+  lfm_clock_gate u_launch_gate (
+    .clk       (unit_clk),
+    .enable    (launch),
+    .test_mode (test_mode),
+    .gated_clk (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    row_line  <= launch_row[1:0];
+    row_upper <= launch_row[10:2] != 9'd0;
+    row_lower <= real_start;
+    if (launch_row == 11'd2) begin
+      upper_source <= SOURCE_LOWER;
+    end else if (launch_row == 11'd3) begin
+      upper_source <= SOURCE_CENTRE;
+    end else begin
+      upper_source <= SOURCE_UPPER;
+    end
+    if (real_start) begin
+      lower_source <= SOURCE_LOWER;
+    end else if (flush_second) begin
+      lower_source <= SOURCE_UPPER;
+    end else begin
+      lower_source <= SOURCE_CENTRE;
     end
   end
 

@@ -40,7 +40,9 @@ module lfm_input (
   logic         row_open;
 
   logic         unit_clk;
+  logic         state_clk;
   logic         data_clk;
+  logic         row_clk;
 
   logic         start;
   logic         pixel;
@@ -51,6 +53,12 @@ module lfm_input (
   logic [10:0]  column;
   logic [10:0]  row;
   logic         last_row;
+  logic         state_load;
+  logic         early;
+  logic         missing;
+  logic         short_line;
+  logic         long_line;
+  logic         error_any;
 
   // port decode
   assign start     = s_axis_tvalid && s_axis_tuser && !bist_active;
@@ -96,14 +104,27 @@ module lfm_input (
   // applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (s_axis_tvalid || bist_active || error_early_start || error_missing_start || error_short_line || error_long_line
-                || !rst_n),
+    .enable    (s_axis_tvalid || bist_active || error_any || !rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
 
-  // frame and row state
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  // frame state, clocked only when it changes or an error pulse is set or cleared
+  assign state_load = bist_active || start || (receiving && (s_axis_tlast || !row_open));
+  assign early      = start && ((frame_state == RECEIVING) || ((frame_state == COMPLETE) && window_busy));
+  assign missing    = pixel && (frame_state == COMPLETE);
+  assign short_line = accept && s_axis_tlast && (column != frame_width - 11'd1);
+  assign long_line  = receiving && line_full;
+  assign error_any  = error_early_start || error_missing_start || error_short_line || error_long_line;
+
+  lfm_clock_gate u_state_gate (
+    .clk       (unit_clk),
+    .enable    (state_load || early || missing || short_line || long_line || error_any || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_state <= DISCARD;
       row_open    <= 1'b0;
@@ -121,34 +142,47 @@ module lfm_input (
   end
 
   // malformed input
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_early_start   <= 1'b0;
       error_missing_start <= 1'b0;
       error_short_line    <= 1'b0;
       error_long_line     <= 1'b0;
     end else begin
-      error_early_start   <= start && ((frame_state == RECEIVING) || ((frame_state == COMPLETE) && window_busy));
-      error_missing_start <= pixel && (frame_state == COMPLETE);
-      error_short_line    <= accept && s_axis_tlast && (column != frame_width - 11'd1);
-      error_long_line     <= receiving && line_full;
+      error_early_start   <= early;
+      error_missing_start <= missing;
+      error_short_line    <= short_line;
+      error_long_line     <= long_line;
     end
   end
 
-  // pixel and position
+  // pixel and position, the row only at column zero
   lfm_clock_gate u_data_gate (
     .clk       (unit_clk),
-    .enable    (accept),
+    .enable    (accept || !rst_n),
     .test_mode (test_mode),
     .gated_clk (data_clk)
+  );
+
+  lfm_clock_gate u_row_gate (
+    .clk       (unit_clk),
+    .enable    ((accept && (column == '0)) || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (row_clk)
   );
 
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_x <= '0;
-      in_y <= '0;
     end else begin
       in_x <= column;
+    end
+  end
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_y <= '0;
+    end else begin
       in_y <= row;
     end
   end

@@ -1,8 +1,5 @@
 module lfm_line_buffer #(
-  parameter  int WINDOW_WIDTH = 5,
-  localparam int HALF         = (WINDOW_WIDTH - 1) / 2,
-  localparam int REACH        = 2 * (HALF / 2),
-  localparam int HISTORY      = REACH / 2 + 1
+  parameter int WINDOW_WIDTH = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -34,186 +31,252 @@ module lfm_line_buffer #(
 );
 
   logic         unit_clk;
-  logic         even_clk;
-  logic         odd_clk;
+  logic         role_clk;
+  logic         address_clk;
+  logic         history_clk;
 
-  logic [31:0]  write_even;
-  logic [31:0]  write_odd;
-  logic [63:0]  write_word;
-  logic         write_a;
-  logic         write_b;
-  logic [8:0]   write_address;
-  logic [1:0]   write_line;
-
-  logic [1:0]   centre_line;
   logic [11:0]  width;
-  logic         centre_read_a;
-  logic         centre_read_b;
+  logic         centre_a_next;
+  logic         centre_b_next;
+  logic         upper_a_next;
+  logic         upper_b_next;
+  logic         centre_a_slot;
+  logic         centre_b_slot;
+  logic         upper_a_slot;
+  logic         upper_b_slot;
   logic [8:0]   centre_address;
   logic [8:0]   upper_address;
-  logic         upper_slot;
-  logic         side;
-  logic [63:0]  centre_dout [2];
-  logic [1:0]   centre_flags;
-  logic         flag_other;
-  logic [HISTORY-1:0] flag_history;
-  logic         history_shift;
-  logic         need;
-  logic [1:0]   need_pipe;
-  logic         row_begin;
+  logic         row_complete;
 
-  logic [7:0]   read_centre;
-  logic [7:0]   read_upper;
+  logic [3:0]   centre_role;
+  logic [3:0]   upper_role;
+
+  logic [7:0]   word_flag;
+  logic         centre_flag;
+  logic         flag_word;
+  logic [1:0]   need_pipe;
+
+  logic [7:0]   centre_read;
+  logic [7:0]   upper_read;
+  logic [7:0]   prefetch;
   logic [7:0]   write;
+  logic [7:0]   request;
+  logic [3:0]   pair_write;
+  logic [3:0]   pair_prefetch;
+  logic [3:0]   pair_request;
+  logic [3:0]   low_load;
+  logic [3:0]   high_load;
+  logic [8:0]   address_next [4];
+
+  logic [7:0]   sram_men;
+  logic [7:0]   sram_wen;
   logic [7:0]   read_late;
   logic [7:0]   read_drain;
   logic [7:0]   write_drain;
   logic [7:0]   sram_open;
   logic [7:0]   sram_clk;
-  logic [7:0]   sram_men;
-  logic [7:0]   sram_wen;
-  logic [7:0]   sram_ren;
-  logic [8:0]   sram_address [8];
+  logic [3:0]   pair_address_clk;
+  logic [3:0]   low_clk;
+  logic [3:0]   high_clk;
+  logic [8:0]   pair_address [4];
+  logic [63:0]  pair_data [4];
   logic [63:0]  sram_dout [8];
   logic [1:0]   stream_column [4];
 
+  // The request register takes the clock in which a wider window would need the flags of the next
+  // centre word, so this read schedule holds for W = 3 only.
+  window_width_supported : assert property (@(posedge clk) WINDOW_WIDTH == 3);
+
   // unit gate
-  // This gate and the SRAM gates also open during reset, because a simulation that starts with the
-  // reset low applies the asynchronous reset only at a clock edge.
+  // This gate and the gates of reset flops below it also open during reset, because a simulation
+  // that starts with the reset low applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (row_run || est_valid || write_a || write_b || (write_drain != 8'd0) || bist_active || !rst_n),
+    .enable    (row_run || est_valid || row_complete || (sram_men != 8'd0) || (read_late != 8'd0) ||
+                (read_drain != 8'd0) || (write_drain != 8'd0) || bist_active || !rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
 
-  // write packing
-  lfm_clock_gate u_even_gate (
-    .clk       (unit_clk),
-    .enable    (est_valid && !est_x[0]),
-    .test_mode (test_mode),
-    .gated_clk (even_clk)
-  );
-
-  lfm_clock_gate u_odd_gate (
-    .clk       (unit_clk),
-    .enable    (est_valid && est_x[0]),
-    .test_mode (test_mode),
-    .gated_clk (odd_clk)
-  );
-
-  always_ff @(posedge even_clk) begin
-    write_even <= est_result;
-  end
-
-  always_ff @(posedge odd_clk) begin
-    write_odd <= est_result;
-  end
-
-  assign write_word = {write_odd, write_even};
+  // slot decode for the next clock
+  // the SRAM sees each request one clock after its slot
+  // centre row: word 2i in the slot at phase 4i, word 2i + 1 at phase 4i + 2, group 0 read ahead
+  // upper row: word j at phase 2j + 6, only where needed
+  assign width         = {1'b0, frame_width};
+  assign centre_a_next = row_run && (row_phase[1:0] == 2'd3) && (row_phase <= width - 12'd3);
+  assign centre_b_next = row_run && (row_phase[1:0] == 2'd1) && (row_phase >= 12'd5) && (row_phase <= width - 12'd3);
+  assign upper_a_next  = row_run && (row_phase[1:0] == 2'd1) && (row_phase >= 12'd5) && (row_phase <= width + 12'd3);
+  assign upper_b_next  = row_run && (row_phase[1:0] == 2'd3) && (row_phase >= 12'd7) && (row_phase <= width + 12'd3);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_a     <= 1'b0;
-      write_b     <= 1'b0;
-      read_late   <= 8'd0;
-      read_drain  <= 8'd0;
-      write_drain <= 8'd0;
+      centre_a_slot <= 1'b0;
+      centre_b_slot <= 1'b0;
+      upper_a_slot  <= 1'b0;
+      upper_b_slot  <= 1'b0;
+      row_complete  <= 1'b0;
     end else begin
-      write_a     <= est_valid && (est_x[1:0] == 2'd1);
-      write_b     <= est_valid && (est_x[1:0] == 2'd3);
-      read_late   <= read_centre | read_upper;
-      read_drain  <= read_late;
-      write_drain <= write;
+      centre_a_slot <= centre_a_next;
+      centre_b_slot <= centre_b_next;
+      upper_a_slot  <= upper_a_next;
+      upper_b_slot  <= upper_b_next;
+      row_complete  <= est_valid && (est_x == frame_width - 11'd1);
     end
   end
 
-  always_ff @(posedge odd_clk) begin
-    write_address <= est_x[10:2];
-    write_line    <= est_line;
+  lfm_clock_gate u_address_gate (
+    .clk       (unit_clk),
+    .enable    (centre_a_next || centre_b_next || upper_a_next || upper_b_next),
+    .test_mode (test_mode),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    centre_address <= row_phase[10:2] + {8'd0, row_phase[1]};
+    upper_address  <= row_phase[10:2] - 9'd1;
   end
 
-  // read schedule
-  // centre row: word j at phase 2j, and both words of group 0 at phase 2
-  // upper row: word j at phase 2j + 7, only where needed
-  assign centre_line    = row_line + 2'd2;
-  assign width          = {1'b0, frame_width};
-  assign centre_read_b  = row_run && (row_phase[1:0] == 2'd2) && (row_phase < width);
-  assign centre_read_a  = row_run && (row_phase < width) &&
-                          ((row_phase[1:0] == 2'd0) || ((row_phase[1:0] == 2'd2) && (row_phase[11:2] == 10'd0)));
-  assign centre_address = row_phase[10:2];
-  assign upper_address  = row_phase[10:2] - (row_phase[1] ? 9'd1 : 9'd2);
-  assign upper_slot     = row_run && row_phase[0] && (row_phase >= 12'd7) && (row_phase < width + 12'd6);
-  assign side           = !row_phase[1];
+  // line roles, one copy for each pair
+  lfm_clock_gate u_role_gate (
+    .clk       (unit_clk),
+    .enable    (row_run && (row_phase == 12'd2)),
+    .test_mode (test_mode),
+    .gated_clk (role_clk)
+  );
+
+  always_ff @(posedge role_clk) begin
+    for (int l = 0; l < 4; l++) begin
+      centre_role[l] <= row_line + 2'd2 == 2'(l);
+      upper_role[l]  <= row_upper && (row_line == 2'(l));
+    end
+  end
 
   // centre flags
+  // at odd phase 2j + 5 the centre SRAMs hold word j, the flag is used at 2j + 6 and 2j + 7
   always_comb begin
-    centre_dout[0] = sram_dout[2 * centre_line];
-    centre_dout[1] = sram_dout[2 * centre_line + 1];
+    for (int i = 0; i < 8; i++) begin
+      word_flag[i] = sram_dout[i][20] || sram_dout[i][52];
+    end
+    centre_flag = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      centre_flag = centre_flag || (centre_role[l] && word_flag[2 * l + int'(row_phase[1])]);
+    end
   end
 
-  assign centre_flags[0] = centre_dout[0][20] || centre_dout[0][52];
-  assign centre_flags[1] = centre_dout[1][20] || centre_dout[1][52];
-  assign flag_other      = centre_flags[!side] && (row_phase <= width + 12'd3);
+  lfm_clock_gate u_history_gate (
+    .clk       (unit_clk),
+    .enable    ((row_run && row_phase[0]) || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (history_clk)
+  );
 
-  // a word is needed when a flagged centre pixel lies within REACH columns of it
-  // at phase 2j + 7 the history holds words j and below, the SRAM outputs words j + 1 and j + 2
-  generate
-    if (REACH == 4) begin : g_reach4
-      logic flag_same;
-      assign flag_same = centre_flags[side] && (row_phase <= width + 12'd1);
-      assign need      = (flag_history != '0) || flag_other || flag_same;
-    end else if (REACH == 2) begin : g_reach2
-      assign need = (flag_history != '0) || flag_other;
-    end else begin : g_reach0
-      assign need = flag_history[0];
-    end
-  endgenerate
+  always_ff @(posedge history_clk) begin
+    flag_word <= centre_flag;
+  end
 
-  assign row_begin     = row_run && (row_phase == 12'd2);
-  assign history_shift = row_run && !row_phase[0] && (row_phase >= 12'd6);
-
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
-      flag_history <= '0;
-      need_pipe    <= 2'd0;
-    end else if (row_begin) begin
-      flag_history <= '0;
-      need_pipe    <= 2'd0;
+      need_pipe <= 2'd0;
     end else begin
-      if (history_shift) begin
-        flag_history <= HISTORY'({flag_history, centre_flags[side] && (row_phase <= width + 12'd4)});
-      end
-      if (row_run && row_phase[0] && (row_phase >= 12'd7)) begin
-        need_pipe <= {need_pipe[0], upper_slot && need};
-      end
+      need_pipe <= {need_pipe[0], flag_word && (row_phase >= 12'd7) && (row_phase <= width + 12'd5)};
     end
   end
 
   assign neighbor_write = need_pipe[1];
 
-  // requests, a write wins over a read of the same SRAM
+  // requests, decoded one clock ahead of the SRAM
+  // group 0 of a line is read back as soon as the line is written, and waits in the SRAM outputs
+  // until the line becomes the centre row
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      read_centre[i] = (centre_line == 2'(i / 2)) && ((i % 2 == 0) ? centre_read_a : centre_read_b);
-      read_upper[i]  = (row_line == 2'(i / 2)) && upper_slot && (side == 1'(i % 2)) && need && row_upper;
-      write[i]       = (write_line == 2'(i / 2)) && ((i % 2 == 0) ? write_a : write_b);
-      sram_men[i]    = !bist_active && (read_centre[i] || read_upper[i] || write[i]);
-      sram_wen[i]    = write[i];
-      sram_ren[i]    = !write[i];
-      if (write[i]) begin
-        sram_address[i] = write_address;
-      end else if (read_centre[i]) begin
-        sram_address[i] = centre_address;
+      centre_read[i] = centre_role[i / 2] && ((i % 2 == 0) ? centre_a_slot : centre_b_slot);
+      upper_read[i]  = upper_role[i / 2] && flag_word && ((i % 2 == 0) ? upper_a_slot : upper_b_slot);
+      prefetch[i]    = row_complete && (est_line == 2'(i / 2));
+      write[i]       = est_valid && (est_line == 2'(i / 2)) && (est_x[1:0] == ((i % 2 == 0) ? 2'd1 : 2'd3));
+      request[i]     = !bist_active && (centre_read[i] || upper_read[i] || prefetch[i] || write[i]);
+    end
+    for (int l = 0; l < 4; l++) begin
+      pair_write[l]    = est_valid && (est_line == 2'(l)) && est_x[0];
+      pair_prefetch[l] = prefetch[2 * l];
+      pair_request[l]  = request[2 * l] || request[2 * l + 1];
+      low_load[l]      = est_valid && (est_line == 2'(l)) && !est_x[0];
+      high_load[l]     = pair_write[l];
+      if (pair_write[l]) begin
+        address_next[l] = est_x[10:2];
+      end else if (pair_prefetch[l]) begin
+        address_next[l] = 9'd0;
+      end else if (centre_role[l]) begin
+        address_next[l] = centre_address;
       end else begin
-        sram_address[i] = upper_address;
+        address_next[l] = upper_address;
       end
     end
   end
 
+  // request registers next to each pair
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_men    <= 8'd0;
+      sram_wen    <= 8'd0;
+      read_late   <= 8'd0;
+      read_drain  <= 8'd0;
+      write_drain <= 8'd0;
+    end else begin
+      sram_men    <= request;
+      sram_wen    <= write;
+      read_late   <= sram_men & ~sram_wen;
+      read_drain  <= read_late;
+      write_drain <= sram_men & sram_wen;
+    end
+  end
+
+  generate
+    for (genvar l = 0; l < 4; l++) begin : g_pair
+      lfm_clock_gate u_address_gate (
+        .clk       (unit_clk),
+        .enable    (pair_request[l]),
+        .test_mode (test_mode),
+        .gated_clk (pair_address_clk[l])
+      );
+
+      lfm_clock_gate u_low_gate (
+        .clk       (unit_clk),
+        .enable    (low_load[l]),
+        .test_mode (test_mode),
+        .gated_clk (low_clk[l])
+      );
+
+      lfm_clock_gate u_high_gate (
+        .clk       (unit_clk),
+        .enable    (high_load[l]),
+        .test_mode (test_mode),
+        .gated_clk (high_clk[l])
+      );
+
+      logic [8:0]  address;
+      logic [31:0] low;
+      logic [31:0] high;
+
+      always_ff @(posedge pair_address_clk[l]) begin
+        address <= address_next[l];
+      end
+
+      always_ff @(posedge low_clk[l]) begin
+        low <= est_result;
+      end
+
+      always_ff @(posedge high_clk[l]) begin
+        high <= est_result;
+      end
+
+      assign pair_address[l] = address;
+      assign pair_data[l]    = {high, low};
+    end
+  endgenerate
+
   // each SRAM is clocked for its own accesses: a read needs two more edges to reach the
   // wrapper output register, a write one more edge so that the wrapper enable returns low
-  assign sram_open = {8{bist_active || !rst_n}} | read_centre | read_upper | write | read_late | read_drain | write_drain;
+  assign sram_open = {8{bist_active || !rst_n}} | sram_men | read_late | read_drain | write_drain;
 
   generate
     for (genvar i = 0; i < 8; i++) begin : g_sram_gate
@@ -229,11 +292,12 @@ module lfm_line_buffer #(
   lfm_sram_sp512x64 u_lb0a (
     .clk         (sram_clk[0]),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .men         (sram_men[0]),
     .wen         (sram_wen[0]),
-    .ren         (sram_ren[0]),
-    .addr        (sram_address[0]),
-    .din         (write_word),
+    .ren         (!sram_wen[0]),
+    .addr        (pair_address[0]),
+    .din         (pair_data[0]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[0]),
     .bist_wen    (lb_bist_wen[0]),
@@ -246,11 +310,12 @@ module lfm_line_buffer #(
   lfm_sram_sp512x64 u_lb0b (
     .clk         (sram_clk[1]),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .men         (sram_men[1]),
     .wen         (sram_wen[1]),
-    .ren         (sram_ren[1]),
-    .addr        (sram_address[1]),
-    .din         (write_word),
+    .ren         (!sram_wen[1]),
+    .addr        (pair_address[0]),
+    .din         (pair_data[0]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[1]),
     .bist_wen    (lb_bist_wen[1]),
@@ -263,11 +328,12 @@ module lfm_line_buffer #(
   lfm_sram_sp512x64 u_lb1a (
     .clk         (sram_clk[2]),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .men         (sram_men[2]),
     .wen         (sram_wen[2]),
-    .ren         (sram_ren[2]),
-    .addr        (sram_address[2]),
-    .din         (write_word),
+    .ren         (!sram_wen[2]),
+    .addr        (pair_address[1]),
+    .din         (pair_data[1]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[2]),
     .bist_wen    (lb_bist_wen[2]),
@@ -280,11 +346,12 @@ module lfm_line_buffer #(
   lfm_sram_sp512x64 u_lb1b (
     .clk         (sram_clk[3]),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .men         (sram_men[3]),
     .wen         (sram_wen[3]),
-    .ren         (sram_ren[3]),
-    .addr        (sram_address[3]),
-    .din         (write_word),
+    .ren         (!sram_wen[3]),
+    .addr        (pair_address[1]),
+    .din         (pair_data[1]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[3]),
     .bist_wen    (lb_bist_wen[3]),
@@ -297,11 +364,12 @@ module lfm_line_buffer #(
   lfm_sram_sp512x64 u_lb2a (
     .clk         (sram_clk[4]),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .men         (sram_men[4]),
     .wen         (sram_wen[4]),
-    .ren         (sram_ren[4]),
-    .addr        (sram_address[4]),
-    .din         (write_word),
+    .ren         (!sram_wen[4]),
+    .addr        (pair_address[2]),
+    .din         (pair_data[2]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[4]),
     .bist_wen    (lb_bist_wen[4]),
@@ -314,11 +382,12 @@ module lfm_line_buffer #(
   lfm_sram_sp512x64 u_lb2b (
     .clk         (sram_clk[5]),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .men         (sram_men[5]),
     .wen         (sram_wen[5]),
-    .ren         (sram_ren[5]),
-    .addr        (sram_address[5]),
-    .din         (write_word),
+    .ren         (!sram_wen[5]),
+    .addr        (pair_address[2]),
+    .din         (pair_data[2]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[5]),
     .bist_wen    (lb_bist_wen[5]),
@@ -331,11 +400,12 @@ module lfm_line_buffer #(
   lfm_sram_sp512x64 u_lb3a (
     .clk         (sram_clk[6]),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .men         (sram_men[6]),
     .wen         (sram_wen[6]),
-    .ren         (sram_ren[6]),
-    .addr        (sram_address[6]),
-    .din         (write_word),
+    .ren         (!sram_wen[6]),
+    .addr        (pair_address[3]),
+    .din         (pair_data[3]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[6]),
     .bist_wen    (lb_bist_wen[6]),
@@ -348,11 +418,12 @@ module lfm_line_buffer #(
   lfm_sram_sp512x64 u_lb3b (
     .clk         (sram_clk[7]),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .men         (sram_men[7]),
     .wen         (sram_wen[7]),
-    .ren         (sram_ren[7]),
-    .addr        (sram_address[7]),
-    .din         (write_word),
+    .ren         (!sram_wen[7]),
+    .addr        (pair_address[3]),
+    .din         (pair_data[3]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[7]),
     .bist_wen    (lb_bist_wen[7]),
@@ -366,7 +437,7 @@ module lfm_line_buffer #(
   // the centre line takes column phase - 5, the upper line column phase - 10
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      stream_column[l] = (centre_line == 2'(l)) ? row_phase[1:0] + 2'd3 : row_phase[1:0] + 2'd2;
+      stream_column[l] = centre_role[l] ? row_phase[1:0] + 2'd3 : row_phase[1:0] + 2'd2;
       case (stream_column[l])
         2'd0:    line_stream[32*l +: 32] = sram_dout[2*l][31:0];
         2'd1:    line_stream[32*l +: 32] = sram_dout[2*l][63:32];

@@ -17,20 +17,29 @@ module lfm_normalizer (
   output logic [10:0] norm_y
 );
 
-  logic                unit_clk;
-  logic [3:1]          valid;
-  logic [3:1]          stage_enable;
-  logic [3:1]          stage_clk;
+  // black-level difference of the four sub-captures and the row-start mark
+  typedef struct packed {
+    logic             first;
+    logic [3:0][11:0] difference;
+  } entry_t;
 
-  logic [3:0][11:0]    difference;
-  logic [3:0][11:0]    product_low;
-  logic [3:0][19:0]    product_high;
-  logic [2:1][10:0]    x;
-  logic [2:1][10:0]    y;
+  logic             unit_clk;
+  logic             value_clk;
+  logic             row_clk;
+  logic [3:1]       valid;
+  logic [3:0]       side;
 
+  logic             first;
+  entry_t           write_entry;
+  entry_t           read_entry;
+  entry_t           entry [2];
+  logic [10:0]      start_row [2];
+
+  // The gate also opens during reset, because a simulation that starts with the reset low
+  // applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (in_valid || (|valid)),
+    .enable    (in_valid || (|valid) || !rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -38,54 +47,122 @@ module lfm_normalizer (
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
+      side  <= '0;
     end else begin
       valid <= {valid[2:1], in_valid};
+      side  <= ~side;
     end
   end
 
   assign norm_valid = valid[3];
 
-  assign stage_enable = {valid[2:1], in_valid};
-
-  for (genvar stage = 1; stage <= 3; stage++) begin : g_stage_gate
-    lfm_clock_gate u_gate (
-      .clk       (unit_clk),
-      .enable    (stage_enable[stage]),
-      .test_mode (test_mode),
-      .gated_clk (stage_clk[stage])
-    );
-  end
-
   // black level
-  always_ff @(posedge stage_clk[1]) begin
+  assign first = in_x == '0;
+
+  always_comb begin
+    write_entry.first = first;
     for (int capture = 0; capture < 4; capture++) begin
       if (in_data[12 * capture +: 12] > black[12 * capture +: 12]) begin
-        difference[capture] <= in_data[12 * capture +: 12] - black[12 * capture +: 12];
+        write_entry.difference[capture] = in_data[12 * capture +: 12] - black[12 * capture +: 12];
       end else begin
-        difference[capture] <= '0;
+        write_entry.difference[capture] = '0;
       end
     end
-    x[1] <= in_x;
-    y[1] <= in_y;
   end
 
-  // exposure ratio, two partial products, low product seen from bit 8
-  always_ff @(posedge stage_clk[2]) begin
-    for (int capture = 0; capture < 4; capture++) begin
-      product_low[capture]  <= 12'((20'(difference[capture]) * 20'(ratio[16 * capture +: 8])) >> 8);
-      product_high[capture] <= 20'(difference[capture]) * 20'(ratio[16 * capture + 8 +: 8]);
+  // Stages 1 and 2 share two entries written in turn, so each pixel is stored once. The side
+  // flips every open clock, and the unit gate stays open while a pixel is in flight, so a pixel
+  // is read two clocks after its write from the entry it went to.
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic        load;
+    logic        entry_clk;
+    logic        start_clk;
+    entry_t      data;
+    logic [10:0] y;
+
+    assign load = in_valid && (side[0] == 1'(i));
+
+    lfm_clock_gate u_entry_gate (
+      .clk       (unit_clk),
+      .enable    (load),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    lfm_clock_gate u_start_gate (
+      .clk       (unit_clk),
+      .enable    (load && first),
+      .test_mode (test_mode),
+      .gated_clk (start_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= write_entry;
     end
-    x[2] <= x[1];
-    y[2] <= y[1];
+
+    always_ff @(posedge start_clk) begin
+      y <= in_y;
+    end
+
+    assign entry[i]     = data;
+    assign start_row[i] = y;
   end
 
+  // The read select is held once per sub-capture, because together its loads would need a deep
+  // buffer tree ahead of the multipliers.
+  always_comb begin
+    read_entry.first = entry[side[0]].first;
+    for (int capture = 0; capture < 4; capture++) begin
+      read_entry.difference[capture] = entry[side[capture]].difference[capture];
+    end
+  end
+
+  // exposure ratio
   // the product is below 2^28, so the value never saturates
-  always_ff @(posedge stage_clk[3]) begin
+  lfm_clock_gate u_value_gate (
+    .clk       (unit_clk),
+    .enable    (valid[2]),
+    .test_mode (test_mode),
+    .gated_clk (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
     for (int capture = 0; capture < 4; capture++) begin
-      norm_value[20 * capture +: 20] <= 20'(product_low[capture]) + product_high[capture];
+      norm_value[20 * capture +: 20] <= 20'((28'(read_entry.difference[capture]) * 28'(ratio[16 * capture +: 16])) >> 8);
     end
-    norm_x <= x[2];
-    norm_y <= y[2];
   end
+
+  // The column of an accepted pixel is zero or one more than that of the pixel before, so it is
+  // counted here instead of being carried. The row changes only with column zero.
+  always_ff @(posedge value_clk) begin
+    if (read_entry.first) begin
+      norm_x <= '0;
+    end else begin
+      norm_x <= norm_x + 11'd1;
+    end
+  end
+
+  lfm_clock_gate u_row_gate (
+    .clk       (unit_clk),
+    .enable    (valid[2] && read_entry.first),
+    .test_mode (test_mode),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    norm_y <= start_row[side[0]];
+  end
+
+  // the column count relies on the input order
+  logic [10:0] column_q;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      column_q <= in_x;
+    end
+  end
+
+  column_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+    (in_valid && !first) |-> (in_x == column_q + 11'd1));
 
 endmodule

@@ -1,7 +1,7 @@
 module lfm_output #(
   parameter  int WINDOW_WIDTH = 5,
   localparam int HALF         = (WINDOW_WIDTH - 1) / 2,
-  localparam int BALANCE      = 9 - HALF
+  localparam int DEPTH        = 26 - HALF
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,38 +25,49 @@ module lfm_output #(
   output logic        frame_done
 );
 
-  // bypass entry: frame start, line end, frame end, confidence, flag, value
-  localparam int ENTRY_BITS = 27;
+  // gain match latency
+  localparam int MATCH = 16;
 
-  // clocks from the last window pixel until the port register has cleared
-  localparam logic [4:0] DRAIN = 5'(BALANCE + 18);
+  // The write entry and the gain entry are DEPTH - MATCH apart or more, so with banks of five they
+  // never share a bank.
+  localparam int BANK  = 5;
+  localparam int BANKS = (DEPTH + BANK - 1) / BANK;
 
-  logic                             unit_clk;
-  logic [4:0]                       drain_count;
-  logic [3:0]                       write_pointer;
-  logic [ENTRY_BITS-1:0]            write_entry;
-  logic [15:0]                      entry_valid;
-  logic [15:0][ENTRY_BITS-1:0]      entry_data;
+  localparam logic [4:0] LAST  = 5'(DEPTH - 1);
+  localparam logic [4:0] DRAIN = 5'(DEPTH + 1);
 
-  logic                             read_valid;
-  logic [ENTRY_BITS-1:0]            read_entry;
-  logic                             read_flag;
+  typedef struct packed {
+    logic       frame_start;
+    logic       line_end;
+    logic       frame_end;
+    logic [2:0] confidence;
+    logic       flag;
+  } control_t;
 
-  logic [BALANCE:1]                 balance_valid;
-  logic [BALANCE:1]                 balance_enable;
-  logic [BALANCE:1]                 balance_clk;
-  logic [BALANCE:0][ENTRY_BITS-1:0] balance_data;
+  logic                   unit_clk;
+  logic                   port_clk;
+  logic [4:0]             drain_count;
+  logic [4:0]             pointer;
 
-  logic                             format_valid;
-  logic                             format_clk;
-  logic [23:0]                      format_word;
-  logic                             format_user;
-  logic                             format_last;
-  logic                             format_frame_end;
-  logic                             port_clk;
+  logic [DEPTH-1:0]       write_hit;
+  logic [DEPTH-1:0]       gain_hit;
+  logic [BANKS-1:0]       write_bank;
+  logic [BANKS-1:0]       gain_bank;
+  control_t               write_control;
+  logic [BANKS-1:0]       bank_valid;
+  control_t [BANKS-1:0]   bank_control;
+  logic [BANKS-1:0][19:0] bank_value;
 
-  // The unit, entry and port gates also open during reset, because a simulation that starts with
-  // the reset low applies the asynchronous reset only at a clock edge.
+  logic [DEPTH-1:0]       entry_valid;
+  logic [DEPTH-1:0]       entry_flag;
+  control_t [DEPTH-1:0]   entry_control;
+  logic [DEPTH-1:0][19:0] entry_value;
+  logic                   read_valid;
+  control_t               read_control;
+  logic [19:0]            read_value;
+
+  // The unit and port gates and the entry gates also open during reset, because a simulation that
+  // starts with the reset low applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
     .enable    (win_valid || (drain_count != '0) || !rst_n),
@@ -74,103 +85,120 @@ module lfm_output #(
     end
   end
 
-  // equal-length bypass, one entry written every open clock
+  // equal-length delay, one entry written every open clock and read DEPTH clocks later
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
+      pointer <= '0;
+    end else if (pointer == LAST) begin
+      pointer <= '0;
     end else begin
-      write_pointer <= write_pointer + 4'd1;
+      pointer <= pointer + 5'd1;
     end
   end
 
-  assign write_entry = {win_frame_start, win_line_end, win_frame_end, win_centre[31:29], win_centre[20:0]};
+  always_comb begin
+    write_bank = '0;
+    gain_bank  = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      write_hit[i]         = pointer == 5'(i);
+      gain_hit[i]          = pointer == 5'((i + MATCH) % DEPTH);
+      write_bank[i / BANK] = write_bank[i / BANK] || write_hit[i];
+      gain_bank[i / BANK]  = gain_bank[i / BANK] || gain_hit[i];
+    end
+  end
 
-  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
-    logic entry_clk;
-    logic valid_bit;
-    logic [ENTRY_BITS-1:0] data;
+  // write data reaches only the banks being written, which keeps the other entries' inputs quiet
+  assign write_control = '{
+    frame_start: win_frame_start,
+    line_end:    win_line_end,
+    frame_end:   win_frame_end,
+    confidence:  win_centre[31:29],
+    flag:        win_centre[20]
+  };
 
-    lfm_clock_gate u_gate (
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_valid[b]   = write_bank[b] && win_valid;
+      bank_control[b] = write_bank[b] ? write_control : '0;
+      if (gain_bank[b]) begin
+        bank_value[b] = gain_value;
+      end else if (write_bank[b]) begin
+        bank_value[b] = win_centre[19:0];
+      end else begin
+        bank_value[b] = '0;
+      end
+    end
+  end
+
+  // The control part of an entry is written in every open clock. Its value part takes the window
+  // value of an unflagged pixel, or the matched gain of a flagged one MATCH clocks later.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        control_clk;
+    logic        value_clk;
+    logic        valid;
+    control_t    control;
+    logic [19:0] value;
+
+    lfm_clock_gate u_control_gate (
       .clk       (unit_clk),
-      .enable    ((write_pointer == 4'(entry)) || !rst_n),
+      .enable    (write_hit[entry] || !rst_n),
       .test_mode (test_mode),
-      .gated_clk (entry_clk)
+      .gated_clk (control_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge rst_n) begin
+    lfm_clock_gate u_value_gate (
+      .clk       (unit_clk),
+      .enable    ((write_hit[entry] && win_valid && !win_centre[20]) || (gain_hit[entry] && gain_valid)),
+      .test_mode (test_mode),
+      .gated_clk (value_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
-        valid_bit <= 1'b0;
+        valid <= 1'b0;
       end else begin
-        valid_bit <= win_valid;
+        valid <= bank_valid[entry / BANK];
       end
     end
 
-    always_ff @(posedge entry_clk) begin
-      data <= write_entry;
+    always_ff @(posedge control_clk) begin
+      control <= bank_control[entry / BANK];
     end
 
-    assign entry_valid[entry] = valid_bit;
-    assign entry_data[entry]  = data;
+    always_ff @(posedge value_clk) begin
+      value <= bank_value[entry / BANK];
+    end
+
+    assign entry_valid[entry]   = valid;
+    assign entry_control[entry] = control;
+    assign entry_flag[entry]    = control.flag;
+    assign entry_value[entry]   = value;
   end
 
   // the oldest entry is read in the clock it is overwritten
-  assign read_valid = entry_valid[write_pointer];
-  assign read_entry = entry_data[write_pointer];
-  assign read_flag  = read_entry[20];
-
-  // balance stages, the first one takes the matched gain
-  assign balance_enable = BALANCE'({balance_valid, read_valid});
-
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      balance_valid <= '0;
-      format_valid  <= 1'b0;
-      m_axis_tvalid <= 1'b0;
-    end else begin
-      balance_valid <= balance_enable;
-      format_valid  <= balance_valid[BALANCE];
-      m_axis_tvalid <= format_valid;
+  always_comb begin
+    read_valid   = 1'b0;
+    read_control = '0;
+    read_value   = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_valid   = read_valid || (write_hit[i] && entry_valid[i]);
+      read_control = read_control | (write_hit[i] ? entry_control[i] : '0);
+      read_value   = read_value | (write_hit[i] ? entry_value[i] : '0);
     end
-  end
-
-  assign balance_data[0] = read_flag ? {read_entry[26:20], gain_value} : read_entry;
-
-  for (genvar stage = 1; stage <= BALANCE; stage++) begin : g_balance
-    logic [ENTRY_BITS-1:0] data;
-
-    lfm_clock_gate u_gate (
-      .clk       (unit_clk),
-      .enable    (balance_enable[stage]),
-      .test_mode (test_mode),
-      .gated_clk (balance_clk[stage])
-    );
-
-    always_ff @(posedge balance_clk[stage]) begin
-      data <= balance_data[stage - 1];
-    end
-
-    assign balance_data[stage] = data;
-  end
-
-  // format
-  lfm_clock_gate u_format_gate (
-    .clk       (unit_clk),
-    .enable    (balance_valid[BALANCE]),
-    .test_mode (test_mode),
-    .gated_clk (format_clk)
-  );
-
-  always_ff @(posedge format_clk) begin
-    format_user      <= balance_data[BALANCE][26];
-    format_last      <= balance_data[BALANCE][25];
-    format_frame_end <= balance_data[BALANCE][24];
-    format_word      <= balance_data[BALANCE][23:0];
   end
 
   // port register, zero while not valid
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+    end else begin
+      m_axis_tvalid <= read_valid;
+    end
+  end
+
   lfm_clock_gate u_port_gate (
     .clk       (unit_clk),
-    .enable    (format_valid || m_axis_tvalid || !rst_n),
+    .enable    (read_valid || m_axis_tvalid || !rst_n),
     .test_mode (test_mode),
     .gated_clk (port_clk)
   );
@@ -181,11 +209,11 @@ module lfm_output #(
       m_axis_tuser <= 1'b0;
       m_axis_tlast <= 1'b0;
       frame_done   <= 1'b0;
-    end else if (format_valid) begin
-      m_axis_tdata <= format_word;
-      m_axis_tuser <= format_user;
-      m_axis_tlast <= format_last;
-      frame_done   <= format_frame_end;
+    end else if (read_valid) begin
+      m_axis_tdata <= {read_control.confidence, read_control.flag, read_value};
+      m_axis_tuser <= read_control.frame_start;
+      m_axis_tlast <= read_control.line_end;
+      frame_done   <= read_control.frame_end;
     end else begin
       m_axis_tdata <= '0;
       m_axis_tuser <= 1'b0;
@@ -194,6 +222,11 @@ module lfm_output #(
     end
   end
 
-  matched_gain_present : assert property (@(posedge clk) disable iff (!rst_n) (read_valid && read_flag) |-> gain_valid);
+  // every flagged entry takes a matched gain, and only those
+  logic gain_flagged;
+
+  assign gain_flagged = (gain_hit & entry_valid & entry_flag) != '0;
+
+  matched_gain_present : assert property (@(posedge clk) disable iff (!rst_n) gain_valid == gain_flagged);
 
 endmodule

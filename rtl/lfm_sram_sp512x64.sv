@@ -1,6 +1,7 @@
 module lfm_sram_sp512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        men,
   input  logic        wen,
@@ -18,6 +19,12 @@ module lfm_sram_sp512x64 (
   output logic [63:0] dout
 );
 
+  logic        macro_clk;
+  logic        access_clk;
+  logic        write_clk;
+  logic        bist_clk;
+  logic        dout_clk;
+
   logic        men_q;
   logic        wen_q;
   logic        ren_q;
@@ -31,38 +38,69 @@ module lfm_sram_sp512x64 (
   logic        read_done_q;
   logic [63:0] macro_dout;
 
-  // macro input registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The macro and its enables are clocked from a request until its read data is captured. The
+  // gate also opens during reset, because a simulation that starts with the reset low applies the
+  // asynchronous reset only at a clock edge.
+  lfm_clock_gate u_macro_gate (
+    .clk       (clk),
+    .enable    (men || bist_men || men_q || bist_men_q || read_done_q || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (macro_clk)
+  );
+
+  always_ff @(posedge macro_clk or negedge rst_n) begin
     if (!rst_n) begin
       men_q      <= 1'b0;
-      wen_q      <= 1'b0;
-      ren_q      <= 1'b0;
       bist_men_q <= 1'b0;
-      bist_wen_q <= 1'b0;
-      bist_ren_q <= 1'b0;
     end else begin
       men_q      <= men;
-      wen_q      <= wen;
-      ren_q      <= ren;
       bist_men_q <= bist_men;
-      bist_wen_q <= bist_wen;
-      bist_ren_q <= bist_ren;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (men) begin
-      addr_q <= addr;
-      din_q  <= din;
-    end
-    if (bist_men) begin
-      bist_addr_q <= bist_addr;
-      bist_din_q  <= bist_din;
-    end
+  // macro inputs, each group clocked only when it loads
+  lfm_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (men),
+    .test_mode (test_mode),
+    .gated_clk (access_clk)
+  );
+
+  lfm_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (men && wen),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  lfm_clock_gate u_bist_gate (
+    .clk       (clk),
+    .enable    (bist_men),
+    .test_mode (test_mode),
+    .gated_clk (bist_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    wen_q  <= wen;
+    ren_q  <= ren;
+    addr_q <= addr;
+  end
+
+  // The write data is shared by all line-buffer SRAMs and changes with every other pixel. It passes
+  // only for a write of this SRAM, which keeps the register inputs quiet otherwise.
+  always_ff @(posedge write_clk) begin
+    din_q <= (men && wen) ? din : '0;
+  end
+
+  always_ff @(posedge bist_clk) begin
+    bist_wen_q  <= bist_wen;
+    bist_ren_q  <= bist_ren;
+    bist_addr_q <= bist_addr;
+    bist_din_q  <= bist_din;
   end
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (men_q),
     .A_WEN       (wen_q),
     .A_REN       (ren_q),
@@ -71,7 +109,7 @@ module lfm_sram_sp512x64 (
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
     .A_BM        ({64{1'b1}}),
-    .A_BIST_CLK  (clk),
+    .A_BIST_CLK  (macro_clk),
     .A_BIST_EN   (bist_enable),
     .A_BIST_MEN  (bist_men_q),
     .A_BIST_WEN  (bist_wen_q),
@@ -82,7 +120,7 @@ module lfm_sram_sp512x64 (
   );
 
   // read capture, shared by function and bist
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge macro_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done_q <= 1'b0;
     end else begin
@@ -90,10 +128,15 @@ module lfm_sram_sp512x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done_q) begin
-      dout <= macro_dout;
-    end
+  lfm_clock_gate u_dout_gate (
+    .clk       (clk),
+    .enable    (read_done_q),
+    .test_mode (test_mode),
+    .gated_clk (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
+    dout <= macro_dout;
   end
 
   // the datasheet forbids any access in the clock before and after A_BIST_EN changes
@@ -110,7 +153,9 @@ module lfm_sram_sp512x64 (
     end
   end
 
+  /* verilator lint_off SYNCASYNCNET */
   bist_switch_quiet : assert property (@(posedge clk) disable iff (!rst_n)
     (bist_enable != bist_enable_q) |-> (quiet_q && !men_q && !bist_men_q));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -1,6 +1,7 @@
 module lfm_sram_tp512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        read_men,
   input  logic [8:0]  read_addr,
@@ -18,6 +19,12 @@ module lfm_sram_tp512x32 (
   output logic [31:0] dout
 );
 
+  logic        macro_clk;
+  logic        read_clk;
+  logic        write_clk;
+  logic        bist_clk;
+  logic        dout_clk;
+
   logic        read_men_q;
   logic [8:0]  read_addr_q;
   logic        write_men_q;
@@ -30,42 +37,73 @@ module lfm_sram_tp512x32 (
   logic [31:0] bist_din_q;
   logic        read_done_q;
   logic [31:0] macro_dout_a;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] macro_dout_b;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // macro input registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The macro and its enables are clocked from a request until its read data is captured. The
+  // gate also opens during reset, because a simulation that starts with the reset low applies the
+  // asynchronous reset only at a clock edge.
+  lfm_clock_gate u_macro_gate (
+    .clk       (clk),
+    .enable    (read_men || write_men || bist_men || read_men_q || write_men_q || bist_men_q || read_done_q || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (macro_clk)
+  );
+
+  always_ff @(posedge macro_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_men_q  <= 1'b0;
       write_men_q <= 1'b0;
       bist_men_q  <= 1'b0;
-      bist_wen_q  <= 1'b0;
-      bist_ren_q  <= 1'b0;
     end else begin
       read_men_q  <= read_men;
       write_men_q <= write_men;
       bist_men_q  <= bist_men;
-      bist_wen_q  <= bist_wen;
-      bist_ren_q  <= bist_ren;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_men) begin
-      read_addr_q <= read_addr;
-    end
-    if (write_men) begin
-      write_addr_q <= write_addr;
-      write_data_q <= write_data;
-    end
-    if (bist_men) begin
-      bist_addr_q <= bist_addr;
-      bist_din_q  <= bist_din;
-    end
+  // macro inputs, each group clocked only when it loads
+  lfm_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_men),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  lfm_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_men),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  lfm_clock_gate u_bist_gate (
+    .clk       (clk),
+    .enable    (bist_men),
+    .test_mode (test_mode),
+    .gated_clk (bist_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_addr_q <= read_addr;
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_addr_q <= write_addr;
+    write_data_q <= write_data;
+  end
+
+  always_ff @(posedge bist_clk) begin
+    bist_wen_q  <= bist_wen;
+    bist_ren_q  <= bist_ren;
+    bist_addr_q <= bist_addr;
+    bist_din_q  <= bist_din;
   end
 
   // port a reads, port b writes, bist uses port a
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (read_men_q),
     .A_WEN       (1'b0),
     .A_REN       (1'b1),
@@ -74,7 +112,7 @@ module lfm_sram_tp512x32 (
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout_a),
     .A_BM        ({32{1'b1}}),
-    .A_BIST_CLK  (clk),
+    .A_BIST_CLK  (macro_clk),
     .A_BIST_EN   (bist_enable),
     .A_BIST_MEN  (bist_men_q),
     .A_BIST_WEN  (bist_wen_q),
@@ -82,7 +120,7 @@ module lfm_sram_tp512x32 (
     .A_BIST_ADDR (bist_addr_q),
     .A_BIST_DIN  (bist_din_q),
     .A_BIST_BM   ({32{1'b1}}),
-    .B_CLK       (clk),
+    .B_CLK       (macro_clk),
     .B_MEN       (write_men_q),
     .B_WEN       (1'b1),
     .B_REN       (1'b0),
@@ -91,7 +129,7 @@ module lfm_sram_tp512x32 (
     .B_DLY       (1'b1),
     .B_DOUT      (macro_dout_b),
     .B_BM        ({32{1'b1}}),
-    .B_BIST_CLK  (clk),
+    .B_BIST_CLK  (macro_clk),
     .B_BIST_EN   (1'b0),
     .B_BIST_MEN  (1'b0),
     .B_BIST_WEN  (1'b0),
@@ -102,7 +140,7 @@ module lfm_sram_tp512x32 (
   );
 
   // read capture, shared by function and bist
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge macro_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done_q <= 1'b0;
     end else begin
@@ -110,10 +148,15 @@ module lfm_sram_tp512x32 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done_q) begin
-      dout <= macro_dout_a;
-    end
+  lfm_clock_gate u_dout_gate (
+    .clk       (clk),
+    .enable    (read_done_q),
+    .test_mode (test_mode),
+    .gated_clk (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
+    dout <= macro_dout_a;
   end
 
   // the datasheet forbids any access in the clock before and after A_BIST_EN changes
@@ -130,7 +173,9 @@ module lfm_sram_tp512x32 (
     end
   end
 
+  /* verilator lint_off SYNCASYNCNET */
   bist_switch_quiet : assert property (@(posedge clk) disable iff (!rst_n)
     (bist_enable != bist_enable_q) |-> (quiet_q && !read_men_q && !write_men_q && !bist_men_q));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

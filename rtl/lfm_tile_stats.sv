@@ -57,12 +57,11 @@ module lfm_tile_stats (
   logic        unit_enable;
   logic        even_clk;
   logic        odd_clk;
-  logic        pending_clk;
+  logic        control_clk;
+  logic        tile_row_clk;
   logic        issue_clk;
-  logic        delay1_clk;
-  logic        delay2_clk;
-  logic        delay3_clk;
   logic        write_clk;
+  logic        read_clk;
 
   logic        pixel_odd;
   logic        pixel_counted;
@@ -75,10 +74,6 @@ module lfm_tile_stats (
   logic [3:0]  count_base;
   logic [22:0] sum_next;
   logic [3:0]  count_next;
-  logic [22:0] even_sum;
-  logic [3:0]  even_count;
-  logic [22:0] odd_sum;
-  logic [3:0]  odd_count;
 
   logic [22:0] even_sum_q;
   logic [3:0]  even_count_q;
@@ -87,17 +82,17 @@ module lfm_tile_stats (
 
   update_t     even_update;
   update_t     odd_update;
-  update_t     pending_q;
   logic        pending_valid_q;
+  logic        pending_finish_q;
   update_t     update0_q;
-  update_t     update1_q;
-  update_t     update2_q;
-  update_t     update3_q;
   logic [3:0]  update_valid_q;
+  logic [1:0]  delay_pointer_q;
+  update_t     delay_entry [3];
+  update_t     update3;
   write_t      write_q;
   logic        write_valid_q;
-  write_t      write_next;
   logic        write_tail_q;
+  write_t      write_next;
   logic        ready_q;
   logic [7:0]  tile_row_q;
 
@@ -117,7 +112,8 @@ module lfm_tile_stats (
 
   // unit clock gate, kept open through the sram read and write latency and during bist
   // It also opens during reset, because a simulation that starts with the reset low applies the
-  // asynchronous reset only at a clock edge.
+  // asynchronous reset only at a clock edge. So do the gates below it that clock reset flops.
+  // The SRAM wrappers gate their own macros and registers below this gate.
   assign unit_enable = est_valid || pending_valid_q || (|update_valid_q) || write_valid_q || write_tail_q || ready_q
                     || stats_read_request || (|read_valid_q) || bist_active || !rst_n;
 
@@ -128,7 +124,7 @@ module lfm_tile_stats (
     .gated_clk (unit_clk)
   );
 
-  // span accumulation
+  // span accumulation, a flagged pixel leaves its channel's sums unchanged
   assign pixel_odd     = est_x[0];
   assign pixel_counted = !est_result[20];
   assign span_first    = (est_x[3:1] == 3'd0);
@@ -139,14 +135,14 @@ module lfm_tile_stats (
 
   lfm_clock_gate u_even_gate (
     .clk       (unit_clk),
-    .enable    (est_valid && !pixel_odd),
+    .enable    (est_valid && !pixel_odd && (pixel_counted || span_first)),
     .test_mode (test_mode),
     .gated_clk (even_clk)
   );
 
   lfm_clock_gate u_odd_gate (
     .clk       (unit_clk),
-    .enable    (est_valid && pixel_odd),
+    .enable    (est_valid && pixel_odd && (pixel_counted || span_first)),
     .test_mode (test_mode),
     .gated_clk (odd_clk)
   );
@@ -162,47 +158,67 @@ module lfm_tile_stats (
   end
 
   // span end, both channels of the line
+  // A span ends on an odd column, so its even sums are complete in the clock of the span end and
+  // its odd sums in the clock after, when the next span has not yet written them.
   assign span_end    = est_valid && ((est_x[3:0] == 4'd15) || (est_x == frame_width - 11'd1));
   assign row_last    = (est_y[2:0] == 3'd7) || (est_y == frame_height - 11'd1);
   assign row_finish  = (est_x == frame_width - 11'd1) && row_last;
   assign row_channel = {est_y[0] ^ cfa_phase[1], cfa_phase[0]};
-  assign even_sum    = pixel_odd ? even_sum_q : sum_next;
-  assign even_count  = pixel_odd ? even_count_q : count_next;
-  assign odd_sum     = pixel_odd ? sum_next : odd_sum_q;
-  assign odd_count   = pixel_odd ? count_next : odd_count_q;
 
   assign even_update = '{
     bank:    est_y[3],
     address: {est_x[10:4], row_channel},
     read:    (est_y[2:1] != 2'd0),
     finish:  1'b0,
-    sum:     even_sum,
-    count:   even_count
+    sum:     even_sum_q,
+    count:   even_count_q
   };
 
   assign odd_update = '{
-    bank:    est_y[3],
-    address: {est_x[10:4], row_channel[1], !row_channel[0]},
-    read:    (est_y[2:1] != 2'd0),
-    finish:  row_finish,
-    sum:     odd_sum,
-    count:   odd_count
+    bank:    update0_q.bank,
+    address: {update0_q.address[8:1], !update0_q.address[0]},
+    read:    update0_q.read,
+    finish:  pending_finish_q,
+    sum:     odd_sum_q,
+    count:   odd_count_q
   };
 
-  lfm_clock_gate u_pending_gate (
+  lfm_clock_gate u_tile_row_gate (
     .clk       (unit_clk),
-    .enable    (span_end),
+    .enable    (span_end && row_finish),
     .test_mode (test_mode),
-    .gated_clk (pending_clk)
+    .gated_clk (tile_row_clk)
   );
 
-  always_ff @(posedge pending_clk) begin
-    pending_q <= odd_update;
+  always_ff @(posedge tile_row_clk) begin
+    tile_row_q <= est_y[10:3];
   end
 
-  always_ff @(posedge pending_clk) begin
-    if (row_finish) begin
-      tile_row_q <= est_y[10:3];
+  // update control
+  lfm_clock_gate u_control_gate (
+    .clk       (unit_clk),
+    .enable    (span_end || pending_valid_q || (|update_valid_q) || write_valid_q || write_tail_q || ready_q || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid_q  <= 1'b0;
+      pending_finish_q <= 1'b0;
+      update_valid_q   <= 4'd0;
+      delay_pointer_q  <= 2'd0;
+      write_valid_q    <= 1'b0;
+      write_tail_q     <= 1'b0;
+      ready_q          <= 1'b0;
+    end else begin
+      pending_valid_q  <= span_end;
+      pending_finish_q <= span_end && row_finish;
+      update_valid_q   <= {update_valid_q[2:0], span_end || pending_valid_q};
+      delay_pointer_q  <= (delay_pointer_q == 2'd2) ? 2'd0 : delay_pointer_q + 2'd1;
+      write_valid_q    <= update_valid_q[3];
+      write_tail_q     <= write_valid_q;
+      ready_q          <= write_valid_q && write_q.finish && !bist_active;
     end
   end
 
@@ -215,60 +231,40 @@ module lfm_tile_stats (
   );
 
   always_ff @(posedge issue_clk) begin
-    update0_q <= span_end ? even_update : pending_q;
+    update0_q <= span_end ? even_update : odd_update;
   end
 
-  lfm_clock_gate u_delay1_gate (
-    .clk       (unit_clk),
-    .enable    (update_valid_q[0]),
-    .test_mode (test_mode),
-    .gated_clk (delay1_clk)
-  );
+  // The issued update waits in one of three entries written in turn. The pointer steps every
+  // clock while updates are in flight, so the entry comes round again exactly at the read data.
+  for (genvar i = 0; i < 3; i++) begin : g_delay
+    logic    entry_clk;
+    update_t entry;
 
-  lfm_clock_gate u_delay2_gate (
-    .clk       (unit_clk),
-    .enable    (update_valid_q[1]),
-    .test_mode (test_mode),
-    .gated_clk (delay2_clk)
-  );
+    lfm_clock_gate u_gate (
+      .clk       (unit_clk),
+      .enable    (update_valid_q[0] && (delay_pointer_q == 2'(i))),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
 
-  lfm_clock_gate u_delay3_gate (
-    .clk       (unit_clk),
-    .enable    (update_valid_q[2]),
-    .test_mode (test_mode),
-    .gated_clk (delay3_clk)
-  );
-
-  always_ff @(posedge delay1_clk) begin
-    update1_q <= update0_q;
-  end
-
-  always_ff @(posedge delay2_clk) begin
-    update2_q <= update1_q;
-  end
-
-  always_ff @(posedge delay3_clk) begin
-    update3_q <= update2_q;
-  end
-
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_valid_q <= 1'b0;
-      update_valid_q  <= 4'd0;
-      write_valid_q   <= 1'b0;
-      write_tail_q    <= 1'b0;
-      ready_q         <= 1'b0;
-    end else begin
-      pending_valid_q <= span_end;
-      update_valid_q  <= {update_valid_q[2:0], span_end || pending_valid_q};
-      write_valid_q   <= update_valid_q[3];
-      write_tail_q    <= write_valid_q;
-      ready_q         <= write_valid_q && write_q.finish && !bist_active;
+    always_ff @(posedge entry_clk) begin
+      entry <= update0_q;
     end
+
+    assign delay_entry[i] = entry;
   end
+
+  assign update3 = delay_entry[delay_pointer_q];
 
   // host read pipeline
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  lfm_clock_gate u_read_gate (
+    .clk       (unit_clk),
+    .enable    (stats_read_request || (|read_valid_q) || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q <= 3'd0;
       read_hit_q   <= 3'd0;
@@ -294,16 +290,16 @@ module lfm_tile_stats (
   end
 
   // entry read back, low half of the sum
-  assign entry_base = update3_q.read ? bank_dout[update3_q.bank][30:0] : 31'd0;
-  assign entry_low  = {1'b0, entry_base[12:0]} + {1'b0, update3_q.sum[12:0]};
+  assign entry_base = update3.read ? bank_dout[update3.bank][30:0] : 31'd0;
+  assign entry_low  = {1'b0, entry_base[12:0]} + {1'b0, update3.sum[12:0]};
 
   assign write_next = '{
-    bank:      update3_q.bank,
-    address:   update3_q.address,
-    finish:    update3_q.finish,
-    count:     entry_base[30:25] + {2'd0, update3_q.count},
+    bank:      update3.bank,
+    address:   update3.address,
+    finish:    update3.finish,
+    count:     entry_base[30:25] + {2'd0, update3.count},
     high_base: entry_base[24:13],
-    high_sum:  update3_q.sum[22:13],
+    high_sum:  update3.sum[22:13],
     carry:     entry_low[13],
     low:       entry_low[12:0]
   };
@@ -325,6 +321,7 @@ module lfm_tile_stats (
   lfm_sram_tp512x32 u_ts0 (
     .clk         (unit_clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .read_men    (read_men[0]),
     .read_addr   (read_address[0]),
     .write_men   (write_men[0]),
@@ -342,6 +339,7 @@ module lfm_tile_stats (
   lfm_sram_tp512x32 u_ts1 (
     .clk         (unit_clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .read_men    (read_men[1]),
     .read_addr   (read_address[1]),
     .write_men   (write_men[1]),

@@ -20,7 +20,9 @@ module lfm_window #(
   input  logic [1:0]              lower_source,
 
   input  logic                    neighbor_write,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0]            line_stream,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [20:0]             lower_result,
 
   output logic [31:0]             win_centre,
@@ -31,54 +33,59 @@ module lfm_window #(
   localparam logic [1:0] SOURCE_UPPER  = 2'd0;
   localparam logic [1:0] SOURCE_CENTRE = 2'd1;
 
-  localparam int DELAY = 5;
-  localparam int MID   = REACH / 2;
+  localparam int MID = REACH / 2;
 
-  localparam logic [11:0] OUTPUT_LEAD = 12'(HALF + 10);
-  localparam logic [6:0]  SLOT_BASE   = 7'(2 * WINDOW_WIDTH - HALF);
-  localparam logic [6:0]  RING        = 7'(WINDOW_WIDTH);
-  localparam logic [6:0]  RING_TWICE  = 7'(2 * WINDOW_WIDTH);
+  // The centre row is read five clocks ahead of its window column, so that its flags can select
+  // the neighbor reads. One ring holds both that lead and the centre row's window columns.
+  localparam int LEAD    = 5;
+  localparam int SLOTS   = HALF + REACH + 1;
+  localparam int ENTRIES = SLOTS + LEAD;
+
+  localparam int CENTRE_BITS = (ENTRIES > 8) ? 4 : 3;
+  localparam int SLOT_BITS   = (SLOTS > 8) ? 4 : (SLOTS > 4) ? 3 : (SLOTS > 2) ? 2 : 1;
+
+  localparam logic [11:0]            OUTPUT_LEAD = 12'(HALF + 10);
+  localparam logic [CENTRE_BITS-1:0] CENTRE_LAST = CENTRE_BITS'(ENTRIES - 1);
+  localparam logic [SLOT_BITS-1:0]   SLOT_LAST   = SLOT_BITS'(SLOTS - 1);
+  localparam logic [5:0]             CENTRE_BASE = 6'(REACH + 1);
+  localparam logic [5:0]             SLOT_BASE   = 6'(SLOTS - HALF);
 
   logic                    unit_clk;
+  logic                    select_clk;
 
   logic                    centre_write;
   logic                    column_write;
-  logic [2:0]              delay_pointer;
-  logic [3:0]              slot_pointer;
-
-  logic [31:0]             delay_entry  [DELAY];
-  logic [31:0]             centre_ring  [WINDOW_WIDTH];
-  logic [20:0]             upper_ring   [WINDOW_WIDTH];
-  logic [20:0]             lower_ring   [WINDOW_WIDTH];
-  logic [WINDOW_WIDTH-1:0] tap_select   [TAPS];
-
-  logic [DELAY-1:0]        delay_clk;
-  logic [WINDOW_WIDTH-1:0] centre_clk;
-  logic [WINDOW_WIDTH-1:0] upper_clk;
-  logic [WINDOW_WIDTH-1:0] lower_clk;
+  logic [CENTRE_BITS-1:0]  centre_pointer;
+  logic [SLOT_BITS-1:0]    slot_pointer;
+  logic [ENTRIES-1:0]      centre_hit;
 
   logic [1:0]              centre_line;
-  logic [31:0]             centre_stream;
-  logic [20:0]             upper_stream;
-  logic [31:0]             delay_out;
+  logic [23:0]             centre_stream;
+  logic                    upper_load;
+  logic                    lower_load;
+  logic [20:0]             upper_data;
+  logic [20:0]             lower_data;
+
+  logic [23:0]             centre_ring  [ENTRIES];
+  logic [20:0]             upper_ring   [SLOTS];
+  logic [20:0]             lower_ring   [SLOTS];
+
   logic [11:0]             width;
   logic [11:0]             left_gap;
   logic [11:0]             right_gap;
   logic                    left_near;
   logic                    right_near;
-  logic [6:0]              tap_offset   [TAPS];
-  logic [6:0]              tap_slot     [TAPS];
+  logic [5:0]              tap_offset   [TAPS];
+  logic [5:0]              centre_index [TAPS];
+  logic [5:0]              slot_index   [TAPS];
 
-  logic [WINDOW_WIDTH-1:0] centre_next;
-  logic [WINDOW_WIDTH-1:0] centre_select;
-  logic [WINDOW_WIDTH-1:0] centre_flags;
+  logic [23:0]             centre;
   logic                    flag_next;
-  logic                    select_clk;
-  logic [20:0]             centre_tap   [TAPS];
-  logic [20:0]             upper_tap    [TAPS];
-  logic [20:0]             lower_tap    [TAPS];
-  logic [20:0]             above        [TAPS];
-  logic [20:0]             below        [TAPS];
+  logic [20:0]             centre_tap    [TAPS];
+  logic [20:0]             upper_tap     [TAPS];
+  logic [20:0]             lower_tap     [TAPS];
+  logic [20:0]             above         [TAPS];
+  logic [20:0]             below         [TAPS];
 
   // The gate also opens during reset, because a simulation that starts with the reset low
   // applies the asynchronous reset only at a clock edge.
@@ -95,95 +102,103 @@ module lfm_window #(
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      centre_write  <= 1'b0;
-      column_write  <= 1'b0;
-      delay_pointer <= 3'd0;
-      slot_pointer  <= 4'd0;
+      centre_write   <= 1'b0;
+      column_write   <= 1'b0;
+      centre_pointer <= '0;
+      slot_pointer   <= '0;
     end else begin
-      centre_write  <= row_run && (row_phase >= 12'd4) && (row_phase <= width + 12'd3);
-      column_write  <= row_run && (row_phase >= 12'd9) && (row_phase <= width + 12'd8);
-      delay_pointer <= (delay_pointer == 3'(DELAY - 1)) ? 3'd0 : delay_pointer + 3'd1;
-      slot_pointer  <= (slot_pointer == 4'(WINDOW_WIDTH - 1)) ? 4'd0 : slot_pointer + 4'd1;
+      centre_write   <= row_run && (row_phase >= 12'd4) && (row_phase <= width + 12'd3);
+      column_write   <= row_run && (row_phase >= 12'd9) && (row_phase <= width + 12'd8);
+      centre_pointer <= (centre_pointer == CENTRE_LAST) ? '0 : centre_pointer + 1'b1;
+      slot_pointer   <= (slot_pointer == SLOT_LAST) ? '0 : slot_pointer + 1'b1;
     end
   end
 
-  // line selection
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      centre_hit[i] = centre_pointer == CENTRE_BITS'(i);
+    end
+  end
+
+  // line selection, the margin bits below the confidence are not carried
   assign centre_line   = row_line + 2'd2;
-  assign centre_stream = line_stream[32*centre_line +: 32];
-  assign upper_stream  = line_stream[32*row_line +: 21];
+  assign centre_stream = {line_stream[32*centre_line+29 +: 3], line_stream[32*centre_line +: 21]};
 
-  // centre row delay
-  // the centre row is read early so that its flags can select the neighbor reads, and waits here
-  // five clocks for its window column
-  generate
-    for (genvar i = 0; i < DELAY; i++) begin : g_delay
-      lfm_clock_gate u_gate (
-        .clk       (unit_clk),
-        .enable    (centre_write && (delay_pointer == 3'(i))),
-        .test_mode (test_mode),
-        .gated_clk (delay_clk[i])
-      );
+  // centre ring, one entry written a clock
+  // the stream reaches only the entry being written, which keeps the other entries' inputs quiet
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_centre
+    logic        load;
+    logic        entry_clk;
+    logic [23:0] entry;
 
-      logic [31:0] entry;
+    assign load = centre_write && centre_hit[i];
 
-      always_ff @(posedge delay_clk[i]) begin
-        entry <= centre_stream;
-      end
+    lfm_clock_gate u_gate (
+      .clk       (unit_clk),
+      .enable    (load),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
 
-      assign delay_entry[i] = entry;
+    always_ff @(posedge entry_clk) begin
+      entry <= load ? centre_stream : '0;
     end
-  endgenerate
 
-  assign delay_out = delay_entry[delay_pointer];
+    assign centre_ring[i] = entry;
+  end
 
-  // column registers, one slot written a clock
-  generate
-    for (genvar i = 0; i < WINDOW_WIDTH; i++) begin : g_slot
-      lfm_clock_gate u_centre_gate (
-        .clk       (unit_clk),
-        .enable    (column_write && (slot_pointer == 4'(i))),
-        .test_mode (test_mode),
-        .gated_clk (centre_clk[i])
-      );
+  // neighbor rows, written only for the columns a flagged centre needs
+  // their data is held at zero otherwise, which keeps the slot inputs quiet
+  assign upper_load = column_write && neighbor_write && row_upper;
+  assign lower_load = column_write && neighbor_write && row_lower;
+  assign upper_data = upper_load ? line_stream[32*row_line +: 21] : '0;
+  assign lower_data = lower_load ? lower_result : '0;
 
-      lfm_clock_gate u_upper_gate (
-        .clk       (unit_clk),
-        .enable    (column_write && neighbor_write && row_upper && (slot_pointer == 4'(i))),
-        .test_mode (test_mode),
-        .gated_clk (upper_clk[i])
-      );
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic        upper_clk;
+    logic        lower_clk;
+    logic [20:0] upper_value;
+    logic [20:0] lower_value;
 
-      lfm_clock_gate u_lower_gate (
-        .clk       (unit_clk),
-        .enable    (column_write && neighbor_write && row_lower && (slot_pointer == 4'(i))),
-        .test_mode (test_mode),
-        .gated_clk (lower_clk[i])
-      );
+    lfm_clock_gate u_upper_gate (
+      .clk       (unit_clk),
+      .enable    (upper_load && (slot_pointer == SLOT_BITS'(i))),
+      .test_mode (test_mode),
+      .gated_clk (upper_clk)
+    );
 
-      logic [31:0] centre_value;
-      logic [20:0] upper_value;
-      logic [20:0] lower_value;
+    lfm_clock_gate u_lower_gate (
+      .clk       (unit_clk),
+      .enable    (lower_load && (slot_pointer == SLOT_BITS'(i))),
+      .test_mode (test_mode),
+      .gated_clk (lower_clk)
+    );
 
-      always_ff @(posedge centre_clk[i]) begin
-        centre_value <= delay_out;
-      end
-
-      always_ff @(posedge upper_clk[i]) begin
-        upper_value <= upper_stream;
-      end
-
-      always_ff @(posedge lower_clk[i]) begin
-        lower_value <= lower_result;
-      end
-
-      assign centre_ring[i]  = centre_value;
-      assign centre_flags[i] = centre_value[20];
-      assign upper_ring[i]  = upper_value;
-      assign lower_ring[i]  = lower_value;
+    always_ff @(posedge upper_clk) begin
+      upper_value <= upper_data;
     end
-  endgenerate
 
-  // tap slots for the next centre, mirrored at the left and right edges
+    always_ff @(posedge lower_clk) begin
+      lower_value <= lower_data;
+    end
+
+    assign upper_ring[i] = upper_value;
+    assign lower_ring[i] = lower_value;
+  end
+
+  // centre, the entry written SLOTS + LEAD - REACH clocks ago
+  always_comb begin
+    centre    = '0;
+    flag_next = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      centre    = centre | ({24{centre_hit[(i + ENTRIES - REACH) % ENTRIES]}} & centre_ring[i]);
+      flag_next = flag_next || (centre_hit[(i + ENTRIES - REACH - 1) % ENTRIES] && centre_ring[i][20]);
+    end
+  end
+
+  assign win_centre = {centre[23:21], 8'd0, centre[20:0]};
+
+  // tap positions for the next centre, mirrored at the left and right edges
   assign left_gap   = row_phase - OUTPUT_LEAD;
   assign right_gap  = width + OUTPUT_LEAD - 12'd1 - row_phase;
   assign left_near  = left_gap[11:2] == 10'd0;
@@ -191,35 +206,24 @@ module lfm_window #(
 
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
-      tap_offset[k] = 7'(2 * k - REACH);
-      if ((2 * k < REACH) && left_near && ({5'd0, left_gap[1:0]} < 7'(REACH - 2 * k))) begin
-        tap_offset[k] = -{4'd0, left_gap[1:0], 1'b0} - 7'(2 * k - REACH);
-      end else if ((2 * k > REACH) && right_near && ({5'd0, right_gap[1:0]} < 7'(2 * k - REACH))) begin
-        tap_offset[k] = {4'd0, right_gap[1:0], 1'b0} - 7'(2 * k - REACH);
+      tap_offset[k] = 6'(2 * k - REACH);
+      if ((2 * k < REACH) && left_near && ({4'd0, left_gap[1:0]} < 6'(REACH - 2 * k))) begin
+        tap_offset[k] = -{3'd0, left_gap[1:0], 1'b0} - 6'(2 * k - REACH);
+      end else if ((2 * k > REACH) && right_near && ({4'd0, right_gap[1:0]} < 6'(2 * k - REACH))) begin
+        tap_offset[k] = {3'd0, right_gap[1:0], 1'b0} - 6'(2 * k - REACH);
       end
-      tap_slot[k] = {3'd0, slot_pointer} + SLOT_BASE + tap_offset[k];
-      if (tap_slot[k] >= RING_TWICE) begin
-        tap_slot[k] = tap_slot[k] - RING_TWICE;
+      centre_index[k] = 6'(centre_pointer) + CENTRE_BASE + tap_offset[k];
+      if (centre_index[k] >= 6'(ENTRIES)) begin
+        centre_index[k] = centre_index[k] - 6'(ENTRIES);
       end
-      if (tap_slot[k] >= RING) begin
-        tap_slot[k] = tap_slot[k] - RING;
+      slot_index[k] = 6'(slot_pointer) + SLOT_BASE + tap_offset[k];
+      if (slot_index[k] >= 6'(SLOTS)) begin
+        slot_index[k] = slot_index[k] - 6'(SLOTS);
       end
     end
   end
 
-  // the centre tap follows every pixel, the neighbor taps move only for a flagged centre
-  always_comb begin
-    for (int i = 0; i < WINDOW_WIDTH; i++) begin
-      centre_next[i] = tap_slot[MID] == 7'(i);
-    end
-  end
-
-  assign flag_next = (centre_next & centre_flags) != '0;
-
-  always_ff @(posedge unit_clk) begin
-    centre_select <= centre_next;
-  end
-
+  // the neighbor taps move only for a flagged centre, and the centre tap is the centre itself
   lfm_clock_gate u_select_gate (
     .clk       (unit_clk),
     .enable    (flag_next),
@@ -227,32 +231,49 @@ module lfm_window #(
     .gated_clk (select_clk)
   );
 
-  always_ff @(posedge select_clk) begin
-    for (int k = 0; k < TAPS; k++) begin
-      for (int i = 0; i < WINDOW_WIDTH; i++) begin
-        tap_select[k][i] <= tap_slot[k] == 7'(i);
+  for (genvar k = 0; k < TAPS; k++) begin : g_tap
+    logic [SLOTS-1:0] slot_select;
+    logic [20:0]      upper_value;
+    logic [20:0]      lower_value;
+
+    always_ff @(posedge select_clk) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        slot_select[i] <= slot_index[k] == 6'(i);
       end
     end
-  end
 
-  // tap read
-  always_comb begin
-    win_centre = 32'd0;
-    for (int i = 0; i < WINDOW_WIDTH; i++) begin
-      win_centre = win_centre | ({32{centre_select[i]}} & centre_ring[i]);
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < TAPS; k++) begin
-      centre_tap[k] = 21'd0;
-      upper_tap[k]  = 21'd0;
-      lower_tap[k]  = 21'd0;
-      for (int i = 0; i < WINDOW_WIDTH; i++) begin
-        centre_tap[k] = centre_tap[k] | ({21{tap_select[k][i]}} & centre_ring[i][20:0]);
-        upper_tap[k]  = upper_tap[k] | ({21{tap_select[k][i]}} & upper_ring[i]);
-        lower_tap[k]  = lower_tap[k] | ({21{tap_select[k][i]}} & lower_ring[i]);
+    always_comb begin
+      upper_value = '0;
+      lower_value = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        upper_value = upper_value | ({21{slot_select[i]}} & upper_ring[i]);
+        lower_value = lower_value | ({21{slot_select[i]}} & lower_ring[i]);
       end
+    end
+
+    assign upper_tap[k] = upper_value;
+    assign lower_tap[k] = lower_value;
+
+    if (k == MID) begin : g_middle
+      assign centre_tap[k] = centre[20:0];
+    end else begin : g_side
+      logic [ENTRIES-1:0] centre_select;
+      logic [20:0]        centre_value;
+
+      always_ff @(posedge select_clk) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+          centre_select[i] <= centre_index[k] == 6'(i);
+        end
+      end
+
+      always_comb begin
+        centre_value = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+          centre_value = centre_value | ({21{centre_select[i]}} & centre_ring[i][20:0]);
+        end
+      end
+
+      assign centre_tap[k] = centre_value;
     end
   end
 
@@ -279,10 +300,10 @@ module lfm_window #(
   // neighbor order: row above, centre row without the centre, row below
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
-      win_neighbor_value[20*k +: 20]                 = above[k][19:0];
-      win_neighbor_flag[k]                           = above[k][20];
-      win_neighbor_value[20*(2*TAPS-1+k) +: 20]      = below[k][19:0];
-      win_neighbor_flag[2*TAPS-1+k]                  = below[k][20];
+      win_neighbor_value[20*k +: 20]            = above[k][19:0];
+      win_neighbor_flag[k]                      = above[k][20];
+      win_neighbor_value[20*(2*TAPS-1+k) +: 20] = below[k][19:0];
+      win_neighbor_flag[2*TAPS-1+k]             = below[k][20];
     end
     for (int k = 0; k < TAPS - 1; k++) begin
       win_neighbor_value[20*(TAPS+k) +: 20] = centre_tap[(k < MID) ? k : k + 1][19:0];

@@ -19,6 +19,11 @@ SUPPLY_PINS = 5
 LOWEST_SIGNAL_LAYER = "Metal2"
 HIGHEST_SIGNAL_LAYER = "Metal5"
 NOT_COUNTED = ("sg13g2_fill_", "sg13g2_decap_")
+TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
+TIE_FANOUT = 8
+TIE_PINS_PER_CELL = 6.0
+TIE_SPAN_UM = 150.0
+TIE_SPAN_MAX_UM = 1000.0
 
 results = []
 
@@ -285,6 +290,39 @@ def check_scan():
     missed = len(flops) - len(visited)
     ok = missed == 0 and domains.count("axi") == 1 and domains.count("core") == SCAN_CHAINS - 1
     return ok, f"lengths {lengths}, domains {domains}, {missed} scan flops on no chain"
+
+
+@item("tie cells: fanout, grouping and span")
+def check_ties():
+    ties = [inst for inst in block.getInsts() if inst.getMaster().getName() in TIE_CELLS]
+    if not ties:
+        return False, "no tie cells"
+    pins = 0
+    problems = []
+    spans = []
+    for inst in ties:
+        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        net = outputs[0].getNet() if outputs else None
+        loads = [iterm for iterm in net.getITerms() if iterm.getInst() != inst] if net else []
+        ports = list(net.getBTerms()) if net else []
+        count = len(loads) + len(ports)
+        pins += count
+        if count == 0 or count > TIE_FANOUT:
+            problems.append(f"{inst.getName()} drives {count}")
+        if loads and not ports:
+            points = [iterm.getAvgXY()[1:] for iterm in outputs + loads]
+            xs = [x for x, y in points]
+            ys = [y for x, y in points]
+            spans.append((max(xs) - min(xs) + max(ys) - min(ys)) / dbu)
+    if not spans:
+        return False, f"{len(ties)} tie cells, none drives cell pins"
+    spans.sort()
+    typical = spans[int(0.9 * (len(spans) - 1))]
+    per_cell = pins / len(ties)
+    ok = not problems and per_cell >= TIE_PINS_PER_CELL and typical <= TIE_SPAN_UM and spans[-1] <= TIE_SPAN_MAX_UM
+    detail = (f"{len(ties)} cells for {pins} pins ({per_cell:.2f} a cell, want {TIE_PINS_PER_CELL} or more), "
+              f"span 90 % {typical:.0f} um (limit {TIE_SPAN_UM:.0f}), largest {spans[-1]:.0f} um (limit {TIE_SPAN_MAX_UM:.0f})")
+    return ok, detail + ("; " + ", ".join(problems[:8]) if problems else "")
 
 
 failed = results.count(False)

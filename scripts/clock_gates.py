@@ -5,7 +5,6 @@
 Each item prints PASS or FAIL; a failure, or an item that cannot be evaluated, exits with 1.
 """
 
-import glob
 import os
 import re
 import sys
@@ -85,8 +84,12 @@ def clock_source(design, iterm):
         if design.isBuffer(master) or design.isInverter(master):
             net = inst.findITerm("A").getNet()
             continue
-        return None, f"{master.getName()} {inst.getName()}"
+        return None, f"{master.getName()} {plain(inst)}"
     return None, "loop"
+
+
+def plain(inst):
+    return inst.getName().replace("\\", "")
 
 
 def clock_pin(inst):
@@ -122,7 +125,7 @@ def check_coverage():
     for inst in flops:
         gate, root = clock_source(design, clock_pin(inst))
         if gate is None:
-            ungated.append((inst.getName(), root))
+            ungated.append((plain(inst), root))
     if not flops:
         return False, "no flops found"
     share = 100.0 * (len(flops) - len(ungated)) / len(flops)
@@ -149,16 +152,17 @@ def check_levels():
     levels = {gate.getName(): level_of(gate, parents) for gate in gates}
     problems = []
     for gate in gates:
-        name = gate.getName()
-        parent = parents[name]
-        unit_named = re.search(r"unit_gate", name) is not None
-        if levels[name] > 2:
-            problems.append(f"{name} is at level {levels[name]}")
-        elif levels[name] == 2 and unit_named:
-            problems.append(f"unit gate {name} sits below {parent.getName()}")
-        elif levels[name] == 2 and "unit_gate" not in parent.getName():
-            problems.append(f"stage gate {name} hangs on {parent.getName()}, not on a unit gate")
-        elif levels[name] == 1 and not unit_named:
+        name = plain(gate)
+        parent = parents[gate.getName()]
+        level = levels[gate.getName()]
+        unit_named = "unit_gate" in name
+        if unit_named and level > 1:
+            problems.append(f"unit gate {name} sits below {plain(parent)} (level {level})")
+        elif level > 2:
+            problems.append(f"{name} is at level {level}")
+        elif level == 2 and "unit_gate" not in plain(parent):
+            problems.append(f"stage gate {name} hangs on {plain(parent)}, not on a unit gate")
+        elif level == 1 and not unit_named:
             problems.append(f"stage gate {name} has no unit gate above it")
     for problem in problems:
         print(f"        {problem}")
@@ -177,7 +181,7 @@ def check_srams():
             if iterm.getMTerm().getName().endswith("CLK") and iterm.getNet() is not None:
                 gate, root = clock_source(design, iterm)
                 if gate is None:
-                    ungated.append(f"{inst.getName()}/{iterm.getMTerm().getName()} ({root})")
+                    ungated.append(f"{plain(inst)}/{iterm.getMTerm().getName()} ({root})")
     for name in ungated:
         print(f"        {name}")
     return not ungated, f"{len(macros)} macros, {len(ungated)} clock pins without a gate"

@@ -17,6 +17,7 @@ WORKLOADS = ["workload_full", "workload_partial", "workload_idle"]
 IDLE_LIMIT = 15.0
 PARTIAL_LIMIT = 45.0
 EVERY_PIXEL_LIMIT = 40.0
+TIMEOUT = 1800
 EVERY_PIXEL_UNITS = ["u_clock_mux", "u_input", "u_normalizer", "u_estimator", "u_frame_timing",
                      "u_line_buffer", "u_window", "u_tile_stats", "u_output"]
 
@@ -59,7 +60,11 @@ def main():
         processes[workload] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log)
     power = {}
     for workload, (process, log) in processes.items():
-        process.wait()
+        try:
+            process.wait(timeout=TIMEOUT)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            print(f"FAIL  {workload}: time-out after {TIMEOUT} s")
         log.close()
         try:
             with open(os.path.join(args.out, workload + ".json")) as handle:
@@ -105,6 +110,7 @@ def main():
         mark = "  every pixel" if unit in EVERY_PIXEL_UNITS else ""
         print(f"      {unit:16} {1e3 * values[0]:9.3f} {1e3 * values[1]:11.3f} {1e3 * values[2]:9.3f}"
               f" {100.0 * values[1] / reference:17.1f}{mark}")
+    # cells that no unit name reaches count as every-pixel logic
     unassigned = power["workload_partial"]["units_w"].get("unassigned", 0.0)
     every_pixel = sum(power["workload_partial"]["units_w"].get(unit, 0.0) for unit in EVERY_PIXEL_UNITS)
     failed += not judge("every-pixel logic at partial load / full", 100.0 * (every_pixel + unassigned) / reference,

@@ -23,6 +23,7 @@ SRAM_MODELS = [f"{PDK}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/{name}.v" for nam
     "RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal")]
 WORKLOADS = ["workload_full", "workload_partial", "workload_idle"]
 JOBS = 3
+TIMEOUT = 1800
 
 
 def run(command, log, cwd=ROOT):
@@ -72,7 +73,8 @@ def main():
             tcl = os.path.join(out, "write_netlist.tcl")
             with open(tcl, "w") as handle:
                 handle.write(f"read_db {netlist}\nwrite_verilog {written}\n")
-            if run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", tcl], written + ".log") != 0:
+            status = run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", tcl], written + ".log")
+            if status != 0 or not os.path.exists(written):
                 print(f"FAIL  netlist: write_verilog failed, see {written}.log")
                 return 1
             netlist = written
@@ -114,17 +116,23 @@ def main():
                        f"+enable_trace={out}/{test}.enables", "+period_ns=8.68"]
             running[test] = (subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT), log, time.time())
         for test, (process, log, started) in list(running.items()):
-            if process.poll() is None:
+            late = time.time() - started > TIMEOUT
+            if process.poll() is None and not late:
                 continue
+            if late:
+                process.kill()
+                process.wait()
             log.close()
             del running[test]
             with open(log.name) as handle:
                 text = handle.read()
             summary = [line for line in text.splitlines() if line.startswith("run ")]
-            passed = process.returncode == 0 and "BENCH PASS" in text and os.path.exists(f"{out}/{test}.saif")
+            saif = f"{out}/{test}.saif"
+            passed = (process.returncode == 0 and not late and "BENCH PASS" in text
+                      and os.path.exists(saif) and os.path.getsize(saif) > 0)
             failed += not passed
-            print(f"{'PASS' if passed else 'FAIL'}  {test} on {stage}: {summary[-1] if summary else 'no summary'}"
-                  f" ({time.time() - started:.0f} s)")
+            detail = f"time-out after {TIMEOUT} s" if late else summary[-1] if summary else "no summary"
+            print(f"{'PASS' if passed else 'FAIL'}  {test} on {stage}: {detail} ({time.time() - started:.0f} s)")
         time.sleep(1)
 
     print(f"{len(args.tests) - failed} passed, {failed} failed")

@@ -421,8 +421,13 @@ module enshi_lfm_tb;
   int          bist_high;
   int          bist_rise;
   bit          bist_done_last;
+  logic        core_rst_n_last;
+
+  // A core reset of one clock between two axi edges is seen only here.
+  always @(posedge core_clk) core_rst_n_last <= core_rst_n;
 
   initial begin
+    core_rst_n_last = 1'b0;
     b_waiting  = 0;
     r_waiting  = 0;
     r_held     = '0;
@@ -477,7 +482,7 @@ module enshi_lfm_tb;
           end
           stats_open = 0;
         end
-        if (stats_open && (!core_rst_n || bist_en)) stats_hit = 1;
+        if (stats_open && (!core_rst_n || !core_rst_n_last || bist_en)) stats_hit = 1;
         r_waiting   = s_axil_rvalid && !s_axil_rready;
         r_held      = s_axil_rdata;
         r_held_resp = s_axil_rresp;
