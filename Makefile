@@ -84,6 +84,7 @@ ci-function:
 	signoff run signoff/enshi_lfm.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/ci/function
 
 global-place:
+	$(ORFS) floorplan
 	$(ORFS) $(abspath $(GLOBAL_PLACED))
 
 check-placed:
