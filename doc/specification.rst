@@ -139,7 +139,7 @@ The window is centred on row ``y - 2`` when input row ``y`` arrives. Its same-co
 
 A line of 1920 results is 960 words of two results, with the even column in bits 31:0. Even words go to SRAM ``a`` and odd words to SRAM ``b``, at address ``word / 2``, so each SRAM holds 480 words of a line. Over each group of four columns each SRAM is read in at most one clock and the ring's SRAM is written in one other clock. The read of row ``y - 4`` at an address always comes before the write of row ``y`` there.
 
-The centre row (``y - 2``) is read for every word, ahead of the window, and held in a five-entry delay so that its flags are known early. Row ``y - 4`` is read, and rows ``y - 4`` and ``y`` are written into the window, only for the words that hold a same-color neighbor of a flagged centre pixel (columns within ``2 x floor(h / 2)`` of it). Reads are issued ahead of the window column that needs them, so the read latency of the SRAMs adds nothing to ``D``. Each SRAM has its own stage clock gate below the line-buffer unit gate, which opens only for that SRAM's accesses and during BIST.
+The centre row (``y - 2``) is read for every word, ahead of the window, and held in a five-entry delay so that its flags are known early. Row ``y - 4`` is read, and rows ``y - 4`` and ``y`` are written into the window, only for the words that hold a same-color neighbor of a flagged centre pixel (columns within ``2 x floor(h / 2)`` of it). Reads are issued ahead of the window column that needs them, so the read latency of the SRAMs adds nothing to ``D``. Each SRAM has its own stage clock gate below the line-buffer unit gate, which opens only for that SRAM's accesses, during BIST and while a reset lasts.
 
 SRAM enable budget
 ~~~~~~~~~~~~~~~~~~

@@ -55,7 +55,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
 # The cells take about 37 % of the area left free by SRAMs and blockages. A target below the
 # stock 0.65 keeps room for repair buffers and the clock tree near the logic.
 export PLACE_DENSITY = 0.55
-# Timing-driven placement weights the nets of failing paths, which keeps shared control logic
+# Timing-driven placement weights the nets of failing paths, which keeps common control logic
 # near the SRAM wrappers that it feeds. Its own repair passes are reverted, because kept they
 # added 15 % of cell area on a trial netlist and broke the utilization of the floorplan.
 export GPL_TIMING_DRIVEN = 1

@@ -13,6 +13,55 @@ report_tns -digits 3
 # strings delay buffers onto paths whose skew the tree will change anyway.
 repair_timing_helper -setup
 
+# The rebuffer move can string dozens of single-load buffers in series on one path and then
+# stop on it. Such chains of four or more are taken out, and the second pass may only size,
+# swap, clone and split.
+proc rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} {
+      continue
+    }
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      continue
+    }
+    set chain {}
+    while {[string match rebuffer* [$inst getName]] && [llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0} {
+      lappend chain [$inst getName]
+      set load NULL
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set load [$iterm getInst]
+        }
+      }
+      set next [$load findITerm X]
+      if {$next eq "NULL" || [$next getNet] eq "NULL"} {
+        break
+      }
+      set inst $load
+      set output [$next getNet]
+    }
+    if {[llength $chain] >= 4} {
+      lappend names {*}$chain
+    }
+  }
+  return $names
+}
+set chained [rebuffer_chains]
+puts "rebuffer chains: [llength $chained] buffers"
+if {$chained ne {}} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split
+}
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

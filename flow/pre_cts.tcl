@@ -1,7 +1,7 @@
 # The SRAM clock pins are taken off their gate nets before the tree is built. The post-tree hook
 # hangs them back on the gate outputs through one buffer, so that every SRAM is clocked from a
-# short early branch: its read takes 6.5 ns at the slow corner, and its inputs need 0.7 to 1.0 ns
-# of hold at the fast corner.
+# short early branch. The SRAM read takes 6.5 ns at the slow corner, and its inputs need 0.7 to
+# 1.0 ns of hold at the fast corner.
 
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

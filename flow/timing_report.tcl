@@ -73,7 +73,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set kind logic
   if {[[$inst getMaster] isBlock]} {
     set kind sram
-  } elseif {[regexp {^(clkbuf|clkload|delaybuf|sram_clock|clock_balance|hold|tie_)} [$inst getName] -> prefix]} {
+  } elseif {[regexp {^(clkbuf|clkload|delaybuf|sram_clock|clock_balance|hold|tie)_} [$inst getName] -> prefix]} {
     set kind $prefix
   } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
     set kind buffer

@@ -8,7 +8,27 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-STATUS_TABLE
+The block is not signed off. This hand-off is the trial netlist: the full RTL with its testbench, carried through placement on the designed floorplan at 115.2 MHz. The clock tree, routing, GDS and the full sign-off run have not been run on it. Figures below come from commit aae0279 for the RTL and from the placed run named in the last column, which used that RTL with the flow of this commit unless the column says otherwise.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Pixel rate | 1000 permille | 1000 | `signoff run --only bench`, runs `workload_full`, `workload_partial` |
+| Latency, fixed | at most 4840 clocks, spread 0 | 4838 in every run, spread 0 | same |
+| Testbench | 12 runs pass | 12 of 12 pass, also from random and all-ones start states on RTL | `signoff run --only bench`; Verilator `--x-initial unique`, seeds 1 to 160 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (on 96035f1 RTL) | CI dry run of 96035f1 |
+| Setup at placement, slow corner, func | WNS no worse than -0.43 ns at this stage | PLACE_WNS | PLACE_RUN |
+| Placed cells | about 31,000 | PLACE_CELLS | PLACE_RUN |
+| Utilization, outline | 56 %, 1.5:1 | PLACE_UTIL | PLACE_RUN, `scripts/check_floorplan.py` |
+| Idle power | at most 15 % of full load | 1.3 % (0.366 of 28.152 mW) | W = 5 placed netlist of 47424d1, `scripts/power_check.py` |
+| Partial-load power | at most 45 % of full load | 58.4 % (16.438 of 28.152 mW), open | same |
+| Flops behind clock gates | at least 92 % | 99.89 % (6,569 of 6,576), unit gates above stage gates | same netlist, `scripts/clock_gates.py` |
+| SRAM enable per line | at most 45 % (1080 of 2400 clocks) | 960 (40 %), none after the last output row | same netlist, `scripts/sram_enables.py` |
+| Control outputs known after reset | none unknown | none | `scripts/xcheck.py` |
+| Hold, clock tree, routing, DRC, LVS, IR drop, full sign-off | specification's limits | not run | |
+
+Closed: the specification, interface and review documents, the reference model, the full RTL at W = 3, the self-checking testbench with its 12 runs, the constraints of the three modes, the flow through placement with its own floorplan, pin, power-grid, tie and scan hooks, the floorplan and scan check, and CI.
+
+Open, each listed in `signoff/pending` with its figure: partial-load power (58.4 % against 45 %) and the every-pixel budget of R8 (55.9 % against 40 %), and the placed cell count (above the planned 31,000 even at the narrowest window). Not yet run: the clock tree, routing, GDS, the full `signoff run`, the scan shift simulation and RTL freeze.
 
 ## Layout of the repository
 
