@@ -9,6 +9,9 @@ Run                             Commit   W           Stage      WNS ns      TNS 
 first_placement (no repair)     47424d1  5           place      -7.85       -7,630     not run   --     --          829,809
 first_placement (trial repair)  47424d1  5           place      -0.51       -2.79      not run   --     --          not kept
 w3_placement                    aae0279  3           place      -0.275      -1.426     -0.280    --     --          736,314
+rtl3, chains kept               96035f1  3           place      -1.091      -5.958     not run   --     --          not kept
+rtl3, chains taken out          652be3a  3           place      -0.400      -0.649     -0.300    --     --          732,945
+clock tree trial                aae0279  3           cts        -3.672      -110.9     -0.242    0      --          not kept
 ==============================  =======  ==========  =========  ==========  =========  ========  =====  ==========  ===========
 
-Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``.
+Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database.

@@ -8,27 +8,27 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. This hand-off is the trial netlist: the full RTL with its testbench, carried through placement on the designed floorplan at 115.2 MHz. The clock tree, routing, GDS and the full sign-off run have not been run on it. Figures below come from commit aae0279 for the RTL and from the placed run named in the last column, which used that RTL with the flow of this commit unless the column says otherwise.
+The block is not signed off. This hand-off is the trial netlist: the full RTL with its testbench, carried through placement on the designed floorplan at 115.2 MHz. The clock tree, routing, GDS and the full sign-off run have not been run on it. Unless a row says otherwise, the figures come from commit 652be3a (RTL of 96035f1, W = 3), placed by `make place` on a clean checkout with 6 threads (`runs/rtl3_placement.rst`); the picture above is that placement, drawn by `make picture`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pixel rate | 1000 permille | 1000 | `signoff run --only bench`, runs `workload_full`, `workload_partial` |
 | Latency, fixed | at most 4840 clocks, spread 0 | 4838 in every run, spread 0 | same |
-| Testbench | 12 runs pass | 12 of 12 pass, also from random and all-ones start states on RTL | `signoff run --only bench`; Verilator `--x-initial unique`, seeds 1 to 160 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (on 96035f1 RTL) | CI dry run of 96035f1 |
-| Setup at placement, slow corner, func | WNS no worse than -0.43 ns at this stage | PLACE_WNS | PLACE_RUN |
-| Placed cells | about 31,000 | PLACE_CELLS | PLACE_RUN |
-| Utilization, outline | 56 %, 1.5:1 | PLACE_UTIL | PLACE_RUN, `scripts/check_floorplan.py` |
-| Idle power | at most 15 % of full load | 1.3 % (0.366 of 28.152 mW) | W = 5 placed netlist of 47424d1, `scripts/power_check.py` |
+| Testbench | 12 runs pass | 12 of 12 pass, also from random start states (seeds 1 to 4) | `signoff run --only bench`; Verilator `--x-initial unique` |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `.ci/run` on a clean checkout of 96035f1 |
+| Setup at placement, slow corner, func, ideal clocks | WNS no worse than -0.43 ns at this stage | -0.400 ns, TNS -0.649 ns, 3 endpoints | `make timing STAGE=3_place` |
+| Placed cells | about 31,000 | 41,606 (884 ties, 4,203 buffers, 6,426 flops), open | `3_place.odb` |
+| Utilization, outline | 56 %, 1.5:1 | 55.88 %, core 2449.4 x 1633.0 um (1.500) | `scripts/check_floorplan.py` |
+| Idle power | at most 15 % of full load | 1.3 % (0.366 of 28.152 mW) | W = 5 placed netlist of 47424d1, `scripts/power_check.py`; not yet rerun on 652be3a |
 | Partial-load power | at most 45 % of full load | 58.4 % (16.438 of 28.152 mW), open | same |
-| Flops behind clock gates | at least 92 % | 99.89 % (6,569 of 6,576), unit gates above stage gates | same netlist, `scripts/clock_gates.py` |
-| SRAM enable per line | at most 45 % (1080 of 2400 clocks) | 960 (40 %), none after the last output row | same netlist, `scripts/sram_enables.py` |
-| Control outputs known after reset | none unknown | none | `scripts/xcheck.py` |
+| Flops behind clock gates | at least 92 % | 99.89 % (6,569 of 6,576), unit gates above stage gates | W = 5 placed netlist of 47424d1, `scripts/clock_gates.py` |
+| SRAM enable per line | at most 45 % (1080 of 2400 clocks) | 960 (40 %), none after the last output row | W = 5 placed netlist of 47424d1, `scripts/sram_enables.py` |
+| Control outputs known after reset | none unknown | none | `scripts/xcheck.py` on the RTL of 47424d1 |
 | Hold, clock tree, routing, DRC, LVS, IR drop, full sign-off | specification's limits | not run | |
 
 Closed: the specification, interface and review documents, the reference model, the full RTL at W = 3, the self-checking testbench with its 12 runs, the constraints of the three modes, the flow through placement with its own floorplan, pin, power-grid, tie and scan hooks, the floorplan and scan check, and CI.
 
-Open, each listed in `signoff/pending` with its figure: partial-load power (58.4 % against 45 %) and the every-pixel budget of R8 (55.9 % against 40 %), and the placed cell count (above the planned 31,000 even at the narrowest window). Not yet run: the clock tree, routing, GDS, the full `signoff run`, the scan shift simulation and RTL freeze.
+Open, each listed in `signoff/pending` with its figure: partial-load power (58.4 % against 45 %) and the every-pixel budget of R8 (55.9 % against 40 %), the placed cell count (41,606 against the planned 31,000, even at the narrowest window), the gate-level power run on the current netlist (it stops in Verilator because the tie regrouping names a tie cell and its net alike), and the clock tree, whose timing repair does not converge while the reset port drives clock-gate enables (`runs/rtl3_placement.rst`). Not yet run: routing, GDS, the full `signoff run`, the scan shift simulation and RTL freeze.
 
 ## Layout of the repository
 
