@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
 BUILD_DIR ?= build/flow
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(BUILD_DIR)) \
 	NUM_CORES=$(NUM_CORES)
@@ -73,6 +73,8 @@ clean:
 	$(ORFS) clean_all
 
 # continuous integration: function checks, and the flow through global placement with its checks
+# The flow runs its stages one at a time (ORFS above is -j 1), because its floorplan step writes
+# the .sdc that later rules need as a side effect, which a parallel make does not wait for.
 CI_CORES ?= 6
 GLOBAL_PLACED = $(RESULTS)/3_3_place_gp.odb
 
