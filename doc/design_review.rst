@@ -6,65 +6,68 @@ The plan was reviewed before design work by working concrete cases through it: o
 First review
 ------------
 
-====  ===========================================================  ========  ====================================================  ==========================================
-Row   Failing case                                                 Severity  Fix                                                   Test or run
-====  ===========================================================  ========  ====================================================  ==========================================
-R1    Units gated off while idle miss their reset. The gain         high      Resets act on asynchronous reset pins. The             ``idle_resets``, ``core_reset``
-      recurrence is not reloaded at line start, so a line that                gain-match gate opens on the line-start strobe and
-      ends with g = 1.6 starts the next line's first substitution             loads unity gain. The bypass delay is clocked under
-      from 1.6. The bypass delay, gated with the gain match, loses            the output unit's gate for every pixel.
-      unflagged pixels.
-R2    With no unflagged same-color neighbor the reference was a     high      The reference is the mean of the unflagged             ``workload_full``, ``workload_partial``
-      tile mean of count 0, so the gain was 0/0 or read an                    neighbors, or of all neighbors when none is
-      unwritten SRAM.                                                         unflagged. Tile statistics no longer feed the gain.
-R3    Statistics accumulated row y while the reader worked on row   medium    Statistics are a software output only, in tiles of 8   ``statistics``
-      y-2, and a 16-row tile needed a 26-bit sum and a 7-bit                  rows (25-bit sum, 6-bit count), with a valid bit and
-      count in 32 bits.                                                       a status field per bank.
-R4    A one-clock core event that starts on a core edge without     medium    Core-to-axi events are held for two core clocks.      ``events``
-      an axi edge is never seen, and a one-clock axi strobe acts              Axi-to-core requests are toggles that act once.
-      twice in the core domain. STA and the crossing check pass.
-R5    A settings update of about 0.8 us straddles a frame start,    medium    Holding registers are copied together at the first    ``registers``
-      so a frame runs on half-old exposure ratios.                            frame start after a commit. A write in the
-                                                                              frame-start clock counts for the next frame.
-R6    With only the core in reset, a statistics read was accepted   high      Statistics reads are not accepted during a core       ``core_reset``
-      and never answered or answered with stale data.                         reset. Register accesses are served.
-R7    A static bist_en cannot meet the datasheet's rule of idle     high      A sequencer blocks the functional enables, waits one  ``bist``, assertion ``bist_switch_quiet``
-      enables one clock around every change of A_BIST_EN.                     idle clock, raises A_BIST_EN from a flop, waits      in each SRAM wrapper
-                                                                              another and starts. The exit mirrors it.
-R8    About 1,600 flop clocks per cycle on the every-pixel path    high      Neighbor rows are fetched and written only around     power of ``workload_full``,
-      against 1,300 to 1,500 in the gain match gave partial load              flagged centres, the scaled maximum only for flagged  ``workload_partial``, ``workload_idle``
-      at an estimated 52 to 57 % of full load.                                pixels, and the every-pixel path is budgeted at 40 %  on the placed netlist
-                                                                              of full-load power.
-R9    March C- on all ten SRAMs at once draws about 78 mW, about    medium    BIST runs in three groups of at most four SRAMs.      BIST power from the ``bist`` run against
-      twice the full-load power for which the grid is sized.                                                                        full load
-R10   The core_clk tree reaches the north-west bands 1.5 to 2 ns    medium    The axi_clk tree is balanced to the core_clk tree     clock report after the tree, hold-buffer
-      later than the axi_clk tree reaches its sinks, so axi-to-               within 0.2 ns of mean sink arrival.                   count in each run
-      core paths miss hold by 1 to 2 ns.
-====  ===========================================================  ========  ====================================================  ==========================================
+===  ============================================================  ========  ====================================================  =========================================
+Row  Failing case                                                  Severity  Fix                                                   Test or run
+===  ============================================================  ========  ====================================================  =========================================
+R1   Units gated off while idle miss their reset. The gain         high      Resets act on asynchronous reset pins. The            ``idle_resets``, ``core_reset``
+     recurrence is not reloaded at line start, so a line that                gain-match gate opens on the line-start strobe and
+     ends with g = 1.6 starts the next line's first substitution             loads unity gain. The bypass delay is clocked under
+     from 1.6. The bypass delay, gated with the gain match, loses            the output unit's gate for every pixel.
+     unflagged pixels.
+R2   With no unflagged same-color neighbor the reference was a     high      The reference is the mean of the unflagged            ``workload_full``, ``workload_partial``
+     tile mean of count 0, so the gain was 0/0 or read an                    neighbors, or of all neighbors when none is
+     unwritten SRAM.                                                         unflagged. Tile statistics no longer feed the gain.
+R3   Statistics accumulated row y while the reader worked on row   medium    Statistics are a software output only, in tiles of 8  ``statistics``
+     y-2, and a 16-row tile needed a 26-bit sum and a 7-bit                  rows (25-bit sum, 6-bit count), with a valid bit and
+     count in 32 bits.                                                       a status field per bank.
+R4   A one-clock core event that starts on a core edge without     medium    Core-to-axi events are held for two core clocks.      ``events``
+     an axi edge is never seen, and a one-clock axi strobe acts              Axi-to-core requests are toggles that act once.
+     twice in the core domain. STA and the crossing check pass.
+R5   A settings update of about 0.8 us straddles a frame start,    medium    Holding registers are copied together at the first    ``registers``
+     so a frame runs on half-old exposure ratios.                            frame start after a commit. A write in the
+                                                                             frame-start clock counts for the next frame.
+R6   With only the core in reset, a statistics read was accepted   high      Statistics reads are not accepted during a core       ``core_reset``
+     and never answered or answered with stale data.                         reset. Register accesses are served.
+R7   A static bist_en cannot meet the datasheet's rule of idle     high      A sequencer blocks the functional enables, waits one  ``bist``, assertion ``bist_switch_quiet``
+     enables one clock around every change of A_BIST_EN.                     idle clock, raises A_BIST_EN from a flop, waits       in each SRAM wrapper
+                                                                             another and starts. The exit mirrors it.
+R8   About 1,600 flop clocks per cycle on the every-pixel path     high      Neighbor rows are fetched and written only around     power of ``workload_full``,
+     against 1,300 to 1,500 in the gain match gave partial load              flagged centres, the scaled maximum only for flagged  ``workload_partial``, ``workload_idle``
+     at an estimated 52 to 57 % of full load.                                pixels, and the every-pixel path is budgeted at 40 %  on the placed netlist
+                                                                             of full-load power.
+R9   March C- on all ten SRAMs at once draws about 78 mW, about    medium    BIST runs in three groups of at most four SRAMs.      BIST power from the ``bist`` run against
+     twice the full-load power for which the grid is sized.                                                                        full load
+R10  The core_clk tree reaches the north-west bands 1.5 to 2 ns    medium    The axi_clk tree is balanced to the core_clk tree     clock report after the tree, hold-buffer
+     later than the axi_clk tree reaches its sinks, so axi-to-               within 0.2 ns of mean sink arrival.                   count in each run
+     core paths miss hold by 1 to 2 ns.
+===  ============================================================  ========  ====================================================  =========================================
 
 Second review
 -------------
 
 These cases came from a second reading of the plan against the requirements. Each held for the plan, and the specification now settles it.
 
-====  ===========================================================  ========  ====================================================  ==========================================
-Row   Failing case                                                 Severity  Fix                                                   Test or run
-====  ===========================================================  ========  ====================================================  ==========================================
-S1    After a core reset the shadow settings are cleared but no     high      The first frame start after a reset of either domain  ``idle_resets``, ``axi_reset``
-      commit is pending, so frames run on reset values while the              copies the register file to the shadow settings
-      registers read the configured ones. After an axi reset the              without a commit (``COMMIT.PENDING`` resets to 1).
-      old settings stay in use while the registers read reset
-      values.
-S2    A statistics read accepted before a core reset or BIST has    medium    It completes with SLVERR and zero data, and reads     ``core_reset``, ``bist``
-      no defined end, and BIST does not stop new statistics reads.            of the statistics window are not accepted during
-                                                                              BIST either.
-S3    bist_en starts a core-clock sequencer but is held by case     medium    bist_en is an axi_clk input with an 8.7 ns budget,    timing in mode ``bist``
-      analysis in every mode, so its edge is never timed.                     captured by one ungated flop. The bist mode holds
-                                                                              no case analysis on it.
-S4    Asserting one reset alone changes the outputs of its flops    medium    Flops whose outputs enter the other domain are reset  timing of the reset inputs in mode
-      into the running domain on paths that no recovery check                synchronously through their data inputs, with their   ``func``, runs ``core_reset`` and
-      covers.                                                                 clock gates open during reset.                        ``axi_reset``
-S5    Only the first row of a tile row wrote without reading, so    medium    The first two rows of each tile row write without     ``statistics``
-      the channels of the second row added onto the entry of two              reading.
-      tile rows before (a Gb count of 64, wrapping to 0).
-====  ===========================================================  ========  ====================================================  ==========================================
+===  ============================================================  ========  ====================================================  ==================================
+Row  Failing case                                                  Severity  Fix                                                   Test or run
+===  ============================================================  ========  ====================================================  ==================================
+S1   After a core reset the shadow settings are cleared but no     high      The first frame start after a reset of either domain  ``idle_resets``, ``axi_reset``
+     commit is pending, so frames run on reset values while the              copies the register file to the shadow settings
+     registers read the configured ones. After an axi reset the              without a commit (``COMMIT.PENDING`` resets to 1).
+     old settings stay in use while the registers read reset
+     values.
+S2   A statistics read accepted before a core reset or BIST has    medium    It completes with SLVERR and zero data, and reads     ``core_reset``, ``bist``
+     no defined end, and BIST does not stop new statistics reads.            of the statistics window are not accepted during
+                                                                             BIST either.
+S3   bist_en starts a core-clock sequencer but is held by case     medium    bist_en is an axi_clk input with an 8.7 ns budget,    timing in mode ``bist``
+     analysis in every mode, so its edge is never timed.                     captured by one ungated flop. The bist mode holds
+                                                                             no case analysis on it.
+S4   Asserting one reset alone changes the outputs of its flops    medium    Flops whose outputs enter the other domain are        timing of the reset inputs in mode
+     into the running domain on paths that no recovery check                 reset synchronously through their data inputs.        ``func``, runs ``core_reset`` and
+     covers.                                                                 Core-side ones run on the ungated clock. Core clock   ``axi_reset``
+                                                                             gates open during reset through a register that
+                                                                             samples the reset, because core_rst_n arrives too
+                                                                             late for a gate enable.
+S5   Only the first row of a tile row wrote without reading, so    medium    The first two rows of each tile row write without     ``statistics``
+     the channels of the second row added onto the entry of two              reading.
+     tile rows before (a Gb count of 64, wrapping to 0).
+===  ============================================================  ========  ====================================================  ==================================

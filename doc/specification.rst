@@ -139,7 +139,7 @@ The window is centred on row ``y - 2`` when input row ``y`` arrives. Its same-co
 
 A line of 1920 results is 960 words of two results, with the even column in bits 31:0. Even words go to SRAM ``a`` and odd words to SRAM ``b``, at address ``word / 2``, so each SRAM holds 480 words of a line. Over each group of four columns each SRAM is read in at most one clock and the ring's SRAM is written in one other clock. The read of row ``y - 4`` at an address always comes before the write of row ``y`` there.
 
-The centre row (``y - 2``) is read for every word, ahead of the window, and held in a five-entry delay so that its flags are known early. Row ``y - 4`` is read, and rows ``y - 4`` and ``y`` are written into the window, only for the words that hold a same-color neighbor of a flagged centre pixel (columns within ``2 x floor(h / 2)`` of it). Reads are issued ahead of the window column that needs them, so the read latency of the SRAMs adds nothing to ``D``. Each SRAM has its own stage clock gate below the line-buffer unit gate, which opens only for that SRAM's accesses, during BIST and while a reset lasts.
+The centre row (``y - 2``) is read for every word, ahead of the window, and held in a five-entry delay so that its flags are known early. Row ``y - 4`` is read, and rows ``y - 4`` and ``y`` are written into the window, only for the words that hold a same-color neighbor of a flagged centre pixel (columns within ``2 x floor(h / 2)`` of it). Reads are issued ahead of the window column that needs them, so the read latency of the SRAMs adds nothing to ``D``. The SRAM wrappers are clocked by the line-buffer unit gate, and each macro has its own stage gate in its wrapper, which opens only for that SRAM's functional and BIST accesses and during a core reset.
 
 SRAM enable budget
 ~~~~~~~~~~~~~~~~~~
@@ -183,7 +183,11 @@ Each clock enters through a clock multiplexer (``lfm_clock_mux``) that selects `
 Resets
 ------
 
-``core_rst_n`` and ``axi_rst_n`` are active low and are asserted and released synchronously to their own clocks. They are timed as inputs at half the period of their clock. Each reset acts on its domain's flops through their asynchronous reset pins, so it also acts behind a closed clock gate. The clock gates of flops with such a reset are opened while the reset lasts as well, so that a simulation in which the reset is already low at the first clock still clears them. The flops whose outputs enter the other domain are reset synchronously instead, through their data inputs, with their clock gates forced open while the reset lasts, so that the assertion of one reset never changes a signal of the other domain on an untimed path.
+``core_rst_n`` and ``axi_rst_n`` are active low and are asserted and released synchronously to their own clocks. They are timed as inputs at half the period of their clock. Each reset acts on its domain's flops through their asynchronous reset pins, so it also acts behind a closed clock gate.
+
+A simulation in which the reset is already low at the first clock applies an asynchronous reset only at a clock edge, so the clock gates of flops with such a reset are opened during a core reset as well. They are opened by a register in each unit (``reset_open``) that samples ``core_rst_n`` on the unit's ungated clock, and the SRAM wrappers take the register of their unit. The reset input never drives a gate enable directly, because a clock gate sits near the root of the tree and such an enable would have only half a period less the tree delay. The gates are therefore open from the second clock of a core reset to the first clock after it. In that last clock the state registers under them keep their reset values, and only free-running pointers, position registers that are reloaded before use and the shadow settings change. The shadow settings take the register file then, and take it again at the first frame start.
+
+The flops whose outputs enter the other domain are reset synchronously instead, through their data inputs, so that the assertion of one reset never changes a signal of the other domain on an untimed path. In the core domain they are clocked by the ungated clock, so that a reset of a single clock reaches them. In the axi domain ``axi_rst_n`` opens their clock gate directly, which the axi_clk period leaves time for.
 
 Core reset alone
     Clears the pixel pipeline, the line-buffer, statistics and gain state, the frame counter, the shadow settings and the BIST engine. The register file keeps its contents. Input is discarded until the next frame start after release, and that frame start copies the register file to the shadow settings whether or not a commit is pending. While the reset lasts, AXI4-Lite reads of the statistics window are not accepted, and a statistics read that was accepted before the reset completes with SLVERR. Register accesses are served.
@@ -222,7 +226,7 @@ On the falling edge of ``bist_en`` the exit mirrors the entry: one idle clock, `
 Clock gating and power
 ----------------------
 
-Every flop sits behind a clock gate (``lfm_clock_gate``, an ``sg13g2_slgcp_1`` whose test enable is ``test_mode``), except the port capture of ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``, the capture of ``bist_en`` and the flops that sample a reset. There are two levels of gates. A unit-level gate feeds each unit (normalizer, estimator, line buffer and window, statistics, gain match, output, BIST, register file) and is open only while that unit has work. For the gain match that is while a flagged pixel is in flight, and in the clock of each output line start, which loads the unity gain. Below it, stage-level gates clock each pipeline stage only when its valid bit is set. This freezes whole stages of the substitution path while it is lightly used, as in *Design of Hardware Accelerators with Configurable Pipeline*, section 3.2, without its bypass, which would change the latency. The SRAM clock pins hang on the line-buffer and statistics unit gates.
+Every flop sits behind a clock gate (``lfm_clock_gate``, an ``sg13g2_slgcp_1`` whose test enable is ``test_mode``), except the port capture of ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``, the capture of ``bist_en``, the flops that sample a reset and the core-domain flops that the axi domain reads (events, frame counter, statistics status and read data, BIST status). There are two levels of gates. A unit-level gate feeds each unit (normalizer, estimator, line buffer and window, statistics, gain match, output, BIST, register file) and is open only while that unit has work. For the gain match that is while a flagged pixel is in flight, and in the clock of each output line start, which loads the unity gain. Below it, stage-level gates clock each pipeline stage only when its valid bit is set. This freezes whole stages of the substitution path while it is lightly used, as in *Design of Hardware Accelerators with Configurable Pipeline*, section 3.2, without its bypass, which would change the latency. The SRAM clock pins hang on the stage gates of their wrappers, below the line-buffer and statistics unit gates.
 
 Unflagged pixels pass the gain match through a delay of equal length, a circular register file written once a clock under the output unit's gate, so the latency does not depend on the flag. The multiplier operands are held when their product is not used.
 

@@ -27,6 +27,7 @@ module lfm_estimator (
     logic [10:0] y;
   } entry_t;
 
+  logic                 reset_open;
   logic                 unit_clk;
   logic [6:1]           valid;
   logic [6:1]           stage_enable;
@@ -85,11 +86,15 @@ module lfm_estimator (
   logic [23:0]          smax_wide;
   logic [19:0]          smax;
 
-  // The gate also opens during reset, because a simulation that starts with the reset low
-  // applies the asynchronous reset only at a clock edge.
+  // The gate opens through reset_open while the reset lasts, because a simulation that starts
+  // with the reset low applies the asynchronous reset only at a clock edge.
+  always_ff @(posedge clk) begin
+    reset_open <= !rst_n;
+  end
+
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (norm_valid || (valid != '0) || !rst_n),
+    .enable    (norm_valid || (valid != '0) || reset_open),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -219,15 +224,19 @@ module lfm_estimator (
   // the scaled-maximum operands load for flagged pixels only
   assign operand_pointer = (pointer >= 3'd3) ? pointer - 3'd3 : pointer + 3'd2;
 
+  // The flag settles late in the clock, after the interpolation product, so it selects the data
+  // rather than the gate, whose clock arrives early in the tree.
   lfm_clock_gate u_operand_gate (
     .clk       (unit_clk),
-    .enable    (valid[3] && flag),
+    .enable    (valid[3]),
     .test_mode (test_mode),
     .gated_clk (operand_clk)
   );
 
   always_ff @(posedge operand_clk) begin
-    smax_operand <= entry[operand_pointer].maximum;
+    if (flag) begin
+      smax_operand <= entry[operand_pointer].maximum;
+    end
   end
 
   // stage 5: margin, scaled-maximum partial products

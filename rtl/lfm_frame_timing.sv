@@ -38,6 +38,7 @@ module lfm_frame_timing #(
 
   localparam logic [11:0] OUTPUT_LEAD = 12'(HALF + 10);
 
+  logic        reset_open;
   logic        unit_clk;
   logic        flush_clk;
   logic        row_clk;
@@ -88,11 +89,17 @@ module lfm_frame_timing #(
   assign line_end_next   = output_next && (row_phase == phase_output_end);
 
   // unit gate
-  // This gate and the ones below it that clock reset flops also open during reset, because a
-  // simulation that starts with the reset low applies the asynchronous reset only at a clock edge.
+  // This gate and the ones below it that clock reset flops open through reset_open while the reset
+  // lasts, because a simulation that starts with the reset low applies the asynchronous reset only
+  // at a clock edge. They stay open for one clock after the reset, so the flush and row registers
+  // below change only under their own conditions.
+  always_ff @(posedge clk) begin
+    reset_open <= !rst_n;
+  end
+
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (row_run || flush_pending || in_row_start || (bist_active && frame_active) || !rst_n),
+    .enable    (row_run || flush_pending || in_row_start || (bist_active && frame_active) || reset_open),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -115,7 +122,7 @@ module lfm_frame_timing #(
 
   lfm_clock_gate u_flush_gate (
     .clk       (unit_clk),
-    .enable    (flush_pending || flush_arm || !rst_n),
+    .enable    (flush_pending || flush_arm || reset_open),
     .test_mode (test_mode),
     .gated_clk (flush_clk)
   );
@@ -134,7 +141,7 @@ module lfm_frame_timing #(
       flush_second  <= 1'b0;
       flush_count   <= line_period - 12'd1;
       window_busy   <= 1'b1;
-    end else begin
+    end else if (flush_pending) begin
       if (flush_count == 12'd0) begin
         flush_pending <= !flush_second;
         flush_second  <= 1'b1;
@@ -152,7 +159,7 @@ module lfm_frame_timing #(
   // row stream
   lfm_clock_gate u_row_gate (
     .clk       (unit_clk),
-    .enable    (row_run || launch || !rst_n),
+    .enable    (row_run || launch || reset_open),
     .test_mode (test_mode),
     .gated_clk (row_clk)
   );
@@ -171,7 +178,7 @@ module lfm_frame_timing #(
         row_run  <= 1'b1;
         row_last <= flush_start && flush_second;
       end else begin
-        row_run <= !row_end;
+        row_run <= row_run && !row_end;
         if (in_row_start && in_frame_start) begin
           row_last <= 1'b0;
         end

@@ -39,6 +39,7 @@ module lfm_input (
   frame_state_t frame_state;
   logic         row_open;
 
+  logic         reset_open;
   logic         unit_clk;
   logic         state_clk;
   logic         data_clk;
@@ -68,7 +69,7 @@ module lfm_input (
   assign accept    = start || (receiving && !line_full);
   assign row_end   = (start || receiving) && s_axis_tlast;
 
-  assign frame_load = start && rst_n;
+  assign frame_load = start;
 
   always_comb begin
     if (start) begin
@@ -100,11 +101,15 @@ module lfm_input (
 
   assign frame_started = in_frame_start;
 
-  // The gate also opens during reset, because a simulation that starts with the reset low
-  // applies the asynchronous reset only at a clock edge.
+  // The gates of reset flops open through reset_open while the reset lasts, because a simulation
+  // that starts with the reset low applies the asynchronous reset only at a clock edge.
+  always_ff @(posedge clk) begin
+    reset_open <= !rst_n;
+  end
+
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (s_axis_tvalid || bist_active || error_any || !rst_n),
+    .enable    (s_axis_tvalid || bist_active || error_any || reset_open),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -119,7 +124,7 @@ module lfm_input (
 
   lfm_clock_gate u_state_gate (
     .clk       (unit_clk),
-    .enable    (state_load || early || missing || short_line || long_line || error_any || !rst_n),
+    .enable    (state_load || early || missing || short_line || long_line || error_any || reset_open),
     .test_mode (test_mode),
     .gated_clk (state_clk)
   );
@@ -159,14 +164,14 @@ module lfm_input (
   // pixel and position, the row only at column zero
   lfm_clock_gate u_data_gate (
     .clk       (unit_clk),
-    .enable    (accept || !rst_n),
+    .enable    (accept || reset_open),
     .test_mode (test_mode),
     .gated_clk (data_clk)
   );
 
   lfm_clock_gate u_row_gate (
     .clk       (unit_clk),
-    .enable    ((accept && (column == '0)) || !rst_n),
+    .enable    ((accept && (column == '0)) || reset_open),
     .test_mode (test_mode),
     .gated_clk (row_clk)
   );

@@ -30,6 +30,7 @@ module lfm_line_buffer #(
   output logic         neighbor_write
 );
 
+  logic         reset_open;
   logic         unit_clk;
   logic         role_clk;
   logic         address_clk;
@@ -73,8 +74,6 @@ module lfm_line_buffer #(
   logic [7:0]   read_late;
   logic [7:0]   read_drain;
   logic [7:0]   write_drain;
-  logic [7:0]   sram_open;
-  logic [7:0]   sram_clk;
   logic [3:0]   pair_address_clk;
   logic [3:0]   low_clk;
   logic [3:0]   high_clk;
@@ -88,12 +87,19 @@ module lfm_line_buffer #(
   window_width_supported : assert property (@(posedge clk) WINDOW_WIDTH == 3);
 
   // unit gate
-  // This gate and the gates of reset flops below it also open during reset, because a simulation
-  // that starts with the reset low applies the asynchronous reset only at a clock edge.
+  // The SRAM wrappers are clocked from this gate. After a request a read needs two more edges to
+  // reach the wrapper output register, and a write one more edge so that the wrapper enable returns
+  // low. This gate, the gates of reset flops below it and the SRAM macro gates open through
+  // reset_open while the reset lasts, because a simulation that starts with the reset low applies
+  // the asynchronous reset only at a clock edge.
+  always_ff @(posedge clk) begin
+    reset_open <= !rst_n;
+  end
+
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
     .enable    (row_run || est_valid || row_complete || (sram_men != 8'd0) || (read_late != 8'd0) ||
-                (read_drain != 8'd0) || (write_drain != 8'd0) || bist_active || !rst_n),
+                (read_drain != 8'd0) || (write_drain != 8'd0) || bist_active || reset_open),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -165,7 +171,7 @@ module lfm_line_buffer #(
 
   lfm_clock_gate u_history_gate (
     .clk       (unit_clk),
-    .enable    ((row_run && row_phase[0]) || !rst_n),
+    .enable    ((row_run && row_phase[0]) || reset_open),
     .test_mode (test_mode),
     .gated_clk (history_clk)
   );
@@ -274,24 +280,10 @@ module lfm_line_buffer #(
     end
   endgenerate
 
-  // each SRAM is clocked for its own accesses: a read needs two more edges to reach the
-  // wrapper output register, a write one more edge so that the wrapper enable returns low
-  assign sram_open = {8{bist_active || !rst_n}} | sram_men | read_late | read_drain | write_drain;
-
-  generate
-    for (genvar i = 0; i < 8; i++) begin : g_sram_gate
-      lfm_clock_gate u_gate (
-        .clk       (unit_clk),
-        .enable    (sram_open[i]),
-        .test_mode (test_mode),
-        .gated_clk (sram_clk[i])
-      );
-    end
-  endgenerate
-
   lfm_sram_sp512x64 u_lb0a (
-    .clk         (sram_clk[0]),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
+    .reset_open  (reset_open),
     .test_mode   (test_mode),
     .men         (sram_men[0]),
     .wen         (sram_wen[0]),
@@ -308,8 +300,9 @@ module lfm_line_buffer #(
   );
 
   lfm_sram_sp512x64 u_lb0b (
-    .clk         (sram_clk[1]),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
+    .reset_open  (reset_open),
     .test_mode   (test_mode),
     .men         (sram_men[1]),
     .wen         (sram_wen[1]),
@@ -326,8 +319,9 @@ module lfm_line_buffer #(
   );
 
   lfm_sram_sp512x64 u_lb1a (
-    .clk         (sram_clk[2]),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
+    .reset_open  (reset_open),
     .test_mode   (test_mode),
     .men         (sram_men[2]),
     .wen         (sram_wen[2]),
@@ -344,8 +338,9 @@ module lfm_line_buffer #(
   );
 
   lfm_sram_sp512x64 u_lb1b (
-    .clk         (sram_clk[3]),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
+    .reset_open  (reset_open),
     .test_mode   (test_mode),
     .men         (sram_men[3]),
     .wen         (sram_wen[3]),
@@ -362,8 +357,9 @@ module lfm_line_buffer #(
   );
 
   lfm_sram_sp512x64 u_lb2a (
-    .clk         (sram_clk[4]),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
+    .reset_open  (reset_open),
     .test_mode   (test_mode),
     .men         (sram_men[4]),
     .wen         (sram_wen[4]),
@@ -380,8 +376,9 @@ module lfm_line_buffer #(
   );
 
   lfm_sram_sp512x64 u_lb2b (
-    .clk         (sram_clk[5]),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
+    .reset_open  (reset_open),
     .test_mode   (test_mode),
     .men         (sram_men[5]),
     .wen         (sram_wen[5]),
@@ -398,8 +395,9 @@ module lfm_line_buffer #(
   );
 
   lfm_sram_sp512x64 u_lb3a (
-    .clk         (sram_clk[6]),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
+    .reset_open  (reset_open),
     .test_mode   (test_mode),
     .men         (sram_men[6]),
     .wen         (sram_wen[6]),
@@ -416,8 +414,9 @@ module lfm_line_buffer #(
   );
 
   lfm_sram_sp512x64 u_lb3b (
-    .clk         (sram_clk[7]),
+    .clk         (unit_clk),
     .rst_n       (rst_n),
+    .reset_open  (reset_open),
     .test_mode   (test_mode),
     .men         (sram_men[7]),
     .wen         (sram_wen[7]),

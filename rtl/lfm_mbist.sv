@@ -49,6 +49,7 @@ module lfm_mbist (
   logic [2:0]  expect_q;
   logic [5:0]  check_group_q;
 
+  logic        reset_open;
   logic        unit_clk;
   logic        unit_enable;
   logic        running;
@@ -67,9 +68,13 @@ module lfm_mbist (
   logic [9:0]  in_group;
 
   // unit clock gate
-  // The gate also opens during reset, because a simulation that starts with the reset low
-  // applies the asynchronous reset only at a clock edge.
-  assign unit_enable = bist_request || (state_q != IDLE) || !rst_n;
+  // The gate opens through reset_open while the reset lasts, because a simulation that starts
+  // with the reset low applies the asynchronous reset only at a clock edge.
+  always_ff @(posedge clk) begin
+    reset_open <= !rst_n;
+  end
+
+  assign unit_enable = bist_request || (state_q != IDLE) || reset_open;
 
   lfm_clock_gate u_unit_gate (
     .clk       (clk),

@@ -23,34 +23,45 @@ module lfm_normalizer (
     logic [3:0][11:0] difference;
   } entry_t;
 
+  logic             reset_open;
   logic             unit_clk;
+  logic             low_clk;
   logic             value_clk;
   logic             row_clk;
   logic [3:1]       valid;
   logic [3:0]       side;
+  logic [3:0]       early_side;
 
   logic             first;
   entry_t           write_entry;
+  logic [3:0][11:0] early_difference;
   entry_t           read_entry;
   entry_t           entry [2];
+  logic [3:0][11:0] product_low;
   logic [10:0]      start_row [2];
 
-  // The gate also opens during reset, because a simulation that starts with the reset low
-  // applies the asynchronous reset only at a clock edge.
+  // The gate opens through reset_open while the reset lasts, because a simulation that starts
+  // with the reset low applies the asynchronous reset only at a clock edge.
+  always_ff @(posedge clk) begin
+    reset_open <= !rst_n;
+  end
+
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (in_valid || (|valid) || !rst_n),
+    .enable    (in_valid || (|valid) || reset_open),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= '0;
-      side  <= '0;
+      valid      <= '0;
+      side       <= '0;
+      early_side <= '1;
     end else begin
-      valid <= {valid[2:1], in_valid};
-      side  <= ~side;
+      valid      <= {valid[2:1], in_valid};
+      side       <= ~side;
+      early_side <= ~early_side;
     end
   end
 
@@ -70,9 +81,9 @@ module lfm_normalizer (
     end
   end
 
-  // Stages 1 and 2 share two entries written in turn, so each pixel is stored once. The side
+  // Stages 1 and 2 share two entries written in turn, so each difference is stored once. The side
   // flips every open clock, and the unit gate stays open while a pixel is in flight, so a pixel
-  // is read two clocks after its write from the entry it went to.
+  // stays in its entry for the two clocks after its write, and the side points to it in the second.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic        load;
     logic        entry_clk;
@@ -108,16 +119,30 @@ module lfm_normalizer (
     assign start_row[i] = y;
   end
 
-  // The read select is held once per sub-capture, because together its loads would need a deep
-  // buffer tree ahead of the multipliers.
+  // The read selects are held once per sub-capture and stage, always opposite, because together
+  // their loads would need a deep buffer tree ahead of the multipliers.
   always_comb begin
     read_entry.first = entry[side[0]].first;
     for (int capture = 0; capture < 4; capture++) begin
+      early_difference[capture]      = entry[early_side[capture]].difference[capture];
       read_entry.difference[capture] = entry[side[capture]].difference[capture];
     end
   end
 
-  // exposure ratio
+  // exposure ratio, low byte in stage 2 seen from bit 8, high byte and sum in stage 3
+  lfm_clock_gate u_low_gate (
+    .clk       (unit_clk),
+    .enable    (valid[1]),
+    .test_mode (test_mode),
+    .gated_clk (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    for (int capture = 0; capture < 4; capture++) begin
+      product_low[capture] <= 12'((20'(early_difference[capture]) * 20'(ratio[16 * capture +: 8])) >> 8);
+    end
+  end
+
   // the product is below 2^28, so the value never saturates
   lfm_clock_gate u_value_gate (
     .clk       (unit_clk),
@@ -128,7 +153,8 @@ module lfm_normalizer (
 
   always_ff @(posedge value_clk) begin
     for (int capture = 0; capture < 4; capture++) begin
-      norm_value[20 * capture +: 20] <= 20'((28'(read_entry.difference[capture]) * 28'(ratio[16 * capture +: 16])) >> 8);
+      norm_value[20 * capture +: 20] <= 20'(read_entry.difference[capture]) * 20'(ratio[16 * capture + 8 +: 8])
+                                        + 20'(product_low[capture]);
     end
   end
 

@@ -44,6 +44,7 @@ module lfm_output #(
     logic       flag;
   } control_t;
 
+  logic                   reset_open;
   logic                   unit_clk;
   logic                   port_clk;
   logic [4:0]             drain_count;
@@ -66,11 +67,17 @@ module lfm_output #(
   control_t               read_control;
   logic [19:0]            read_value;
 
-  // The unit and port gates and the entry gates also open during reset, because a simulation that
-  // starts with the reset low applies the asynchronous reset only at a clock edge.
+  // The unit and port gates and the entry gates open through reset_open while the reset lasts,
+  // because a simulation that starts with the reset low applies the asynchronous reset only at a
+  // clock edge. They stay open for one clock after the reset, so the drain count steps only while
+  // it runs.
+  always_ff @(posedge clk) begin
+    reset_open <= !rst_n;
+  end
+
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (win_valid || (drain_count != '0) || !rst_n),
+    .enable    (win_valid || (drain_count != '0) || reset_open),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -80,7 +87,7 @@ module lfm_output #(
       drain_count <= '0;
     end else if (win_valid) begin
       drain_count <= DRAIN;
-    end else begin
+    end else if (drain_count != '0) begin
       drain_count <= drain_count - 5'd1;
     end
   end
@@ -141,7 +148,7 @@ module lfm_output #(
 
     lfm_clock_gate u_control_gate (
       .clk       (unit_clk),
-      .enable    (write_hit[entry] || !rst_n),
+      .enable    (write_hit[entry] || reset_open),
       .test_mode (test_mode),
       .gated_clk (control_clk)
     );
@@ -198,7 +205,7 @@ module lfm_output #(
 
   lfm_clock_gate u_port_gate (
     .clk       (unit_clk),
-    .enable    (read_valid || m_axis_tvalid || !rst_n),
+    .enable    (read_valid || m_axis_tvalid || reset_open),
     .test_mode (test_mode),
     .gated_clk (port_clk)
   );

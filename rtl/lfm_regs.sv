@@ -96,11 +96,10 @@ module lfm_regs (
   logic         core_unit_clk;
   logic         core_unit_enable;
   logic         shadow_clk;
-  logic         capture_clk;
 
   logic         bist_request_q;
   logic         axi_reset_q;
-  logic         core_reset_q;
+  logic         reset_open;
   logic         core_reset_hold_q;
 
   logic         write_accept_q;
@@ -386,10 +385,12 @@ module lfm_regs (
   end
 
   // core reset samplers, never gated
-  // The hold flop stretches a reset of one core clock so that an axi edge always sees it.
+  // reset_open keeps the core gates open while the reset lasts, because a simulation that starts
+  // with the reset low applies the asynchronous reset only at a clock edge. The hold flop stretches
+  // a reset of one core clock so that an axi edge always sees it.
   always_ff @(posedge clk) begin
-    core_reset_q      <= !rst_n;
-    core_reset_hold_q <= !rst_n || core_reset_q;
+    reset_open        <= !rst_n;
+    core_reset_hold_q <= !rst_n || reset_open;
   end
 
   assign shadow_copy = frame_load && (reload_q || (commit_pending_q && !event_held_q[EVENT_COMMIT]));
@@ -400,7 +401,7 @@ module lfm_regs (
   assign stats_read_request = (stats_toggle_q != stats_seen_q) && !axi_reset_q;
   assign stats_read_index   = stats_index_q;
 
-  assign core_unit_enable = !rst_n || frame_started || (|event_pulse) || (|event_first_q) || (|event_held_q)
+  assign core_unit_enable = reset_open || frame_started || (|event_pulse) || (|event_first_q) || (|event_held_q)
                          || (stats_toggle_q != stats_seen_q) || bist_active || bist_active_q;
 
   lfm_clock_gate u_core_unit_gate (
@@ -410,8 +411,12 @@ module lfm_regs (
     .gated_clk (core_unit_clk)
   );
 
+  // The flops read by the axi side are reset through D, so they sit on the free clock to see a
+  // reset of a single clock. Every input that changes them also opens the unit gate, so they
+  // behave as they did under it.
+
   // events for the axi side, held two core clocks so that one axi edge sees each
-  always_ff @(posedge core_unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_first_q <= 8'd0;
       event_held_q  <= 8'd0;
@@ -422,7 +427,7 @@ module lfm_regs (
   end
 
   // frame counter and statistics status
-  always_ff @(posedge core_unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_count_q <= 16'd0;
     end else if (frame_started) begin
@@ -430,7 +435,7 @@ module lfm_regs (
     end
   end
 
-  always_ff @(posedge core_unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stats_valid_q <= 1'b0;
       stats_frame_q <= 16'd0;
@@ -445,7 +450,7 @@ module lfm_regs (
   end
 
   // bist status copy
-  always_ff @(posedge core_unit_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_active_q    <= 1'b0;
       bist_busy_q      <= 1'b0;
@@ -464,17 +469,11 @@ module lfm_regs (
     stats_seen_q <= stats_toggle_q;
   end
 
-  lfm_clock_gate u_capture_gate (
-    .clk       (core_unit_clk),
-    .enable    (stats_read_done || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
+  // statistics read data
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stats_data_q <= 32'd0;
-    end else begin
+    end else if (stats_read_done) begin
       stats_data_q <= stats_read_data;
     end
   end
@@ -488,12 +487,10 @@ module lfm_regs (
     end
   end
 
-  // shadow settings
-  // The gate also opens during reset, because a simulation that starts with the reset low
-  // applies the asynchronous reset only at a clock edge.
+  // shadow settings, the gate opens with reset_open for the asynchronous reset
   lfm_clock_gate u_shadow_gate (
     .clk       (core_unit_clk),
-    .enable    (shadow_copy || !rst_n),
+    .enable    (shadow_copy || reset_open),
     .test_mode (test_mode),
     .gated_clk (shadow_clk)
   );

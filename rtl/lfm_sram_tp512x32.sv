@@ -1,6 +1,7 @@
 module lfm_sram_tp512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_open,
   input  logic        test_mode,
 
   input  logic        read_men,
@@ -41,12 +42,13 @@ module lfm_sram_tp512x32 (
   logic [31:0] macro_dout_b;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The macro and its enables are clocked from a request until its read data is captured. The
-  // gate also opens during reset, because a simulation that starts with the reset low applies the
-  // asynchronous reset only at a clock edge.
+  // The macro and its enables are clocked from a request until its read data is captured, and
+  // throughout BIST. The gates of this wrapper are stage gates, so clk comes from a unit gate. The
+  // macro gate also opens with the owning unit's reset_open, because a simulation that starts with
+  // the reset low applies the asynchronous reset only at a clock edge.
   lfm_clock_gate u_macro_gate (
     .clk       (clk),
-    .enable    (read_men || write_men || bist_men || read_men_q || write_men_q || bist_men_q || read_done_q || !rst_n),
+    .enable    (read_men || write_men || read_men_q || write_men_q || read_done_q || bist_enable || reset_open),
     .test_mode (test_mode),
     .gated_clk (macro_clk)
   );
@@ -78,9 +80,11 @@ module lfm_sram_tp512x32 (
     .gated_clk (write_clk)
   );
 
+  // The BIST inputs load on every clock of BIST, because the per-access enable comes from the
+  // engine across the die and would reach a gate enable too late.
   lfm_clock_gate u_bist_gate (
     .clk       (clk),
-    .enable    (bist_men),
+    .enable    (bist_enable),
     .test_mode (test_mode),
     .gated_clk (bist_clk)
   );

@@ -53,6 +53,7 @@ module lfm_tile_stats (
     logic [12:0] low;
   } write_t;
 
+  logic        reset_open;
   logic        unit_clk;
   logic        unit_enable;
   logic        even_clk;
@@ -111,11 +112,16 @@ module lfm_tile_stats (
   logic [11:0] entry_high;
 
   // unit clock gate, kept open through the sram read and write latency and during bist
-  // It also opens during reset, because a simulation that starts with the reset low applies the
-  // asynchronous reset only at a clock edge. So do the gates below it that clock reset flops.
-  // The SRAM wrappers gate their own macros and registers below this gate.
+  // This gate, the gates below it that clock reset flops and the SRAM macro gates open through
+  // reset_open while the reset lasts, because a simulation that starts with the reset low applies
+  // the asynchronous reset only at a clock edge. The SRAM wrappers gate their own macros and
+  // registers below this gate.
+  always_ff @(posedge clk) begin
+    reset_open <= !rst_n;
+  end
+
   assign unit_enable = est_valid || pending_valid_q || (|update_valid_q) || write_valid_q || write_tail_q || ready_q
-                    || stats_read_request || (|read_valid_q) || bist_active || !rst_n;
+                    || stats_read_request || (|read_valid_q) || bist_active || reset_open;
 
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
@@ -197,7 +203,7 @@ module lfm_tile_stats (
   // update control
   lfm_clock_gate u_control_gate (
     .clk       (unit_clk),
-    .enable    (span_end || pending_valid_q || (|update_valid_q) || write_valid_q || write_tail_q || ready_q || !rst_n),
+    .enable    (span_end || pending_valid_q || (|update_valid_q) || write_valid_q || write_tail_q || ready_q || reset_open),
     .test_mode (test_mode),
     .gated_clk (control_clk)
   );
@@ -259,7 +265,7 @@ module lfm_tile_stats (
   // host read pipeline
   lfm_clock_gate u_read_gate (
     .clk       (unit_clk),
-    .enable    (stats_read_request || (|read_valid_q) || !rst_n),
+    .enable    (stats_read_request || (|read_valid_q) || reset_open),
     .test_mode (test_mode),
     .gated_clk (read_clk)
   );
@@ -321,6 +327,7 @@ module lfm_tile_stats (
   lfm_sram_tp512x32 u_ts0 (
     .clk         (unit_clk),
     .rst_n       (rst_n),
+    .reset_open  (reset_open),
     .test_mode   (test_mode),
     .read_men    (read_men[0]),
     .read_addr   (read_address[0]),
@@ -339,6 +346,7 @@ module lfm_tile_stats (
   lfm_sram_tp512x32 u_ts1 (
     .clk         (unit_clk),
     .rst_n       (rst_n),
+    .reset_open  (reset_open),
     .test_mode   (test_mode),
     .read_men    (read_men[1]),
     .read_addr   (read_address[1]),

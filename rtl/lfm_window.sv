@@ -50,6 +50,7 @@ module lfm_window #(
   localparam logic [5:0]             CENTRE_BASE = 6'(REACH + 1);
   localparam logic [5:0]             SLOT_BASE   = 6'(SLOTS - HALF);
 
+  logic                    reset_open;
   logic                    unit_clk;
   logic                    select_clk;
 
@@ -87,11 +88,15 @@ module lfm_window #(
   logic [20:0]             above         [TAPS];
   logic [20:0]             below         [TAPS];
 
-  // The gate also opens during reset, because a simulation that starts with the reset low
-  // applies the asynchronous reset only at a clock edge.
+  // The gate opens through reset_open while the reset lasts, because a simulation that starts
+  // with the reset low applies the asynchronous reset only at a clock edge.
+  always_ff @(posedge clk) begin
+    reset_open <= !rst_n;
+  end
+
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (row_run || !rst_n),
+    .enable    (row_run || reset_open),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
