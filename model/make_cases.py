@@ -32,6 +32,7 @@ CMD_ALT_CHECK = 0x40
 FLAG_RATE = 1
 FLAG_LATENCY = 2
 FLAG_QUIET_BUS = 4
+FLAG_RESET_LEVEL = 8
 
 # planning costs in core clocks, upper bounds of what one transfer takes
 COST_REGISTER = 24
@@ -701,9 +702,9 @@ def frame_edges():
 
 
 def core_reset():
-    # the core reset from power-up outlasts the axi reset
+    # the core reset from power-up outlasts the axi reset, and it is low from the first instant
     power_up = 400
-    run = Run("core_reset", FLAG_LATENCY, 31, core_release=power_up)
+    run = Run("core_reset", FLAG_LATENCY | FLAG_RESET_LEVEL, 31, core_release=power_up)
     rng = run.rng
     s1 = hdr_settings(rng, 64, 8, SMOOTH_SHIFT=1)
     run.wait(RESET_RELEASE + 4)
@@ -1238,6 +1239,10 @@ def malformed():
         run.irq_level(0)
         run.read("FRAME_COUNT")
         f = run.frame(recovery, image())
+        # statistics of the recovery frame, which in some faults follows lines of odd length
+        run.wait(f.tile_rows[0][1] + 82)
+        run.read("STATS_STATUS")
+        run.read(m.STATS_BASE + 4 * 3)
         run.wait(f.out_last + 40)
         run.read("STATUS", value=0, mask=STATUS_ERRORS)
         clock = run.next_start(f)

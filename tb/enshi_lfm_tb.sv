@@ -32,7 +32,7 @@ module enshi_lfm_tb;
   logic        core_clk;
   logic        axi_clk;
   logic        scan_clk;
-  logic        core_rst_n;
+  logic        core_rst_n = 1'b0;
   logic        axi_rst_n;
   logic [47:0] s_axis_tdata;
   logic        s_axis_tvalid;
@@ -200,7 +200,6 @@ module enshi_lfm_tb;
 
   // load
   initial begin
-    core_rst_n     = 1'b0;
     axi_rst_n      = 1'b0;
     s_axis_tdata   = '0;
     s_axis_tvalid  = 1'b0;
@@ -272,6 +271,19 @@ module enshi_lfm_tb;
         $readmemh({"tests/cases/", test_name, "_commands.hex"}, commands);
         loaded = 1;
       end
+    end
+  end
+
+  // core reset at the first clock
+  // core_rst_n is low from time zero. Every run but the one with flag 8 also gives it a falling
+  // edge before the first clock, so that the asynchronous reset acts at once. The flagged run has
+  // no edge and relies on the clock gates that reset_open opens during the reset.
+  initial begin
+    #(0.1);
+    if (!meta[5][3]) begin
+      core_rst_n = 1'b1;
+      #(0.1);
+      core_rst_n = 1'b0;
     end
   end
 
