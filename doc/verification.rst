@@ -13,13 +13,15 @@ workload_full      1920 x 16 at full line timing, every pixel flagged, pixel rat
 workload_partial   the same with about 3 % flagged in singles, pairs of both colors and blocks
 workload_idle      no pixels, register traffic for the same number of clocks
 frame_edges        widths 16 to 40, heights 4 to 10, all CFA phases, mirroring, minimum blanking
-core_reset         reset with pixels and a statistics read in flight, held read, frame at release
+core_reset         reset held low from time zero with no falling edge, reset with pixels and a
+                   statistics read in flight, held read, frame at release
 axi_reset          reset with a write in flight, shadow settings kept, next frame on reset values
 idle_resets        each reset while idle, settings copied without commit, gain reload per line
 registers          reset values, masks, strobes, W1C, W1S, same-clock read and write, irq
 statistics         all entries against the model, a full tile of maximum values, bank swap
 bist               BIST entered and left in mid-frame, SLVERR and held statistics reads
-malformed          early and missing frame start, short and long lines, status, irq, recovery
+malformed          early and missing frame start, short and long lines, status, irq, recovery,
+                   statistics status and entry of each recovery frame
 events             events on both core phases, W1C, commit and holding races at frame start
 =================  ==========================================================================
 
@@ -31,3 +33,51 @@ Not checked
 -----------
 
 The outputs of a frame that contains an input fault are not specified, so they are not checked, and neither is ``FRAME_DONE`` for such a frame. A frame start between the start of the last flush row and three line periods after the last line is not tested. Statistics entries beyond the width of the current frame are not checked. The behaviour with ``GAIN_MIN`` above ``GAIN_MAX`` is not specified, and no case sets it.
+
+Checks on the netlist
+---------------------
+
+Three checks run on the gate-level netlist of the placed or final database, through ``scripts/power.mk`` with ``POWER_DB`` naming the database or a flat netlist. OpenROAD writes the netlist of a database without the cells that have no signal pins (fill and decap). The cell models are written from the typical Liberty by Yosys, with ``scripts/clock_gate_cells.v`` for the integrated clock gates and the kit's behavioural models for the SRAMs. Every master of the netlist must have a model that drives each of its outputs, and none may have an inout (the bus keeper ``sg13g2_sighold``), because a cell without a function would change the netlist's function silently. Antenna diodes keep their input-only models.
+
+==============  ==============================================================  ===================================================
+Target          Runs                                                            Passes when
+==============  ==============================================================  ===================================================
+``scan-shift``  a structural trace of the scan chains, then a shift simulation  eight chains hold every scan flop once, and each
+                in Verilator                                                    scan output repeats its input after the traced
+                                                                                length
+``bist-power``  the ``bist`` run with the SAIF of its March C- interval, and    BIST power is at most 1.25 times full-load power
+                ``workload_full``, both through report_power
+``power``       the three workloads through report_power                        the limits of Clock gating and power in the
+                                                                                specification
+==============  ==============================================================  ===================================================
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.py`` traces each chain in the netlist from port ``scan_in[i]`` through the SCD pin and the Q output of each scan flop to port ``scan_out[i]``, following buffers and inverters and counting the inverters. Cell functions are read from the Liberty. The trace fails when the netlist has other than eight chains, when a chain ends, branches or reaches another scan output, when a scan flop is on no chain or on two, and when an SCE pin is not driven from ``scan_en`` through buffers.
+
+The netlist is then simulated in ``scripts/scan_bench.sv`` in shift mode. ``test_mode`` and ``scan_en`` are high, both resets are released, ``core_clk`` and ``axi_clk`` are held low and ``scan_clk`` runs at 40 ns. Every scan input receives its own pseudo-random sequence of 2L + 64 bits, where L is the length of the longest chain. The outputs are sampled and the inputs driven 10 ns after each falling edge of ``scan_clk``. A chain of length L\ :sub:`i` passes when every bit at its output from shift L\ :sub:`i` on equals the bit sent L\ :sub:`i` shifts earlier, inverted when the chain has an odd number of inverters. For a failing chain the bench also reports the delay and polarity at which the output does repeat the input, if there is one.
+
+The simulation has no delays, so it shows the connection and the clocking of the chains in shift mode but not their timing, which STA covers in the shift mode. Capture is not simulated.
+
+BIST power
+~~~~~~~~~~
+
+The BIST interval starts at the rise of ``A_BIST_EN`` of ``lb0a`` (first group) and ends at ``bist_done``. Verilator's SAIF writer counts every net from time zero, so ``scripts/power_sim.py`` simulates the ``bist`` run three times on one model: once whole, which must end with ``BENCH PASS``, and once cut at each end of the interval (``+saif_stop`` of ``scripts/power_bench.sv``). The SAIF of the interval is the difference of the two cut runs, net by net in toggles and high time, and its duration is the difference of their end times.
+
+report_power runs at the typical corner in the func mode, with the placement estimate or a SPEF as for the workloads, and gives the standard cells and the SRAM macros separately. The limit is BIST power at most 1.25 times full-load power, each the sum of standard cells and macros, with full load taken from ``workload_full`` on the same netlist. The factor is that of the static IR-drop analysis of the power grid.
+
+report_power weighs the state-dependent energy of an SRAM clock pin (80.0 pJ for a write of a line-buffer SRAM, when ``A_MEN`` and ``A_WEN`` are high and ``A_REN`` is low) with the product of the separate duty cycles of MEN, WEN and REN. For accesses that come in bursts this undercounts the macro power several times over. The bench therefore counts the state of MEN, WEN and REN at every rising edge of each SRAM clock pin, and the check weighs these counts with the Liberty energies. The limit must hold with both figures for the macros, the report_power figure and the counted one. The counted figure leaves out the energy of the address and data pins and the leakage of the macros.
+
+Power with extracted parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``power`` and ``bist-power`` pass ``POWER_SPEF`` to ``scripts/power_check.py`` as ``--spef``. The SPEF is read with ``read_spef`` before report_power in place of the placement estimate, and the report states whether the wires come from the SPEF, from the placement estimate, or from nowhere (a netlist without placement). A SPEF that is named but missing fails the check, and so does a driver with loads that has no parasitics in the SPEF. Drivers of unloaded nets (unused inputs, unused SRAM outputs) are counted but allowed.
+
+=======================================================================  ===================================================
+Command                                                                  Results
+=======================================================================  ===================================================
+``make -f scripts/power.mk scan-shift POWER_DB=DATABASE``                ``build/power/scan``
+``make -f scripts/power.mk bist-power POWER_DB=DATABASE``                ``build/power/sim``, ``build/power/report/bist``
+``make -f scripts/power.mk power POWER_DB=DATABASE POWER_SPEF=SPEF``     ``build/power/sim``, ``build/power/report``
+=======================================================================  ===================================================

@@ -1,12 +1,16 @@
-# power and gating checks on the placed database
+# power, gating and scan checks on the placed or final database
 
 POWER_RESULTS ?= build/flow/results/ihp-sg13g2/enshi_lfm/base
 POWER_DB ?= $(POWER_RESULTS)/3_place.odb
 POWER_SIM ?= build/power/sim
+POWER_REPORT ?= build/power/report
+POWER_SCAN ?= build/power/scan
+POWER_SPEF ?=
 POWER_PYTHON ?= python3
 
 POWER_SIM_INPUTS = $(POWER_DB) tb/enshi_lfm_tb.sv $(wildcard tests/cases/workload_*.hex) \
 	scripts/power_sim.py scripts/power_bench.sv scripts/clock_gate_cells.v
+POWER_SPEF_OPTION = $(if $(POWER_SPEF),--spef $(POWER_SPEF))
 
 # gate-level runs of the three workloads, SAIF and SRAM enable traces
 $(POWER_SIM)/passed: $(POWER_SIM_INPUTS)
@@ -14,9 +18,22 @@ $(POWER_SIM)/passed: $(POWER_SIM_INPUTS)
 	$(POWER_PYTHON) scripts/power_sim.py $(POWER_DB) --out $(POWER_SIM)
 	touch $@
 
-.PHONY: power clock-gates sram-enables xcheck
+# the bist run and its March C- interval, on the model of the workload runs
+$(POWER_SIM)/bist_passed: $(POWER_SIM)/passed $(wildcard tests/cases/bist_*.hex)
+	rm -f $@
+	$(POWER_PYTHON) scripts/power_sim.py $(POWER_DB) --out $(POWER_SIM) --tests bist
+	touch $@
+
+.PHONY: power bist-power scan-shift clock-gates sram-enables xcheck
 power: $(POWER_SIM)/passed
-	$(POWER_PYTHON) scripts/power_check.py $(POWER_DB) --sim $(POWER_SIM) --out build/power/report
+	$(POWER_PYTHON) scripts/power_check.py $(POWER_DB) --sim $(POWER_SIM) --out $(POWER_REPORT) $(POWER_SPEF_OPTION)
+
+bist-power: $(POWER_SIM)/bist_passed
+	$(POWER_PYTHON) scripts/power_check.py $(POWER_DB) --sim $(POWER_SIM) --out $(POWER_REPORT)/bist --bist \
+		$(POWER_SPEF_OPTION)
+
+scan-shift:
+	$(POWER_PYTHON) scripts/scan_shift.py $(POWER_DB) --out $(POWER_SCAN)
 
 clock-gates:
 	mkdir -p build/checks

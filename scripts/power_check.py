@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the three workloads against the specification's limits.
+"""Standard-cell power of the three workloads against the specification's limits, or with
+--bist the power of the March C- interval against full load.
 
     python3 scripts/power_check.py PLACED.odb [--sim build/power/sim] [--out build/power/report]
+        [--spef FILE] [--bist]
 
 The SAIF files come from scripts/power_sim.py run on the same database.
 """
@@ -9,6 +11,7 @@ The SAIF files come from scripts/power_sim.py run on the same database.
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -17,6 +20,12 @@ WORKLOADS = ["workload_full", "workload_partial", "workload_idle"]
 IDLE_LIMIT = 15.0
 PARTIAL_LIMIT = 45.0
 EVERY_PIXEL_LIMIT = 40.0
+# the power grid's IR drop is analysed at 1.25 times full-load power
+BIST_FACTOR = 1.25
+SRAM_LIB = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lib")
+SRAM_LIBERTY = {"lb": os.path.join(SRAM_LIB, "RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"),
+                "ts": os.path.join(SRAM_LIB, "RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib")}
+STATE_BITS = {"MEN": 4, "WEN": 2, "REN": 1}
 TIMEOUT = 1800
 EVERY_PIXEL_UNITS = ["u_clock_mux", "u_input", "u_normalizer", "u_estimator", "u_frame_timing",
                      "u_line_buffer", "u_window", "u_tile_stats", "u_output"]
@@ -28,14 +37,83 @@ def judge(label, value, limit):
     return ok
 
 
+def saif_microseconds(path):
+    scale = {"fs": 1e-9, "ps": 1e-6, "ns": 1e-3, "us": 1.0}
+    timescale = duration = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\(TIMESCALE (\d+) ?(fs|ps|ns|us)\)", line)
+            if match:
+                timescale = int(match.group(1)) * scale[match.group(2)]
+            match = re.match(r"\(DURATION (\d+)\)", line)
+            if match:
+                duration = int(match.group(1))
+            if line.startswith(" (INSTANCE"):
+                break
+    return duration * timescale if duration and timescale else None
+
+
+def clock_energies(path):
+    """Energy in pJ of one cycle of each clock pin of an SRAM, by the state of {MEN, WEN, REN}."""
+    with open(path) as handle:
+        text = handle.read()
+    if not re.search(r"capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)", text) or \
+            not re.search(r'voltage_unit\s*:\s*"1V"', text):
+        raise ValueError(f"{path}: energy unit is not pF x V2")
+    energies = {}
+    for pin in re.finditer(r"pin\s*\(\s*(\w+)_CLK\s*\)\s*\{", text):
+        depth, end = 1, pin.end()
+        while depth:
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+        port = pin.group(1)
+        table = [None] * 8
+        for power in re.finditer(r'when\s*:\s*"([^"]+)"\s*;\s*rise_power\s*\(\s*"scalar"\s*\)\s*\{\s*values\s*\('
+                                 r'\s*([-\d.eE+]+)\s*\)\s*;\s*\}\s*fall_power\s*\(\s*"scalar"\s*\)\s*\{\s*values\s*\('
+                                 r'\s*([-\d.eE+]+)\s*\)', text[pin.end():end]):
+            state = 0
+            for term in power.group(1).split("&"):
+                name = term.strip().lstrip("!").strip()
+                if not name.startswith(port + "_") or name[len(port) + 1:] not in STATE_BITS:
+                    raise ValueError(f"{path}: cannot read the condition '{power.group(1)}' of {port}_CLK")
+                if not term.strip().startswith("!"):
+                    state |= STATE_BITS[name[len(port) + 1:]]
+            table[state] = float(power.group(2)) + float(power.group(3))
+        if None in table:
+            raise ValueError(f"{path}: {port}_CLK lacks the energy of {table.count(None)} states")
+        energies[port] = table
+    return energies
+
+
+def counted_macro_power(access_file, seconds):
+    """SRAM clock-pin power from the access counts of a run, in W."""
+    with open(access_file) as handle:
+        access = json.load(handle)
+    energies = {kind: clock_energies(path) for kind, path in SRAM_LIBERTY.items()}
+    total = 0.0
+    for name, counts in access.items():
+        sram, port = name.split()
+        table = energies[sram[:2]].get(port)
+        if table is None or len(counts) != 8:
+            raise ValueError(f"{access_file}: no clock energy for {name}")
+        total += sum(count * energy for count, energy in zip(counts, table))
+    return total * 1e-12 / seconds
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source", help="placed database, or a netlist for early work")
     parser.add_argument("--sim", default=os.path.join(ROOT, "build/power/sim"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build/power/report"))
+    parser.add_argument("--spef", help="parasitics for report_power instead of placement estimates")
+    parser.add_argument("--bist", action="store_true", help="BIST against full load instead of the workloads")
     args = parser.parse_args()
     source = os.path.abspath(args.source)
     os.makedirs(args.out, exist_ok=True)
+    workloads = ["workload_full", "bist"] if args.bist else WORKLOADS
+    if args.spef and not os.path.exists(args.spef):
+        print(f"FAIL  parasitics: {os.path.abspath(args.spef)} does not exist")
+        return 1
 
     # the activity must come from this netlist
     try:
@@ -49,7 +127,7 @@ def main():
 
     # one OpenROAD run per workload
     processes = {}
-    for workload in WORKLOADS:
+    for workload in workloads:
         result = os.path.join(args.out, workload + ".json")
         if os.path.exists(result):
             os.remove(result)
@@ -57,6 +135,8 @@ def main():
         command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "-python",
                    os.path.join(ROOT, "scripts/power_report.py"), source,
                    os.path.join(args.sim, workload + ".saif"), result]
+        if args.spef:
+            command += ["--spef", os.path.abspath(args.spef)]
         processes[workload] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log)
     power = {}
     for workload, (process, log) in processes.items():
@@ -71,14 +151,23 @@ def main():
                 power[workload] = json.load(handle)
         except (OSError, ValueError):
             print(f"FAIL  {workload}: no power result, see {log.name}")
-    if len(power) != len(WORKLOADS):
+    if len(power) != len(workloads):
         return 1
 
     failed = 0
     full = power["workload_full"]
     print(f"netlist: {full['stage']} ({full['source']}), wires: {full['parasitics']}")
-    if full["stage"] != "3_place":
-        print("note: these figures do not come from the placed database 3_place.odb")
+    if full["stage"] not in ("3_place", "6_final"):
+        print("note: these figures come from neither the placed nor the final database")
+
+    # parasitics, the same for every workload
+    if args.spef:
+        annotation = full["spef_annotation"]
+        missing = annotation["missing_with_loads"]
+        failed += bool(missing)
+        print(f"{'FAIL' if missing else 'PASS'}  parasitics: {annotation['unannotated']} drivers without and"
+              f" {annotation['partially_unannotated']} partly without parasitics, {len(missing)} of them with loads"
+              + (f" ({', '.join(missing[:4])})" if missing else ""))
 
     # activity annotation
     for workload, result in power.items():
@@ -98,6 +187,34 @@ def main():
     if reference <= 0:
         print("FAIL  full-load power is zero")
         return 1
+
+    # BIST against full load, cells and macros together
+    if args.bist:
+        bist = power["bist"]
+        length = saif_microseconds(bist["saif"])
+        if not length:
+            print(f"FAIL  BIST interval: no duration in {bist['saif']}")
+            return 1
+        counted = {}
+        for workload in workloads:
+            try:
+                counted[workload] = counted_macro_power(os.path.join(args.sim, workload + ".access"),
+                                                        1e-6 * saif_microseconds(power[workload]["saif"]))
+            except (OSError, ValueError, TypeError) as error:
+                print(f"FAIL  {workload} SRAM accesses: {error}")
+                return 1
+            print(f"      {workload}: SRAM clock pins {1e3 * counted[workload]:.3f} mW from counted accesses")
+        for label, macros in (("SRAM macros by report_power", {name: power[name]["macros_w"] for name in workloads}),
+                              ("SRAM clock pins by counted accesses", counted)):
+            full_total = full["cells_w"]["total"] + macros["workload_full"]
+            bist_total = bist["cells_w"]["total"] + macros["bist"]
+            ok = bist_total <= BIST_FACTOR * full_total
+            failed += not ok
+            print(f"{'PASS' if ok else 'FAIL'}  BIST power over {length:.1f} us of March C-, {label}:"
+                  f" {1e3 * bist_total:.3f} mW against {BIST_FACTOR} x full load {1e3 * full_total:.3f} mW"
+                  f" = {1e3 * BIST_FACTOR * full_total:.3f} mW ({bist_total / full_total:.2f} x full load)")
+        print(f"{'PASS' if not failed else 'FAIL'}  BIST power: {failed} failed")
+        return 1 if failed else 0
     failed += not judge("idle / full", 100.0 * power["workload_idle"]["cells_w"]["total"] / reference, IDLE_LIMIT)
     failed += not judge("partial / full", 100.0 * power["workload_partial"]["cells_w"]["total"] / reference,
                         PARTIAL_LIMIT)
@@ -106,7 +223,7 @@ def main():
     units = sorted(set().union(*(result["units_w"] for result in power.values())))
     print(f"      {'unit':16} {'full mW':>9} {'partial mW':>11} {'idle mW':>9} {'partial % of full':>18}")
     for unit in units:
-        values = [power[workload]["units_w"].get(unit, 0.0) for workload in WORKLOADS]
+        values = [power[workload]["units_w"].get(unit, 0.0) for workload in workloads]
         mark = "  every pixel" if unit in EVERY_PIXEL_UNITS else ""
         print(f"      {unit:16} {1e3 * values[0]:9.3f} {1e3 * values[1]:11.3f} {1e3 * values[2]:9.3f}"
               f" {100.0 * values[1] / reference:17.1f}{mark}")

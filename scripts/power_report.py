@@ -1,11 +1,13 @@
 """Power of one workload on a placed database, split by unit, written as JSON.
 
     openroad -no_init -no_splash -threads 1 -exit -python scripts/power_report.py PLACED.odb WORKLOAD.saif OUT.json
+        [--spef FILE]
 
-A flat netlist (.v) is accepted in place of the database for early work. It has no placement,
-so wires are left out of the power.
+A flat netlist (.v) is accepted in place of the database for early work. Wires come from the
+SPEF when one is given, else from placement estimates for a database, else they are left out.
 """
 
+import argparse
 import collections
 import json
 import os
@@ -76,12 +78,47 @@ def attribute(block):
     return {name.replace("\\", ""): value for name, value in unit.items()}
 
 
+def loaded(names):
+    """Drivers among names whose nets have a load. Drivers of unloaded nets (unused inputs,
+    unused SRAM outputs) carry no wire in a SPEF and draw no switching power."""
+    block = openroad.get_db_block()
+    result = []
+    for name in names:
+        net = None
+        for spelling in (name, name.replace("\\", "")):
+            if "/" in spelling:
+                instance, pin = spelling.rsplit("/", 1)
+                inst = block.findInst(instance)
+                iterm = inst.findITerm(pin) if inst else None
+                net = iterm.getNet() if iterm else None
+            else:
+                bterm = block.findBTerm(spelling)
+                net = bterm.getNet() if bterm else None
+            if net:
+                break
+        if net is None:
+            result.append(f"{name} (not found)")
+            continue
+        sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        sinks += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        if sinks:
+            result.append(name)
+    return result
+
+
 def main():
-    if len(sys.argv) != 4:
-        print("FAIL  usage: power_report.py PLACED.odb|NETLIST.v WORKLOAD.saif OUT.json")
+    parser = argparse.ArgumentParser(prog="power_report.py")
+    parser.add_argument("source")
+    parser.add_argument("saif")
+    parser.add_argument("out")
+    parser.add_argument("--spef")
+    try:
+        args = parser.parse_args(sys.argv[1:])
+    except SystemExit:
+        print("FAIL  usage: power_report.py PLACED.odb|NETLIST.v WORKLOAD.saif OUT.json [--spef FILE]")
         return 1
-    source, saif, out = sys.argv[1:]
-    for path in (source, saif, SDC):
+    source, saif, out = args.source, args.saif, args.out
+    for path in (source, saif, SDC, *([args.spef] if args.spef else [])):
         if not os.path.exists(path):
             print(f"FAIL  {path} does not exist")
             return 1
@@ -103,10 +140,38 @@ def main():
         tcl(f"link_design {TOP}")
     tcl(f"read_sdc {SDC}")
 
-    # wires from placement
-    if placed:
+    # wires
+    spef = {}
+    if args.spef:
+        parasitics = f"from SPEF {os.path.abspath(args.spef)}"
+        tcl(f"read_spef {os.path.abspath(args.spef)}")
+        tcl(f"report_parasitic_annotation -report_unannotated > {out}.parasitics")
+        found = {}
+        kind = None
+        with open(f"{out}.parasitics") as handle:
+            for line in handle:
+                match = re.match(r"Found (\d+) (unannotated|partially unannotated) drivers\.$", line.strip())
+                if match:
+                    kind = match.group(2)
+                    found[kind] = (int(match.group(1)), [])
+                elif line.startswith(" ") and kind and line.strip():
+                    found[kind][1].append(line.strip())
+                elif line.strip():
+                    print(f"FAIL  cannot read '{line.strip()}' in {out}.parasitics")
+                    return 1
+        if sorted(found) != ["partially unannotated", "unannotated"] or any(
+                count != len(names) for count, names in found.values()):
+            print(f"FAIL  cannot read the parasitic annotation in {out}.parasitics")
+            return 1
+        spef = {"unannotated": found["unannotated"][0],
+                "partially_unannotated": found["partially unannotated"][0],
+                "missing_with_loads": loaded(found["unannotated"][1] + found["partially unannotated"][1])}
+    elif placed:
+        parasitics = "estimated from placement"
         tcl(f"source {PLATFORM}/setRC.tcl")
         tcl("estimate_parasitics -placement")
+    else:
+        parasitics = "none (netlist without placement)"
 
     # activity
     tcl(f"read_saif -scope {SCOPE} {saif}")
@@ -155,7 +220,8 @@ def main():
     result = {
         "source": os.path.abspath(source),
         "stage": os.path.splitext(os.path.basename(source))[0],
-        "parasitics": "estimated from placement" if placed else "none (netlist without placement)",
+        "parasitics": parasitics,
+        "spef_annotation": spef,
         "saif": os.path.abspath(saif),
         "annotation": counts,
         "instances": count,
