@@ -1,7 +1,7 @@
 Enshi-LFM interface
 ===================
 
-This document specifies what is seen at the ports and registers of ``enshi_lfm``. The function behind them is in ``specification.rst``.
+This document specifies what is seen at the ports and registers of ``enshi_lfm``. The function behind them is in the specification.
 
 Ports
 -----
@@ -75,24 +75,24 @@ Requests that meet
 ======================================================  ==========================================================================
 Case                                                    Outcome
 ======================================================  ==========================================================================
-Read and write of one register accepted in one clock     The read returns the value from before the write.
-Write of a W1C bit in the clock that the bit is set      The bit stays set. The event is not lost.
-Commit written in the clock that a frame start copies    ``PENDING`` stays set, and the copy happens at the next frame start.
-Holding register written in the frame-start clock        The new value applies from the next copy.
-Statistics read across a bank swap                       The entry comes from the bank that is finished in the core clock in which
+Read and write of one register accepted in one clock    The read returns the value from before the write.
+Write of a W1C bit in the clock that the bit is set     The bit stays set. The event is not lost.
+Commit written in the clock that a frame start copies   ``PENDING`` stays set, and the copy happens at the next frame start.
+Holding register written in the frame-start clock       The new value applies from the next copy.
+Statistics read across a bank swap                      The entry comes from the bank that is finished in the core clock in which
                                                         port A is read. Software reads ``STATS_STATUS`` before and after to tell.
-Statistics read during a core reset or BIST              Not accepted (``s_axil_arready`` stays low) until it ends.
-Statistics read accepted, then core reset or BIST        Completes with SLVERR and zero data.
-Statistics read in the first clock after a core reset     Accepted and served. The banks are invalid, so the data is zero.
-Register access during a core reset                      Served.
-Any access during an axi reset                           Not accepted. A transfer in progress when the reset asserts is dropped.
+Statistics read during a core reset or BIST             Not accepted (``s_axil_arready`` stays low) until it ends.
+Statistics read accepted, then core reset or BIST       Completes with SLVERR and zero data.
+Statistics read in the first clock after a core reset   Accepted and served. The banks are invalid, so the data is zero.
+Register access during a core reset                     Served.
+Any access during an axi reset                          Not accepted. A transfer in progress when the reset asserts is dropped.
 Settings written during BIST                            Held, and copied by the usual commit rule after BIST.
 ======================================================  ==========================================================================
 
 Registers
 ---------
 
-All registers are 32 bits wide at byte addresses in the 4 KB space. Bits not listed read as zero. Holding registers marked S are copied to the shadow settings as described in ``specification.rst`` (Settings and commit).
+All registers are 32 bits wide at byte addresses in the 4 KB space. Bits not listed read as zero. Holding registers marked S are copied to the shadow settings as described in the specification (Settings and commit).
 
 =========  ================  ======  ==============  =========================================================================
 Address    Name              Type    Reset           Fields
@@ -123,4 +123,4 @@ Address    Name              Type    Reset           Fields
 
 The fail bits of ``BIST_STATUS`` are ordered ``lb0a``, ``lb0b``, ``lb1a``, ``lb1b``, ``lb2a``, ``lb2b``, ``lb3a``, ``lb3b``, ``ts0``, ``ts1`` from bit 0. The frame number in ``STATS_STATUS`` is the value of ``FRAME_COUNT`` during the frame that filled the bank.
 
-``irq`` is high while any bit of ``STATUS`` is set whose ``IRQ_ENABLE`` bit is set. ``FRAME_DONE`` is set when the last pixel of a frame leaves the output. ``STATS_READY`` is set when a tile row is finished. The error bits are set as listed in ``specification.rst`` (Malformed input). Each event is passed from the core domain held for two core clocks, so that it is seen exactly once whichever core edge it starts on.
+``irq`` is high while any bit of ``STATUS`` is set whose ``IRQ_ENABLE`` bit is set. ``FRAME_DONE`` is set when the last pixel of a frame leaves the output. ``STATS_READY`` is set when a tile row is finished. The error bits are set as listed in the specification (Malformed input). Each event is passed from the core domain held for two core clocks, so that it is seen exactly once whichever core edge it starts on.
