@@ -28,9 +28,25 @@ $(RESULTS)/3_6_place_repair.odb: $(RESULTS)/3_5_place_dp.odb flow/place_repair.t
 $(RESULTS)/3_place.odb: $(RESULTS)/3_6_place_repair.odb
 	cp $< $@
 
-.PHONY: cts route finish
-cts route finish: place
+.PHONY: cts route
+cts route: place
 	$(ORFS) $@
+
+# Setup is repaired last on the extracted wires of the routed database, and the repaired database
+# takes the place of the routed one that finish reads.
+.PHONY: eco finish
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	cp $@ $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
+finish: eco
+	$(ORFS) finish
 
 # rerun one stage from the results of the stage before it
 .PHONY: redo-synth redo-floorplan redo-place redo-cts
@@ -83,7 +99,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow NUM_CORES=8
 
 ci-function:
-	signoff run signoff/enshi_lfm.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/ci/function
+	signoff run signoff/enshi_lfm.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/ci/function
 
 global-place:
 	$(ORFS) floorplan
@@ -97,3 +113,40 @@ ci-flow: global-place
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
 		$(GLOBAL_PLACED) flow/config.mk
 	signoff run signoff/enshi_lfm.toml --early $(GLOBAL_PLACED) -j $(NUM_CORES) --out build/ci/early
+
+# hand-off views of the finished block: GDS, netlist, SPEF, SDC, LEF and Liberty
+# Each Liberty corner is written in a session of its own, because with both corners loaded the
+# fast view takes the slow clock-to-output.
+VIEWS_DIR ?= build/views
+VIEW_FILES = 6_final.gds 6_final.v 6_final.spef 6_final.sdc enshi_lfm.lef enshi_lfm_slow.lib enshi_lfm_fast.lib
+
+.PHONY: views
+views: finish
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(RESULTS)/,$(VIEW_FILES)) $(VIEWS_DIR)/
+	cp constraints/enshi_lfm_mission.sdc constraints/enshi_lfm_func.sdc constraints/enshi_lfm_shift.sdc \
+		constraints/enshi_lfm_bist.sdc $(VIEWS_DIR)/
+
+# sign-off from a clean checkout: the block to GDS, the sign-off command, then the own checks
+# on the final database, each run even when an earlier one fails
+FINAL_DB = $(RESULTS)/6_final.odb
+OWN_CHECKS = scan-shift power clock-gates sram-enables bist-power xcheck
+
+.PHONY: signoff own-checks
+signoff: views
+	mkdir -p build/checks
+	signoff run signoff/enshi_lfm.toml -j $(NUM_CORES); echo $$? > build/checks/signoff.status
+	$(MAKE) --no-print-directory own-checks
+	test "$$(cat build/checks/signoff.status)" = 0
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f scripts/power.mk $$check POWER_DB=$(FINAL_DB) \
+			POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	done; \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
+		$(FINAL_DB) flow/config.mk || status=1; \
+	exit $$status

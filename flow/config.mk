@@ -75,9 +75,25 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# Hold is repaired with some margin, because the fast corner reads hold a little worse on extracted
+# wires than on the estimates of the tree stage.
+export HOLD_SLACK_MARGIN = 0.08
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Filler cells go in after detailed routing, because the antenna repair that follows the router
+# needs free sites for its diodes. The kit's decap cells are left out.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# post-route repair on extracted wires
+export ECO_SETUP_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.03
+
+# reports
+# The timing reports of each stage come from flow/timing_report.tcl, so the stock ones are left
+# out. Their path search does not end where test_mode selects the clock ahead of its reference.
+export SKIP_REPORT_METRICS = 1

@@ -4,9 +4,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 # New buffers are made in the database and placed beside the driver of their net. The resizer's
 # insert_buffer stops here on the parasitics of the tree builder's session (EST-0104).
-proc add_buffer {net loads name} {
+proc add_buffer {net loads name {master_name ""}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::clock_branch_buffer]
+  if {$master_name eq ""} {
+    set master_name $::clock_branch_buffer
+  }
+  set master [[ord::get_db] findMaster $master_name]
   set driver NULL
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -14,7 +17,7 @@ proc add_buffer {net loads name} {
     }
   }
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach load $loads {
     $load disconnect
@@ -52,6 +55,30 @@ dict for {net_name pins} $pins_by_net {
   incr branch
 }
 puts "SRAM clock branches: $branch"
+
+# gate outputs
+# The kit has one size of clock gate. A unit gate sits near its enable logic, and the tree below
+# it can start a few hundred um away, which that gate drives with a slew of over 1 ns on routed
+# wires. Such a gate gets a strong buffer beside it.
+set gate_reach [expr {round(100.0 * $dbu)}]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$gclk getAvgXY] found gate_x gate_y
+  set farthest 0
+  foreach load [sink_iterms [$gclk getNet]] {
+    lassign [$load getAvgXY] found load_x load_y
+    set farthest [expr {max($farthest, abs($load_x - $gate_x) + abs($load_y - $gate_y))}]
+  }
+  if {$farthest > $gate_reach} {
+    add_buffer [$gclk getNet] [sink_iterms [$gclk getNet]] clock_gate_drive_$gate_buffers sg13g2_buf_16
+    incr gate_buffers
+  }
+}
+puts "clock gates given a drive buffer: $gate_buffers"
 
 # Port budgets count from the mean clock arrival, which exists only once the tree is built, so
 # the constraints are read again before balancing and timing repair.

@@ -157,13 +157,14 @@ foreach {kind cell_name port_name} {hi sg13g2_tiehi L_HI lo sg13g2_tielo L_LO} {
   }
 
   # new ties
+  # A net never takes its cell's name, because a written netlist then declares one name twice.
   set index 0
   foreach group $groups {
-    while {[$block findInst tie_${kind}_$index] ne "NULL" || [$block findNet tie_${kind}_$index] ne "NULL"} {
+    while {[$block findInst tie_${kind}_$index] ne "NULL" || [$block findNet tie_${kind}_${index}_out] ne "NULL"} {
       incr index
     }
     set inst [odb::dbInst_create $block $master tie_${kind}_$index]
-    set net [odb::dbNet_create $block tie_${kind}_$index]
+    set net [odb::dbNet_create $block tie_${kind}_${index}_out]
     [$inst findITerm $port_name] connect $net
     set x 0
     set y 0

@@ -1,0 +1,126 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# A net that takes the name of a cell makes a written netlist declare one name twice, and its
+# SPEF nodes read as pins of that cell. Databases from before the post-tree hook named its nets
+# apart have such nets.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_out
+    incr renamed
+  }
+}
+puts "ECO: $renamed nets renamed apart from their cells"
+
+# Global-route estimates read setup worse than the extracted wires, so setup is repaired here, on
+# the routed database, with the constraints read again for the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(ENSHI_SDC)
+set_propagated_clock [all_clocks]
+
+proc extract_wires {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+extract_wires 5_4_eco_before
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# cells as routed: master, location and the net on each pin, since pin swapping moves a net
+# to another pin of the same cell
+proc cell_state {inst} {
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [cell_state $inst]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Only new and changed cells may move: the rest are locked while the placer legalizes, so that
+# no routed net loses a pin position without losing its wires too.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The router keeps the wires of a net whose pins did not move, so every net of a new, resized,
+# moved or pin-swapped cell loses its wires here and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set state [cell_state $inst]
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# A removed cell leaves wires to its old pins on the nets that it had.
+dict for {name state} $routed {
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  foreach net_name [lrange $state 3 end] {
+    set net [$block findNet $net_name]
+    if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net_name $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets routed again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter 64
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+extract_wires 5_4_eco_after
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
