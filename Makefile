@@ -33,7 +33,9 @@ cts route: place
 	$(ORFS) $@
 
 # Setup is repaired last on the extracted wires of the routed database, and the repaired database
-# takes the place of the routed one that finish reads.
+# takes the place of the routed one that finish reads. The stage stops in its detailed route with
+# DRT-1010 on the wires into the SRAM pins (runs/clock_tree_route.rst), so finish does not wait
+# for it yet and reads the routed database.
 .PHONY: eco finish
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
@@ -45,7 +47,7 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	cp $@ $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
-finish: eco
+finish: route
 	$(ORFS) finish
 
 # rerun one stage from the results of the stage before it
@@ -64,13 +66,15 @@ check-floorplan: place
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
 		$(RESULTS)/3_place.odb flow/config.mk
 
-# timing of one stage's database in func mode, e.g. make timing STAGE=4_cts
+# timing of one stage's database in func mode, e.g. make timing STAGE=4_cts, with extracted
+# wires when SPEF names a file
 STAGE ?= 3_place
+SPEF ?=
 .PHONY: timing
 timing:
 	TIMING_ODB=$(abspath $(RESULTS)/$(STAGE).odb) \
 	TIMING_SDC=$(CURDIR)/constraints/enshi_lfm_func.sdc \
-	TIMING_CLOCKS_BUILT=$(if $(filter 1_% 2_% 3_%,$(STAGE)),0,1) \
+	TIMING_CLOCKS_BUILT=$(if $(filter 1_% 2_% 3_%,$(STAGE)),0,1) TIMING_SPEF=$(abspath $(SPEF)) \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(STAGE)
 
 # picture of the placed layout, cells coloured by unit
@@ -79,6 +83,12 @@ picture: place
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD_DIR)/enshi_lfm_placed.txt \
 		openroad -no_init -no_splash -exit flow/picture_boxes.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/enshi_lfm_placed.txt $(BUILD_DIR)/enshi_lfm_placed.png
+
+# picture of the routed layout from the GDS
+.PHONY: picture-routed
+picture-routed:
+	test -f $(RESULTS)/6_final.gds
+	$(PYTHON_EXE) flow/gds_picture.py $(RESULTS)/6_final.gds $(BUILD_DIR)/enshi_lfm_routed.png
 
 .PHONY: early
 early: place

@@ -52,7 +52,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# Buffer removal is left out: on the routed database of 96b457a its slew estimate stopped
+# OpenROAD with signal 11 (Resizer::stitchTrees under UnbufferMove) in the first iteration.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -17,8 +17,17 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(TIMING_ODB)
 set ::clock_tree_built $::env(TIMING_CLOCKS_BUILT)
 read_sdc $::env(TIMING_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# extracted wires from TIMING_SPEF where it is given, else the placement estimate
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(TIMING_SPEF)
+  }
+  set wires "extracted, [file tail $::env(TIMING_SPEF)]"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set wires "placement estimate"
+}
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
@@ -52,7 +61,7 @@ proc distance {a b} {
 }
 
 puts "timing of $::env(TIMING_ODB)"
-puts "mode [file rootname [file tail $::env(TIMING_SDC)]], clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
+puts "mode [file rootname [file tail $::env(TIMING_SDC)]], clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}], wires $wires"
 proc failing {delay scene} {
   return [llength [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
 }
