@@ -12,6 +12,8 @@ w3_placement                    aae0279  3           place      -0.275      -1.4
 rtl3, chains kept               96035f1  3           place      -1.091      -5.958     not run   --     --          not kept
 rtl3, chains taken out          652be3a  3           place      -0.400      -0.649     -0.300    --     --          732,945
 clock tree trial                aae0279  3           cts        -3.672      -110.9     -0.242    0      --          not kept
+first pass, extracted           96b457a  3           route      -0.947      -28.380    +0.003    0      0           914,889
+first pass, sign-off            cc01dc1  3           final      -1.549      -80.13     -0.058    0      see README  914,889
 ==============================  =======  ==========  =========  ==========  =========  ========  =====  ==========  ===========
 
-Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database.
+Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``, ``clock_tree_route.rst``. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database.

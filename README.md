@@ -2,33 +2,40 @@
 
 Enshi-LFM is the LED flicker mitigation block of the camera SoC. It sits behind the front sensor's CSI-2 receiver and takes one HDR Bayer pixel a clock at 115.2 MHz, as four 12-bit sub-captures. It normalizes them to one 20-bit linear scale, flags pixels whose sub-captures disagree by more than a 16-point noise model allows, replaces a flagged pixel by its scaled maximum, and matches the level of every replaced pixel to its same-color neighbors with a gain that is smoothed along the line. The block never stalls, and every pixel leaves exactly two lines and 38 clocks after it entered. It is implemented in IHP SG13G2 as one flat level, `enshi_lfm`, with eight 512 x 64 line-buffer SRAMs and two 512 x 32 statistics SRAMs.
 
-![placed block](runs/enshi_lfm_placed.png)
+![routed block](runs/enshi_lfm_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/).
 
 ## Status
 
-The block is not signed off. This hand-off is the trial netlist: the full RTL with its testbench, carried through placement on the designed floorplan at 115.2 MHz. The clock tree, routing, GDS and the full sign-off run have not been run on it. Unless a row says otherwise, the figures come from commit 652be3a (RTL of 96035f1, W = 3), placed by `make place` on a clean checkout with 6 threads (`runs/rtl3_placement.rst`); the picture above is that placement, drawn by `make picture`.
+The block is not signed off. This hand-off is the first full pass: the RTL of 59a8dbd taken by the flow of 96b457a from synthesis to a routed GDS (`make route`, then the flow's `finish` on the routed database as in cc01dc1, 8 threads, `runs/clock_tree_route.rst`), with `signoff run signoff/enshi_lfm.toml -j 8 --record` and `make own-checks` run on it. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1). Unless a row says otherwise, the figures come from that run.
+
+**RTL freeze** is declared at 59a8dbd. Measured standard-cell area in the routed block: 914,889 um2 (2,417,009 um2 of cells and SRAMs less 1,502,120 um2 of SRAMs, fill left out). At 56 % utilization and 1.5:1 the core is 4,316,088 um2, 2544.4 x 1696.3 um, against today's 2450.4 x 1633.0 um core, which the routed block fills to 60.40 %.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pixel rate | 1000 permille | 1000 | `signoff run --only bench`, runs `workload_full`, `workload_partial` |
-| Latency, fixed | at most 4840 clocks, spread 0 | 4838 in every run, spread 0 | same |
-| Testbench | 12 runs pass | 12 of 12 pass, also from random start states (seeds 1 to 4) | `signoff run --only bench`; Verilator `--x-initial unique` |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `.ci/run` on a clean checkout of 96035f1 |
-| Setup at placement, slow corner, func, ideal clocks | WNS no worse than -0.43 ns at this stage | -0.400 ns, TNS -0.649 ns, 3 endpoints | `make timing STAGE=3_place` |
-| Placed cells | about 31,000 | 41,606 (884 ties, 4,203 buffers, 6,426 flops), open | `3_place.odb` |
-| Utilization, outline | 56 %, 1.5:1 | 55.88 %, core 2449.4 x 1633.0 um (1.500) | `scripts/check_floorplan.py` |
-| Idle power | at most 15 % of full load | 1.3 % (0.366 of 28.152 mW) | W = 5 placed netlist of 47424d1, `scripts/power_check.py`; not yet rerun on 652be3a |
-| Partial-load power | at most 45 % of full load | 58.4 % (16.438 of 28.152 mW), open | same |
-| Flops behind clock gates | at least 92 % | 99.89 % (6,569 of 6,576), unit gates above stage gates | W = 5 placed netlist of 47424d1, `scripts/clock_gates.py` |
-| SRAM enable per line | at most 45 % (1080 of 2400 clocks) | 960 (40 %), none after the last output row | W = 5 placed netlist of 47424d1, `scripts/sram_enables.py` |
-| Control outputs known after reset | none unknown | none | `scripts/xcheck.py` on the RTL of 47424d1 |
-| Hold, clock tree, routing, DRC, LVS, IR drop, full sign-off | specification's limits | not run | |
+| Pixel rate | 1000 permille | 1000 | `signoff run` bench, `workload_full`, `workload_partial` |
+| Latency, fixed | at most 4840 clocks, spread 0 | 4838 in every run | same |
+| Testbench | 12 runs pass | 12 of 12 | same |
+| Coverage | lines and branches 90 % | pass | `signoff run` coverage; in CI |
+| Mutants | 85 % of the all draw | 24 of 30 (80 %), open | `signoff run` mutants and `.ci/run` on cc01dc1 |
+| Setup, slow corner | 0 ns | -1.549 ns, 168 endpoints, open | `signoff run` slack |
+| Hold | 0 ns | -0.058 ns (fast), 3 to 8 endpoints a corner, open | same |
+| Recovery | 0 ns | -0.031 ns, 14 endpoints of `u_regs`, open | same |
+| Slew and capacitance | Liberty limits | 2,018 pins over on `test_mode`, 16 SRAM outputs at 93 fF, open | `signoff run` electrical |
+| Clock slew | 150 ps | 249.7 ps on 8 pins at typ, open | `signoff run` clocks |
+| Routing, antenna, LVS, IR drop, grid, macros, equivalence, gate-level simulation, crossings, SDC | specification's limits | pass | `signoff run` |
+| DRC | kit's deck | still running when this README was written | `signoff run` drc |
+| Utilization, outline | 56 %, 1.5:1 | 60.40 %, 2450.4 x 1633.0 um (1.501), open | `scripts/check_floorplan.py` on `6_final.odb` |
+| Placed cells | about 31,000 | 49,719 routed, 45,257 from synthesis, open | `flow/timing_report.tcl` cell classes |
+| Scan | 8 chains | 8 chains, 6,478 flops, shift simulation passes | `make own-checks` (`scan-shift`) |
+| Flops behind clock gates | at least 92 % | 98.32 % (6,369 of 6,478), 12 unit gates above 181 stage gates | `make own-checks` (`clock-gates`) |
+| Control outputs known after reset | none unknown | none | `make own-checks` (`xcheck`) |
+| Idle, partial-load and BIST power, SRAM enables | 15 %, 45 %, 1.25 x, 45 % | not measured on the final netlist: Verilator stops with an internal error on its power bench, open | `make own-checks`; last figures in `signoff/pending` |
 
-Closed: the specification, interface and review documents, the reference model, the full RTL at W = 3, the self-checking testbench with its 12 runs, the constraints of the three modes, the flow through placement with its own floorplan, pin, power-grid, tie and scan hooks, the floorplan and scan check, and CI.
+Closed: RTL freeze, the testbench and coverage, the flow to a routed and antenna-clean GDS with scan, clock tree, routing and fill, the full `signoff run` in every mode and corner, and the own checks that ran.
 
-Open, each listed in `signoff/pending` with its figure: partial-load power (58.4 % against 45 %) and the every-pixel budget of R8 (55.9 % against 40 %), the placed cell count (41,606 against the planned 31,000, even at the narrowest window), the gate-level power run on the current netlist (it stops in Verilator because the tie regrouping names a tie cell and its net alike), and the clock tree, whose timing repair does not converge while the reset port drives clock-gate enables (`runs/rtl3_placement.rst`). Not yet run: routing, GDS, the full `signoff run`, the scan shift simulation and RTL freeze.
+Open, each in `signoff/pending` with its figure and cause: setup (-1.549 ns, the line stream from frame timing to the window on weak drivers and 0.5 ns of skew), hold, recovery, the unbuffered `test_mode` net, SRAM output load, clock slew, the structure allow-list, utilization of the routed block, the cell count, the mutant score, partial-load and every-pixel power, the power bench on the final netlist, and the ECO stage, which stops with DRT-1010 on the SRAM pin wires.
 
 ## Layout of the repository
 
@@ -55,6 +62,11 @@ The project needs the installed `signoff` command (version 1.6d), which is the p
 |---|---|
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, in `build/flow` |
+| `make eco` | setup and hold repair on extracted wires of the routed database (stops today, see Status) |
+| `make timing STAGE=... SPEF=...` | timing of one database in mode func, with extracted wires when SPEF is given |
+| `make views` | hand-off views: GDS, netlist, SPEF, SDC, LEF and Liberty per corner |
+| `make own-checks` | scan shift, power, clock gates, SRAM enables, BIST power, four-state check and floorplan on `6_final.odb` |
+| `make signoff` | the block from a clean checkout to GDS, `signoff run` and the own checks; runs outside CI |
 | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, scan chains and routing layers of the placed design |
 | `make -f scripts/power.mk power` | standard-cell power of the three workloads on the placed netlist, with the ratios |
 | `make -f scripts/power.mk clock-gates sram-enables xcheck` | clock-gate coverage, SRAM enables per line, four-state reset check |
