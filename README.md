@@ -24,8 +24,8 @@ The block is not signed off. This hand-off is the first full pass: the RTL of 59
 | Recovery | 0 ns | -0.031 ns, 14 endpoints of `u_regs`, open | same |
 | Slew and capacitance | Liberty limits | 2,018 pins over on `test_mode`, 16 SRAM outputs at 93 fF, open | `signoff run` electrical |
 | Clock slew | 150 ps | 249.7 ps on 8 pins at typ, open | `signoff run` clocks |
-| Routing, antenna, LVS, IR drop, grid, macros, equivalence, gate-level simulation, crossings, SDC | specification's limits | pass | `signoff run` |
-| DRC | kit's deck | still running when this README was written | `signoff run` drc |
+| Routing, antenna, LVS, IR drop, grid, macros, equivalence, gate-level simulation, crossings, SDC, power, size | specification's limits | pass; overall SIGNOFF FAIL (structure, slack, clocks, electrical failed, mutants open) | `signoff run` |
+| DRC | kit's deck | pass (4,428 s) | `signoff run` drc |
 | Utilization, outline | 56 %, 1.5:1 | 60.40 %, 2450.4 x 1633.0 um (1.501), open | `scripts/check_floorplan.py` on `6_final.odb` |
 | Placed cells | about 31,000 | 49,719 routed, 45,257 from synthesis, open | `flow/timing_report.tcl` cell classes |
 | Scan | 8 chains | 8 chains, 6,478 flops, shift simulation passes | `make own-checks` (`scan-shift`) |
