@@ -51,6 +51,9 @@ export MACRO_PLACE_HALO = 5 5
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
 
+# Estimated wires are scaled for every repair before extraction (flow/wire_rc.tcl).
+export WIRE_RC_SCALE = 1.2
+
 # placement
 # The cells take about 37 % of the area left free by SRAMs and blockages. A target below the
 # stock 0.65 keeps room for repair buffers and the clock tree near the logic.
@@ -72,12 +75,24 @@ export SCAN_CHAINS = 8
 # The kit's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The worst path of the first full pass launched 0.716 ns after its capture clock: registers
+# below a unit gate and a stage gate against registers below a unit gate alone. The tree builder
+# balances the levels of gates across branches with -balance_levels. CTS_ARGS replaces the
+# settings above, so they are repeated as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+	-sink_clustering_size 8 -balance_levels
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Hold is repaired with some margin, because the fast corner reads hold a little worse on extracted
 # wires than on the estimates of the tree stage.
-export HOLD_SLACK_MARGIN = 0.08
+export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired with margin at placement and after the tree, and slew and capacitance with
+# 20 % margin, because the first full pass lost 0.95 ns of setup from the tree's estimates to
+# extracted wires and 0.6 ns more at sign-off, and loaded SRAM outputs with 93 fF against 64 fF.
+export SETUP_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

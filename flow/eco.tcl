@@ -30,7 +30,21 @@ proc extract_wires {name} {
   }
 }
 
-extract_wires 5_4_eco_before
+# The sign-off run's own parasitics, where ECO_SPEF_DIR names its folder, since they carry the
+# slow corner's maximum and the fast corner's minimum RC; otherwise the flow's nominal extraction
+# for both corners.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach corner {slow fast} {
+    set spef $::env(ECO_SPEF_DIR)/$corner.spef
+    if {![file exists $spef]} {
+      utl::error FLW 973 "ECO: $spef does not exist."
+    }
+    read_spef -corner $corner $spef
+  }
+  puts "ECO: parasitics of $::env(ECO_SPEF_DIR)"
+} else {
+  extract_wires 5_4_eco_before
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -54,6 +68,10 @@ remove_fillers
 global_route -start_incremental
 # Buffer removal is left out: on the routed database of 96b457a its slew estimate stopped
 # OpenROAD with signal 11 (Resizer::stitchTrees under UnbufferMove) in the first iteration.
+# slew and capacitance first, test_mode included (see flow/place_repair.tcl)
+unset_case_analysis [get_ports test_mode]
+repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_placement_padding -global \
@@ -104,6 +122,24 @@ dict for {name state} $routed {
     }
   }
 }
+# The first route's wires into SRAM pins end off the routing grid, and the router stops on them
+# with DRT-1010 (non-orthogonal wire) when it reads them back (runs/clock_tree_route.rst), so
+# every net with an SRAM pin is routed again too.
+set sram_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+        && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr sram_nets
+    }
+  }
+}
+puts "ECO: $sram_nets nets with an SRAM pin routed again"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

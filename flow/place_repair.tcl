@@ -4,9 +4,24 @@ erase_non_stage_variables place
 load_design 3_5_place_dp.odb 2_floorplan.sdc
 
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)/wire_rc.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
+
+# slew, capacitance and fanout on the scaled estimates
+# The flow's constraints hold test_mode at 0, and the resizer leaves a net under case analysis
+# alone, so in the first full pass test_mode reached the test enable of every clock gate
+# unbuffered (2,018 pins, up to 24.28 ns at sign-off). The case analysis is lifted for this
+# repair only, which then buffers test_mode like any other input.
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+set test_mode_loads [llength [[[ord::get_db_block] findNet test_mode] getITerms]]
+puts "test_mode drives $test_mode_loads pins after design repair"
+if {$test_mode_loads > 8} {
+  utl::error FLW 972 "test_mode still drives $test_mode_loads pins after design repair."
+}
 
 # setup only
 # The clocks are still ideal, so hold is left to the repair after the tree. A hold repair here

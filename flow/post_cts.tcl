@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/wire_rc.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,8 +61,10 @@ puts "SRAM clock branches: $branch"
 # gate outputs
 # The kit has one size of clock gate. A unit gate sits near its enable logic, and the tree below
 # it can start a few hundred um away, which that gate drives with a slew of over 1 ns on routed
-# wires. Such a gate gets a strong buffer beside it.
-set gate_reach [expr {round(100.0 * $dbu)}]
+# wires. Such a gate gets a strong buffer beside it. A stage gate that drives its eight flops
+# directly over 60 to 100 um read 249.7 ps of clock slew at the typical corner in the sign-off
+# run of the first full pass (limit 150 ps), so the reach is 60 um.
+set gate_reach [expr {round(60.0 * $dbu)}]
 set gate_buffers 0
 foreach inst [$block getInsts] {
   set gclk [$inst findITerm GCLK]

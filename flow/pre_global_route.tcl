@@ -4,3 +4,5 @@
 proc repair_timing_helper {args} {
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$args -verbose
 }
+
+source $::env(FLOW_DIR)/wire_rc.tcl

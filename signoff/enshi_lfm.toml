@@ -81,3 +81,26 @@ output_ns = [0.0, 8.7]
 name = "*_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
+
+# Structure: ports that the interface fixes but the register file does not use.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp"]
+reason = "every write is answered OKAY: unmapped, read-only and statistics-window writes are ignored (Interface, register bus)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rresp[0]"]
+reason = "a read answers OKAY (0) or SLVERR (2) only, so bit 0 of the response is always 0 (Interface, ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the register file decodes byte addresses from bit 2 up (Interface, registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[31]", "s_axil_wdata[30]", "s_axil_wdata[29]", "s_axil_wdata[28]", "s_axil_wdata[27]",
+  "s_axil_wdata[26]", "s_axil_wdata[25]", "s_axil_wdata[24]", "s_axil_wdata[23]", "s_axil_wdata[22]",
+  "s_axil_wdata[21]", "s_axil_wdata[20]", "s_axil_wstrb[3]"]
+reason = "no writable register field lies above bit 19, so the top write-data bits and the strobe of the top byte are never stored (Interface, registers)"
