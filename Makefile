@@ -32,22 +32,22 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_6_place_repair.odb
 cts route: place
 	$(ORFS) $@
 
-# Setup is repaired last on the extracted wires of the routed database, and the repaired database
-# takes the place of the routed one that finish reads. The stage stops in its detailed route with
-# DRT-1010 on the wires into the SRAM pins (runs/clock_tree_route.rst), so finish does not wait
-# for it yet and reads the routed database.
+# Setup, hold, slew and capacitance are repaired last on the extracted wires of the routed
+# database, and the repaired database takes the place of the routed one that finish reads.
+# ECO_SPEF_DIR may name the parasitics folder of a sign-off run on the routed block.
+ECO_SPEF_DIR ?=
 .PHONY: eco finish
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 	cp $@ $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
-finish: route
+finish: eco
 	$(ORFS) finish
 
 # rerun one stage from the results of the stage before it

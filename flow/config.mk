@@ -75,12 +75,6 @@ export SCAN_CHAINS = 8
 # The kit's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-# The worst path of the first full pass launched 0.716 ns after its capture clock: registers
-# below a unit gate and a stage gate against registers below a unit gate alone. The tree builder
-# balances the levels of gates across branches with -balance_levels. CTS_ARGS replaces the
-# settings above, so they are repeated as flags.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-	-sink_clustering_size 8 -balance_levels
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
 # A net that takes the name of a cell makes a written netlist declare one name twice, and its
@@ -20,26 +20,35 @@ set ::clock_tree_built 1
 read_sdc $::env(ENSHI_SDC)
 set_propagated_clock [all_clocks]
 
+# The kit's extraction rules are nominal. Without a sign-off run's parasitics, the slow corner
+# is timed with 12 % more capacitance and the fast one with 12 % less, the spread of the kit's
+# other rule sets, by the capacitance unit of each corner's copy of the SPEF. (adjust_rc left
+# OpenRCX's capacitances unchanged in a trial on the routed database.)
 proc extract_wires {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner {slow fast} {
+  set nominal $::env(RESULTS_DIR)/$name.spef
+  write_spef $nominal
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef $::env(RESULTS_DIR)/${name}_$corner.spef
+    set handle [open $spef w]
+    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $handle
     read_spef -corner $corner $spef
   }
 }
 
-# The sign-off run's own parasitics, where ECO_SPEF_DIR names its folder, since they carry the
-# slow corner's maximum and the fast corner's minimum RC; otherwise the flow's nominal extraction
-# for both corners.
+# parasitics of a sign-off run where ECO_SPEF_DIR names its folder, else own extraction
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   foreach corner {slow fast} {
-    set spef $::env(ECO_SPEF_DIR)/$corner.spef
-    if {![file exists $spef]} {
-      utl::error FLW 973 "ECO: $spef does not exist."
+    set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
+    if {[llength $spef] != 1} {
+      utl::error FLW 973 "ECO: no single $corner SPEF in $::env(ECO_SPEF_DIR)."
     }
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [lindex $spef 0]
   }
   puts "ECO: parasitics of $::env(ECO_SPEF_DIR)"
 } else {
@@ -69,8 +78,13 @@ global_route -start_incremental
 # Buffer removal is left out: on the routed database of 96b457a its slew estimate stopped
 # OpenROAD with signal 11 (Resizer::stitchTrees under UnbufferMove) in the first iteration.
 # slew and capacitance first, test_mode included (see flow/place_repair.tcl)
+# Antenna diodes count as fanout here, so the fanout limit is lifted for this repair. In the
+# first ECO run of 67e36e2 it buffered ten such nets with buf_1 cells, and one of them, routed,
+# drove 0.304 pF at 1.9 ns into a path of the statistics unit that went from +0.28 to -0.71 ns.
 unset_case_analysis [get_ports test_mode]
+set_max_fanout 1000 [current_design]
 repair_design -verbose
+set_max_fanout 8 [current_design]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -149,8 +163,16 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets routed again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-  -droute_end_iter 64
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64]
+detailed_route {*}$route_args
+
+# rerouted long nets can break the antenna rule again
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

@@ -6,3 +6,15 @@ proc repair_timing_helper {args} {
 }
 
 source $::env(FLOW_DIR)/wire_rc.tcl
+
+# The tree's nets carry a double-spacing rule. With it, the incremental route after the repairs
+# gave up the rule one clock net at a time for over 30 minutes to remove overflow, so the rule is
+# taken off every net before the first route.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rule taken off $ndr_nets nets"
