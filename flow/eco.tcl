@@ -75,18 +75,15 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# Buffer removal is left out: on the routed database of 96b457a its slew estimate stopped
-# OpenROAD with signal 11 (Resizer::stitchTrees under UnbufferMove) in the first iteration.
-# slew and capacitance first, test_mode included (see flow/place_repair.tcl)
-# Antenna diodes count as fanout here, so the fanout limit is lifted for this repair. In the
-# first ECO run of 67e36e2 it buffered ten such nets with buf_1 cells, and one of them, routed,
-# drove 0.304 pF at 1.9 ns into a path of the statistics unit that went from +0.28 to -0.71 ns.
-unset_case_analysis [get_ports test_mode]
-set_max_fanout 1000 [current_design]
-repair_design -verbose
-set_max_fanout 8 [current_design]
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+# Design repair is left out here. It counts antenna diodes as fanout, and in the first ECO run
+# of 67e36e2 it buffered ten such nets with buf_1 cells. One of them, routed, drove 0.304 pF at
+# 1.9 ns into a path of the statistics unit that went from +0.28 to -0.71 ns. Lifting the SDC's
+# fanout limit did not stop it, since the kit's Liberty sets its own.
+# Setup is repaired by sizing and pin swaps only. On the routed database of 96b457a buffer
+# removal stopped OpenROAD with signal 11 (Resizer::stitchTrees under UnbufferMove), and on that
+# of 67e36e2 every buffering move failed (RSZ-0075) until one stopped the run with RSZ-0074
+# (no tree from the global routes of a net).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
