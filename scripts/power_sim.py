@@ -244,7 +244,7 @@ def main():
         return 1
 
     # design sources
-    defines = []
+    options = []
     if args.rtl:
         with open(os.path.join(ROOT, "design.json")) as handle:
             design = [os.path.join(ROOT, name) for name in json.load(handle)["files"]]
@@ -266,7 +266,10 @@ def main():
             return 1
         print(f"cell models: {len(masters)} masters, {sum(masters.values())} instances, all with a model")
         design = [netlist]
-        defines = ["-DNETLIST"]
+        # Gate optimization is off: with it, Verilator 5.046 folds the buffers on core_rst_n into
+        # traced nets, puts the trace activity flag of the testbench's delayed reset process outside
+        # its function and stops in V3Localize (AstVarRef not under function). The runs are slower.
+        options = ["-DNETLIST", "-fno-gate"]
     print(f"netlist: {stage}" + ("" if args.rtl else f" ({os.path.relpath(netlist, ROOT)})"))
 
     # each run of a windowed test: the whole run for its checks, and one cut at each end
@@ -288,7 +291,7 @@ def main():
 
     sources = [cells, CLOCK_GATE_MODELS, *SRAM_MODELS, *design, os.path.join(ROOT, "tb/enshi_lfm_tb.sv"),
                os.path.join(ROOT, "scripts/power_bench.sv")]
-    binary = build_model("power_bench", sources, ["-DFUNCTIONAL", *defines, "--trace-saif", "--trace-underscore"],
+    binary = build_model("power_bench", sources, ["-DFUNCTIONAL", *options, "--trace-saif", "--trace-underscore"],
                          os.path.join(out, "obj"), os.path.join(out, "build.log"), args.jobs)
     if not binary:
         return 1
