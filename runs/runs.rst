@@ -14,6 +14,8 @@ rtl3, chains taken out          652be3a  3           place      -0.400      -0.6
 clock tree trial                aae0279  3           cts        -3.672      -110.9     -0.242    0      --          not kept
 first pass, extracted           96b457a  3           route      -0.947      -28.380    +0.003    0      0           914,889
 first pass, sign-off            cc01dc1  3           final      -1.549      -80.13     -0.058    0      see README  914,889
+second pass, pre-ECO sign-off   ce3eb8e  3           route      -0.787      -3.185     -0.076    0      0           not kept
+second pass, sign-off           9c71163  3           final      -0.294      -0.481     -0.013    0      see README  see README
 ==============================  =======  ==========  =========  ==========  =========  ========  =====  ==========  ===========
 
-Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``, ``clock_tree_route.rst``. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database.
+Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``, ``clock_tree_route.rst``, ``second_pass.rst``. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database.

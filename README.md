@@ -8,9 +8,9 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. This hand-off is the first full pass: the RTL of 59a8dbd taken by the flow of 96b457a from synthesis to a routed GDS (`make route`, then the flow's `finish` on the routed database as in cc01dc1, 8 threads, `runs/clock_tree_route.rst`), with `signoff run signoff/enshi_lfm.toml -j 8 --record` and `make own-checks` run on it. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1). Unless a row says otherwise, the figures come from that run.
+The block is not signed off. This hand-off is the second full pass: the RTL of 59a8dbd taken by the flow of 9c71163 from synthesis to a routed GDS on an empty build folder (8 threads), with the ECO stage on sign-off's own parasitics, then `signoff run signoff/enshi_lfm.toml -j 8 --record` and `make own-checks` on the result (`runs/second_pass.rst`). The tree stage ran with the settings of 67e36e2, whose extra `-balance_levels` flag the tool ignores as obsolete. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1). Unless a row says otherwise, the figures come from that run, and the README's figures are those of commit 9c71163 (flow) and the run of this pass.
 
-**RTL freeze** is declared at 59a8dbd. Measured standard-cell area in the routed block: 914,889 um2 (2,417,009 um2 of cells and SRAMs less 1,502,120 um2 of SRAMs, fill left out). At 56 % utilization and 1.5:1 the core is 4,316,088 um2, 2544.4 x 1696.3 um, against today's 2450.4 x 1633.0 um core, which the routed block fills to 60.40 %.
+**RTL freeze** is declared at 59a8dbd. In the first full pass the routed block held 914,889 um2 of standard cells (2,417,009 um2 of cells and SRAMs less 1,502,120 um2 of SRAMs, fill left out). At 56 % utilization and 1.5:1 that gives a core of 4,316,088 um2, 2544.4 x 1696.3 um, against today's 2450.4 x 1633.0 um core.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,24 +18,27 @@ The block is not signed off. This hand-off is the first full pass: the RTL of 59
 | Latency, fixed | at most 4840 clocks, spread 0 | 4838 in every run | same |
 | Testbench | 12 runs pass | 12 of 12 | same |
 | Coverage | lines and branches 90 % | pass | `signoff run` coverage; in CI |
-| Mutants | 85 % of the all draw | 24 of 30 (80 %), open | `signoff run` mutants and `.ci/run` on cc01dc1 |
-| Setup, slow corner | 0 ns | -1.549 ns, 168 endpoints, open | `signoff run` slack |
-| Hold | 0 ns | -0.058 ns (fast), 3 to 8 endpoints a corner, open | same |
-| Recovery | 0 ns | -0.031 ns, 14 endpoints of `u_regs`, open | same |
-| Slew and capacitance | Liberty limits | 2,018 pins over on `test_mode`, 16 SRAM outputs at 93 fF, open | `signoff run` electrical |
-| Clock slew | 150 ps | 249.7 ps on 8 pins at typ, open | `signoff run` clocks |
-| Routing, antenna, LVS, IR drop, grid, macros, equivalence, gate-level simulation, crossings, SDC, power, size | specification's limits | pass; overall SIGNOFF FAIL (structure, slack, clocks, electrical failed, mutants open) | `signoff run` |
-| DRC | kit's deck | pass (4,428 s) | `signoff run` drc |
-| Utilization, outline | 56 %, 1.5:1 | 60.40 %, 2450.4 x 1633.0 um (1.501), open | `scripts/check_floorplan.py` on `6_final.odb` |
-| Placed cells | about 31,000 | 49,719 routed, 45,257 from synthesis, open | `flow/timing_report.tcl` cell classes |
+| Mutants | 85 % of the all draw | 24 of 30 (80 %), open; control draw 18 of 20 | `signoff run` mutants |
+| Setup, slow corner | 0 ns | -0.294 ns, 2 endpoints (func and bist), open; -0.787 ns before the ECO | `signoff run` slack |
+| Hold | 0 ns | -0.013 ns at fast in shift, 2 endpoints, open; func and bist pass | same |
+| Recovery and removal | 0 ns | pass | same |
+| Slew and capacitance | Liberty limits | 10 pins at 2.657 ns (limit 2.507) on one clock gate's test enable, one SRAM output at 64.25 fF (limit 64), open | `signoff run` electrical |
+| Clock slew | 150 ps | 472.99 ps on 14 BIST flop clock pins at typ, open | `signoff run` clocks |
+| Structure | allow-list with reasons | pass (3 constant outputs, 17 unread inputs listed) | `signoff run` structure |
+| Placement, antenna, parasitics, corners, grid, macros, equivalence, gate-level simulation, crossings, SDC, constraints, exceptions, power, size | specification's limits | pass | `signoff run` |
+| Routing, IR drop, LVS, DRC | specification's limits, kit's decks | not finished in this run when this README was written; all four passed in the first pass | `signoff run` |
+| Overall | SIGNOFF PASS | not signed off: slack, electrical and clocks open | `signoff run` |
+| Utilization, outline | 56 %, 1.5:1 | not yet measured on this pass; 60.40 % in the first pass, open | `scripts/check_floorplan.py` on `6_final.odb` |
+| Placed cells | about 31,000 | 48,949 routed, 45,257 from synthesis, open | `flow/timing_report.tcl` cell classes |
 | Scan | 8 chains | 8 chains, 6,478 flops, shift simulation passes | `make own-checks` (`scan-shift`) |
-| Flops behind clock gates | at least 92 % | 98.32 % (6,369 of 6,478), 12 unit gates above 181 stage gates | `make own-checks` (`clock-gates`) |
-| Control outputs known after reset | none unknown | none | `make own-checks` (`xcheck`) |
-| Idle, partial-load and BIST power, SRAM enables | 15 %, 45 %, 1.25 x, 45 % | not measured on the final netlist: Verilator stops with an internal error on its power bench, open | `make own-checks`; last figures in `signoff/pending` |
+| Flops behind clock gates | at least 92 % | not yet measured on this pass; 98.32 % in the first pass | `make own-checks` (`clock-gates`) |
+| Control outputs known after reset | none unknown | not yet run on this pass; none in the first pass | `make own-checks` (`xcheck`) |
+| Idle and partial-load power | 15 %, 45 % | idle 4.0 %, partial 57.2 % on the placed netlist of this pass (placement wires), open | `make own-checks` (`power`) |
+| BIST power, SRAM enables | 1.25 x, 45 % | not yet measured on this pass | `make own-checks` (`bist-power`, `sram-enables`) |
 
-Closed: RTL freeze, the testbench and coverage, the flow to a routed and antenna-clean GDS with scan, clock tree, routing and fill, the full `signoff run` in every mode and corner, and the own checks that ran.
+Closed: RTL freeze, the testbench and coverage, the flow from an empty build folder to a routed and antenna-clean GDS with scan, clock tree, routing, fill and an ECO stage that completes, the structure allow-list, the buffering of `test_mode`, recovery, the full `signoff run` in every mode and corner, and the own checks, which now run on the final netlist.
 
-Open, each in `signoff/pending` with its figure and cause: setup (-1.549 ns, the line stream from frame timing to the window on weak drivers and 0.5 ns of skew), hold, recovery, the unbuffered `test_mode` net, SRAM output load, clock slew, the structure allow-list, utilization of the routed block, the cell count, the mutant score, partial-load and every-pixel power, the power bench on the final netlist, and the ECO stage, which stops with DRT-1010 on the SRAM pin wires.
+Open, each in `signoff/pending` with its figure and cause: setup (-0.294 ns, a chain of `buf_1` fanout buffers in the estimator), hold in shift mode (-0.013 ns), one clock gate's test-enable slew, one SRAM output load, the clock slew of one BIST leaf, utilization of the routed block, the cell count, the mutant score (the six survivors change no output port in any of the 12 runs), partial-load and every-pixel power, and one weakness found by reading the RTL and not simulated (a frame start during the last flush row with a smaller `FRAME_WIDTH`).
 
 ## Layout of the repository
 
@@ -62,7 +65,7 @@ The project needs the installed `signoff` command (version 1.6d), which is the p
 |---|---|
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, in `build/flow` |
-| `make eco` | setup and hold repair on extracted wires of the routed database (stops today, see Status) |
+| `make eco` | setup and hold repair on extracted wires of the routed database, with antenna rounds after its route; `ECO_SPEF_DIR=` names the parasitics folder of a sign-off run to repair on |
 | `make timing STAGE=... SPEF=...` | timing of one database in mode func, with extracted wires when SPEF is given |
 | `make views` | hand-off views: GDS, netlist, SPEF, SDC, LEF and Liberty per corner |
 | `make own-checks` | scan shift, power, clock gates, SRAM enables, BIST power, four-state check and floorplan on `6_final.odb` |
