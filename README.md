@@ -28,17 +28,17 @@ The block is not signed off. This hand-off is the second full pass: the RTL of 5
 | Placement, antenna, parasitics, corners, grid, macros, equivalence, gate-level simulation, crossings, SDC, constraints, exceptions, power, size | specification's limits | pass | `signoff run` |
 | Routing, IR drop, LVS, DRC | specification's limits, kit's decks | not finished in this run when this README was written; all four passed in the first pass | `signoff run` |
 | Overall | SIGNOFF PASS | not signed off: slack, electrical and clocks open | `signoff run` |
-| Utilization, outline | 56 %, 1.5:1 | not yet measured on this pass; 60.40 % in the first pass, open | `scripts/check_floorplan.py` on `6_final.odb` |
+| Utilization, outline | 56 %, 1.5:1 | 60.63 %, 2450.4 x 1633.0 um (1.501), open | `scripts/check_floorplan.py` on `6_final.odb` |
 | Placed cells | about 31,000 | 48,949 routed, 45,257 from synthesis, open | `flow/timing_report.tcl` cell classes |
 | Scan | 8 chains | 8 chains, 6,478 flops, shift simulation passes | `make own-checks` (`scan-shift`) |
-| Flops behind clock gates | at least 92 % | not yet measured on this pass; 98.32 % in the first pass | `make own-checks` (`clock-gates`) |
-| Control outputs known after reset | none unknown | not yet run on this pass; none in the first pass | `make own-checks` (`xcheck`) |
-| Idle and partial-load power | 15 %, 45 % | idle 4.0 %, partial 57.2 % on the placed netlist of this pass (placement wires), open | `make own-checks` (`power`) |
-| BIST power, SRAM enables | 1.25 x, 45 % | not yet measured on this pass | `make own-checks` (`bist-power`, `sram-enables`) |
+| Flops behind clock gates | at least 92 % | 98.32 % (6,369 of 6,478), 12 unit gates above 181 stage gates | `make own-checks` (`clock-gates`) |
+| Control outputs known after reset | none unknown | none (0 unknown in 30 samples) | `make own-checks` (`xcheck`) |
+| Idle and partial-load power | 15 %, 45 % | idle 8.8 %, partial 62.0 % (open), every-pixel logic 55.6 % against 40 % (open); full load 42.80 mW of standard cells and 2.09 mW of SRAMs. The check itself ends FAIL also because 373 drivers, the tree's `clkload` cells among them, have no parasitics in `6_final.spef`, open | `make own-checks` (`power`) |
+| BIST power, SRAM enables | 1.25 x, 45 % | BIST 0.69 x full load (SRAMs by report_power) and 0.78 x (SRAM clock pins by counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames; the BIST check ends FAIL on the same missing parasitics, open | `make own-checks` (`bist-power`, `sram-enables`) |
 
-Closed: RTL freeze, the testbench and coverage, the flow from an empty build folder to a routed and antenna-clean GDS with scan, clock tree, routing, fill and an ECO stage that completes, the structure allow-list, the buffering of `test_mode`, recovery, the full `signoff run` in every mode and corner, and the own checks, which now run on the final netlist.
+Closed: RTL freeze, the testbench and coverage, the flow from an empty build folder to a routed and antenna-clean GDS with scan, clock tree, routing, fill and an ECO stage that completes, the structure allow-list, the buffering of `test_mode`, recovery, the full `signoff run` in every mode and corner, and the own checks, which now all run on the final netlist (scan shift, clock gates, SRAM enables, four-state check and outline aspect pass).
 
-Open, each in `signoff/pending` with its figure and cause: setup (-0.294 ns, a chain of `buf_1` fanout buffers in the estimator), hold in shift mode (-0.013 ns), one clock gate's test-enable slew, one SRAM output load, the clock slew of one BIST leaf, utilization of the routed block, the cell count, the mutant score (the six survivors change no output port in any of the 12 runs), partial-load and every-pixel power, and one weakness found by reading the RTL and not simulated (a frame start during the last flush row with a smaller `FRAME_WIDTH`).
+Open, each in `signoff/pending` with its figure and cause: setup (-0.294 ns, a chain of `buf_1` fanout buffers in the estimator), hold in shift mode (-0.013 ns), one clock gate's test-enable slew, one SRAM output load, the clock slew of one BIST leaf, utilization of the routed block, the cell count, the mutant score (the six survivors change no output port in any of the 12 runs), partial-load and every-pixel power, the parasitics that the power check finds missing for 373 drivers, and one weakness found by reading the RTL and not simulated (a frame start during the last flush row with a smaller `FRAME_WIDTH`).
 
 ## Layout of the repository
 
