@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. This hand-off is the second full pass: the RTL of 59a8dbd taken by the flow of 9c71163 from synthesis to a routed GDS on an empty build folder (8 threads), with the ECO stage on sign-off's own parasitics, then `signoff run signoff/enshi_lfm.toml -j 8 --record` and `make own-checks` on the result (`runs/second_pass.rst`). The tree stage ran with the settings of 67e36e2, whose extra `-balance_levels` flag the tool ignores as obsolete. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1). Unless a row says otherwise, the figures come from that run, and the README's figures are those of commit 9c71163 (flow) and the run of this pass.
+The block is not signed off. This hand-off is the second full pass: the RTL of 59a8dbd taken by the flow of 9c71163 from synthesis to a routed GDS on an empty build folder (8 threads), with the ECO stage on sign-off's own parasitics, then `signoff run signoff/enshi_lfm.toml -j 8 --record` and `make own-checks` on the result (`runs/second_pass.rst`). The tree stage ran with the settings of 67e36e2, whose extra `-balance_levels` flag the tool ignores as obsolete. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1). Unless a row says otherwise, the figures come from that run, and the README's figures are those of that run on the flow of commit 9c71163. `runs/signoff.csv` still holds the first pass's figures, because the run writes its record only when it ends.
 
 **RTL freeze** is declared at 59a8dbd. In the first full pass the routed block held 914,889 um2 of standard cells (2,417,009 um2 of cells and SRAMs less 1,502,120 um2 of SRAMs, fill left out). At 56 % utilization and 1.5:1 that gives a core of 4,316,088 um2, 2544.4 x 1696.3 um, against today's 2450.4 x 1633.0 um core.
 
@@ -26,8 +26,9 @@ The block is not signed off. This hand-off is the second full pass: the RTL of 5
 | Clock slew | 150 ps | 472.99 ps on 14 BIST flop clock pins at typ, open | `signoff run` clocks |
 | Structure | allow-list with reasons | pass (3 constant outputs, 17 unread inputs listed) | `signoff run` structure |
 | Placement, antenna, parasitics, corners, grid, macros, equivalence, gate-level simulation, crossings, SDC, constraints, exceptions, power, size | specification's limits | pass | `signoff run` |
-| Routing, IR drop, LVS, DRC | specification's limits, kit's decks | not finished in this run when this README was written; all four passed in the first pass | `signoff run` |
-| Overall | SIGNOFF PASS | not signed off: slack, electrical and clocks open | `signoff run` |
+| IR drop, LVS | specification's limits, kit's deck | pass | `signoff run` ir, lvs |
+| Routing, DRC | specification's limits, kit's deck | not finished when this commit was made (the DRC deck took 4,428 s in the first pass, where both passed), so not judged on this GDS | `signoff run` routing, drc |
+| Overall | SIGNOFF PASS | not signed off: slack, electrical, clocks and mutants open, routing and DRC not finished | `signoff run` |
 | Utilization, outline | 56 %, 1.5:1 | 60.63 %, 2450.4 x 1633.0 um (1.501), open | `scripts/check_floorplan.py` on `6_final.odb` |
 | Placed cells | about 31,000 | 48,949 routed, 45,257 from synthesis, open | `flow/timing_report.tcl` cell classes |
 | Scan | 8 chains | 8 chains, 6,478 flops, shift simulation passes | `make own-checks` (`scan-shift`) |
@@ -36,7 +37,7 @@ The block is not signed off. This hand-off is the second full pass: the RTL of 5
 | Idle and partial-load power | 15 %, 45 % | idle 8.8 %, partial 62.0 % (open), every-pixel logic 55.6 % against 40 % (open); full load 42.80 mW of standard cells and 2.09 mW of SRAMs. The check itself ends FAIL also because 373 drivers, the tree's `clkload` cells among them, have no parasitics in `6_final.spef`, open | `make own-checks` (`power`) |
 | BIST power, SRAM enables | 1.25 x, 45 % | BIST 0.69 x full load (SRAMs by report_power) and 0.78 x (SRAM clock pins by counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames; the BIST check ends FAIL on the same missing parasitics, open | `make own-checks` (`bist-power`, `sram-enables`) |
 
-Closed: RTL freeze, the testbench and coverage, the flow from an empty build folder to a routed and antenna-clean GDS with scan, clock tree, routing, fill and an ECO stage that completes, the structure allow-list, the buffering of `test_mode`, recovery, the full `signoff run` in every mode and corner, and the own checks, which now all run on the final netlist (scan shift, clock gates, SRAM enables, four-state check and outline aspect pass).
+Closed: RTL freeze, the testbench and coverage, the flow from an empty build folder to a routed and antenna-clean GDS with scan, clock tree, routing, fill and an ECO stage that completes, the structure allow-list, the buffering of `test_mode`, recovery, the full `signoff run` in every mode and corner (all but routing and DRC finished on this GDS), and the own checks, which now all run on the final netlist (scan shift, clock gates, SRAM enables, four-state check and outline aspect pass).
 
 Open, each in `signoff/pending` with its figure and cause: setup (-0.294 ns, a chain of `buf_1` fanout buffers in the estimator), hold in shift mode (-0.013 ns), one clock gate's test-enable slew, one SRAM output load, the clock slew of one BIST leaf, utilization of the routed block, the cell count, the mutant score (the six survivors change no output port in any of the 12 runs), partial-load and every-pixel power, the parasitics that the power check finds missing for 373 drivers, and one weakness found by reading the RTL and not simulated (a frame start during the last flush row with a smaller `FRAME_WIDTH`).
 
