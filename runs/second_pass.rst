@@ -70,7 +70,7 @@ clock slew, typ              249.7 ps, 8 pins    472.99 ps, 14 pins
 structure                    fail                pass
 ===========================  ==================  ==================
 
-The rest of the run, the own checks and the open items are in the README and ``signoff/pending``.
+The checks of the decks took longest. IR drop passed after 1,364 s and LVS after 1,926 s. Routing and DRC had not finished when this record was committed, so neither is judged on this GDS, and ``runs/signoff.csv`` keeps the first pass's figures. The rest of the run, the own checks and the open items are in the README and ``signoff/pending``.
 
 Not yet done, from what this run showed:
 
