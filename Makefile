@@ -20,7 +20,7 @@ place:
 	$(ORFS) place
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_6_place_repair.odb: $(RESULTS)/3_5_place_dp.odb flow/place_repair.tcl
+$(RESULTS)/3_6_place_repair.odb: $(RESULTS)/3_5_place_dp.odb flow/place_repair.tcl flow/rebuffer_chains.tcl
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 	test -f $@
@@ -32,20 +32,44 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_6_place_repair.odb
 cts route: place
 	$(ORFS) $@
 
-# Setup, hold, slew and capacitance are repaired last on the extracted wires of the routed
-# database, and the repaired database takes the place of the routed one that finish reads.
-# ECO_SPEF_DIR may name the parasitics folder of a sign-off run on the routed block.
+# Setup, hold, slew and clock slew are repaired last on the extracted wires of the routed database,
+# in three ECO rounds (flow/eco.tcl): two in func, the first on the extraction of the fill stage
+# or on the parasitics folder of a sign-off run named by ECO_SPEF_DIR, the second on the first
+# round's extraction, then hold in shift. Extraction runs in a session of its own
+# (flow/extract.tcl), since OpenRCX drops the router's minimum-area patches from the database of
+# its session. The last round's database takes the place of the routed one that finish reads.
 ECO_SPEF_DIR ?=
+ECO_SCRIPTS = flow/eco.tcl flow/rebuffer_chains.tcl
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+ECO1_SLOW = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/slow_*.spef),$(RESULTS)/5_3_fillcell_slow.spef)
+ECO1_FAST = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/fast_*.spef),$(RESULTS)/5_3_fillcell_fast.spef)
+.SECONDARY:
 .PHONY: eco finish
 eco: route
-	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+	$(MAKE) --no-print-directory $(RESULTS)/5_6_eco_slow.spef
+	cp $(RESULTS)/5_6_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_eco.sdc $(RESULTS)/5_route.sdc
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
+$(RESULTS)/%_slow.spef $(RESULTS)/%_fast.spef: $(RESULTS)/%.odb flow/extract.tcl
+	EXTRACT_STAGE=$* $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=$*_extract
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO1_SLOW) $(ECO1_FAST) $(ECO_SCRIPTS)
 	rm -f $@
-	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco ECO_MODE=func ECO_SPEF_SLOW=$(abspath $(ECO1_SLOW)) \
+		ECO_SPEF_FAST=$(abspath $(ECO1_FAST)) $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
-	cp $@ $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
+$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_slow.spef $(ECO_SCRIPTS)
+	rm -f $@
+	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_MODE=func ECO_SPEF_SLOW=$(abspath $(RESULTS)/5_4_eco_slow.spef) \
+		ECO_SPEF_FAST=$(abspath $(RESULTS)/5_4_eco_fast.spef) $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco
+	test -f $@
+
+$(RESULTS)/5_6_eco.odb: $(RESULTS)/5_5_eco.odb $(RESULTS)/5_5_eco_slow.spef $(ECO_SCRIPTS)
+	rm -f $@
+	ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco ECO_MODE=shift ECO_SPEF_SLOW=$(abspath $(RESULTS)/5_5_eco_slow.spef) \
+		ECO_SPEF_FAST=$(abspath $(RESULTS)/5_5_eco_fast.spef) $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco
+	test -f $@
 
 finish: eco
 	$(ORFS) finish

@@ -72,7 +72,7 @@ report_power weighs the state-dependent energy of an SRAM clock pin (80.0 pJ for
 Power with extracted parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``power`` and ``bist-power`` pass ``POWER_SPEF`` to ``scripts/power_check.py`` as ``--spef``. The SPEF is read with ``read_spef`` before report_power in place of the placement estimate, and the report states whether the wires come from the SPEF, from the placement estimate, or from nowhere (a netlist without placement). A SPEF that is named but missing fails the check, and so does a driver with loads that has no parasitics in the SPEF. Drivers of unloaded nets (unused inputs, unused SRAM outputs) are counted but allowed.
+``power`` and ``bist-power`` pass ``POWER_SPEF`` to ``scripts/power_check.py`` as ``--spef``. The SPEF is read with ``read_spef`` before report_power in place of the placement estimate, and the report states whether the wires come from the SPEF, from the placement estimate, or from nowhere (a netlist without placement). A SPEF that is named but missing fails the check, and so does a driver with loads that has no parasitics in the SPEF. Drivers of unloaded nets (unused inputs, unused SRAM outputs) and output pins on no net (the clock tree's dummy loads, ``clkload*``) are counted but allowed; a driver name that is not in the database counts as loaded. On the final database of 9c71163 the classification was run on eight names: two ``clkload`` outputs, an unused input and an unused SRAM output came out unloaded, a buffer output and a register input port loaded, and a cell and a pin that do not exist were marked not found, so a missing wire on either of the last four fails the check.
 
 =======================================================================  ===================================================
 Command                                                                  Results

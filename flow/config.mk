@@ -101,6 +101,14 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # post-route repair on extracted wires
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.03
+# register clock pins over this transition at either corner get a branch buffer (sign-off's limit
+# is 150 ps at the typical corner, which read about 1.2 times less than the slow one on the
+# routed block of 9c71163), and drivers of transitions over ECO_SLEW are sized up (the kit's
+# limit is 2.507 ns at the slow corner)
+export ECO_CLOCK_SLEW = 0.15
+export ECO_SLEW = 2.2
+# SRAM outputs over this load (pF) get their repeater moved closer; the macros' limit is 64 fF
+export ECO_MACRO_CAP = 0.058
 
 # reports
 # The timing reports of each stage come from flow/timing_report.tcl, so the stock ones are left

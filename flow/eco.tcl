@@ -1,5 +1,29 @@
+# One ECO round on the routed database: ECO_INPUT (a stage name in the results folder) with the
+# parasitics ECO_SPEF_SLOW and ECO_SPEF_FAST is repaired in ECO_MODE and written as ECO_OUTPUT.
+# The parasitics come from files, a sign-off run's or flow/extract.tcl's, because OpenRCX in this
+# session would drop the router's minimum-area patches from the database written here: in the
+# sign-off run of 9c71163, whose ECO extracted before it wrote, routing found 9,884 minimum-area
+# misses on Metal2 to Metal4 and DRC 51,890 (M2.d, M3.d, M4.d).
+#   func: rebuffer chains out, far clock sinks on a new branch buffer, repeaters of heavily
+#         loaded SRAM outputs moved towards them, weak drivers of slow transitions sized up, then setup by sizing and pin swaps, and hold, in the flow's
+#         constraints (func, with scan_en and bist_en free)
+#   shift: hold only, in the shift mode's constraints, whose register ports count from the
+#         core_clk tree's mean arrival; the func rounds time them from the axi_clk tree's
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
+set mode $::env(ECO_MODE)
+set round $::env(ECO_OUTPUT)
+if {$mode ni {func shift}} {
+  utl::error FLW 974 "ECO: mode $mode is neither func nor shift."
+}
+
+# The mode's constraints are read alone: a port's input delay with a reference pin can't be
+# replaced, so the routed stage's SDC is not read first.
+set stub $::env(RESULTS_DIR)/eco_constraints_later.sdc
+set handle [open $stub w]
+puts $handle "# flow/eco.tcl reads the constraints of its mode after the database"
+close $handle
+load_design $::env(ECO_INPUT).odb [file tail $stub]
 set block [ord::get_db_block]
 
 # A net that takes the name of a cell makes a written netlist declare one name twice, and its
@@ -14,46 +38,21 @@ foreach net [$block getNets] {
 }
 puts "ECO: $renamed nets renamed apart from their cells"
 
-# Global-route estimates read setup worse than the extracted wires, so setup is repaired here, on
-# the routed database, with the constraints read again for the built tree.
 set ::clock_tree_built 1
-read_sdc $::env(ENSHI_SDC)
-set_propagated_clock [all_clocks]
-
-# The kit's extraction rules are nominal. Without a sign-off run's parasitics, the slow corner
-# is timed with 12 % more capacitance and the fast one with 12 % less, the spread of the kit's
-# other rule sets, by the capacitance unit of each corner's copy of the SPEF. (adjust_rc left
-# OpenRCX's capacitances unchanged in a trial on the routed database.)
-proc extract_wires {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set nominal $::env(RESULTS_DIR)/$name.spef
-  write_spef $nominal
-  set handle [open $nominal]
-  set text [read $handle]
-  close $handle
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set spef $::env(RESULTS_DIR)/${name}_$corner.spef
-    set handle [open $spef w]
-    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-    close $handle
-    read_spef -corner $corner $spef
-  }
-}
-
-# parasitics of a sign-off run where ECO_SPEF_DIR names its folder, else own extraction
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-  foreach corner {slow fast} {
-    set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
-    if {[llength $spef] != 1} {
-      utl::error FLW 973 "ECO: no single $corner SPEF in $::env(ECO_SPEF_DIR)."
-    }
-    read_spef -corner $corner [lindex $spef 0]
-  }
-  puts "ECO: parasitics of $::env(ECO_SPEF_DIR)"
+if {$mode eq "func"} {
+  read_sdc $::env(ENSHI_SDC)
 } else {
-  extract_wires 5_4_eco_before
+  read_sdc $::env(PROJECT_ROOT)/constraints/enshi_lfm_shift.sdc
 }
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  set spef $::env(ECO_SPEF_[string toupper $corner])
+  if {![file exists $spef]} {
+    utl::error FLW 973 "ECO: no $corner SPEF $spef."
+  }
+  read_spef -corner $corner $spef
+}
+puts "ECO $round ($mode): parasitics of $::env(ECO_SPEF_SLOW) and $::env(ECO_SPEF_FAST)"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -68,23 +67,243 @@ proc cell_state {inst} {
   }
   return $state
 }
+# Nets of new, resized, moved or pin-swapped cells, and the nets that removed cells had.
+proc touched_nets {routed} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set state [cell_state $inst]
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq $state} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name state} $routed {
+    if {[$block findInst $name] ne "NULL"} {
+      continue
+    }
+    foreach net_name [lrange $state 3 end] {
+      set net [$block findNet $net_name]
+      if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net_name $net
+      }
+    }
+  }
+  return $touched
+}
+
+proc destroy_wires {touched} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 set routed [dict create]
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [cell_state $inst]
 }
 
+# Register clock pins slower than the limit at either corner move, with every other sink of
+# their leaf on the same side of its driver at least as far away, to a new buffer halfway
+# between the driver and those sinks. The tree stage's clustering left one BIST leaf driving six
+# flops 275 to 517 um away at both ends of the die, 472.99 ps at the typical corner in the
+# sign-off run of 9c71163 (limit 150 ps); 14 pins were over.
+proc split_slow_clock_sinks {limit prefix} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found x y
+    dict lappend groups [list [$net getName] [expr {$x < $driver_x}]] $iterm
+  }
+  set buffers 0
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  dict for {key slow} $groups {
+    lassign $key net_name left
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set reach Inf
+    foreach iterm $slow {
+      lassign [$iterm getAvgXY] found x y
+      set reach [expr {min($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    set moved {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {($x < $driver_x) == $left && abs($x - $driver_x) + abs($y - $driver_y) >= $reach} {
+        lappend moved $iterm
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    set name ${prefix}_clock_split_$buffers
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set count [llength $moved]
+    $buffer setLocation [expr {round(($driver_x + $sum_x / $count) / 2)}] \
+      [expr {round(($driver_y + $sum_y / $count) / 2)}]
+    $buffer setPlacementStatus PLACED
+    puts "ECO: $count sinks of $net_name on a new buffer $name"
+    incr buffers
+  }
+  return $buffers
+}
+
+# A buffer or gate whose output net carries a transition over the limit at either corner is
+# replaced by the next drive strength of its kind. The ECO runs no design repair (see below), and
+# in the sign-off run of 9c71163 the test-enable net of one clock gate read 2.657 ns against the
+# kit's 2.507 ns behind a single-drive buffer.
+proc upsize_slow_drivers {limit} {
+  set sized 0
+  set seen [dict create]
+  foreach pin [get_pins */*] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+    foreach driver $drivers {
+      set cell [get_cells -of_objects $driver]
+      set cell_name [get_property $cell full_name]
+      if {[dict exists $seen $cell_name]} {
+        continue
+      }
+      dict set seen $cell_name 1
+      set master [get_property $cell ref_name]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind size]} {
+        continue
+      }
+      set larger {}
+      foreach lib_cell [get_lib_cells */${kind}_*] {
+        set other [get_property $lib_cell name]
+        if {[regexp "^${kind}_(\[0-9\]+)\$" $other -> other_size] && $other_size > $size
+            && ($larger eq {} || $other_size < [lindex $larger 1])} {
+          set larger [list $other $other_size]
+        }
+      }
+      if {$larger ne {}} {
+        replace_cell $cell [lindex [get_lib_cells */[lindex $larger 0]] 0]
+        puts "ECO: $cell_name $master to [lindex $larger 0] for [format %.3f $slew] ns at [get_full_name $pin]"
+        incr sized
+      }
+    }
+  }
+  return $sized
+}
+
+# An SRAM output whose net carries more than the given capacitance at either corner has its one
+# repeater moved halfway towards the pin. In the sign-off run of 9c71163 one SRAM output drove a
+# repeater 189 um away over 60.6 fF of wire, 64.25 fF in all against the macro's limit of 64 fF.
+proc relieve_macro_outputs {limit} {
+  set moved 0
+  foreach cell [get_cells -quiet -filter "ref_name=~RM_IHPSG13_*" *] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_net -digits 5 [get_full_name $net]
+      set text [sta::redirect_string_end]
+      # one figure, or the least and the most over the corners, in fixed point
+      if {![regexp {Total capacitance: *([0-9.]+)(-([0-9.]+))?\s} $text -> least - most]} {
+        utl::error FLW 975 "ECO: no total capacitance in the report of [get_full_name $net]."
+      }
+      set total [expr {$most eq "" ? $least : $most}]
+      if {$total <= $limit} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        puts "ECO: [get_full_name $pin] carries [format %.4f $total] pF and has no single repeater to move"
+        continue
+      }
+      set repeater [[lindex $loads 0] getInst]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+      lassign [$repeater getLocation] x y
+      $repeater setLocation [expr {$x + round(($pin_x - $load_x) / 2)}] [expr {$y + round(($pin_y - $load_y) / 2)}]
+      puts "ECO: [get_full_name $pin] carries [format %.4f $total] pF, [$repeater getName] moved halfway to it"
+      incr moved
+    }
+  }
+  return $moved
+}
+
 remove_fillers
+# Netlist edits other than sizing and pin swaps stop the incremental global router (GRT-0703, no
+# route segment at a pin, after buffer removal in a trial of this stage), so they come first and
+# their nets lose their wires before it starts.
+if {$mode eq "func"} {
+  set chained [rebuffer_chains]
+  puts "ECO: [llength $chained] buffers in rebuffer chains"
+  if {$chained ne {}} {
+    remove_buffers {*}$chained
+  }
+  puts "ECO: [split_slow_clock_sinks $::env(ECO_CLOCK_SLEW) eco[regsub -all {[^0-9]} $round {}]] clock branches split"
+  puts "ECO: [relieve_macro_outputs $::env(ECO_MACRO_CAP)] SRAM output repeaters moved"
+  destroy_wires [touched_nets $routed]
+}
 global_route -start_incremental
-# Design repair is left out here. It counts antenna diodes as fanout, and in the first ECO run
-# of 67e36e2 it buffered ten such nets with buf_1 cells. One of them, routed, drove 0.304 pF at
-# 1.9 ns into a path of the statistics unit that went from +0.28 to -0.71 ns. Lifting the SDC's
-# fanout limit did not stop it, since the kit's Liberty sets its own.
-# Setup is repaired by sizing and pin swaps only. On the routed database of 96b457a buffer
-# removal stopped OpenROAD with signal 11 (Resizer::stitchTrees under UnbufferMove), and on that
-# of 67e36e2 every buffering move failed (RSZ-0075) until one stopped the run with RSZ-0074
-# (no tree from the global routes of a net).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -verbose
+if {$mode eq "func"} {
+  # test_mode is held by case analysis here, and its transitions count at sign-off all the same
+  unset_case_analysis [get_ports test_mode]
+  puts "ECO: [upsize_slow_drivers $::env(ECO_SLEW)] drivers sized up"
+  set_case_analysis 0 [get_ports test_mode]
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  # Design repair is left out here. It counts antenna diodes as fanout, and in the first ECO
+  # run of 67e36e2 it buffered ten such nets with buf_1 cells. One of them, routed, drove
+  # 0.304 pF at 1.9 ns into a path of the statistics unit that went from +0.28 to -0.71 ns.
+  # Lifting the SDC's fanout limit did not stop it, since the kit's Liberty sets its own.
+  # Setup is repaired by sizing and pin swaps only. On the routed database of 96b457a buffer
+  # removal stopped OpenROAD with signal 11 (Resizer::stitchTrees under UnbufferMove), and on
+  # that of 67e36e2 every buffering move failed (RSZ-0075) until one stopped the run with
+  # RSZ-0074 (no tree from the global routes of a net).
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -107,32 +326,7 @@ check_placement -verbose
 
 # The router keeps the wires of a net whose pins did not move, so every net of a new, resized,
 # moved or pin-swapped cell loses its wires here and is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set state [cell_state $inst]
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq $state} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# A removed cell leaves wires to its old pins on the nets that it had.
-dict for {name state} $routed {
-  if {[$block findInst $name] ne "NULL"} {
-    continue
-  }
-  foreach net_name [lrange $state 3 end] {
-    set net [$block findNet $net_name]
-    if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $net_name $net
-    }
-  }
-}
+set touched [touched_nets $routed]
 # The first route's wires into SRAM pins end off the routing grid, and the router stops on them
 # with DRT-1010 (non-orthogonal wire) when it reads them back (runs/clock_tree_route.rst), so
 # every net with an SRAM pin is routed again too.
@@ -151,16 +345,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $sram_nets nets with an SRAM pin routed again"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $touched
 puts "ECO: [dict size $touched] nets routed again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$round.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/${round}_drc.rpt -verbose 1 -droute_end_iter 64]
 detailed_route {*}$route_args
 
 # rerouted long nets can break the antenna rule again
@@ -172,12 +361,9 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${round}_antennas.log
 
-extract_wires 5_4_eco_after
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$round.odb
+if {$mode eq "func"} {
+  orfs_write_sdc $::env(RESULTS_DIR)/$round.sdc
+}

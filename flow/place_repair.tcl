@@ -29,46 +29,9 @@ if {$test_mode_loads > 8} {
 repair_timing_helper -setup
 
 # The rebuffer move can string dozens of single-load buffers in series on one path and then
-# stop on it. Such chains of four or more are taken out, and the second pass may only size,
-# swap, clone and split.
-proc rebuffer_chains {} {
-  set block [ord::get_db_block]
-  set names {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set output [[$inst findITerm X] getNet]
-    set input [[$inst findITerm A] getNet]
-    if {$output eq "NULL" || $input eq "NULL"} {
-      continue
-    }
-    set driver [$input getFirstOutput]
-    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-      continue
-    }
-    set chain {}
-    while {[string match rebuffer* [$inst getName]] && [llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0} {
-      lappend chain [$inst getName]
-      set load NULL
-      foreach iterm [$output getITerms] {
-        if {![$iterm isOutputSignal]} {
-          set load [$iterm getInst]
-        }
-      }
-      set next [$load findITerm X]
-      if {$next eq "NULL" || [$next getNet] eq "NULL"} {
-        break
-      }
-      set inst $load
-      set output [$next getNet]
-    }
-    if {[llength $chain] >= 4} {
-      lappend names {*}$chain
-    }
-  }
-  return $names
-}
+# stop on it. Such chains are taken out (flow/rebuffer_chains.tcl), and the second pass may only
+# size, swap, clone and split.
+source $::env(FLOW_DIR)/rebuffer_chains.tcl
 set chained [rebuffer_chains]
 puts "rebuffer chains: [llength $chained] buffers"
 if {$chained ne {}} {

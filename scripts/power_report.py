@@ -80,24 +80,29 @@ def attribute(block):
 
 def loaded(names):
     """Drivers among names whose nets have a load. Drivers of unloaded nets (unused inputs,
-    unused SRAM outputs) carry no wire in a SPEF and draw no switching power."""
+    unused SRAM outputs) and output pins on no net carry no wire in a SPEF and draw no switching
+    power. A name that is not in the database counts as loaded, marked '(not found)'."""
     block = openroad.get_db_block()
     result = []
     for name in names:
         net = None
+        term = None
         for spelling in (name, name.replace("\\", "")):
             if "/" in spelling:
                 instance, pin = spelling.rsplit("/", 1)
                 inst = block.findInst(instance)
-                iterm = inst.findITerm(pin) if inst else None
-                net = iterm.getNet() if iterm else None
+                term = inst.findITerm(pin) if inst else None
             else:
-                bterm = block.findBTerm(spelling)
-                net = bterm.getNet() if bterm else None
-            if net:
+                term = block.findBTerm(spelling)
+            net = term.getNet() if term else None
+            if term:
                 break
-        if net is None:
+        if term is None:
             result.append(f"{name} (not found)")
+            continue
+        # An output pin on no net, such as that of a clock tree's dummy load (clkload*), drives
+        # no wire.
+        if net is None:
             continue
         sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
         sinks += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
