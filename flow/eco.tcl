@@ -268,21 +268,22 @@ proc relieve_macro_outputs {limit} {
 }
 
 remove_fillers
-# Netlist edits other than sizing and pin swaps stop the incremental global router (GRT-0703, no
-# route segment at a pin, after buffer removal in a trial of this stage), so they come first and
-# their nets lose their wires before it starts.
+# Buffer removal stops the incremental global router (GRT-0703, no route segment at a pin, in a
+# trial of this stage), so it comes first and its nets lose their wires before that starts. New
+# cells and nets come after the start, so that the router routes them at its end: made before it,
+# in the ECO of 40c1f62, two new clock nets were never given a global route and stayed open.
 if {$mode eq "func"} {
   set chained [rebuffer_chains]
   puts "ECO: [llength $chained] buffers in rebuffer chains"
   if {$chained ne {}} {
     remove_buffers {*}$chained
   }
-  puts "ECO: [split_slow_clock_sinks $::env(ECO_CLOCK_SLEW) eco[regsub -all {[^0-9]} $round {}]] clock branches split"
-  puts "ECO: [relieve_macro_outputs $::env(ECO_MACRO_CAP)] SRAM output repeaters moved"
   destroy_wires [touched_nets $routed]
 }
 global_route -start_incremental
 if {$mode eq "func"} {
+  puts "ECO: [split_slow_clock_sinks $::env(ECO_CLOCK_SLEW) eco[regsub -all {[^0-9]} $round {}]] clock branches split"
+  puts "ECO: [relieve_macro_outputs $::env(ECO_MACRO_CAP)] SRAM output repeaters moved"
   # test_mode is held by case analysis here, and its transitions count at sign-off all the same
   unset_case_analysis [get_ports test_mode]
   puts "ECO: [upsize_slow_drivers $::env(ECO_SLEW)] drivers sized up"
