@@ -16,6 +16,8 @@ first pass, extracted           96b457a  3           route      -0.947      -28.
 first pass, sign-off            cc01dc1  3           final      -1.549      -80.13     -0.058    0      see README  914,889
 second pass, pre-ECO sign-off   ce3eb8e  3           route      -0.787      -3.185     -0.076    0      0           not kept
 second pass, sign-off           9c71163  3           final      -0.294      -0.481     -0.013    0      see README  see README
+third pass, ECO 40c1f62         40c1f62  3           route      +0.136      0          +0.038    0      see record  not kept
+third pass, sign-off            f6282c9  3           final      +0.138      0          +0.009    0      see README  see README
 ==============================  =======  ==========  =========  ==========  =========  ========  =====  ==========  ===========
 
-Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``, ``clock_tree_route.rst``, ``second_pass.rst``. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database.
+Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``, ``clock_tree_route.rst``, ``second_pass.rst``, ``third_pass.rst``. The ECO rows of the third pass give the flow's own extraction; the opens of 40c1f62 were found by its sign-off run. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database.

@@ -77,3 +77,5 @@ Not yet done, from what this run showed:
 - The worst setup path and the one behind it (``u_estimator.s3_fraction`` to ``s4_shortfall[1]``, 51 buffers) run through chains that the tree stage's repair strung. The chain removal of the placement repair is not run after the tree.
 - The ECO repairs no slew or capacitance, and the BIST leaf with flops at both ends of the die is not split.
 - A second ECO round on the parasitics of this run was not run, because it would need another full sign-off with the DRC deck (about 75 minutes).
+
+Afterwards: the routing check of this run ended FAIL on 9,884 minimum-area misses before the run was stopped in its DRC, whose extra rules had found 51,890 of the same kind. The ECO had written its database after OpenRCX, which drops the router's patches. ``third_pass.rst`` has the cause and the fix.

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. This hand-off is the second full pass: the RTL of 59a8dbd taken by the flow of 9c71163 from synthesis to a routed GDS on an empty build folder (8 threads), with the ECO stage on sign-off's own parasitics, then `signoff run signoff/enshi_lfm.toml -j 8 --record` and `make own-checks` on the result (`runs/second_pass.rst`). The tree stage ran with the settings of 67e36e2, whose extra `-balance_levels` flag the tool ignores as obsolete. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1). Unless a row says otherwise, the figures come from that run, and the README's figures are those of that run on the flow of commit 9c71163. `runs/signoff.csv` still holds the first pass's figures, because the run writes its record only when it ends.
+The block is not signed off. This hand-off is the third pass: the routed database of the second pass (RTL of 59a8dbd, flow of 9c71163 up to the fill stage) taken through the new three-round ECO stage of f6282c9, `finish`, then `signoff run signoff/enshi_lfm.toml -j 8 --record` and `make own-checks` on the result, 8 threads (`runs/third_pass.rst`). The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1). Unless a row says otherwise, the figures come from that run, on the flow of commit f6282c9. That run started with the second pass's pending rows for slack, electrical and clocks, which nothing failed under any more, so it failed those three checks on the rows alone; they were then taken out, and the three checks were run again with `--only` on the same GDS.
 
 **RTL freeze** is declared at 59a8dbd. In the first full pass the routed block held 914,889 um2 of standard cells (2,417,009 um2 of cells and SRAMs less 1,502,120 um2 of SRAMs, fill left out). At 56 % utilization and 1.5:1 that gives a core of 4,316,088 um2, 2544.4 x 1696.3 um, against today's 2450.4 x 1633.0 um core.
 
@@ -19,27 +19,27 @@ The block is not signed off. This hand-off is the second full pass: the RTL of 5
 | Testbench | 12 runs pass | 12 of 12 | same |
 | Coverage | lines and branches 90 % | pass | `signoff run` coverage; in CI |
 | Mutants | 85 % of the all draw | 24 of 30 (80 %), open; control draw 18 of 20 | `signoff run` mutants |
-| Setup, slow corner | 0 ns | -0.294 ns, 2 endpoints (func and bist), open; -0.787 ns before the ECO | `signoff run` slack |
-| Hold | 0 ns | -0.013 ns at fast in shift, 2 endpoints, open; func and bist pass | same |
+| Setup, slow corner | 0 ns | +0.138 ns (func and bist); -0.294 ns in the second pass | `signoff run` slack |
+| Hold | 0 ns | +0.038 ns func and bist, +0.009 ns shift, both at fast | same |
 | Recovery and removal | 0 ns | pass | same |
-| Slew and capacitance | Liberty limits | 10 pins at 2.657 ns (limit 2.507) on one clock gate's test enable, one SRAM output at 64.25 fF (limit 64), open | `signoff run` electrical |
-| Clock slew | 150 ps | 472.99 ps on 14 BIST flop clock pins at typ, open | `signoff run` clocks |
+| Slew and capacitance | Liberty limits | pass (worst an SRAM `A_BIST_EN` at 0.945 ns against 1.0; largest SRAM output load 57.25 fF against 64) | `signoff run` electrical |
+| Clock slew | 150 ps | pass (114.06 ps at typ, `u_normalizer.product_low[46]`, read in `openroad` with sign-off's typical SPEF) | `signoff run` clocks |
 | Structure | allow-list with reasons | pass (3 constant outputs, 17 unread inputs listed) | `signoff run` structure |
 | Placement, antenna, parasitics, corners, grid, macros, equivalence, gate-level simulation, crossings, SDC, constraints, exceptions, power, size | specification's limits | pass | `signoff run` |
 | IR drop, LVS | specification's limits, kit's deck | pass | `signoff run` ir, lvs |
-| Routing, DRC | specification's limits, kit's deck | not finished when this commit was made (the DRC deck took 4,428 s in the first pass, where both passed), so not judged on this GDS | `signoff run` routing, drc |
-| Overall | SIGNOFF PASS | not signed off: slack, electrical, clocks and mutants open, routing and DRC not finished | `signoff run` |
-| Utilization, outline | 56 %, 1.5:1 | 60.63 %, 2450.4 x 1633.0 um (1.501), open | `scripts/check_floorplan.py` on `6_final.odb` |
-| Placed cells | about 31,000 | 48,949 routed, 45,257 from synthesis, open | `flow/timing_report.tcl` cell classes |
+| Routing, DRC | specification's limits, kit's deck | routing pass; DRC not finished when this commit was made (its two longest rule decks ran over 85 minutes in the run before). On the GDS of 40c1f62, which differs by the ECO's routing of two clock nets and a few cells, seven of the nine rule decks had ended with 0 misses, the minimum-area rules among them (51,890 in the second pass) | `signoff run` routing, drc |
+| Overall | SIGNOFF PASS | not signed off: mutants open, DRC not finished at this commit; slack, electrical and clocks failed in the full run only on the second pass's pending rows (nothing failed under them) and pass with `--only` once they were taken out | `signoff run` |
+| Utilization, outline | 56 %, 1.5:1 | 60.62 %, 2450.4 x 1633.0 um (1.501), open | `scripts/check_floorplan.py` on `6_final.odb` |
+| Placed cells | about 31,000 | 48,897 routed, 45,257 from synthesis, open | `flow/timing_report.tcl` cell classes |
 | Scan | 8 chains | 8 chains, 6,478 flops, shift simulation passes | `make own-checks` (`scan-shift`) |
 | Flops behind clock gates | at least 92 % | 98.32 % (6,369 of 6,478), 12 unit gates above 181 stage gates | `make own-checks` (`clock-gates`) |
 | Control outputs known after reset | none unknown | none (0 unknown in 30 samples) | `make own-checks` (`xcheck`) |
-| Idle and partial-load power | 15 %, 45 % | idle 8.8 %, partial 62.0 % (open), every-pixel logic 55.6 % against 40 % (open); full load 42.80 mW of standard cells and 2.09 mW of SRAMs. The check itself ends FAIL also because 373 drivers, the tree's `clkload` cells among them, have no parasitics in `6_final.spef`, open | `make own-checks` (`power`) |
-| BIST power, SRAM enables | 1.25 x, 45 % | BIST 0.69 x full load (SRAMs by report_power) and 0.78 x (SRAM clock pins by counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames; the BIST check ends FAIL on the same missing parasitics, open | `make own-checks` (`bist-power`, `sram-enables`) |
+| Idle and partial-load power | 15 %, 45 % | idle 8.8 %, partial 62.0 % (open), every-pixel logic 55.6 % against 40 % (open); full load 42.79 mW of standard cells and 2.09 mW of SRAMs; parasitics found for every loaded driver | `make own-checks` (`power`) |
+| BIST power, SRAM enables | 1.25 x, 45 % | BIST 0.69 x full load (SRAMs by report_power) and 0.78 x (SRAM clock pins by counted accesses), pass; SRAM enables at most 40.0 % of any 2,400 clocks, none between frames, pass | `make own-checks` (`bist-power`, `sram-enables`) |
 
-Closed: RTL freeze, the testbench and coverage, the flow from an empty build folder to a routed and antenna-clean GDS with scan, clock tree, routing, fill and an ECO stage that completes, the structure allow-list, the buffering of `test_mode`, recovery, the full `signoff run` in every mode and corner (all but routing and DRC finished on this GDS), and the own checks, which now all run on the final netlist (scan shift, clock gates, SRAM enables, four-state check and outline aspect pass).
+Closed: RTL freeze, the testbench and coverage, the flow from an empty build folder to a routed, antenna-clean GDS with scan, clock tree, routing, fill and a three-round ECO stage, setup and hold in every mode, slew, capacitance and clock slew, routing, LVS and IR drop on that GDS, the structure allow-list, and the own checks on the final netlist (scan shift, clock gates, SRAM enables, BIST power, four-state check, outline aspect, and the power check's parasitics).
 
-Open, each in `signoff/pending` with its figure and cause: setup (-0.294 ns, a chain of `buf_1` fanout buffers in the estimator), hold in shift mode (-0.013 ns), one clock gate's test-enable slew, one SRAM output load, the clock slew of one BIST leaf, utilization of the routed block, the cell count, the mutant score (the six survivors change no output port in any of the 12 runs), partial-load and every-pixel power, the parasitics that the power check finds missing for 373 drivers, and one weakness found by reading the RTL and not simulated (a frame start during the last flush row with a smaller `FRAME_WIDTH`).
+Open, each in `signoff/pending` with its figure and cause: the mutant score (24 of 30; the six survivors change no output port in any of the 12 runs), partial-load and every-pixel power, utilization of the routed block, the cell count, and one weakness found by reading the RTL and not simulated (a frame start during the last flush row with a smaller `FRAME_WIDTH`). Not yet judged: DRC on this GDS.
 
 ## Layout of the repository
 
@@ -66,7 +66,7 @@ The project needs the installed `signoff` command (version 1.6d), which is the p
 |---|---|
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, in `build/flow` |
-| `make eco` | setup and hold repair on extracted wires of the routed database, with antenna rounds after its route; `ECO_SPEF_DIR=` names the parasitics folder of a sign-off run to repair on |
+| `make eco` | three ECO rounds on the routed database (`flow/eco.tcl`): two in func (rebuffer chains out, far clock sinks on branch buffers, repeaters of loaded SRAM outputs moved, weak drivers sized up, setup by sizing and swaps, hold), then hold in shift, each on parasitics from an extraction in its own session (`flow/extract.tcl`); `ECO_SPEF_DIR=` names the parasitics folder of a sign-off run for the first round |
 | `make timing STAGE=... SPEF=...` | timing of one database in mode func, with extracted wires when SPEF is given |
 | `make views` | hand-off views: GDS, netlist, SPEF, SDC, LEF and Liberty per corner |
 | `make own-checks` | scan shift, power, clock gates, SRAM enables, BIST power, four-state check and floorplan on `6_final.odb` |
