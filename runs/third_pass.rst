@@ -97,7 +97,7 @@ The three rows were then taken out of ``signoff/pending``, and ``signoff run sig
    PASS  clocks       21 of 21 items passed, 527 s
    figures: period_ns=8.68 setup_slack_ns=0.13768 hold_slack_ns=0.009152
 
-DRC: not finished when this record was committed. The run before it, on the GDS of 40c1f62, was stopped after 85 minutes of DRC; by then the decks ``back``, ``front``, ``wells`` and the extra decks 1, 2, 3 and 5 had ended with 0 misses (extra deck 5 holds the minimum-area rules M2.d, M3.d and M4.d), and extra decks 0 and 4 were still running.
+DRC: not finished when this record was committed. On this GDS the parts ``back``, ``front``, ``wells`` and the extra parts 1, 2, 3 and 5 of the deck had ended with 0 misses (extra part 5 holds the minimum-area rules M2.d, M3.d and M4.d); extra parts 0 and 4 were still running after 80 minutes, each on one core. The run before, on the GDS of 40c1f62, was stopped at the same point.
 
 Own checks
 ----------
@@ -128,7 +128,7 @@ capacitance pins over        1, 64.25 fF            none (57.25 fF)
 clock slew, typ              472.99 ps, 14 pins     pass (114.06 ps)
 routing                      9,884 minimum-area     pass
 DRC                          51,890 (M2.d, M3.d,    not finished; 0 in
-                             M4.d), not finished    seven decks (40c1f62)
+                             M4.d), not finished    seven of nine parts
 LVS                          pass                   pass
 power check parasitics       FAIL, 292 drivers      pass
 ===========================  =====================  =====================

@@ -27,7 +27,7 @@ The block is not signed off. This hand-off is the third pass: the routed databas
 | Structure | allow-list with reasons | pass (3 constant outputs, 17 unread inputs listed) | `signoff run` structure |
 | Placement, antenna, parasitics, corners, grid, macros, equivalence, gate-level simulation, crossings, SDC, constraints, exceptions, power, size | specification's limits | pass | `signoff run` |
 | IR drop, LVS | specification's limits, kit's deck | pass | `signoff run` ir, lvs |
-| Routing, DRC | specification's limits, kit's deck | routing pass; DRC not finished when this commit was made (its two longest rule decks ran over 85 minutes in the run before). On the GDS of 40c1f62, which differs by the ECO's routing of two clock nets and a few cells, seven of the nine rule decks had ended with 0 misses, the minimum-area rules among them (51,890 in the second pass) | `signoff run` routing, drc |
+| Routing, DRC | specification's limits, kit's deck | routing pass; DRC not finished when this commit was made: on this GDS seven of the deck's nine parts (`back`, `front`, `wells`, extra 1, 2, 3 and 5, which holds the minimum-area rules that found 51,890 in the second pass) ended with 0 misses, and extra parts 0 and 4 were still running after 80 minutes | `signoff run` routing, drc |
 | Overall | SIGNOFF PASS | not signed off: mutants open, DRC not finished at this commit; slack, electrical and clocks failed in the full run only on the second pass's pending rows (nothing failed under them) and pass with `--only` once they were taken out | `signoff run` |
 | Utilization, outline | 56 %, 1.5:1 | 60.62 %, 2450.4 x 1633.0 um (1.501), open | `scripts/check_floorplan.py` on `6_final.odb` |
 | Placed cells | about 31,000 | 48,897 routed, 45,257 from synthesis, open | `flow/timing_report.tcl` cell classes |
