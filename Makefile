@@ -43,7 +43,10 @@ ECO_SCRIPTS = flow/eco.tcl flow/rebuffer_chains.tcl
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 ECO1_SLOW = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/slow_*.spef),$(RESULTS)/5_3_fillcell_slow.spef)
 ECO1_FAST = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/fast_*.spef),$(RESULTS)/5_3_fillcell_fast.spef)
-.SECONDARY:
+# keep each round's extraction
+# .SECONDARY is not used here, because it lets make skip a missing 3_6_place_repair.odb on a clean
+# build: placement has already written 3_place.odb by then.
+.PRECIOUS: $(RESULTS)/%_slow.spef $(RESULTS)/%_fast.spef
 .PHONY: eco finish
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_6_eco_slow.spef
