@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that reached a stage worth recording. Timing is the slow corner in mode ``func`` with 5 % derates and 250 ps of uncertainty, hold the fast corner, both with ideal clocks before the tree. Area is the standard-cell area of the placed cells (no fill). Overflow and DRC are not reached yet.
+One row a run that reached a stage worth recording. Timing is the slow corner in mode ``func`` with 5 % derates and 250 ps of uncertainty, hold the fast corner, both with ideal clocks before the tree. Area is the standard-cell area of the placed cells (no fill). A dash marks a figure of a stage that the run did not reach.
 
 ==============================  =======  ==========  =========  ==========  =========  ========  =====  ==========  ===========
 Run                             Commit   W           Stage      WNS ns      TNS ns     Hold ns   Ovfl   DRC         Area um2
@@ -17,7 +17,8 @@ first pass, sign-off            cc01dc1  3           final      -1.549      -80.
 second pass, pre-ECO sign-off   ce3eb8e  3           route      -0.787      -3.185     -0.076    0      0           not kept
 second pass, sign-off           9c71163  3           final      -0.294      -0.481     -0.013    0      see README  see README
 third pass, ECO 40c1f62         40c1f62  3           route      +0.136      0          +0.038    0      see record  not kept
-third pass, sign-off            f6282c9  3           final      +0.138      0          +0.009    0      see README  see README
+third pass, sign-off            f6282c9  3           final      +0.138      0          +0.009    0      0           923,666
+third pass, clean rebuild       896b1ec  3           final      same        same       same      0      not run     same
 ==============================  =======  ==========  =========  ==========  =========  ========  =====  ==========  ===========
 
-Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``, ``clock_tree_route.rst``, ``second_pass.rst``, ``third_pass.rst``. The ECO rows of the third pass give the flow's own extraction; the opens of 40c1f62 were found by its sign-off run. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database.
+Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``, ``clock_tree_route.rst``, ``second_pass.rst``, ``third_pass.rst``. The ECO rows of the third pass give the flow's own extraction; the opens of 40c1f62 were found by its sign-off run. The sign-off row's figures come from the full run that ended SIGNOFF OPEN (``third_pass.rst``), its area from ``runs/signoff.csv``. The clean rebuild wrote the same databases byte for byte, so no sign-off ran on it. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database.

@@ -97,7 +97,33 @@ The three rows were then taken out of ``signoff/pending``, and ``signoff run sig
    PASS  clocks       21 of 21 items passed, 527 s
    figures: period_ns=8.68 setup_slack_ns=0.13768 hold_slack_ns=0.009152
 
-DRC: not finished when this record was committed. On this GDS the parts ``back``, ``front``, ``wells`` and the extra parts 1, 2, 3 and 5 of the deck had ended with 0 misses (extra part 5 holds the minimum-area rules M2.d, M3.d and M4.d); extra parts 0 and 4 were still running after 80 minutes, each on one core. The run before, on the GDS of 40c1f62, was stopped at the same point.
+DRC had not finished when that run was stopped at the end of its session: on this GDS the parts ``back``, ``front``, ``wells`` and the extra parts 1, 2, 3 and 5 of the deck had ended with 0 misses (extra part 5 holds the minimum-area rules M2.d, M3.d and M4.d), and extra parts 0 and 4 were still running, each on one core. The run before, on the GDS of 40c1f62, was stopped at the same point.
+
+Full sign-off run to its end
+----------------------------
+
+``signoff run signoff/enshi_lfm.toml -j 8 --record`` was started again on the same GDS, from a checkout of a9e9a18 with the three pending rows gone, and ran every check to its end:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 351 s
+   PASS  electrical   28 of 28 items passed, 346 s
+   PASS  clocks       21 of 21 items passed, 762 s
+   PASS  lvs          11 of 11 items passed, 1518 s
+   PASS  drc          3 of 3 items passed, 11222 s
+         note: density was not checked
+   OPEN  mutants      1 of 2 items passed, 1002 s
+         fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent, 2 set aside)
+   SIGNOFF OPEN enshi_lfm (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC ran the deck's 862 rules and found no marker. Extra part 0 took 8,424 seconds and part 4 (the latch-up rules LU.c and LU.c1) 10,351 seconds, each on one core. The other seven parts had ended 76 minutes after the deck started. The kit's density rules were not run, since the configuration does not ask for them and the block holds no metal fill. The run wrote ``runs/signoff.csv`` (setup +0.138 ns, hold +0.009 ns, cell area 923,666 um2, 44.84 mW).
+
+Clean rebuild
+-------------
+
+``make finish NUM_CORES=8`` from a clean clone of a9e9a18 skipped the placement repair stage, and was stopped in global routing: ``.SECONDARY:`` (added in 40c1f62 to keep the extractions) marks every target as intermediate, and since ORFS's placement had just written ``3_place.odb``, make took it as up to date with ``3_6_place_repair.odb`` missing. The build of this pass predates that line and has the stage (its ``3_place.odb`` equals ``3_6_place_repair.odb``). 896b1ec keeps the extractions with ``.PRECIOUS`` instead. ``make finish NUM_CORES=8`` from a clean clone of 896b1ec then took 2 hours 24 minutes and wrote every database from ``3_6_place_repair.odb`` to ``6_final.odb``, the DEF, the netlist and the SDC byte for byte as in this pass. The GDS and SPEF differ only in their date stamps (the GDS compared record by record with the dates of its library and structure headers left out).
+
+``make views NUM_CORES=4`` in that clone then wrote the hand-off views (GDS, netlist, SPEF, SDC, LEF, and Liberty at the slow and fast corners, each corner in a session of its own). It ran ``finish`` again first, because ``make eco`` copies the last round's database over ``5_route.odb`` on every call, and the GDS came out the same once more. The sign-off run and the own checks were not repeated on the clone, since its databases equal the ones they read.
 
 Own checks
 ----------
@@ -109,6 +135,8 @@ Own checks
 - BIST power: PASS, 0.69 x full load by report_power and 0.78 x by counted SRAM accesses
 - clock gates: PASS, 98.32 %; SRAM enables: PASS, at most 40.0 % of any 2,400 clocks; four-state check: PASS
 - floorplan: utilization FAIL 60.62 % (56 +- 1 %), aspect PASS 1.501
+
+``make own-checks NUM_CORES=6`` from 896b1ec, on the same database after the full sign-off run, printed the same figures.
 
 Left as it is
 -------------
@@ -127,8 +155,8 @@ slew pins over               10, 2.657 ns           none
 capacitance pins over        1, 64.25 fF            none (57.25 fF)
 clock slew, typ              472.99 ps, 14 pins     pass (114.06 ps)
 routing                      9,884 minimum-area     pass
-DRC                          51,890 (M2.d, M3.d,    not finished; 0 in
-                             M4.d), not finished    seven of nine parts
+DRC                          51,890 (M2.d, M3.d,    pass, 0 markers
+                             M4.d), not finished
 LVS                          pass                   pass
 power check parasitics       FAIL, 292 drivers      pass
 ===========================  =====================  =====================

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. This hand-off is the third pass: the routed database of the second pass (RTL of 59a8dbd, flow of 9c71163 up to the fill stage) taken through the new three-round ECO stage of f6282c9, `finish`, then `signoff run signoff/enshi_lfm.toml -j 8 --record` and `make own-checks` on the result, 8 threads (`runs/third_pass.rst`). The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1). Unless a row says otherwise, the figures come from that run, on the flow of commit f6282c9. That run started with the second pass's pending rows for slack, electrical and clocks, which nothing failed under any more, so it failed those three checks on the rows alone; they were then taken out, and the three checks were run again with `--only` on the same GDS.
+The block is not signed off: the full sign-off run ends SIGNOFF OPEN, with the mutant score as its only open check. This hand-off is the third pass: the routed database of the second pass (RTL of 59a8dbd, flow of 9c71163 up to the fill stage) taken through the three-round ECO stage of f6282c9 and `finish`, 8 threads (`runs/third_pass.rst`). On that GDS, `signoff run signoff/enshi_lfm.toml -j 8 --record` from a checkout of a9e9a18 ran every check to its end in 3 hours 7 minutes, most of it DRC, and `make own-checks` ran on the same database. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1). Unless a row says otherwise, the figures come from that run, on the flow of commit f6282c9. `make finish NUM_CORES=8` from a clean clone of 896b1ec, whose only change is a Makefile fix for clean builds, wrote the same database, DEF, netlist and SDC byte for byte, and the same GDS and SPEF apart from their date stamps.
 
 **RTL freeze** is declared at 59a8dbd. In the first full pass the routed block held 914,889 um2 of standard cells (2,417,009 um2 of cells and SRAMs less 1,502,120 um2 of SRAMs, fill left out). At 56 % utilization and 1.5:1 that gives a core of 4,316,088 um2, 2544.4 x 1696.3 um, against today's 2450.4 x 1633.0 um core.
 
@@ -27,8 +27,8 @@ The block is not signed off. This hand-off is the third pass: the routed databas
 | Structure | allow-list with reasons | pass (3 constant outputs, 17 unread inputs listed) | `signoff run` structure |
 | Placement, antenna, parasitics, corners, grid, macros, equivalence, gate-level simulation, crossings, SDC, constraints, exceptions, power, size | specification's limits | pass | `signoff run` |
 | IR drop, LVS | specification's limits, kit's deck | pass | `signoff run` ir, lvs |
-| Routing, DRC | specification's limits, kit's deck | routing pass; DRC not finished when this commit was made: on this GDS seven of the deck's nine parts (`back`, `front`, `wells`, extra 1, 2, 3 and 5, which holds the minimum-area rules that found 51,890 in the second pass) ended with 0 misses, and extra parts 0 and 4 were still running after 80 minutes | `signoff run` routing, drc |
-| Overall | SIGNOFF PASS | not signed off: mutants open, DRC not finished at this commit; slack, electrical and clocks failed in the full run only on the second pass's pending rows (nothing failed under them) and pass with `--only` once they were taken out | `signoff run` |
+| Routing, DRC | specification's limits, kit's deck | pass; DRC 0 markers over the deck's 862 rules, extra rules included (51,890 minimum-area markers in the second pass); the kit's density rules were not run, since the block holds no metal fill | `signoff run` routing, drc |
+| Overall | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 28 checks pass, mutants open | `signoff run` |
 | Utilization, outline | 56 %, 1.5:1 | 60.62 %, 2450.4 x 1633.0 um (1.501), open | `scripts/check_floorplan.py` on `6_final.odb` |
 | Placed cells | about 31,000 | 48,897 routed, 45,257 from synthesis, open | `flow/timing_report.tcl` cell classes |
 | Scan | 8 chains | 8 chains, 6,478 flops, shift simulation passes | `make own-checks` (`scan-shift`) |
@@ -37,9 +37,9 @@ The block is not signed off. This hand-off is the third pass: the routed databas
 | Idle and partial-load power | 15 %, 45 % | idle 8.8 %, partial 62.0 % (open), every-pixel logic 55.6 % against 40 % (open); full load 42.79 mW of standard cells and 2.09 mW of SRAMs; parasitics found for every loaded driver | `make own-checks` (`power`) |
 | BIST power, SRAM enables | 1.25 x, 45 % | BIST 0.69 x full load (SRAMs by report_power) and 0.78 x (SRAM clock pins by counted accesses), pass; SRAM enables at most 40.0 % of any 2,400 clocks, none between frames, pass | `make own-checks` (`bist-power`, `sram-enables`) |
 
-Closed: RTL freeze, the testbench and coverage, the flow from an empty build folder to a routed, antenna-clean GDS with scan, clock tree, routing, fill and a three-round ECO stage, setup and hold in every mode, slew, capacitance and clock slew, routing, LVS and IR drop on that GDS, the structure allow-list, and the own checks on the final netlist (scan shift, clock gates, SRAM enables, BIST power, four-state check, outline aspect, and the power check's parasitics).
+Closed: RTL freeze, the testbench and coverage, the flow from an empty build folder to a routed, antenna-clean GDS with scan, clock tree, routing, fill and a three-round ECO stage, rebuilt the same from a clean clone, setup and hold in every mode, slew, capacitance and clock slew, routing, DRC, LVS and IR drop on that GDS, the structure allow-list, and the own checks on the final netlist (scan shift, clock gates, SRAM enables, BIST power, four-state check, outline aspect, and the power check's parasitics).
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score (24 of 30; the six survivors change no output port in any of the 12 runs), partial-load and every-pixel power, utilization of the routed block, the cell count, and one weakness found by reading the RTL and not simulated (a frame start during the last flush row with a smaller `FRAME_WIDTH`). Not yet judged: DRC on this GDS.
+Open, each in `signoff/pending` with its figure and cause: the mutant score (24 of 30; the six survivors change no output port in any of the 12 runs), partial-load and every-pixel power, utilization of the routed block, the cell count, and one weakness found by reading the RTL and not simulated (a frame start during the last flush row with a smaller `FRAME_WIDTH`). Not run: the kit's density rules, and `make signoff` as one command (its parts ran one by one, as above).
 
 ## Layout of the repository
 
