@@ -49,9 +49,13 @@ ECO1_FAST = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/fast_*.spef),$(RESUL
 .PRECIOUS: $(RESULTS)/%_slow.spef $(RESULTS)/%_fast.spef
 .PHONY: eco finish
 eco: route
-	$(MAKE) --no-print-directory $(RESULTS)/5_6_eco_slow.spef
+	$(MAKE) --no-print-directory $(RESULTS)/5_6_eco.applied
+
+# The copy is made once for each new last round, so that a later call leaves finish up to date.
+$(RESULTS)/5_6_eco.applied: $(RESULTS)/5_6_eco_slow.spef
 	cp $(RESULTS)/5_6_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_5_eco.sdc $(RESULTS)/5_route.sdc
+	touch $@
 
 $(RESULTS)/%_slow.spef $(RESULTS)/%_fast.spef: $(RESULTS)/%.odb flow/extract.tcl
 	EXTRACT_STAGE=$* $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=$*_extract

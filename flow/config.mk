@@ -37,9 +37,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export CORE_UTILIZATION_TARGET = 56
-export CORE_ASPECT_TARGET = 1.5
+# The outline was fixed at RTL freeze: 5301 sites by 449 rows of core, with margins of whole
+# Metal2 and Metal1 pitches.
+export CORE_AREA = 11.52 11.34 2556.00 1708.56
+export DIE_AREA = 0 0 2567.52 1719.90
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # The stock tie repair gives every tied pin a cell of its own. The post-floorplan hook groups
@@ -100,7 +101,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # post-route repair on extracted wires
 export ECO_SETUP_MARGIN = 0.02
-export ECO_HOLD_MARGIN = 0.03
+# Hold in shift read 9 ps at sign-off after a round at 30 ps of margin, so the margin leaves a
+# few tens of picoseconds for the difference between the round's extraction and sign-off's.
+export ECO_HOLD_MARGIN = 0.07
 # register clock pins over this transition at either corner get a branch buffer (sign-off's limit
 # is 150 ps at the typical corner, which read about 1.2 times less than the slow one on the
 # routed block of 9c71163), and drivers of transitions over ECO_SLEW are sized up (the kit's

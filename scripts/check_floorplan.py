@@ -95,16 +95,41 @@ core = block.getCoreArea()
 die = block.getDieArea()
 
 
-@item("utilization")
-def check_utilization():
+def routed():
+    return any(net.getWire() for net in block.getNets() if net.getSigType() == "SIGNAL")
+
+
+def cell_utilization():
     area = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getName().startswith(NOT_COUNTED):
             continue
         area += master.getWidth() * master.getHeight()
-    value = 100.0 * area / core.area()
-    return abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE, f"{value:.2f} % (target {UTILIZATION} +- {UTILIZATION_TOLERANCE})"
+    return 100.0 * area / core.area()
+
+
+# The outline is sized for the routed block, so an earlier stage is only reported.
+if routed():
+    @item("utilization of the routed block")
+    def check_utilization():
+        value = cell_utilization()
+        return abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE, f"{value:.2f} % (target {UTILIZATION} +- {UTILIZATION_TOLERANCE})"
+else:
+    print(f"NOTE  utilization: {cell_utilization():.2f} % before routing, judged on the routed block only")
+
+
+@item("outline as fixed in the flow's configuration")
+def check_outline():
+    settings = read_settings(sys.argv[2])
+    problems = []
+    for key, box in (("DIE_AREA", die), ("CORE_AREA", core)):
+        wanted = [round(float(value) * dbu) for value in settings[key].split()]
+        actual = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+        if wanted != actual:
+            problems.append(f"{key} {actual} against {wanted}")
+    return not problems, "; ".join(problems) or (
+        f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, {die.area() / dbu / dbu:.0f} um2")
 
 
 @item("aspect ratio")
@@ -164,10 +189,19 @@ def check_blockages():
     return ok, f"{len(blockages)} blockages, {len(bands)} facing pairs" + (f", open: {open_bands}" if open_bands else "")
 
 
-@item("signal pin sides")
+def pair_span(pattern):
+    boxes = [inst.getBBox() for inst in macros(block) if re.search(pattern, inst.getName())]
+    if len(boxes) != 2:
+        raise ValueError(f"{len(boxes)} SRAMs match {pattern}")
+    return min(box.yMin() for box in boxes), max(box.yMax() for box in boxes)
+
+
+@item("stream pins beside the lower line pairs, other signal pins south")
 def check_pins():
     problems = []
     count = 0
+    west_span = pair_span(r"u_lb1[ab][./]u_macro$")
+    east_span = pair_span(r"u_lb3[ab][./]u_macro$")
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -180,9 +214,9 @@ def check_pins():
         box = boxes[0]
         side = edge_of(box, die)
         if name.startswith("s_axis_"):
-            wanted = side == "west"
+            wanted = side == "west" and west_span[0] <= box.yMin() and box.yMax() <= west_span[1]
         elif name.startswith("m_axis_"):
-            wanted = side == "east" and box.yMax() <= (die.yMin() + die.yMax()) / 2
+            wanted = side == "east" and east_span[0] <= box.yMin() and box.yMax() <= east_span[1]
         else:
             wanted = side == "south"
         if not wanted:

@@ -102,3 +102,11 @@ max = 4840
 figure = "latency_spread_clocks"
 value = "bench_max_latency_clocks - bench_min_latency_clocks"
 max = 0
+
+# Outline fixed at RTL freeze: a 2544.4 x 1696.3 um core at 56 % utilization and 1.5:1, with the
+# flow's 11.52 um and 11.34 um margins, about 2567.4 x 1719.0 um of die. The window allows for
+# rounding the core to whole sites and rows.
+[[goal]]
+figure = "die_area_um2"
+min = 4395000
+max = 4431000
