@@ -12,9 +12,11 @@ Run                Checks
 workload_full      1920 x 16 at full line timing, every pixel flagged, pixel rate
 workload_partial   the same with about 3 % flagged in singles, pairs of both colors and blocks
 workload_idle      no pixels, register traffic for the same number of clocks
-frame_edges        widths 16 to 40, heights 4 to 10, all CFA phases, mirroring, minimum blanking
+frame_edges        widths 16 to 40, heights 4 to 10, all CFA phases, mirroring, minimum blanking,
+                   a frame start of width 16 in the last clock of the last flush row of width 40
 core_reset         reset held low from time zero with no falling edge, reset with pixels and a
-                   statistics read in flight, held read, frame at release
+                   statistics read in flight, held read, frame at release, a first frame after
+                   reset whose last line is one pixel, followed at once by a frame start
 axi_reset          reset with a write in flight, shadow settings kept, next frame on reset values
 idle_resets        each reset while idle, settings copied without commit, gain reload per line
 registers          reset values, masks, strobes, W1C, W1S, same-clock read and write, irq
@@ -32,7 +34,7 @@ Each check of the testbench was seen to fail on a bad input: 22 output faults pl
 Not checked
 -----------
 
-The outputs of a frame that contains an input fault are not specified, so they are not checked, and neither is ``FRAME_DONE`` for such a frame. A frame start between the start of the last flush row and three line periods after the last line is not tested. Statistics entries beyond the width of the current frame are not checked. The behaviour with ``GAIN_MIN`` above ``GAIN_MAX`` is not specified, and no case sets it.
+The outputs of a frame that contains an input fault are not specified, so they are not checked, and neither is ``FRAME_DONE`` for such a frame. A frame start between the start of the last flush row and three line periods after the last line is run at one point only, in ``frame_edges``. It keeps the gain settings of the previous frame, because new ones would reach the pixels still in the gain match, and it expects both frames to leave exactly as the model gives them and no other output. Both cases of this run and of ``core_reset`` failed on the RTL of the freeze (a flush row that ran on until ``row_phase`` wrapped, and a missing ``EARLY_START``) and pass since the fix in ``lfm_frame_timing`` and ``lfm_input``. Statistics entries beyond the width of the current frame are not checked. The behaviour with ``GAIN_MIN`` above ``GAIN_MAX`` is not specified, and no case sets it.
 
 Checks on the netlist
 ---------------------
@@ -47,9 +49,25 @@ Target          Runs                                                            
                                                                                 length
 ``bist-power``  the ``bist`` run with the SAIF of its March C- interval, and    BIST power is at most 1.25 times full-load power
                 ``workload_full``, both through report_power
-``power``       the three workloads through report_power                        the limits of Clock gating and power in the
-                                                                                specification
+``power``       the three workloads through report_power, every cell given a    the limits of Clock gating and power in the
+                unit and a class by ``scripts/cell_classes.py``                 specification
 ==============  ==============================================================  ===================================================
+
+Two more targets run on the final netlist through ``scripts/test.mk`` (``make scan-capture``, ``make bist-netlist``, both part of ``make own-checks``).
+
+================  ============================================================  ===================================================
+Target            Runs                                                          Passes when
+================  ============================================================  ===================================================
+``scan-capture``  the shift, then four random patterns, each loaded through     every flop captures the value that an evaluation
+                  the chains, one ``scan_clk`` pulse with ``scan_en`` low and   of its D input from the loaded state and the
+                  ``test_mode`` high, and an unload                             Liberty functions gives
+``bist-netlist``  BIST entry, the three groups and exit with healthy SRAMs,     ``bist_done`` without ``bist_fail`` when healthy,
+                  then with one stuck cell in each of the ten macros in turn,   ``bist_fail`` with exactly the faulty macro's
+                  forced into the kit's model from the testbench, and the       status bit otherwise, and the bench run passes
+                  bench's ``bist`` run on the netlist
+================  ============================================================  ===================================================
+
+The specification defines the shift settings of the test pins only. The capture settings (``test_mode`` high, ``scan_en`` low, one ``scan_clk`` pulse) are the customary ones, and the capture check is no ATPG: it is zero-delay and two-state, it holds resets inactive and mission inputs at 0, and it observes the SRAM outputs without predicting them. Its simulation and its evaluation take the cell functions from the same Liberty file. The stuck cell is rewritten at every falling clock edge, which a write-through read would not see, and the BIST uses none.
 
 Scan shift
 ~~~~~~~~~~

@@ -610,24 +610,91 @@ def read_tile_row(run, f, tile_row, step=1, ready=0):
         run.read(m.STATS_BASE + 4 * e, ready=ready)
 
 
+# scene of the power workloads
+
+class SensorScene:
+    """A smooth grey scene in the sensor's four sub-captures, with shot noise and read noise. A
+    flickering pixel loses the LED's share of its light in the shortest sub-capture."""
+
+    GAIN = 0.25
+    READ_NOISE = 2.0
+    BLACK = 64
+    EXPOSURE = (1.0, 0.8, 0.64, 0.512)
+    RESPONSE = (1.0, 0.6, 0.5, 1.0)
+    LED_SHARE = 0.75
+    SIGMAS = 6.0
+    SCALE = 128
+
+    def __init__(self, rng, width=1920, height=16, cfa=0):
+        self.rng = rng
+        self.width = width
+        self.height = height
+        self.cfa = cfa
+
+    def settings(self):
+        s = m.Settings(FRAME_WIDTH=self.width, FRAME_HEIGHT=self.height, LINE_PERIOD=2400, CFA_PHASE=self.cfa,
+                       SMAX_FACTOR=0x180, SMOOTH_SHIFT=3, GAIN_MIN=0x0600, GAIN_MAX=0x3000)
+        for i, exposure in enumerate(self.EXPOSURE):
+            s.update(**{"BLACK_%d" % i: self.BLACK, "RATIO_%d" % i: round(256 * self.SCALE / exposure)})
+        for k in range(16):
+            s.update(**{"NOISE_%d" % k: round(self.SIGMAS * self.sigma(k << 16))})
+        return s
+
+    def sigma(self, mean):
+        """Noise of the normalized shortest sub-capture, the largest of the four."""
+        signal = self.EXPOSURE[3] * mean / self.SCALE
+        noise = (self.READ_NOISE ** 2 + self.GAIN * signal + 1 / 12) ** 0.5
+        return noise * self.SCALE / self.EXPOSURE[3]
+
+    def level(self, x, y):
+        """Signal of sub-capture 0 in DN above black."""
+        phase = (x / 480 + y / 64) % 1
+        grey = 0.2 + 0.45 * x / (self.width - 1) + 0.4 * abs(phase - 0.5)
+        return grey * self.RESPONSE[m.channel(x, y, self.cfa)] * (0xFFF - self.BLACK)
+
+    def captures(self, x, y, flicker):
+        words = 0
+        for i, exposure in enumerate(self.EXPOSURE):
+            signal = self.level(x, y) * exposure
+            if flicker and i == 3:
+                signal *= 1 - self.LED_SHARE
+            electrons = signal / self.GAIN
+            electrons = max(electrons + self.rng.gauss(0, electrons ** 0.5), 0)
+            c = round(electrons * self.GAIN + self.rng.gauss(0, self.READ_NOISE)) + self.BLACK
+            words |= min(max(c, 0), 0xFFF) << (12 * i)
+        return words
+
+    def image(self, flags, settings):
+        rows = []
+        for y in range(self.height):
+            row = []
+            for x in range(self.width):
+                # a noise draw past the threshold is drawn again, so that the flags are exactly those asked for
+                for attempt in range(20):
+                    w = self.captures(x, y, flags[y][x])
+                    if m.estimate(w, settings).flag == flags[y][x]:
+                        break
+                else:
+                    raise RuntimeError("pixel (%d, %d) never came out %s" % (
+                        x, y, "flagged" if flags[y][x] else "unflagged"))
+                row.append(w)
+            rows.append(row)
+        return rows
+
+
 # runs
 
 def workload(name, share, seed):
     run = Run(name, FLAG_LATENCY | FLAG_RATE | FLAG_QUIET_BUS, seed)
     rng = run.rng
-    width, height = 1920, 16
-    s = bright_settings(rng, width, height, SMOOTH_SHIFT=3)
+    scene = SensorScene(rng)
+    s = scene.settings()
     if share >= 1.0:
-        for k in range(16):
-            s.update(**{"NOISE_%d" % k: rng.randint(0, 900)})
-        flags = all_flags(width, height)
+        flags = all_flags(scene.width, scene.height)
     else:
-        flags = sparse_flags(width, height, rng, share)
+        flags = sparse_flags(scene.width, scene.height, rng, share)
     startup(run, s, irq_enable=m.STATUS_FRAME_DONE)
-    if share >= 1.0:
-        image = PixelMaker(s, rng, bright_share=0.05).image(width, height, flags, top=500000)
-    else:
-        image = PixelMaker(s, rng).image(width, height, flags, top=900000)
+    image = scene.image(flags, s)
     start = 1200
     run.wait(start - 100)
     f = run.frame(start, image)
@@ -650,7 +717,7 @@ def workload(name, share, seed):
 def workload_idle(end):
     run = Run("workload_idle", FLAG_QUIET_BUS, 11)
     rng = run.rng
-    s = hdr_settings(rng, 1920, 16)
+    s = SensorScene(rng).settings()
     startup(run, s)
     names = [r.name for r in m.REGISTERS if r.kind == "shadow"] + ["IRQ_ENABLE"]
     step = 0
@@ -696,6 +763,21 @@ def frame_edges():
     run.wait(f.out_last + 200)
     run.read("STATS_STATUS")
     read_tile_row(run, f, 1)
+    run.read("STATUS")
+
+    # frame start in the last clock of the last flush row, with a narrower width
+    # Only the size changes. New gain settings would reach the last pixels of the wide frame, which
+    # are still in the gain match then.
+    wide = f.settings
+    narrow = wide.copy(FRAME_WIDTH=16, FRAME_HEIGHT=4)
+    f = run.frame(run.next_start(f), PixelMaker(wide, rng).image(40, 10, edge_flags(40, 10, rng)))
+    run.wait(f.start + 40)
+    run.set(narrow)
+    last_row = f.start + (f.height - 1) * f.period
+    g = run.frame(last_row + 2 * f.period + f.width + 10,
+                  PixelMaker(narrow, rng).image(16, 4, edge_flags(16, 4, rng)))
+    run.wait(g.out_last + 200)
+    run.read("FRAME_COUNT")
     run.read("STATUS")
     run.finish()
     return run
@@ -779,6 +861,40 @@ def core_reset():
         run.core_reset(reset_at, reset_at + 1)
         run.read("FRAME_COUNT")
         run.read(m.STATS_BASE + 4 * (8 + phase), value=0)
+
+    # one-pixel last line after a reset, and a frame start in the next clock
+    reset_at = even(run.now + 100)
+    run.core_reset(reset_at, reset_at + 20)
+    maker = PixelMaker(s3, rng)
+    first = reset_at + 100
+    for y in range(3):
+        words = [maker.plain(rng.randint(0, 200000)) for _ in range(16)]
+        words[0] |= (y == 0) << 48
+        words[15] |= 1 << 49
+        run.burst(first + y * s3.line_period, words)
+    words = [maker.plain(rng.randint(0, 200000)) for _ in range(17)]
+    words[0] |= 1 << 49
+    words[1] |= 1 << 48
+    words[16] |= 1 << 49
+    early = first + 3 * s3.line_period
+    run.burst(early, words)
+    for y in range(1, 4):
+        words = [maker.plain(rng.randint(0, 200000)) for _ in range(16)]
+        words[15] |= 1 << 49
+        run.burst(early + 1 + y * s3.line_period, words)
+    last = early + 1 + 3 * s3.line_period + 15
+    run.count += 2
+    run.frame_count.add(first, last + 40, run.count)
+    run.status.add(early, last + 40, m.STATUS_SHORT_LINE | m.STATUS_EARLY_START)
+    recovery = early + 1 + 6 * s3.line_period
+    run.ignore(first, recovery + 2 * s3.line_period)
+    run.wait(recovery - 2 * s3.line_period)
+    run.read("STATUS", value=m.STATUS_SHORT_LINE | m.STATUS_EARLY_START, mask=0x3C)
+    run.write("STATUS", m.STATUS_SHORT_LINE | m.STATUS_EARLY_START)
+    run.read("FRAME_COUNT")
+    e = run.frame(recovery, PixelMaker(s3, rng).image(16, 4, edge_flags(16, 4, rng)))
+    run.wait(e.out_last + 100)
+    run.read("STATUS", value=0, mask=STATUS_ERRORS)
     run.finish()
     return run
 

@@ -56,6 +56,7 @@ module lfm_frame_timing #(
   logic        flush_start;
   logic        launch;
   logic [10:0] launch_row;
+  logic [10:0] row_width;
   logic [11:0] phase_last;
   logic [11:0] phase_output_end;
   logic        row_end;
@@ -80,8 +81,10 @@ module lfm_frame_timing #(
   end
 
   // phase limits
-  assign phase_output_end = {1'b0, frame_width} + OUTPUT_LEAD - 12'd1;
-  assign phase_last       = {1'b0, frame_width} + OUTPUT_LEAD;
+  // A row runs on the width that it was launched with, because a frame start during the last flush
+  // row copies the next frame's width into the settings while that row is still running.
+  assign phase_output_end = {1'b0, row_width} + OUTPUT_LEAD - 12'd1;
+  assign phase_last       = {1'b0, row_width} + OUTPUT_LEAD;
   assign row_end          = row_phase == phase_last;
 
   assign output_next     = row_run && !launch && !bist_active && (row_phase >= OUTPUT_LEAD) && (row_phase <= phase_output_end);
@@ -195,6 +198,7 @@ module lfm_frame_timing #(
   );
 
   always_ff @(posedge launch_clk) begin
+    row_width <= frame_width;
     row_line  <= launch_row[1:0];
     row_upper <= launch_row[10:2] != 9'd0;
     row_lower <= real_start;

@@ -116,7 +116,9 @@ module lfm_input (
 
   // frame state, clocked only when it changes or an error pulse is set or cleared
   assign state_load = bist_active || start || (receiving && (s_axis_tlast || !row_open));
-  assign early      = start && ((frame_state == RECEIVING) || ((frame_state == COMPLETE) && window_busy));
+  // A last row of one pixel completes the frame a clock before the frame timing arms its flush rows,
+  // so the row start that is still in the capture registers counts as busy too.
+  assign early      = start && ((frame_state == RECEIVING) || ((frame_state == COMPLETE) && (window_busy || in_row_start)));
   assign missing    = pixel && (frame_state == COMPLETE);
   assign short_line = accept && s_axis_tlast && (column != frame_width - 11'd1);
   assign long_line  = receiving && line_full;
