@@ -6,6 +6,7 @@ POWER_SIM ?= build/power/sim
 POWER_REPORT ?= build/power/report
 POWER_SCAN ?= build/power/scan
 POWER_SPEF ?=
+POWER_CLASSES ?= $(POWER_REPORT)/cell_classes.txt
 POWER_PYTHON ?= python3
 
 POWER_SIM_INPUTS = $(POWER_DB) tb/enshi_lfm_tb.sv $(wildcard tests/cases/workload_*.hex) \
@@ -24,13 +25,23 @@ $(POWER_SIM)/bist_passed: $(POWER_SIM)/passed $(wildcard tests/cases/bist_*.hex)
 	$(POWER_PYTHON) scripts/power_sim.py $(POWER_DB) --out $(POWER_SIM) --tests bist
 	touch $@
 
-.PHONY: power bist-power scan-shift clock-gates sram-enables xcheck
-power: $(POWER_SIM)/passed
-	$(POWER_PYTHON) scripts/power_check.py $(POWER_DB) --sim $(POWER_SIM) --out $(POWER_REPORT) $(POWER_SPEF_OPTION)
+# unit and class of every instance; a failed attribution leaves its table as .new
+$(POWER_CLASSES): $(POWER_DB) scripts/cell_classes.py
+	mkdir -p $(dir $@)
+	rm -f $@
+	openroad -no_init -no_splash -threads 1 -exit -python scripts/cell_classes.py $(POWER_DB) $@.new \
+		> $@.log 2>&1; status=$$?; grep -v '^\[INFO' $@.log; test $$status = 0 && mv $@.new $@
 
-bist-power: $(POWER_SIM)/bist_passed
-	$(POWER_PYTHON) scripts/power_check.py $(POWER_DB) --sim $(POWER_SIM) --out $(POWER_REPORT)/bist --bist \
-		$(POWER_SPEF_OPTION)
+.PHONY: power bist-power cell-classes scan-shift clock-gates sram-enables xcheck
+power: $(POWER_SIM)/passed $(POWER_CLASSES)
+	$(POWER_PYTHON) scripts/power_check.py $(POWER_DB) --classes $(POWER_CLASSES) --sim $(POWER_SIM) \
+		--out $(POWER_REPORT) $(POWER_SPEF_OPTION)
+
+bist-power: $(POWER_SIM)/bist_passed $(POWER_CLASSES)
+	$(POWER_PYTHON) scripts/power_check.py $(POWER_DB) --classes $(POWER_CLASSES) --sim $(POWER_SIM) \
+		--out $(POWER_REPORT)/bist --bist $(POWER_SPEF_OPTION)
+
+cell-classes: $(POWER_CLASSES)
 
 scan-shift:
 	$(POWER_PYTHON) scripts/scan_shift.py $(POWER_DB) --out $(POWER_SCAN)

@@ -2,13 +2,15 @@
 """Standard-cell power of the three workloads against the specification's limits, or with
 --bist the power of the March C- interval against full load.
 
-    python3 scripts/power_check.py PLACED.odb [--sim build/power/sim] [--out build/power/report]
-        [--spef FILE] [--bist]
+    python3 scripts/power_check.py PLACED.odb --classes TABLE [--sim build/power/sim]
+        [--out build/power/report] [--spef FILE] [--bist]
 
-The SAIF files come from scripts/power_sim.py run on the same database.
+The SAIF files come from scripts/power_sim.py and the unit and class of each instance from
+scripts/cell_classes.py, both run on the same database.
 """
 
 import argparse
+import collections
 import json
 import os
 import re
@@ -27,13 +29,65 @@ SRAM_LIBERTY = {"lb": os.path.join(SRAM_LIB, "RM_IHPSG13_1P_512x64_c2_bm_bist_ty
                 "ts": os.path.join(SRAM_LIB, "RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib")}
 STATE_BITS = {"MEN": 4, "WEN": 2, "REN": 1}
 TIMEOUT = 1800
-EVERY_PIXEL_UNITS = ["u_clock_mux", "u_input", "u_normalizer", "u_estimator", "u_frame_timing",
-                     "u_line_buffer", "u_window", "u_tile_stats", "u_output"]
+SUBSTITUTION_UNIT = "u_gain_match"
+CLASSES = ["clock_root", "clock_unit", "clock_stage", "register", "logic", "sram_bus"]
+PHYSICAL = ["antenna", "filler"]
 
 
 def judge(label, value, limit):
     ok = value <= limit
     print(f"{'PASS' if ok else 'FAIL'}  {label}: {value:.1f} %, limit {limit:.0f} %")
+    return ok
+
+
+def breakdown(power, workloads, path):
+    """Prints and writes the standard-cell power by unit and class. False when the parts do not add
+    up to the totals."""
+    lines = []
+    ok = True
+    units = sorted(set().union(*(result["breakdown_w"] for result in power.values())))
+    full = power["workload_full"]["cells_w"]["total"]
+    for workload in workloads:
+        result = power[workload]["breakdown_w"]
+        parts = sum(values.get(cls, 0.0) for values in result.values() for cls in CLASSES + PHYSICAL)
+        total = power[workload]["cells_w"]["total"]
+        if abs(parts - total) > 1e-6 * max(total, 1e-9):
+            print(f"FAIL  {workload}: the classes add up to {1e3 * parts:.3f} mW, not {1e3 * total:.3f} mW")
+            ok = False
+        unknown = {cls for values in result.values() for cls in values} - set(CLASSES + PHYSICAL + ["sram"])
+        if unknown:
+            print(f"FAIL  {workload}: unknown classes {', '.join(sorted(unknown))}")
+            ok = False
+        lines.append(f"{workload}, mW:")
+        lines.append(f"  {'unit':16}" + "".join(f"{cls:>12}" for cls in CLASSES) + f"{'total':>10}{'% of full':>10}"
+                     + f"{'SRAMs':>9}")
+        column = collections.defaultdict(float)
+        for unit in units:
+            values = result.get(unit, {})
+            cells = sum(values.get(cls, 0.0) for cls in CLASSES + PHYSICAL)
+            if not cells and not values.get("sram"):
+                continue
+            for cls in CLASSES:
+                column[cls] += values.get(cls, 0.0)
+            lines.append(f"  {unit:16}" + "".join(f"{1e3 * values.get(cls, 0.0):12.3f}" for cls in CLASSES)
+                         + f"{1e3 * cells:10.3f}{100.0 * cells / full:10.1f}{1e3 * values.get('sram', 0.0):9.3f}")
+        lines.append(f"  {'all':16}" + "".join(f"{1e3 * column[cls]:12.3f}" for cls in CLASSES)
+                     + f"{1e3 * total:10.3f}{100.0 * total / full:10.1f}{1e3 * power[workload]['macros_w']:9.3f}")
+    lines.append("partial and idle load against full load, standard cells by unit:")
+    lines.append(f"  {'unit':16}{'full mW':>10}{'partial mW':>12}{'idle mW':>10}{'partial %':>11}{'idle %':>8}"
+                 f"{'partial % of full total':>25}")
+    for unit in units:
+        values = [sum(power[workload]["breakdown_w"].get(unit, {}).get(cls, 0.0) for cls in CLASSES + PHYSICAL)
+                  for workload in WORKLOADS if workload in power]
+        if len(values) != 3 or not values[0]:
+            continue
+        lines.append(f"  {unit:16}{1e3 * values[0]:10.3f}{1e3 * values[1]:12.3f}{1e3 * values[2]:10.3f}"
+                     f"{100.0 * values[1] / values[0]:11.1f}{100.0 * values[2] / values[0]:8.1f}"
+                     f"{100.0 * values[1] / full:25.1f}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    for line in lines:
+        print(f"      {line}")
     return ok
 
 
@@ -106,6 +160,7 @@ def main():
     parser.add_argument("--sim", default=os.path.join(ROOT, "build/power/sim"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build/power/report"))
     parser.add_argument("--spef", help="parasitics for report_power instead of placement estimates")
+    parser.add_argument("--classes", required=True, help="table of scripts/cell_classes.py")
     parser.add_argument("--bist", action="store_true", help="BIST against full load instead of the workloads")
     args = parser.parse_args()
     source = os.path.abspath(args.source)
@@ -113,6 +168,9 @@ def main():
     workloads = ["workload_full", "bist"] if args.bist else WORKLOADS
     if args.spef and not os.path.exists(args.spef):
         print(f"FAIL  parasitics: {os.path.abspath(args.spef)} does not exist")
+        return 1
+    if not os.path.exists(args.classes):
+        print(f"FAIL  cell classes: {os.path.abspath(args.classes)} does not exist")
         return 1
 
     # the activity must come from this netlist
@@ -134,7 +192,7 @@ def main():
         log = open(os.path.join(args.out, workload + ".log"), "w")
         command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "-python",
                    os.path.join(ROOT, "scripts/power_report.py"), source,
-                   os.path.join(args.sim, workload + ".saif"), result]
+                   os.path.join(args.sim, workload + ".saif"), result, "--classes", os.path.abspath(args.classes)]
         if args.spef:
             command += ["--spef", os.path.abspath(args.spef)]
         processes[workload] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log)
@@ -219,19 +277,13 @@ def main():
     failed += not judge("partial / full", 100.0 * power["workload_partial"]["cells_w"]["total"] / reference,
                         PARTIAL_LIMIT)
 
-    # split by unit
-    units = sorted(set().union(*(result["units_w"] for result in power.values())))
-    print(f"      {'unit':16} {'full mW':>9} {'partial mW':>11} {'idle mW':>9} {'partial % of full':>18}")
-    for unit in units:
-        values = [power[workload]["units_w"].get(unit, 0.0) for workload in workloads]
-        mark = "  every pixel" if unit in EVERY_PIXEL_UNITS else ""
-        print(f"      {unit:16} {1e3 * values[0]:9.3f} {1e3 * values[1]:11.3f} {1e3 * values[2]:9.3f}"
-              f" {100.0 * values[1] / reference:17.1f}{mark}")
-    # cells that no unit name reaches count as every-pixel logic
-    unassigned = power["workload_partial"]["units_w"].get("unassigned", 0.0)
-    every_pixel = sum(power["workload_partial"]["units_w"].get(unit, 0.0) for unit in EVERY_PIXEL_UNITS)
-    failed += not judge("every-pixel logic at partial load / full", 100.0 * (every_pixel + unassigned) / reference,
-                        EVERY_PIXEL_LIMIT)
+    # by unit and class
+    failed += not breakdown(power, workloads, os.path.join(args.out, "breakdown.txt"))
+    partial = power["workload_partial"]["breakdown_w"]
+    every_pixel = sum(sum(values.get(cls, 0.0) for cls in CLASSES + PHYSICAL)
+                      for unit, values in partial.items() if unit != SUBSTITUTION_UNIT)
+    failed += not judge("every-pixel logic (every unit but the gain match) at partial load / full",
+                        100.0 * every_pixel / reference, EVERY_PIXEL_LIMIT)
 
     print(f"{'PASS' if not failed else 'FAIL'}  standard-cell power: {failed} failed")
     return 1 if failed else 0

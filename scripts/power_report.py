@@ -1,8 +1,9 @@
-"""Power of one workload on a placed database, split by unit, written as JSON.
+"""Power of one workload on a placed database, by unit and cell class, written as JSON.
 
     openroad -no_init -no_splash -threads 1 -exit -python scripts/power_report.py PLACED.odb WORKLOAD.saif OUT.json
-        [--spef FILE]
+        --classes TABLE [--spef FILE]
 
+TABLE is the unit and class of every instance, from scripts/cell_classes.py on the same database.
 A flat netlist (.v) is accepted in place of the database for early work. Wires come from the
 SPEF when one is given, else from placement estimates for a database, else they are left out.
 """
@@ -32,50 +33,22 @@ def tcl(command):
     return design.evalTclString(command)
 
 
-def unit_of(name):
-    match = re.match(r"(u_[a-z_]+?)(_clock_mux)?\.", name)
-    if not match:
-        return None
-    return "u_clock_mux" if match.group(2) else match.group(1)
-
-
-def attribute(block):
-    """Unit of every instance: its own name, else the nearest named instance it feeds, else the
-    nearest named instance that feeds it. Logic mapped by ABC carries no hierarchical name."""
-    drivers = collections.defaultdict(list)
-    sinks = collections.defaultdict(list)
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        for iterm in net.getITerms():
-            if iterm.isOutputSignal():
-                drivers[net.getName()].append(iterm.getInst().getName())
-            elif iterm.isInputSignal():
-                sinks[net.getName()].append(iterm.getInst().getName())
-    inputs = collections.defaultdict(list)
-    outputs = collections.defaultdict(list)
-    for net, names in sinks.items():
-        for name in names:
-            inputs[name].append(net)
-    for net, names in drivers.items():
-        for name in names:
-            outputs[name].append(net)
-
-    unit = {}
-    for inst in block.getInsts():
-        name = unit_of(inst.getName())
-        if name:
-            unit[inst.getName()] = name
-    for towards, away in ((inputs, drivers), (outputs, sinks)):
-        queue = collections.deque(unit)
-        while queue:
-            name = queue.popleft()
-            for net in towards[name]:
-                for other in away[net]:
-                    if other not in unit:
-                        unit[other] = unit[name]
-                        queue.append(other)
-    return {name.replace("\\", ""): value for name, value in unit.items()}
+def read_classes(path):
+    """Unit and class of each instance name, or an error text."""
+    classes = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 3:
+                return None, f"{path} line {number}: cannot read '{line.strip()}'"
+            if fields[1] == "unattributed":
+                return None, f"{path} line {number}: {fields[0]} has no unit"
+            classes[fields[0]] = (fields[1], fields[2])
+    if not classes:
+        return None, f"{path} lists no instance"
+    return classes, None
 
 
 def loaded(names):
@@ -117,16 +90,21 @@ def main():
     parser.add_argument("saif")
     parser.add_argument("out")
     parser.add_argument("--spef")
+    parser.add_argument("--classes", required=True)
     try:
         args = parser.parse_args(sys.argv[1:])
     except SystemExit:
-        print("FAIL  usage: power_report.py PLACED.odb|NETLIST.v WORKLOAD.saif OUT.json [--spef FILE]")
+        print("FAIL  usage: power_report.py PLACED.odb|NETLIST.v WORKLOAD.saif OUT.json --classes TABLE [--spef FILE]")
         return 1
     source, saif, out = args.source, args.saif, args.out
-    for path in (source, saif, SDC, *([args.spef] if args.spef else [])):
+    for path in (source, saif, SDC, args.classes, *([args.spef] if args.spef else [])):
         if not os.path.exists(path):
             print(f"FAIL  {path} does not exist")
             return 1
+    classes, error = read_classes(args.classes)
+    if error:
+        print(f"FAIL  cell classes: {error}")
+        return 1
 
     # design, typical corner, func mode
     placed = source.endswith(".odb")
@@ -201,26 +179,33 @@ def main():
         }
         join $rows "\\n"
     """)
-    block = openroad.get_db_block()
-    unit = attribute(block)
-    macros = {inst.getName().replace("\\", "") for inst in block.getInsts() if inst.getMaster().isBlock()}
-
     cells = [0.0, 0.0, 0.0]
     macro_power = 0.0
-    units = collections.defaultdict(float)
-    count = 0
+    breakdown = collections.defaultdict(lambda: collections.defaultdict(float))
+    names = set()
+    missing = []
     listing = open(out.replace(".json", "") + ".instances", "w")
     for row in rows.splitlines():
         name, master, *values = row.replace("\\", "").split()
         values = [float(value) for value in values]
-        count += 1
-        listing.write(f"{name} {master} {unit.get(name, 'unassigned')} {sum(values):.4e}\n")
-        if name in macros:
-            macro_power += sum(values)
+        names.add(name)
+        if name not in classes:
+            missing.append(name)
             continue
-        cells = [a + b for a, b in zip(cells, values)]
-        units[unit.get(name, "unassigned")] += sum(values)
+        unit, cell_class = classes[name]
+        listing.write(f"{name} {master} {unit} {cell_class} {sum(values):.4e}\n")
+        breakdown[unit][cell_class] += sum(values)
+        if cell_class == "sram":
+            macro_power += sum(values)
+        else:
+            cells = [a + b for a, b in zip(cells, values)]
     listing.close()
+    count = len(names)
+    extra = [name for name in classes if name not in names]
+    if missing or extra:
+        print(f"FAIL  cell classes: {len(missing)} instances without a row in {args.classes}"
+              f" ({', '.join(missing[:4])}), {len(extra)} rows for no instance ({', '.join(extra[:4])})")
+        return 1
 
     result = {
         "source": os.path.abspath(source),
@@ -230,15 +215,16 @@ def main():
         "saif": os.path.abspath(saif),
         "annotation": counts,
         "instances": count,
-        "macros": len(macros),
+        "classes": os.path.abspath(args.classes),
+        "macros": sum(cell_class == "sram" for _, cell_class in classes.values()),
         "cells_w": {"internal": cells[0], "switching": cells[1], "leakage": cells[2], "total": sum(cells)},
         "macros_w": macro_power,
-        "units_w": dict(sorted(units.items())),
+        "breakdown_w": {unit: dict(sorted(values.items())) for unit, values in sorted(breakdown.items())},
     }
     with open(out, "w") as handle:
         json.dump(result, handle, indent=1)
     print(f"standard cells {1e3 * sum(cells):.3f} mW, SRAM macros {1e3 * macro_power:.3f} mW, {count} instances")
-    return 0 if count and macros else 1
+    return 0 if count and result["macros"] else 1
 
 
 sys.exit(main())
