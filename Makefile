@@ -155,11 +155,12 @@ ci-flow: global-place
 		$(GLOBAL_PLACED) flow/config.mk
 	signoff run signoff/enshi_lfm.toml --early $(GLOBAL_PLACED) -j $(NUM_CORES) --out build/ci/early
 
-# hand-off views of the finished block: GDS, netlist, SPEF, SDC, LEF and Liberty
+# hand-off views of the finished block: GDS, netlist, SPEF of each corner, SDC of each mode and corner
+# with plain numbers, LEF and Liberty
 # Each Liberty corner is written in a session of its own, because with both corners loaded the
 # fast view takes the slow clock-to-output.
 VIEWS_DIR ?= build/views
-VIEW_FILES = 6_final.gds 6_final.v 6_final.spef 6_final.sdc enshi_lfm.lef enshi_lfm_slow.lib enshi_lfm_fast.lib
+VIEW_FILES = 6_final.gds 6_final.v 6_final.spef 5_6_eco_slow.spef 5_6_eco_fast.spef enshi_lfm.lef enshi_lfm_slow.lib enshi_lfm_fast.lib
 
 .PHONY: views
 views: finish
@@ -167,11 +168,11 @@ views: finish
 	$(ORFS) do-generate_abstract CORNERS=fast
 	mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(RESULTS)/,$(VIEW_FILES)) $(VIEWS_DIR)/
-	cp constraints/enshi_lfm_mission.sdc constraints/enshi_lfm_func.sdc constraints/enshi_lfm_shift.sdc \
-		constraints/enshi_lfm_bist.sdc $(VIEWS_DIR)/
+	$(MAKE) --no-print-directory -j 3 -f scripts/views.mk view-sdcs view-checks RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR)
 
 # sign-off from a clean checkout: the block to GDS, the sign-off command, then the own checks
-# on the final database, each run even when an earlier one fails
+# on the final database (power, gating, scan shift and capture, BIST on the netlist, floorplan),
+# each run even when an earlier one fails
 FINAL_DB = $(RESULTS)/6_final.odb
 OWN_CHECKS = scan-shift power clock-gates sram-enables bist-power xcheck
 
@@ -188,6 +189,12 @@ own-checks:
 		$(MAKE) --no-print-directory -f scripts/power.mk $$check POWER_DB=$(FINAL_DB) \
 			POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	done; \
+	for check in scan-capture bist-netlist; do \
+		$(MAKE) --no-print-directory -f scripts/test.mk $$check TEST_DB=$(FINAL_DB) || status=1; \
+	done; \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
 		$(FINAL_DB) flow/config.mk || status=1; \
 	exit $$status
+
+# scan capture and BIST on the final netlist (make scan-capture, make bist-netlist)
+include scripts/test.mk

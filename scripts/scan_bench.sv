@@ -44,6 +44,8 @@ module scan_bench;
 
   enshi_lfm dut (.*);
 
+  localparam int MAX_PATTERNS = 8;
+
   int          shifts;
   int          length   [CHAINS];
   bit          inverted [CHAINS];
@@ -70,6 +72,61 @@ module scan_bench;
     return -1;
   endfunction
 
+  // capture
+  // Each pattern is shifted in, captured by one scan_clk pulse with scan_en low and test_mode still
+  // high, and shifted out. The macro outputs are printed before the capture edge, because the
+  // expected response needs the values that the flops behind them capture.
+  string      load_file;
+  logic [7:0] load_word [MAX_PATTERNS * MAX_SHIFTS];
+
+  task automatic pulse();
+    #10 scan_clk = 1'b1;
+    #20 scan_clk = 1'b0;
+    #10;
+  endtask
+
+  task automatic capture();
+    int patterns;
+    int load_shifts;
+    if (!$value$plusargs("patterns=%d", patterns) || patterns < 1 || patterns > MAX_PATTERNS)
+      $fatal(1, "+patterns=N missing or above %0d", MAX_PATTERNS);
+    if (!$value$plusargs("load_shifts=%d", load_shifts) || load_shifts < 1 || load_shifts > MAX_SHIFTS)
+      $fatal(1, "+load_shifts=N missing or above %0d", MAX_SHIFTS);
+    $readmemb(load_file, load_word, 0, patterns * load_shifts - 1);
+
+    #10;
+    for (int pattern = 0; pattern < patterns; pattern++) begin
+      scan_en = 1'b1;
+      for (int t = 0; t < load_shifts; t++) begin
+        scan_in = load_word[pattern * load_shifts + t];
+        pulse();
+      end
+
+      scan_en = 1'b0;
+      scan_in = '0;
+      $display("MACRO %0d lb0a A_DOUT %h", pattern, dut.\u_line_buffer.u_lb0a.u_macro .A_DOUT);
+      $display("MACRO %0d lb0b A_DOUT %h", pattern, dut.\u_line_buffer.u_lb0b.u_macro .A_DOUT);
+      $display("MACRO %0d lb1a A_DOUT %h", pattern, dut.\u_line_buffer.u_lb1a.u_macro .A_DOUT);
+      $display("MACRO %0d lb1b A_DOUT %h", pattern, dut.\u_line_buffer.u_lb1b.u_macro .A_DOUT);
+      $display("MACRO %0d lb2a A_DOUT %h", pattern, dut.\u_line_buffer.u_lb2a.u_macro .A_DOUT);
+      $display("MACRO %0d lb2b A_DOUT %h", pattern, dut.\u_line_buffer.u_lb2b.u_macro .A_DOUT);
+      $display("MACRO %0d lb3a A_DOUT %h", pattern, dut.\u_line_buffer.u_lb3a.u_macro .A_DOUT);
+      $display("MACRO %0d lb3b A_DOUT %h", pattern, dut.\u_line_buffer.u_lb3b.u_macro .A_DOUT);
+      $display("MACRO %0d ts0 A_DOUT %h", pattern, dut.\u_tile_stats.u_ts0.u_macro .A_DOUT);
+      $display("MACRO %0d ts0 B_DOUT %h", pattern, dut.\u_tile_stats.u_ts0.u_macro .B_DOUT);
+      $display("MACRO %0d ts1 A_DOUT %h", pattern, dut.\u_tile_stats.u_ts1.u_macro .A_DOUT);
+      $display("MACRO %0d ts1 B_DOUT %h", pattern, dut.\u_tile_stats.u_ts1.u_macro .B_DOUT);
+      pulse();
+
+      scan_en = 1'b1;
+      for (int t = 0; t < load_shifts; t++) begin
+        $display("UNLOAD %0d %0d %b", pattern, t, scan_out);
+        pulse();
+      end
+    end
+    $display("CAPTURE DONE %0d patterns of %0d shifts", patterns, load_shifts);
+  endtask
+
   initial begin
     core_clk       = 1'b0;
     axi_clk        = 1'b0;
@@ -94,6 +151,11 @@ module scan_bench;
     scan_en        = 1'b1;
     scan_in        = '0;
     failed         = 0;
+
+    if ($value$plusargs("capture=%s", load_file)) begin
+      capture();
+      $finish(0);
+    end
 
     if (!$value$plusargs("shifts=%d", shifts) || shifts < 1 || shifts > MAX_SHIFTS)
       $fatal(1, "+shifts=N missing or above %0d", MAX_SHIFTS);

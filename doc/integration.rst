@@ -1,0 +1,323 @@
+Enshi-LFM integration notes
+===========================
+
+Enshi-LFM is delivered as one flat hard block, ``enshi_lfm``, in IHP SG13G2, with its ten SRAM macros inside. It sits behind the front sensor's CSI-2 receiver, takes one pixel a clock on ``core_clk`` at 115.2 MHz, and is programmed over AXI4-Lite on ``axi_clk`` at 57.6 MHz. The hand-off views are the GDS, the netlist, the SPEF, the SDC of each mode, the abstract LEF, and Liberty at the slow and fast corners. Ports and registers are specified in *Enshi-LFM interface*, and the function, clocks, resets and modes in *Enshi-LFM specification*. These notes give what the SoC must provide around the block and what it can rely on.
+
+The outline, the pins and the supply taps are given for the fixed outline of 2567.52 x 1719.90 um, as the flow configuration and its floorplan scripts place them. Every measured figure comes from the third pass, whose routed database (flow of f6282c9) has a smaller die of 2473.44 x 1655.64 um. Those figures stand in tables of their own, headed as measured, and are to be replaced from the first routed pass on the fixed outline.
+
+Clocks
+------
+
+==========  =========  =====================  =====================================================
+Clock       Period     Source in the SoC      Inside the block
+==========  =========  =====================  =====================================================
+core_clk    8.68 ns    SoC clock generator    clock multiplexer, then the core_clk tree
+axi_clk     17.36 ns   core_clk divided by 2  clock multiplexer, then the axi_clk tree
+scan_clk    40 ns      test pin               second input of both multiplexers
+==========  =========  =====================  =====================================================
+
+The block receives ``axi_clk`` on a port of its own, as a full clock, and never divides ``core_clk`` itself. Each port enters a clock multiplexer (``lfm_clock_mux``) that passes ``scan_clk`` instead while ``test_mode`` is high, and the block's trees are built below the multiplexers. The SDC declares ``axi_clk`` as a clock on its port with a period of 17.36 ns and its rising edge at time zero, the same time zero as ``core_clk``. The block is therefore timed on the assumption that every rising edge of ``axi_clk`` at its port coincides with a rising edge of ``core_clk`` at its port. Which of the two core edges it is does not matter, because events passed from core to axi are held for two core clocks and requests from axi to core are toggles.
+
+Every path between the two clocks is a timed synchronous path, and the block has no synchronizer. The SoC must therefore meet the following.
+
+- ``axi_clk`` is ``core_clk`` divided by two in the SoC, with 50 % duty cycle and rising edges aligned to rising edges of ``core_clk``.
+- At the block's ports, the rising edge of ``axi_clk`` lies within the window of the measured table below, counted from the matching rising edge of ``core_clk``, with the SoC's own variation included. The Liberty views hold only port arcs, so the crossings inside the block cannot be checked from them at SoC level and must be covered by this window.
+- In the SoC's constraints ``axi_clk`` is a generated clock (``-divide_by 2``) of ``core_clk`` at the divider, and the two clocks are never declared asynchronous or exclusive.
+- Clock jitter and uncertainty stay within what the block was signed off with, 0.25 ns for setup and 0.05 ns for hold on every clock.
+
+``scan_clk`` reaches no register while ``test_mode`` is low. For its own tree the SoC takes the mean arrivals below as the insertion delay behind the two clock pins. The specification balances the axi_clk tree to the core_clk tree within 0.2 ns of mean sink arrival. The third pass misses that at the slow corner (0.316 ns below), and the window below is what the routed block actually allows.
+
+Clock arrival at the register clock pins, measured (third pass, flow of f6282c9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Arrivals are counted from the clock port, with the SDC's ``sg13g2_buf_2`` driving it, and taken midway between the early and late arrival, which is the arrival without the 5 % derate. Clock gates are not counted as sinks.
+
+============  ========  ===========  =========  =========  =========  =========
+Corner        Clock     Sinks        Mean ns    Min ns     Max ns     Spread ns
+============  ========  ===========  =========  =========  =========  =========
+slow          core_clk  5,895 flops  3.650      3.302      4.140      0.838
+slow          core_clk  12 SRAM CLK  3.722      3.444      3.976      0.532
+slow          axi_clk   583 flops    3.966      3.922      3.984      0.062
+fast          core_clk  5,895 flops  1.572      1.419      1.834      0.415
+fast          core_clk  12 SRAM CLK  1.621      1.482      1.755      0.273
+fast          axi_clk   583 flops    1.653      1.640      1.667      0.027
+typical       core_clk  flops        2.330      not        not        not
+                                                measured   measured   measured
+typical       axi_clk   flops        2.474      not        not        not
+                                                measured   measured   measured
+============  ========  ===========  =========  =========  =========  =========
+
+The mean of the axi_clk flops lies 0.316 ns after that of the core_clk flops at the slow corner, 0.144 ns at typical and 0.081 ns at fast.
+
+Crossing slack and port window, measured (third pass, flow of f6282c9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slacks are the worst of mode func, on the sign-off SPEF of each corner. A delay of ``axi_clk`` at its port against ``core_clk`` reduces the hold slack from core to axi and the setup slack from axi to core, and an advance reduces the other two. The window is the smaller of each pair.
+
+============  ==============  ==============  ==============  ==============  ==============================
+Corner        core to axi     core to axi     axi to core     axi to core     axi_clk port edge against
+              setup ns        hold ns         setup ns        hold ns         core_clk port edge
+============  ==============  ==============  ==============  ==============  ==============================
+slow          +3.55           +0.27           +2.75           +1.07           1.07 ns early to 0.27 ns late
+fast          +6.44           +0.16           +6.26           +0.30           0.30 ns early to 0.16 ns late
+============  ==============  ==============  ==============  ==============  ==============================
+
+Resets
+------
+
+==========  =========  ===============================================================
+Reset       Clock      Clears
+==========  =========  ===============================================================
+core_rst_n  core_clk   pixel pipeline, line-buffer, statistics and gain state, frame
+                       counter, shadow settings, BIST engine
+axi_rst_n   axi_clk    register file, ``COMMIT.PENDING`` (to 1), interrupt, AXI4-Lite
+                       slave
+==========  =========  ===============================================================
+
+Both resets are active low and must be asserted and released synchronously to their own clocks, within the port budgets below, because the block has no reset synchronizer. They act on the flops' asynchronous reset pins, and the flops whose outputs enter the other domain are reset through their data inputs. The clock must therefore run while a reset is asserted. A reset of one clock of its own domain is enough, since the core-side flops of that kind run on the ungated clock and ``axi_rst_n`` opens the gate of the axi-side ones directly.
+
+No order between the two resets is required. Either can be asserted alone, and both together return the whole block to its reset state. After a reset of either domain the first frame start copies the register file to the shadow settings without a commit.
+
+While ``core_rst_n`` is low, register accesses are served, reads of the statistics window are not accepted, and a statistics read accepted before the reset completes with SLVERR. In the first clock after its release the clock gates are still open, the state registers keep their reset values and the shadow settings take the register file. A statistics read in that clock is accepted and served with zero data, because both banks are invalid. Pixels are discarded until the next frame start (``s_axis_tuser``), which starts a frame and copies the register file again.
+
+While ``axi_rst_n`` is low, no AXI4-Lite transfer is accepted, and one in progress when the reset asserts is dropped. The pipeline finishes its frame on the shadow settings, and the next frame start copies the register file as it then stands. The specification states nothing about the first clock after the release. In the register file as designed, a transfer can be accepted from the first ``axi_clk`` edge at which ``axi_rst_n`` is high.
+
+Modes and test
+--------------
+
+======  =========  =======  ==================================  ===================
+Mode    test_mode  scan_en  bist_en                             Clocks timed
+======  =========  =======  ==================================  ===================
+func    0          0        0                                   core_clk, axi_clk
+shift   1          1        held by the tester, timed as input  scan_clk
+bist    0          0        axi_clk input, timed                core_clk, axi_clk
+======  =========  =======  ==================================  ===================
+
+``test_mode`` is a static pin. It is not timed, so it must settle before the clocks run in the new mode.
+
+Scan shift
+~~~~~~~~~~
+
+1. Hold ``test_mode`` high for the whole test. It selects ``scan_clk`` in both clock multiplexers and enables every clock gate.
+2. Hold ``core_rst_n`` and ``axi_rst_n`` high, because they reach the flops' asynchronous reset pins in every mode. The shift mode times them against ``scan_clk`` with a 20 ns budget.
+3. Hold ``scan_en`` high and run ``scan_clk`` at 25 MHz (40 ns) or slower. Drive ``scan_in[7:0]`` and sample ``scan_out[7:0]`` within the budgets of the shift table below.
+4. Keep the mission ports steady. The shift mode keeps their mission budgets against ``scan_clk``.
+
+Scan replaces every flop. Chain 0 holds the axi_clk domain and chains 1 to 7 the core_clk domain, so no chain crosses between the two trees, and the chains are stitched by placement. The SRAMs are on no chain. Capture (one ``scan_clk`` pulse with ``scan_en`` low and ``test_mode`` high) is not a timed mode.
+
+Memory BIST
+~~~~~~~~~~~
+
+1. Hold ``test_mode`` and ``scan_en`` low, run both functional clocks and release both resets.
+2. Raise ``bist_en`` on the register bus's budget and hold it high for the whole test. It is captured by one ungated axi_clk flop.
+3. On its rising edge the sequencer blocks every functional SRAM enable, waits one idle clock, raises ``A_BIST_EN`` of every SRAM, waits another and runs March C- at the core clock in three groups (``lb0a`` to ``lb1b``, ``lb2a`` to ``lb3b``, then ``ts0`` and ``ts1``).
+4. Wait for ``bist_done``. ``bist_fail`` is valid with it and is the OR of the ten fail bits, which ``BIST_STATUS`` holds one per SRAM beside ``DONE`` and ``BUSY``.
+5. Lower ``bist_en``. The exit mirrors the entry, ``bist_done`` and ``bist_fail`` clear, the statistics valid bits are cleared, and the pipeline waits for the next frame start as after a core reset.
+
+Register accesses are served while BIST runs, and settings written then are held and follow the usual commit rule. Statistics reads are not accepted, and one accepted before BIST started completes with SLVERR. The output stream is not specified while BIST runs.
+
+Test figures, measured (third pass, flow of f6282c9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  ==========================================================
+Item                            Value
+==============================  ==========================================================
+Chain lengths, chains 0 to 7    583, 842, 842, 842, 842, 842, 842, 843 (6,478 flops)
+Longest load at 25 MHz          843 shifts, 33.72 us
+Scan shift                      1,750 shifts at 40 ns on the routed netlist, no mismatch
+BIST run time                   ``bist_done`` 15,378 core clocks after ``bist_en`` rose
+BIST power                      0.69 x full load (report_power), 0.78 x by counted SRAM
+                                accesses
+Fault coverage                  not measured
+==============================  ==========================================================
+
+Port budgets and views
+----------------------
+
+Each budget is the time outside the block, counted from the clock at the block's registers, which the SDC takes at the register nearest the mean arrival at every corner (``at_mean_arrival``). Every minimum is 0 ns. Inputs must therefore hold until that clock edge, and outputs are held only until it. Inputs are driven by ``sg13g2_buf_2`` and outputs load 20 fF in every mode. Fanout is held to 8.
+
+=====================================================  =========  ===========  ===========
+Ports in func and bist                                 Clock      Input ns     Output ns
+=====================================================  =========  ===========  ===========
+s_axis_*                                               core_clk   3.5
+m_axis_*                                               core_clk                3.9
+s_axil_*                                               axi_clk    8.7          8.7
+irq, bist_done, bist_fail                              axi_clk                 8.7
+bist_en (bist only, held low in func)                  axi_clk    8.7
+core_rst_n                                             core_clk   4.34
+axi_rst_n                                              axi_clk    8.68
+scan_in[7:1], scan_out[7:1]                            core_clk   4.34         4.34
+scan_in[0], scan_out[0]                                axi_clk    8.68         8.68
+=====================================================  =========  ===========  ===========
+
+=====================================================  =========  ===========  ===========
+Ports in shift                                         Clock      Input ns     Output ns
+=====================================================  =========  ===========  ===========
+scan_in, scan_out                                      scan_clk   8.7          8.7
+s_axis_*                                               scan_clk   3.5
+m_axis_*                                               scan_clk                3.9
+s_axil_*, bist_en, irq, bist_done, bist_fail           scan_clk   8.7          8.7
+core_rst_n, axi_rst_n                                  scan_clk   20.0
+=====================================================  =========  ===========  ===========
+
+``test_mode`` and ``scan_en`` are held by the case analysis of each mode. Outside shift the scan ports carry nothing that the SoC samples, so they keep half a period of their chain's clock.
+
+The block was timed at sign-off at the corners below, with 5 % on-chip variation on cell and net delays (early 0.95, late 1.05) and the uncertainty given under Clocks. The kit's capacitance rules are nominal, and the slow and fast corners take 1.12 and 0.88 times the capacitance.
+
+=================  ========  =======================  ===========  ============  ==================================
+Corner             Role      SRAM Liberty             Supply       Wires         Views and use
+=================  ========  =======================  ===========  ============  ==================================
+slow_1p08V_125C    slow      slow_1p08V_125C          1.08 V       max RC        Liberty view, setup
+typ_1p20V_25C      typical   typ_1p20V_25C            1.20 V       nominal       power, IR drop and clock slew at
+                                                                                 sign-off, no Liberty view
+fast_1p32V_m40C    fast      fast_1p32V_m55C          1.32 V       min RC        Liberty view, hold
+=================  ========  =======================  ===========  ============  ==================================
+
+The Liberty views model the block with the SDC's driver and load at every port. The SoC retimes the ports with its own.
+
+Physical
+--------
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The origin is the lower-left corner of the die.
+
+==============  ==============================================================
+Item            Value
+==============  ==============================================================
+Die             0 0 2567.52 1719.90 um (4,415,877 um2)
+Core            11.52 11.34 2556.00 1708.56 um, 5301 sites by 449 rows
+Margins         11.52 um east and west, 11.34 um north and south
+==============  ==============================================================
+
+==============================================  =======  ========  =========  ============================
+Pins                                            Count    Edge      Layer      Span (um)
+==============================================  =======  ========  =========  ============================
+s_axis_*                                        51       west      Metal3     y 725.76 to 1211.94
+m_axis_*                                        27       east      Metal3     y 725.76 to 1211.94
+all other signal ports                          133      south     Metal2     x 2228.64 to 2547.52
+VDD, VSS                                        5 each   north     TopMetal2  see supply taps
+==============================================  =======  ========  =========  ============================
+
+The south edge carries the AXI4-Lite, interrupt, BIST, scan, test, clock and reset pins. The stream pins face the lower line-buffer pair of their side (``lb1a`` and ``lb1b`` west, ``lb3a`` and ``lb3b`` east). The south pins start 20 um east of the easternmost SRAM that reaches into the southern half of the die, which on this outline is ``lb3b``, and end 20 um short of the south-east corner. The position of each pin within its span is set by the pin placer, and the LEF of the pass gives it.
+
+Layers and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+Signals route on Metal2 to Metal5, and Metal1 holds the cell rails. The supply grid uses Metal1 rails, Metal5 straps over each SRAM, and TopMetal1 (vertical) and TopMetal2 (horizontal) straps 6 um wide every 90 um over the whole core. Every metal layer of the kit is therefore used, and the abstract LEF obstructs Metal1 to TopMetal2 over the whole outline. The SoC routes nothing over the block, and its supply reaches the block only at the ten taps.
+
+The TopMetal1 straps run out to the north and south edges of the die, and the TopMetal2 straps to the east and west edges. SoC wires of other nets on those layers must keep the kit's spacing from the outline there.
+
+Supply taps
+~~~~~~~~~~~
+
+The block has one supply domain. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are joined to VDD and ``VSS!`` to VSS. Each rail enters at five TopMetal2 pins on the north edge, each 6.00 um wide and 11.34 um deep (y 1708.56 to 1719.90 um). Each pin lies over a TopMetal1 strap of its net and drops onto it through one TopVia2 array.
+
+=====  ======================  ======================
+Tap    VDD x (um)              VSS x (um)
+=====  ======================  ======================
+0      73.52 to 79.52          28.52 to 34.52
+1      703.52 to 709.52        658.52 to 664.52
+2      1333.52 to 1339.52      1288.52 to 1294.52
+3      1873.52 to 1879.52      1918.52 to 1924.52
+4      2503.52 to 2509.52      2548.52 to 2554.52
+=====  ======================  ======================
+
+Supply current and IR drop, measured (third pass, flow of f6282c9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Full load is the ``workload_full`` run at the typical corner, 44.84 mW with 2.10 mW in the SRAMs, or 37.37 mA per rail at 1.2 V. Idle draws 8.8 % of the full-load standard-cell power. Each tap's current is the current through its TopVia2 array in the sign-off IR run, and the five add up to the rail's current. The taps of the third pass stood at other positions on its smaller die (left edge given below).
+
+=====  =========  =============  ===========  =========  =============  ===========
+Tap    VDD x um   VDD full load  VDD x 1.25   VSS x um   VSS full load  VSS x 1.25
+=====  =========  =============  ===========  =========  =============  ===========
+0      73.52      6.340 mA       7.92 mA      28.52      5.803 mA       7.25 mA
+1      703.52     8.530 mA       10.66 mA     658.52     9.504 mA       11.88 mA
+2      1243.52    7.439 mA       9.30 mA      1288.52    6.586 mA       8.23 mA
+3      1873.52    8.659 mA       10.82 mA     1828.52    9.633 mA       12.04 mA
+4      2413.52    6.397 mA       8.00 mA      2458.52    5.840 mA       7.30 mA
+all               37.37 mA       46.71 mA                37.37 mA       46.71 mA
+=====  =========  =============  ===========  =========  =============  ===========
+
+The specification's limit is a static drop under 2 % of the 1.2 V supply per rail at 1.25 times full-load power, from the SoC's supply to every cell. The drops of the SoC grid and of the block add, so the limit is shared between them. The block's drop is counted from ideal sources at its five taps and scales with current, so the share left to the SoC is 2 % less 1.25 times the block's drop at full load. The block's own sign-off holds it to 1.6 % at full load, the whole limit, so this share rests on the measured drop and must be checked again on every pass.
+
+======  ===============================  ===================  ==========================
+Rail    Block, full load                 Block, 1.25 x        Left to the SoC, 1.25 x
+======  ===============================  ===================  ==========================
+VDD     8.87 mV (0.739 %), worst at      11.09 mV (0.924 %)   12.91 mV (1.076 %)
+        (1011.82, 112.91) um
+VSS     10.64 mV (0.887 %), worst at     13.30 mV (1.109 %)   10.70 mV (0.891 %)
+        (1728.24, 858.45) um
+======  ===============================  ===================  ==========================
+
+The SoC grid must therefore deliver every tap within 0.89 % (VSS) and 1.08 % (VDD) of the supply at 46.7 mA per rail, with the tap currents above.
+
+Programming
+-----------
+
+The register map, the AXI4-Lite protocol and the cases where requests meet are in *Enshi-LFM interface* (sections AXI4-Lite slave and Registers). The copy of the settings at a frame start and the commit rule are in *Enshi-LFM specification* (Settings and commit). Software brings the block up after both resets are released, and the settings apply from the first frame start after the commit.
+
+Open and not checked
+--------------------
+
+==============================  ==============================================================
+Item                            State
+==============================  ==============================================================
+Metal density                   Not checked. The block holds no metal fill on any layer and the
+                                kit's density rules were not run on it. Chip-level fill must
+                                cover the block's area on the merged layout, since the abstract
+                                obstructs every layer, and the density check runs there.
+Mutant score                    Open, 24 of 30 caught (80 %) against 85 %.
+Partial-load power              Open, 62.0 % of full load against 45 %.
+Every-pixel power               Open, 55.6 % of full load against 40 %.
+Utilization                     Open, 60.62 % of the core against 56 +- 1 % (third pass).
+Frame start in last flush row   Not simulated. A frame start during the last flush row with a
+                                smaller ``FRAME_WIDTH`` can miss that row's end. With the frame
+                                spacing of the specification that row has ended before the next
+                                frame may start.
+Tree balance                    0.316 ns between the mean arrivals at the slow corner against
+                                the specification's 0.2 ns.
+Scan capture                    Not timed. Only shift is a timed test mode.
+Fault coverage                  Not measured.
+Fixed outline                   No routed pass on the fixed outline has been signed off, so
+                                every measured figure is from the third pass.
+==============================  ==============================================================
+
+Sources of the measured figures
+-------------------------------
+
+================================  ================================================================
+Figures                           Source
+================================  ================================================================
+Clock arrival and crossings       ``scripts/clock_arrivals.tcl`` in OpenROAD on ``6_final.odb`` of
+                                  the third pass, once for each corner with that corner's Liberty
+                                  of the cells and both SRAMs and the sign-off run's SPEF, mode func
+Clock arrival, typical            ``clock_arrival_*_func_typ_1p20V_25C_ns`` in the figures of the
+                                  full sign-off run of the third pass (mean only)
+Tap current                       the five TopMetal1 to TopMetal2 rows above the core in that run's
+                                  ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+IR drop, power                    ir and power checks of that run (``ir/VDD.log``, ``ir/VSS.log``,
+                                  figure ``power_mw``)
+Chains, idle and BIST power       ``make own-checks`` on ``6_final.odb`` with ``6_final.spef`` of
+                                  the third pass (scan shift, power, BIST power)
+BIST run time                     run ``bist`` of the testbench in that sign-off run
+================================  ================================================================
+
+The clock arrivals of one corner were measured as follows (slow shown, the fast corner alike with its own Liberty and SPEF).
+
+.. code-block:: sh
+
+   ARRIVAL_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+     $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \
+   ARRIVAL_ODB=build/flow/results/ihp-sg13g2/enshi_lfm/base/6_final.odb \
+   ARRIVAL_SPEF=build/signoff/enshi_lfm/parasitics/slow_1p08V_125C.spef \
+   ARRIVAL_SDC=constraints/enshi_lfm_func.sdc \
+   openroad -no_init -no_splash -threads 1 -exit scripts/clock_arrivals.tcl
+
+The tap currents were read from the sign-off run's folder with the line below (1644.30 um was the top edge of the core in the third pass, 1708.56 um on the fixed outline).
+
+.. code-block:: sh
+
+   awk -F, '$1 == "TopMetal1" && $4 == "TopMetal2" && $6 > 1644.30' ir/VDD.current.csv ir/VSS.current.csv
