@@ -111,8 +111,10 @@ timing:
 # picture of the placed layout, cells coloured by unit
 .PHONY: picture
 picture: place
+	$(MAKE) --no-print-directory -f scripts/power.mk cell-classes POWER_DB=$(RESULTS)/3_place.odb \
+		POWER_CLASSES=$(BUILD_DIR)/placed_classes.txt
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD_DIR)/enshi_lfm_placed.txt \
-		openroad -no_init -no_splash -exit flow/picture_boxes.tcl
+		PICTURE_UNITS=$(BUILD_DIR)/placed_classes.txt openroad -no_init -no_splash -exit flow/picture_boxes.tcl
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/enshi_lfm_placed.txt $(BUILD_DIR)/enshi_lfm_placed.png
 
 # picture of the routed layout from the GDS

@@ -95,6 +95,8 @@ Pixel timing and latency
 
 Output row ``r`` uses input rows ``r - 2`` to ``r + 2``, so it leaves while input row ``r + 2`` arrives. Its first pixel leaves exactly ``D = 38`` clocks after the first pixel of input row ``r + 2`` entered, and its pixels leave on consecutive clocks. The last two rows of a frame have no row ``r + 2``. They are flushed ``LINE_PERIOD`` and ``2 x LINE_PERIOD`` clocks after the start of the last input row, again with a lead of ``D``. The latency of every pixel is therefore ``2 x LINE_PERIOD + 38`` clocks, which is 4838 clocks at the sensor's timing, against the specification's bound of two lines plus 40 clocks. The stage budget below keeps ``D`` the same for every ``W`` from 3 to 9.
 
+A frame start after the last flush row has started, and before the next frame is due, is accepted without an error. The flush row keeps the width and line timing that it was launched with, even where the new frame's settings change ``FRAME_WIDTH``. Its output pixels are not specified, no other row of the previous frame is output, and the new frame is processed exactly.
+
 Output rows 0 and 1 read mirrored rows above the frame and leave while input rows 2 and 3 arrive. No output row leaves during input rows 0 and 1 of a frame.
 
 The stages that make up ``D`` are planned as follows. A balancing delay in the output takes up what is left, so that ``D`` holds for every ``W``.
@@ -232,13 +234,52 @@ Unflagged pixels pass the gain match through a delay of equal length, a circular
 
 Partial load (about 3 % of pixels flagged) may use at most 45 % of the full-load standard-cell power, and idle (clocks running, no pixels, register traffic) at most 15 %. At 3 % substitution the gain-match unit gate is still open in about 39 % of clocks, so the logic that works on every pixel is budgeted at 40 % of full-load power. At least 92 % of the flops are behind a clock gate.
 
+Power workloads
+~~~~~~~~~~~~~~~
+
+The power figures are taken over three runs of 16 lines of 1920 pixels at the sensor's line timing. Full and partial load show the same scene, as the sensor delivers it, and differ only in which pixels flicker. Idle has no pixels, runs for as many clocks as full load and carries register traffic.
+
+The scene is an evenly lit grey surface whose brightness rises across the line and carries a slow ripple. The green pixels of column ``x`` and row ``y`` receive, in sub-capture 0::
+
+    s(x, y) = (0.2 + 0.45 * x / 1919 + 0.4 * |frac(x / 480 + y / 64) - 0.5|) * 4031 DN
+
+which spans 20 % to 85 % of the range above black. Sub-capture ``i`` receives ``s`` times its exposure ``e_i``. Shot noise and read noise are added to each sub-capture, the black level is added and the result is limited to 12 bits. The scene rests on the following assumptions about the sensor.
+
+============================  ==============================================
+Parameter                     Value
+============================  ==============================================
+Conversion gain               0.25 DN per electron
+Read noise                    2.0 DN rms
+Black level                   64 DN in every sub-capture
+Exposures ``e_0`` to ``e_3``  1, 0.8, 0.64 and 0.512 of sub-capture 0
+Colour response               red 0.6 and blue 0.5 of green (no white balance)
+LED share                     75 % of the light of a flickering pixel
+============================  ==============================================
+
+A flickering pixel takes 75 % of its light from an LED, and its shortest sub-capture falls in the LED's off phase, so that sub-capture receives only the other 25 %. At full load every pixel flickers, as under a pulse-width modulated lamp that lights the whole scene, because the definition of full load needs every pixel flagged. The row time of 20.8 us is short against the period of such a lamp, so the same sub-capture misses the light in all 16 rows. At partial load about 3 % of the pixels flicker, in singles, pairs of both colours, 2 x 2 blocks and pairs across a line end. Each run draws its own noise.
+
+Both loaded runs and idle use one set of settings. ``BLACK_i`` is 64 and ``RATIO_i`` is ``128 / e_i`` (``0x8000``, ``0xA000``, ``0xC800`` and ``0xFA00``), so every normalized sub-capture counts 128 per DN of sub-capture 0. The noise curve is six times the noise of the normalized shortest sub-capture, which is the largest of the four::
+
+    NOISE_k = 6 * (128 / e_3) * sqrt(2.0^2 + 0.25 * e_3 * 65536 * k / 128 + 1/12)
+
+A flickering pixel's spread, about three quarters of its level, lies well above this curve over the scene's means (48,000 to 440,000). A noise draw that falls on the wrong side of the curve is drawn again, so that exactly the chosen pixels are flagged. ``SMAX_FACTOR`` is ``0x180``, ``SMOOTH_SHIFT`` 3, ``GAIN_MIN`` ``0x0600`` and ``GAIN_MAX`` ``0x3000``.
+
+Every cell of the block is counted to one unit. Registers, clock gates and SRAMs belong to the unit in their instance names, and every other cell to the unit whose registers it drives, or clocks for a cell of the clock network. A cell that reaches several units is counted to the unit that holds the most of those registers. The logic that works on every pixel is every unit except the gain match.
+
 Physical plan
 -------------
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The eight line-buffer SRAMs are 784.48 x 191.34 um (0.150 mm2 each) and the two statistics SRAMs 685.49 x 219.77 um (0.151 mm2 each), 1.50 mm2 together. With about 0.73 mm2 of standard cells the 56 % utilization of the specification needs a core of 2.23 / 0.56 = 3.98 mm2, which at an aspect ratio of 1.5 is about 2445 x 1630 um. The outline is fixed from the measured cell area at RTL freeze.
+The eight line-buffer SRAMs are 784.48 x 191.34 um (0.150 mm2 each) and the two statistics SRAMs 685.49 x 219.77 um (0.151 mm2 each), 1.50 mm2 together (1,502,120 um2). The plan estimated about 0.73 mm2 of standard cells, for a core of about 2445 x 1630 um.
+
+The outline was fixed at RTL freeze from the routed block of the first full pass, which held 914,889 um2 of standard cells with repair, clock tree and hold buffers, fill left out. Cells and SRAMs together take 2,417,009 um2, so the specification's 56 % utilization needs a core of 4,316,088 um2, which at 1.5:1 is 2544.4 x 1696.3 um. Rounded to whole sites (0.48 um) and rows (3.78 um), the core is 5301 sites by 449 rows, 2544.48 x 1697.22 um (4,318,544 um2). The die adds margins of 11.52 um (24 Metal2 pitches) east and west and 11.34 um (27 Metal1 pitches) north and south, which keep the rows on the routing grid, so it is 2567.52 x 1719.90 um (4,415,877 um2). The flow takes this outline as a fixed input (``CORE_AREA`` and ``DIE_AREA`` in ``flow/config.mk``) and no longer sizes the core from the netlist. The floorplan check holds the routed block to 56 +- 1 % of the core.
+
+Size
+~~~~
+
+The plan's estimate was about 31,000 placed standard cells. Trial synthesis (``runs/trial_synthesis.rst``) gave 50,365 cells at W = 5 and 46,089 at W = 3, the low end of the accepted widths, both well above the estimate. The gain-match arithmetic is about a third of the standard-cell area, and each flop without a reset needs a tie cell. The planned size is therefore corrected to the trial synthesis at W = 3: about 45,000 synthesized cells and, with the 8 % that repair, the clock tree and hold buffers added in the third full pass (45,257 cells from synthesis, 48,897 routed), about 49,000 placed cells. The cell figure in the limits is a ceiling against growth, not the plan.
 
 Floorplan
 ~~~~~~~~~
@@ -252,13 +293,17 @@ North-west stack       line 0 pair (``lb0a`` N over ``lb0b`` FS) and line 1 pair
                        with the north edge, bands about 100 um high
 North-east stack       line 2 and line 3 pairs, mirrored
 Spine                  about 280 um between the stacks: window registers, line stream
-                       selection, neighbor reference
-West strip             input register, normalizer, estimator, write-data packing
+                       selection, the output delay and output stage
+Below the stacks       estimator west of the spine's foot, normalizer and register file
+                       south of it, gain match east
 South-west             statistics pair (``ts0`` N over ``ts1`` FS) and the statistics unit
-South centre           gain match below the spine, BIST engine, register file
-East, lower half       output stage and m_axis pins
-South edge             AXI4-Lite, interrupt, BIST, scan, clock and reset pins
+West edge              s_axis pins
+East edge, lower half  m_axis pins
+South edge             AXI4-Lite, interrupt, BIST, scan, clock and reset pins, east of the
+                       statistics pair
 =====================  =================================================================
+
+The output delay holds the centre pixels that arrive from both stacks through the spine, and the front end feeds the line-buffer bands of both stacks and the statistics pair, so both sit where these wide buses meet, at the spine and its foot. Only the 24 output and 51 input port nets lead to the edges, and their paths kept slack against the port budgets in the third pass. The strips west and east of the stacks (about 350 um each) therefore hold no logic beside the stacks. Placement regions, which would pull the front end and the output stage into the strips, stop the global placer of this flow's OpenROAD (``GPL-0305`` and ``GPL-0307``: it counts 297,986 um2 of fixed cells inside a free region of 166,857 um2). Stream pins moved to face the lower line pairs left both units where they were and made the path from ``s_axis_tuser`` to the register file's unit gate 0.089 ns too slow, so the stream pins keep the plan above.
 
 The bands and the spine are reserved for their logic by placement blockages, because the placer otherwise fills the channels beside the SRAMs and global routing overflows at their mouths. Macro orientations are N and FS only. The SRAMs are clocked from short early branches, which helps their 6.5 ns clock-to-output at the slow corner and the 0.7 to 1.0 ns hold at their inputs.
 

@@ -1,8 +1,7 @@
 """Usage: $PYTHON_EXE flow/picture.py BOXES PNG
 
-Draws the boxes from picture_boxes.tcl, standard cells coloured by unit, with a legend of unit
-names and no cell names. Synthesis keeps unit names on registers only, so most gates and every
-repair buffer fall under "logic, buffers".
+Draws the boxes from picture_boxes.tcl, standard cells coloured by the unit that
+scripts/cell_classes.py gives them, with a legend of unit names and no cell names.
 """
 
 import sys
@@ -61,7 +60,7 @@ for kind, entries in boxes.items():
 # legend right of the die, units only
 _, _, die_right, die_top = boxes["die"][0]
 step = die_top / 24
-units = [kind for kind in kinds if kind.startswith("u_") or kind == "other"]
+units = [kind for kind in kinds if (kind.startswith("u_") or kind == "other") and kind in boxes]
 for row, kind in enumerate(units):
     y = die_top - (row + 1) * step
     top.shapes(layers[kind]).insert(db.DBox(die_right + step, y, die_right + 1.6 * step, y + 0.6 * step))

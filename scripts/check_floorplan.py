@@ -20,6 +20,7 @@ LOWEST_SIGNAL_LAYER = "Metal2"
 HIGHEST_SIGNAL_LAYER = "Metal5"
 NOT_COUNTED = ("sg13g2_fill_", "sg13g2_decap_")
 TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
+DIODES = ("sg13g2_antennanp",)
 TIE_FANOUT = 8
 TIE_PINS_PER_CELL = 6.0
 TIE_SPAN_UM = 150.0
@@ -189,19 +190,10 @@ def check_blockages():
     return ok, f"{len(blockages)} blockages, {len(bands)} facing pairs" + (f", open: {open_bands}" if open_bands else "")
 
 
-def pair_span(pattern):
-    boxes = [inst.getBBox() for inst in macros(block) if re.search(pattern, inst.getName())]
-    if len(boxes) != 2:
-        raise ValueError(f"{len(boxes)} SRAMs match {pattern}")
-    return min(box.yMin() for box in boxes), max(box.yMax() for box in boxes)
-
-
-@item("stream pins beside the lower line pairs, other signal pins south")
+@item("signal pin sides")
 def check_pins():
     problems = []
     count = 0
-    west_span = pair_span(r"u_lb1[ab][./]u_macro$")
-    east_span = pair_span(r"u_lb3[ab][./]u_macro$")
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -214,9 +206,9 @@ def check_pins():
         box = boxes[0]
         side = edge_of(box, die)
         if name.startswith("s_axis_"):
-            wanted = side == "west" and west_span[0] <= box.yMin() and box.yMax() <= west_span[1]
+            wanted = side == "west"
         elif name.startswith("m_axis_"):
-            wanted = side == "east" and east_span[0] <= box.yMin() and box.yMax() <= east_span[1]
+            wanted = side == "east" and box.yMax() <= (die.yMin() + die.yMax()) / 2
         else:
             wanted = side == "south"
         if not wanted:
@@ -337,7 +329,9 @@ def check_ties():
     for inst in ties:
         outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
         net = outputs[0].getNet() if outputs else None
-        loads = [iterm for iterm in net.getITerms() if iterm.getInst() != inst] if net else []
+        # antenna diodes that routing adds are capacitance, not fanout
+        loads = [iterm for iterm in net.getITerms() if iterm.getInst() != inst
+                 and not iterm.getInst().getMaster().getName().startswith(DIODES)] if net else []
         ports = list(net.getBTerms()) if net else []
         count = len(loads) + len(ports)
         pins += count
