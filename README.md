@@ -33,6 +33,7 @@ After the fourth pass, b1b1694 fixed two faults of the RTL that the extended ben
 | Cells | planned about 31,000, corrected to about 49,000 placed | 48,554 routed (fill, taps, diodes and SRAMs left out; 48,654 on the third pass by the same count) | specification, Size |
 | Scan | 8 chains | 8 chains, 6,478 flops; shift passes, capture of 4 patterns passes (25,912 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
 | BIST on the netlist | done without fail, the faulty macro alone with a stuck cell | 12 of 12 runs pass: `bist_done` 15,378 clocks after `bist_en` with status 0x00010000; a stuck cell in each of the ten SRAMs in turn sets `bist_fail` and that macro's bit alone; the frame after the exit matches the model (918 pixels) | `make own-checks` (`bist-netlist`) |
+| Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | SDC of each mode and corner equal in worst slack and endpoint counts to 0.1 ps; pin sides, layers and obstructions as planned; Liberty arcs within the port budgets by 0.175 ns (slow) and 0.089 ns (fast) at worst | `make -f scripts/views.mk view-sdcs view-checks` on the fourth pass's database and abstracts |
 | Flops behind clock gates | at least 92 % | 98.32 % (6,369 of 6,478) | `make own-checks` (`clock-gates`) |
 | Control outputs known after reset | none unknown | none (0 unknown in 30 samples) | `make own-checks` (`xcheck`) |
 | Idle and partial-load power | 15 %, 45 % | idle 9.3 %, partial 61.7 %, open; every unit but the gain match 59.4 % against 40 %, open; full load 43.81 mW of standard cells and 2.05 mW of SRAMs | `make own-checks` (`power`) |
