@@ -52,7 +52,7 @@ Worst paths of the fourth pass's sign-off run (the five of each mode and check, 
 
 Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL, coverage, the power measurement on one sensor scene with every cell attributed to a unit and a class, stand-alone SDC of each mode and corner and the checks of the views, scan capture and BIST on the netlist, LVS, IR drop, routing and electrical checks of the fourth pass, and the balance of the two clock trees.
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score, setup at the register file's unit gate and the clock slew and port skew of the fourth pass, the hold margin, and partial-load and every-pixel power. Not run: a full pass and sign-off on the RTL fixes of b1b1694 (started, not ended at this commit), the end of the fourth pass's DRC, the kit's density rules, and `make signoff` as one command.
+Open, each in `signoff/pending` with its figure and cause: the mutant score, setup at the register file's unit gate and the clock slew and port skew of the fourth pass, the hold margin, and partial-load and every-pixel power (attempt 1, line-buffer pair gates and a leaner estimator delay, read 60.4 % against 59.9 % on tree databases and did not land, `runs/power_attempt1.rst`). Not run: a full pass and sign-off on the RTL fixes of b1b1694 (started, not ended at this commit), the end of the fourth pass's DRC, the kit's density rules, and `make signoff` as one command.
 
 ## Layout of the repository
 
