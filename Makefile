@@ -35,9 +35,9 @@ cts route: place
 # Setup, hold, slew and clock slew are repaired last on the extracted wires of the routed database,
 # in three ECO rounds (flow/eco.tcl): two in func, the first on the extraction of the fill stage
 # or on the parasitics folder of a sign-off run named by ECO_SPEF_DIR, the second on the first
-# round's extraction, then hold in shift. Extraction runs in a session of its own
-# (flow/extract.tcl), since OpenRCX drops the router's minimum-area patches from the database of
-# its session. The last round's database takes the place of the routed one that finish reads.
+# round's extraction, then hold in shift at the fast corner alone. Extraction runs in a session
+# of its own (flow/extract.tcl), since OpenRCX drops the router's minimum-area patches from the
+# database of its session. The last round's database takes the place of the routed one that finish reads.
 ECO_SPEF_DIR ?=
 ECO_SCRIPTS = flow/eco.tcl flow/rebuffer_chains.tcl
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
@@ -75,7 +75,7 @@ $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_slow.spef $(EC
 $(RESULTS)/5_6_eco.odb: $(RESULTS)/5_5_eco.odb $(RESULTS)/5_5_eco_slow.spef $(ECO_SCRIPTS)
 	rm -f $@
 	ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco ECO_MODE=shift ECO_SPEF_SLOW=$(abspath $(RESULTS)/5_5_eco_slow.spef) \
-		ECO_SPEF_FAST=$(abspath $(RESULTS)/5_5_eco_fast.spef) $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco
+		ECO_SPEF_FAST=$(abspath $(RESULTS)/5_5_eco_fast.spef) $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco CORNERS=fast
 	test -f $@
 
 finish: eco

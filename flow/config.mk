@@ -104,11 +104,13 @@ export ECO_SETUP_MARGIN = 0.02
 # Hold in shift read 9 ps at sign-off after a round at 30 ps of margin, so the margin leaves a
 # few tens of picoseconds for the difference between the round's extraction and sign-off's.
 export ECO_HOLD_MARGIN = 0.07
-# register clock pins over this transition at either corner get a branch buffer (sign-off's limit
-# is 150 ps at the typical corner, which read about 1.2 times less than the slow one on the
-# routed block of 9c71163), and drivers of transitions over ECO_SLEW are sized up (the kit's
-# limit is 2.507 ns at the slow corner)
+# register clock pins over this transition at either corner have the sinks of their leaf beyond
+# ECO_CLOCK_REACH (um) from its buffer moved to copies of that buffer (sign-off's limit is 150 ps
+# at the typical corner, which read about 1.2 times less than the slow one on the routed block of
+# 9c71163), and drivers of transitions over ECO_SLEW are sized up (the kit's limit is 2.507 ns at
+# the slow corner)
 export ECO_CLOCK_SLEW = 0.15
+export ECO_CLOCK_REACH = 200
 export ECO_SLEW = 2.2
 # SRAM outputs over this load (pF) get their repeater moved closer; the macros' limit is 64 fF
 export ECO_MACRO_CAP = 0.058

@@ -4,11 +4,13 @@
 # session would drop the router's minimum-area patches from the database written here: in the
 # sign-off run of 9c71163, whose ECO extracted before it wrote, routing found 9,884 minimum-area
 # misses on Metal2 to Metal4 and DRC 51,890 (M2.d, M3.d, M4.d).
-#   func: rebuffer chains out, far clock sinks on a new branch buffer, repeaters of heavily
-#         loaded SRAM outputs moved towards them, weak drivers of slow transitions sized up, then setup by sizing and pin swaps, and hold, in the flow's
-#         constraints (func, with scan_en and bist_en free)
+#   func: rebuffer chains out, far clock sinks on a copy of their leaf buffer, repeaters of
+#         heavily loaded SRAM outputs moved towards them, weak drivers of slow transitions sized
+#         up, then setup by sizing and pin swaps, and hold, in the flow's constraints (func, with
+#         scan_en and bist_en free), at the slow and fast corners
 #   shift: hold only, in the shift mode's constraints, whose register ports count from the
-#         core_clk tree's mean arrival; the func rounds time them from the axi_clk tree's
+#         core_clk tree's mean arrival (the func rounds time them from the axi_clk tree's), at
+#         the fast corner alone
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/rebuffer_chains.tcl
 set mode $::env(ECO_MODE)
@@ -45,14 +47,18 @@ if {$mode eq "func"} {
   read_sdc $::env(PROJECT_ROOT)/constraints/enshi_lfm_shift.sdc
 }
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
+# The shift round loads the fast corner alone (CORNERS=fast from the Makefile), as sign-off times
+# one corner in each session: with both loaded, at_mean_arrival takes the register nearest the
+# mean at both corners as the ports' reference, and hold in the fourth pass (0abf621) read
+# +0.071 ns in the round and +0.008 ns at sign-off's fast corner, at core_rst_n.
+foreach corner $::env(CORNERS) {
   set spef $::env(ECO_SPEF_[string toupper $corner])
   if {![file exists $spef]} {
     utl::error FLW 973 "ECO: no $corner SPEF $spef."
   }
   read_spef -corner $corner $spef
 }
-puts "ECO $round ($mode): parasitics of $::env(ECO_SPEF_SLOW) and $::env(ECO_SPEF_FAST)"
+puts "ECO $round ($mode): corners $::env(CORNERS), parasitics of [lmap corner $::env(CORNERS) {set ::env(ECO_SPEF_[string toupper $corner])}]"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -112,72 +118,128 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [cell_state $inst]
 }
 
-# Register clock pins slower than the limit at either corner move, with every other sink of
-# their leaf on the same side of its driver at least as far away, to a new buffer halfway
-# between the driver and those sinks. The tree stage's clustering left one BIST leaf driving six
-# flops 275 to 517 um away at both ends of the die, 472.99 ps at the typical corner in the
-# sign-off run of 9c71163 (limit 150 ps); 14 pins were over.
-proc split_slow_clock_sinks {limit prefix} {
+# Register clock pins slower than the limit at either corner are relieved on their leaf net. The
+# leaf's sinks farther than reach from its driver are grouped around the farthest one (each group
+# within reach of its seed), and each group gets a copy of the leaf's buffer at its centre, driven
+# from the same net as that buffer, so that the sinks keep their level of the tree and their
+# latency stays near the tree's mean. Where the net above has no room for another load under the
+# fanout limit, or the leaf's driver is no buffer, the group gets a new buffer below the leaf
+# instead, one level deeper. The tree stage's clustering leaves leaves of a few registers that span
+# up to 1,100 um of the die (up to 0.93 ns at slow on the fill stage's extraction of 855bcd3). In
+# the fourth pass (0abf621) every group had a buffer one level deeper, and the second round split
+# such a buffer's net again: u_window.slot_pointer then sat 0.85 ns after the tree's mean at slow,
+# over sign-off's port-skew limit of 0.5 ns.
+proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
   set block [ord::get_db_block]
-  set groups [dict create]
+  set nets [dict create]
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
     if {[get_property $pin slew_max] <= $limit} {
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      dict set nets [$net getName] $net
     }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    lassign [$iterm getAvgXY] found x y
-    dict lappend groups [list [$net getName] [expr {$x < $driver_x}]] $iterm
   }
-  set buffers 0
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
-  dict for {key slow} $groups {
-    lassign $key net_name left
-    set net [$block findNet $net_name]
+  set copies 0
+  set deeper 0
+  dict for {net_name net} $nets {
     set driver [$net getFirstOutput]
+    set driver_inst [$driver getInst]
     lassign [$driver getAvgXY] found driver_x driver_y
-    set reach Inf
-    foreach iterm $slow {
-      lassign [$iterm getAvgXY] found x y
-      set reach [expr {min($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
-    }
-    set moved {}
-    set sum_x 0
-    set sum_y 0
+    set remaining {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
+      if {![$iterm isOutputSignal]} {
+        lappend remaining $iterm
       }
-      lassign [$iterm getAvgXY] found x y
-      if {($x < $driver_x) == $left && abs($x - $driver_x) + abs($y - $driver_y) >= $reach} {
-        lappend moved $iterm
+    }
+    # groups of sinks beyond reach, each around the farthest sink left
+    set groups {}
+    while 1 {
+      set seed {}
+      set far $reach
+      foreach iterm $remaining {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+        if {$distance > $far} {
+          set far $distance
+          set seed $iterm
+        }
+      }
+      if {$seed eq {}} {
+        break
+      }
+      lassign [$seed getAvgXY] found seed_x seed_y
+      set group {}
+      set left {}
+      foreach iterm $remaining {
+        lassign [$iterm getAvgXY] found x y
+        if {(abs($x - $seed_x) + abs($y - $seed_y)) / 1000.0 <= $reach} {
+          lappend group $iterm
+        } else {
+          lappend left $iterm
+        }
+      }
+      lappend groups $group
+      set remaining $left
+    }
+    set master [$driver_inst getMaster]
+    set input [$driver_inst findITerm A]
+    set parent [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    set is_buffer [expr {$parent ne "NULL" && [regexp {^sg13g2_buf_[0-9]+$} [$master getName]]}]
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
+      set count [llength $group]
+      set centre_x [expr {round($sum_x / $count)}]
+      set centre_y [expr {round($sum_y / $count)}]
+      if {$is_buffer && $remaining eq {} && $group eq [lindex $groups end]} {
+        # every sink is far: the leaf's own buffer moves to the last group
+        $driver_inst setLocation $centre_x $centre_y
+        puts "ECO: [$driver_inst getName] moved to its $count far sinks of $net_name"
+        continue
+      }
+      set name ${prefix}_clock_[expr {$copies + $deeper}]
+      set loads 0
+      if {$is_buffer} {
+        foreach iterm [$parent getITerms] {
+          if {![$iterm isOutputSignal]} {
+            incr loads
+          }
+        }
+      }
+      if {$is_buffer && $loads < $fanout_limit} {
+        set buffer [odb::dbInst_create $block $master $name]
+        [$buffer findITerm A] connect $parent
+        incr copies
+        set kind "a copy of [$driver_inst getName]"
+      } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        [$buffer findITerm A] connect $net
+        set centre_x [expr {round(($driver_x + $centre_x) / 2)}]
+        set centre_y [expr {round(($driver_y + $centre_y) / 2)}]
+        incr deeper
+        set kind "a new buffer one level deeper"
+      }
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm X] connect $output
+      $buffer setLocation $centre_x $centre_y
+      $buffer setPlacementStatus PLACED
+      puts "ECO: $count sinks of $net_name on $kind, $name"
     }
-    set name ${prefix}_clock_split_$buffers
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    set count [llength $moved]
-    $buffer setLocation [expr {round(($driver_x + $sum_x / $count) / 2)}] \
-      [expr {round(($driver_y + $sum_y / $count) / 2)}]
-    $buffer setPlacementStatus PLACED
-    puts "ECO: $count sinks of $net_name on a new buffer $name"
-    incr buffers
   }
-  return $buffers
+  puts "ECO: $copies leaf buffers copied, $deeper buffers one level deeper"
+  return [expr {$copies + $deeper}]
 }
 
 # A buffer or gate whose output net carries a transition over the limit at either corner is
@@ -282,7 +344,7 @@ if {$mode eq "func"} {
 }
 global_route -start_incremental
 if {$mode eq "func"} {
-  puts "ECO: [split_slow_clock_sinks $::env(ECO_CLOCK_SLEW) eco[regsub -all {[^0-9]} $round {}]] clock branches split"
+  puts "ECO: [relieve_slow_clock_sinks $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_REACH) 8 eco[regsub -all {[^0-9]} $round {}]] clock groups relieved"
   puts "ECO: [relieve_macro_outputs $::env(ECO_MACRO_CAP)] SRAM output repeaters moved"
   # test_mode is held by case analysis here, and its transitions count at sign-off all the same
   unset_case_analysis [get_ports test_mode]
