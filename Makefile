@@ -33,11 +33,14 @@ cts route: place
 	$(ORFS) $@
 
 # Setup, hold, slew and clock slew are repaired last on the extracted wires of the routed database,
-# in three ECO rounds (flow/eco.tcl): two in func, the first on the extraction of the fill stage
-# or on the parasitics folder of a sign-off run named by ECO_SPEF_DIR, the second on the first
-# round's extraction, then hold in shift at the fast corner alone. Extraction runs in a session
-# of its own (flow/extract.tcl), since OpenRCX drops the router's minimum-area patches from the
-# database of its session. The last round's database takes the place of the routed one that finish reads.
+# in five ECO rounds (flow/eco.tcl): func, func, shift, func, shift. The first round reads the
+# extraction of the fill stage or the parasitics folder of a sign-off run named by ECO_SPEF_DIR,
+# and every later one the extraction of the round before. A shift round loads the fast corner
+# alone. The last two rounds repair what the first three leave: in the fifth pass (8b70099) the
+# shift round's hold buffers were followed by one setup miss of 8 ps and a load over its limit in
+# func. Extraction runs in a session of its own (flow/extract.tcl), since OpenRCX drops the
+# router's minimum-area patches from the database of its session. The last round's database takes
+# the place of the routed one that finish reads.
 ECO_SPEF_DIR ?=
 ECO_SCRIPTS = flow/eco.tcl flow/rebuffer_chains.tcl
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
@@ -49,12 +52,12 @@ ECO1_FAST = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/fast_*.spef),$(RESUL
 .PRECIOUS: $(RESULTS)/%_slow.spef $(RESULTS)/%_fast.spef
 .PHONY: eco finish
 eco: route
-	$(MAKE) --no-print-directory $(RESULTS)/5_6_eco.applied
+	$(MAKE) --no-print-directory $(RESULTS)/5_8_eco.applied
 
 # The copy is made once for each new last round, so that a later call leaves finish up to date.
-$(RESULTS)/5_6_eco.applied: $(RESULTS)/5_6_eco_slow.spef
-	cp $(RESULTS)/5_6_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_5_eco.sdc $(RESULTS)/5_route.sdc
+$(RESULTS)/5_8_eco.applied: $(RESULTS)/5_8_eco_slow.spef
+	cp $(RESULTS)/5_8_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_7_eco.sdc $(RESULTS)/5_route.sdc
 	touch $@
 
 $(RESULTS)/%_slow.spef $(RESULTS)/%_fast.spef: $(RESULTS)/%.odb flow/extract.tcl
@@ -76,6 +79,18 @@ $(RESULTS)/5_6_eco.odb: $(RESULTS)/5_5_eco.odb $(RESULTS)/5_5_eco_slow.spef $(EC
 	rm -f $@
 	ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco ECO_MODE=shift ECO_SPEF_SLOW=$(abspath $(RESULTS)/5_5_eco_slow.spef) \
 		ECO_SPEF_FAST=$(abspath $(RESULTS)/5_5_eco_fast.spef) $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco CORNERS=fast
+	test -f $@
+
+$(RESULTS)/5_7_eco.odb: $(RESULTS)/5_6_eco.odb $(RESULTS)/5_6_eco_slow.spef $(ECO_SCRIPTS)
+	rm -f $@
+	ECO_INPUT=5_6_eco ECO_OUTPUT=5_7_eco ECO_MODE=func ECO_SPEF_SLOW=$(abspath $(RESULTS)/5_6_eco_slow.spef) \
+		ECO_SPEF_FAST=$(abspath $(RESULTS)/5_6_eco_fast.spef) $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_eco
+	test -f $@
+
+$(RESULTS)/5_8_eco.odb: $(RESULTS)/5_7_eco.odb $(RESULTS)/5_7_eco_slow.spef $(ECO_SCRIPTS)
+	rm -f $@
+	ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco ECO_MODE=shift ECO_SPEF_SLOW=$(abspath $(RESULTS)/5_7_eco_slow.spef) \
+		ECO_SPEF_FAST=$(abspath $(RESULTS)/5_7_eco_fast.spef) $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_eco CORNERS=fast
 	test -f $@
 
 finish: eco
@@ -162,7 +177,7 @@ ci-flow: global-place
 # Each Liberty corner is written in a session of its own, because with both corners loaded the
 # fast view takes the slow clock-to-output.
 VIEWS_DIR ?= build/views
-VIEW_FILES = 6_final.gds 6_final.v 6_final.spef 5_6_eco_slow.spef 5_6_eco_fast.spef enshi_lfm.lef enshi_lfm_slow.lib enshi_lfm_fast.lib
+VIEW_FILES = 6_final.gds 6_final.v 6_final.spef 5_8_eco_slow.spef 5_8_eco_fast.spef enshi_lfm.lef enshi_lfm_slow.lib enshi_lfm_fast.lib
 
 .PHONY: views
 views: finish

@@ -112,6 +112,8 @@ export ECO_HOLD_MARGIN = 0.07
 export ECO_CLOCK_SLEW = 0.15
 export ECO_CLOCK_REACH = 200
 export ECO_SLEW = 2.2
+# drivers of loads over this share of their Liberty capacitance limit are sized up
+export ECO_CAP_SHARE = 0.9
 # SRAM outputs over this load (pF) get their repeater moved closer; the macros' limit is 64 fF
 export ECO_MACRO_CAP = 0.058
 

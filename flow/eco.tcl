@@ -40,6 +40,22 @@ foreach net [$block getNets] {
 }
 puts "ECO: $renamed nets renamed apart from their cells"
 
+# The shift round loads the fast corner alone (CORNERS=fast from the Makefile), as sign-off times
+# one corner in each session. The parasitics are read before the constraints as well as after
+# them, because at_mean_arrival picks the ports' reference register from the arrivals at the time
+# it is sourced. Read on bare wires, it picked a register about 0.1 ns later than sign-off's in
+# the shift round of the fifth pass (8b70099), which read hold +0.071 ns where sign-off found
+# -0.036 ns on s_axil_wdata[14].
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    set spef $::env(ECO_SPEF_[string toupper $corner])
+    if {![file exists $spef]} {
+      utl::error FLW 973 "ECO: no $corner SPEF $spef."
+    }
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_sdc $::env(ENSHI_SDC)
@@ -47,17 +63,7 @@ if {$mode eq "func"} {
   read_sdc $::env(PROJECT_ROOT)/constraints/enshi_lfm_shift.sdc
 }
 set_propagated_clock [all_clocks]
-# The shift round loads the fast corner alone (CORNERS=fast from the Makefile), as sign-off times
-# one corner in each session: with both loaded, at_mean_arrival takes the register nearest the
-# mean at both corners as the ports' reference, and hold in the fourth pass (0abf621) read
-# +0.071 ns in the round and +0.008 ns at sign-off's fast corner, at core_rst_n.
-foreach corner $::env(CORNERS) {
-  set spef $::env(ECO_SPEF_[string toupper $corner])
-  if {![file exists $spef]} {
-    utl::error FLW 973 "ECO: no $corner SPEF $spef."
-  }
-  read_spef -corner $corner $spef
-}
+read_parasitics
 puts "ECO $round ($mode): corners $::env(CORNERS), parasitics of [lmap corner $::env(CORNERS) {set ::env(ECO_SPEF_[string toupper $corner])}]"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -246,6 +252,27 @@ proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
 # replaced by the next drive strength of its kind. The ECO runs no design repair (see below), and
 # in the sign-off run of 9c71163 the test-enable net of one clock gate read 2.657 ns against the
 # kit's 2.507 ns behind a single-drive buffer.
+proc size_up {cell reason} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind size]} {
+    return 0
+  }
+  set larger {}
+  foreach lib_cell [get_lib_cells */${kind}_*] {
+    set other [get_property $lib_cell name]
+    if {[regexp "^${kind}_(\[0-9\]+)\$" $other -> other_size] && $other_size > $size
+        && ($larger eq {} || $other_size < [lindex $larger 1])} {
+      set larger [list $other $other_size]
+    }
+  }
+  if {$larger eq {}} {
+    return 0
+  }
+  replace_cell $cell [lindex [get_lib_cells */[lindex $larger 0]] 0]
+  puts "ECO: [get_full_name $cell] $master to [lindex $larger 0] for $reason"
+  return 1
+}
+
 proc upsize_slow_drivers {limit} {
   set sized 0
   set seen [dict create]
@@ -262,22 +289,64 @@ proc upsize_slow_drivers {limit} {
         continue
       }
       dict set seen $cell_name 1
+      incr sized [size_up $cell "[format %.3f $slew] ns at [get_full_name $pin]"]
+    }
+  }
+  return $sized
+}
+
+# A signal net that carries more than the given share of its driver's capacitance limit at either
+# corner has its driver sized up. The limits are the smallest max_capacitance of each cell in the
+# slow Liberty, or the library's default for a cell that gives none. In the fifth pass (8b70099) one sg13g2_inv_1 on the register
+# file's event flags drove 322.9 fF at sign-off against its 300 fF.
+proc capacitance_limits {} {
+  set limits [dict create]
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {![string match *stdcell* [file tail $file]]} {
+      continue
+    }
+    set channel [open $file]
+    set default Inf
+    set cell {}
+    while {[gets $channel line] >= 0} {
+      if {[regexp {default_max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+        set default $value
+      } elseif {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+        dict set limits $cell Inf
+      } elseif {$cell ne {} && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+        dict set limits $cell [expr {min($value, [dict get $limits $cell])}]
+      }
+    }
+    close $channel
+    dict for {cell limit} $limits {
+      if {$limit == Inf} {
+        dict set limits $cell $default
+      }
+    }
+  }
+  if {[dict size $limits] == 0} {
+    utl::error FLW 976 "ECO: no capacitance limits read from $::env(SLOW_LIB_FILES)."
+  }
+  return $limits
+}
+
+proc upsize_loaded_drivers {share} {
+  set limits [capacitance_limits]
+  set sized 0
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    set load 0
+    foreach scene [sta::scenes] {
+      set load [expr {max($load, [$net capacitance $scene max] * 1e12)}]
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
       set master [get_property $cell ref_name]
-      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind size]} {
-        continue
-      }
-      set larger {}
-      foreach lib_cell [get_lib_cells */${kind}_*] {
-        set other [get_property $lib_cell name]
-        if {[regexp "^${kind}_(\[0-9\]+)\$" $other -> other_size] && $other_size > $size
-            && ($larger eq {} || $other_size < [lindex $larger 1])} {
-          set larger [list $other $other_size]
-        }
-      }
-      if {$larger ne {}} {
-        replace_cell $cell [lindex [get_lib_cells */[lindex $larger 0]] 0]
-        puts "ECO: $cell_name $master to [lindex $larger 0] for [format %.3f $slew] ns at [get_full_name $pin]"
-        incr sized
+      if {[dict exists $limits $master] && $load > $share * [dict get $limits $master]} {
+        incr sized [size_up $cell "[format %.1f [expr {$load * 1000}]] fF on [get_full_name $net]"]
       }
     }
   }
@@ -349,6 +418,7 @@ if {$mode eq "func"} {
   # test_mode is held by case analysis here, and its transitions count at sign-off all the same
   unset_case_analysis [get_ports test_mode]
   puts "ECO: [upsize_slow_drivers $::env(ECO_SLEW)] drivers sized up"
+  puts "ECO: [upsize_loaded_drivers $::env(ECO_CAP_SHARE)] loaded drivers sized up"
   set_case_analysis 0 [get_ports test_mode]
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
