@@ -153,10 +153,25 @@ proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
     set driver [$net getFirstOutput]
     set driver_inst [$driver getInst]
     lassign [$driver getAvgXY] found driver_x driver_y
+    # The tree's dummy loads (clkload cells, whose outputs drive nothing) stay with the leaf's
+    # buffer and are not sinks. In the fifth pass (8b70099) three leaf buffers kept only their
+    # dummy loads after their registers went to copies.
     set remaining {}
+    set dummies {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set driven 0
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set driven 1
+        }
+      }
+      if {$driven || [[[$iterm getInst] getMaster] isBlock]} {
         lappend remaining $iterm
+      } else {
+        lappend dummies [$iterm getInst]
       }
     }
     # groups of sinks beyond reach, each around the farthest sink left
@@ -205,9 +220,12 @@ proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
       set centre_x [expr {round($sum_x / $count)}]
       set centre_y [expr {round($sum_y / $count)}]
       if {$is_buffer && $remaining eq {} && $group eq [lindex $groups end]} {
-        # every sink is far: the leaf's own buffer moves to the last group
+        # every sink is far: the leaf's own buffer moves to the last group, and its dummy loads go
         $driver_inst setLocation $centre_x $centre_y
-        puts "ECO: [$driver_inst getName] moved to its $count far sinks of $net_name"
+        foreach dummy $dummies {
+          odb::dbInst_destroy $dummy
+        }
+        puts "ECO: [$driver_inst getName] moved to its $count far sinks of $net_name, [llength $dummies] dummy loads removed"
         continue
       }
       set name ${prefix}_clock_[expr {$copies + $deeper}]
