@@ -22,4 +22,4 @@ third pass, clean rebuild       896b1ec  3           final      same        same
 fourth pass, sign-off           0abf621  3           final      -0.089      -0.105     +0.008    0      not ended   921,247
 ==============================  =======  ==========  =========  ==========  =========  ========  =====  ==========  ===========
 
-Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``, ``clock_tree_route.rst``, ``second_pass.rst``, ``third_pass.rst``, ``power_breakdown.rst``, ``fourth_pass.rst``, ``power_attempt1.rst``. The ECO rows of the third pass give the flow's own extraction; the opens of 40c1f62 were found by its sign-off run. The sign-off row's figures come from the full run that ended SIGNOFF OPEN (``third_pass.rst``), its area from ``runs/signoff.csv``. The clean rebuild wrote the same databases byte for byte, so no sign-off ran on it. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database. The fourth pass ran the RTL of the freeze in the fixed outline; its area leaves out fill, tap and antenna cells and is counted from ``6_final.odb``, since its sign-off run had not written ``signoff.csv`` when the row was added.
+Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``, ``clock_tree_route.rst``, ``second_pass.rst``, ``third_pass.rst``, ``power_breakdown.rst``, ``fourth_pass.rst``, ``power_attempt1.rst``, ``power_attempt2.rst``. The ECO rows of the third pass give the flow's own extraction; the opens of 40c1f62 were found by its sign-off run. The sign-off row's figures come from the full run that ended SIGNOFF OPEN (``third_pass.rst``), its area from ``runs/signoff.csv``. The clean rebuild wrote the same databases byte for byte, so no sign-off ran on it. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database. The fourth pass ran the RTL of the freeze in the fixed outline; its area leaves out fill, tap and antenna cells and is counted from ``6_final.odb``, since its sign-off run had not written ``signoff.csv`` when the row was added.
