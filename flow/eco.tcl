@@ -43,9 +43,9 @@ puts "ECO: $renamed nets renamed apart from their cells"
 # The shift round loads the fast corner alone (CORNERS=fast from the Makefile), as sign-off times
 # one corner in each session. The parasitics are read before the constraints as well as after
 # them, because at_mean_arrival picks the ports' reference register from the arrivals at the time
-# it is sourced. Read on bare wires, it picked a register about 0.1 ns later than sign-off's in
-# the shift round of the fifth pass (8b70099), which read hold +0.071 ns where sign-off found
-# -0.036 ns on s_axil_wdata[14].
+# it is sourced. Sourced on bare wires in the shift round of the fifth pass (8b70099), it gave
+# hold +0.071 ns where sign-off found -0.036 ns on s_axil_wdata[14]; read this way, the next
+# shift round started from -0.036 ns.
 proc read_parasitics {} {
   foreach corner $::env(CORNERS) {
     set spef $::env(ECO_SPEF_[string toupper $corner])

@@ -8,51 +8,50 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. The figures below come from the fourth pass (`runs/fourth_pass.rst`): the RTL of the freeze (59a8dbd) taken from synthesis to `finish` with the flow of commit 0abf621, in the outline fixed at RTL freeze, at 8 threads. On its GDS, `signoff run signoff/enshi_lfm.toml -j 8 --record` ran from a copy of the working tree of that flow, whose bench already held the two cases that the RTL of the freeze fails. DRC had not ended when these figures were committed, and `make signoff` has not run as one command. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1). Own checks are `make own-checks NUM_CORES=4` on the same `6_final.odb`. Figures of the third pass, the last full pass with a complete sign-off run (flow of f6282c9, SIGNOFF OPEN on mutants alone, DRC 0 markers), are in `runs/third_pass.rst`.
-
-After the fourth pass, b1b1694 fixed two faults of the RTL that the extended bench found (a flush row ran on when a frame start brought a smaller width, and `EARLY_START` was missed after a one-pixel last line), and 855bcd3 returned the stream pins to the third pass's plan. No pass has ended on these commits yet.
+The block is not signed off. The figures below come from the fifth pass (`runs/fifth_pass.rst`): the RTL of b1b1694 with the pin plan of 855bcd3, taken from synthesis to `finish` in the outline fixed at RTL freeze at 8 threads, with three ECO rounds of the flow of 8b70099 and two more of the flow of f2ec4e2 (6 threads). On its GDS, `signoff run signoff/enshi_lfm.toml -j 8 --record` ran from a copy of the working tree of f2ec4e2, and `make own-checks NUM_CORES=4` on the same `6_final.odb`. DRC had not ended when these figures were committed, and `make signoff` has not run as one command. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell coloured by unit. A build from the committed files runs all five ECO rounds with the latest script, so it does not repeat this pass byte for byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pixel rate | 1000 permille | 1000 | `signoff run` bench, `workload_full`, `workload_partial` |
 | Latency, fixed | at most 4840 clocks, spread 0 | 4838 in every run | same |
-| Testbench | 12 runs pass | 12 of 12 on the RTL of b1b1694; on the RTL of the freeze `frame_edges` and `core_reset` fail (fourth pass) | `signoff run --only design,bench,mutants,coverage -j 4` on b1b1694 |
+| Testbench | every run passes | 17 of 17 on the RTL and in gate simulation (24 of 24) | `signoff run` bench, gatesim |
 | Coverage | lines and branches 90 % | pass | same; in CI |
-| Mutants | 85 % of the all draw | 22 of 30 (73 %), open; control draw passes | same |
-| Setup, slow corner | 0 ns | -0.089 ns func and bist, `s_axis_tuser` to the register file's unit gate, open; +0.138 ns in the third pass | `signoff run` slack |
-| Hold | 0 ns, a few tens of ps kept | +0.021 ns func and bist, +0.008 ns shift, both at fast; the margin is open | same |
+| Mutants | 85 % of the all draw | 22 of 30 (73 %), open; control draw passes | `signoff run` mutants |
+| Setup, slow corner | 0 ns | +0.039 ns func and bist, `s_axis_tuser` to `u_input.error_short_line` | `signoff run` slack |
+| Hold | 0 ns, a few tens of ps kept | +0.071 ns in every mode at fast | same |
 | Slew and capacitance | Liberty limits | pass (28 of 28) | `signoff run` electrical |
-| Clock slew, port skew | 150 ps, 0.5 ns | 226.88 ps at typ on 3 clock pins of `u_regs.smax_factor`, port skew 0.849 ns at slow (`u_window.slot_pointer`), both open | `signoff run` clocks |
-| Clock trees balanced | axi_clk and core_clk means within 0.2 ns | 0.050 ns at slow, 0.021 ns at fast (third pass 0.316 ns at slow) | `scripts/clock_arrivals.tcl` |
-| IR drop | 1.6 % at full load per rail | VDD 9.40 mV (0.78 %), VSS 8.82 mV (0.73 %); tap currents in `runs/fourth_pass.rst` | `signoff run` ir |
+| Clock slew | 150 ps at typical | pass | `signoff run` clocks |
+| Port skew | 0.5 ns from the mean | 0.615 ns at slow, 29 of 1,009 port registers over, the latest (`u_regs.event_first_q[2]`) below an ECO copy of its leaf buffer, open | same |
+| Clock trees balanced | axi_clk and core_clk means within 0.2 ns | 0.066 ns at slow (3.730 and 3.796 ns), 0.030 ns at fast | reference lines of the run's timing tables |
+| IR drop | 1.6 % at full load per rail | VDD 8.80 mV (0.73 %), VSS 9.47 mV (0.79 %) | `signoff run` ir |
 | LVS, routing, antenna | kit's deck, specification's limits | pass (11 of 11, 6 of 6, 1 of 1) | `signoff run` lvs, routing, antenna |
 | DRC | kit's deck | not ended at this commit; 0 markers over 862 rules in the third pass | `signoff run` drc |
-| Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl | specification's limits | pass | `signoff run` |
-| Overall | SIGNOFF PASS | not reached: slack, clocks, bench, gatesim fail and mutants open on the fourth pass | `signoff run` |
-| Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 56.15 %, core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2; 9 of 10 items pass, the pin-side item fails because it judges the pin plan of 855bcd3 | `scripts/check_floorplan.py` on `6_final.odb` |
-| Cells | planned about 31,000, corrected to about 49,000 placed | 48,554 routed (fill, taps, diodes and SRAMs left out; 48,654 on the third pass by the same count) | specification, Size |
-| Scan | 8 chains | 8 chains, 6,478 flops; shift passes, capture of 4 patterns passes (25,912 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
+| Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl, lock | specification's limits | pass | `signoff run` |
+| Overall | SIGNOFF PASS | not reached: port skew and the mutant score are open | `signoff run` |
+| Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 56.55 %, core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2; every item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` |
+| Cells | planned about 31,000, corrected to about 49,000 placed | 49,643 routed (fill, taps, diodes and SRAMs left out; 48,554 on the fourth pass by the same count) | specification, Size |
+| Scan | 8 chains | 8 chains, 6,489 flops; shift passes, capture of 4 patterns passes (25,956 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
 | BIST on the netlist | done without fail, the faulty macro alone with a stuck cell | 12 of 12 runs pass: `bist_done` 15,378 clocks after `bist_en` with status 0x00010000; a stuck cell in each of the ten SRAMs in turn sets `bist_fail` and that macro's bit alone; the frame after the exit matches the model (918 pixels) | `make own-checks` (`bist-netlist`) |
-| Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | SDC of each mode and corner equal in worst slack and endpoint counts to 0.1 ps; pin sides, layers and obstructions as planned; Liberty arcs within the port budgets by 0.175 ns (slow) and 0.089 ns (fast) at worst | `make -f scripts/views.mk view-sdcs view-checks` on the fourth pass's database and abstracts |
-| Flops behind clock gates | at least 92 % | 98.32 % (6,369 of 6,478) | `make own-checks` (`clock-gates`) |
+| Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | not yet written on the fifth pass; on the fourth pass the SDC of each mode and corner equalled the project's constraints to 0.1 ps, and the Liberty arcs kept within the port budgets by 0.175 ns (slow) and 0.089 ns (fast) | `make views` |
+| Flops behind clock gates | at least 92 % | 98.32 % (6,380 of 6,489) | `make own-checks` (`clock-gates`) |
 | Control outputs known after reset | none unknown | none (0 unknown in 30 samples) | `make own-checks` (`xcheck`) |
-| Idle and partial-load power | 15 %, 45 % | idle 9.3 %, partial 61.7 %, open; every unit but the gain match 59.4 % against 40 %, open; full load 43.81 mW of standard cells and 2.05 mW of SRAMs | `make own-checks` (`power`) |
-| BIST power, SRAM enables | 1.25 x, 45 % | BIST 0.68 x full load (SRAMs by report_power) and 0.77 x (by counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames | `make own-checks` (`bist-power`, `sram-enables`) |
+| Idle and partial-load power | 15 %, 45 % | not reported on the fifth pass, because the power check's attribution fails on three leaf buffers that drive only dummy loads; fourth pass: idle 9.3 %, partial 61.7 %, every unit but the gain match 59.4 % against 40 %, full load 43.81 mW of standard cells and 2.05 mW of SRAMs; three attempts on tree databases reached 57.4 to 60.4 %, open | `make own-checks` (`power`); `runs/power_attempt1.rst`, `runs/power_attempt2.rst` |
+| BIST power, SRAM enables | 1.25 x, 45 % | BIST power not reported on the fifth pass (same cause), 0.68 x and 0.77 x on the fourth; SRAM enables at most 40.0 % of any 2,400 clocks, none between frames | `make own-checks` (`bist-power`, `sram-enables`) |
 
-Worst paths of the fourth pass's sign-off run (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/fourth_pass_paths.txt`, written by `scripts/path_summary.py`):
+Worst paths of the fifth pass's sign-off run (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/fifth_pass_paths.txt`, written by `scripts/path_summary.py`):
 
 | Mode | Check | Slack ns | Start | End | What limits it |
 |---|---|---|---|---|---|
-| func, bist | setup, slow | -0.089 | `s_axis_tuser` | `u_regs.u_core_unit_gate` (gate enable) | the port's 3.5 ns budget and the wire from the west pins to the register file |
-| func, bist | setup, slow | -0.016 | `u_frame_timing.row_phase[1]` | `u_window.g_slot[1].upper_value[15]` | row-phase decode to the window's slot select, 8.05 ns of data path |
-| func, bist | setup, slow | 0.000 | `u_gain_match.s1_neighbor_flag[0]` | `u_gain_match.s2_group_sum[18]` | the neighbour-sum adder of the gain match |
-| func, bist | hold, fast | +0.021 | `core_rst_n` | `u_window.centre_write` | the reset port's minimum delay against the tree's arrival |
-| shift | setup, slow | +12.44 | `axi_rst_n` | `u_regs.noise_q[0][10]` | 25 MHz leaves 40 ns |
-| shift | hold, fast | +0.008 | `core_rst_n` | `u_window.centre_write` | as in func, with shift's port delays |
+| func, bist | setup, slow | +0.039 | `s_axis_tuser` | `u_input.error_short_line` | the port's 3.5 ns budget and a hold buffer of 0.78 ns on the way |
+| func, bist | setup, slow | +0.075 | `s_axis_tvalid` | `u_input.frame_state[2]` | as above |
+| func, bist | setup, slow | +0.102 | `u_regs.ratio[11]` | `u_normalizer.norm_value[18]` | a setting register driving 0.48 pF to the normalizer's multiplier |
+| func, bist | hold, fast | +0.071 | `u_gain_match.u_recurrence.result_value[13]` | `u_output.entry_control[10]` | the ECO's hold margin of 0.07 ns |
+| shift | setup, slow | +13.02 | `axi_rst_n` | `u_regs.noise_q[4][18]` | 25 MHz leaves 40 ns |
+| shift | hold, fast | +0.071 | `u_gain_match.u_recurrence.result_value[13]` | `u_output.entry_control[10]` | as in func |
 
-Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL, coverage, the power measurement on one sensor scene with every cell attributed to a unit and a class, stand-alone SDC of each mode and corner and the checks of the views, scan capture and BIST on the netlist, LVS, IR drop, routing and electrical checks of the fourth pass, and the balance of the two clock trees.
+Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance and clock slew, the balance of the two clock trees, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, and the power measurement on one sensor scene with every cell attributed to a unit and a class (on the fourth pass).
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score, setup at the register file's unit gate and the clock slew and port skew of the fourth pass, the hold margin, and partial-load and every-pixel power (attempt 1, line-buffer pair gates and a leaner estimator delay, read 60.4 % against 59.9 % on tree databases and did not land, `runs/power_attempt1.rst`). Not run: a full pass and sign-off on the RTL fixes of b1b1694 (started, not ended at this commit), the end of the fourth pass's DRC, the kit's density rules, and `make signoff` as one command.
+Open, each in `signoff/pending` with its figure and cause: port skew, the mutant score, partial-load and every-pixel power (three attempts, best 57.4 % on a tree database, limited by the every-pixel units' registers and logic), and the power check's attribution on the fifth pass. Not run: the kit's density rules, `make signoff` as one command, and a routed pass with the ECO changes after f2ec4e2 (dummy loads kept out of the clock grouping), which has started.
 
 ## Layout of the repository
 
