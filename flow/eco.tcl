@@ -220,12 +220,14 @@ proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
       set centre_x [expr {round($sum_x / $count)}]
       set centre_y [expr {round($sum_y / $count)}]
       if {$is_buffer && $remaining eq {} && $group eq [lindex $groups end]} {
-        # every sink is far: the leaf's own buffer moves to the last group, and its dummy loads go
+        # Every sink is far: the leaf's own buffer moves to the last group, and its dummy loads
+        # move with it. Destroyed instead, after the incremental global route had started, they
+        # stopped repair_antennas with signal 11 in a trial of this round (dbInst::getBBox).
         $driver_inst setLocation $centre_x $centre_y
         foreach dummy $dummies {
-          odb::dbInst_destroy $dummy
+          $dummy setLocation $centre_x $centre_y
         }
-        puts "ECO: [$driver_inst getName] moved to its $count far sinks of $net_name, [llength $dummies] dummy loads removed"
+        puts "ECO: [$driver_inst getName] moved to its $count far sinks of $net_name with [llength $dummies] dummy loads"
         continue
       }
       set name ${prefix}_clock_[expr {$copies + $deeper}]
