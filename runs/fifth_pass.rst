@@ -39,7 +39,7 @@ Clock transitions
 
 On the fill stage's extraction 125 register clock pins were over 0.13 ns at slow, on 26 leaf nets of the tree that span up to 1,105 x 397 um with four to eight registers each (the worst 0.93 ns, on a leaf of the register file's shadow gate). In the fourth pass every group of such sinks had a buffer one level deeper, and the second round split one of those again, which put a window register 0.85 ns after the tree's mean. From 8b70099 the far sinks of a leaf get a copy of the leaf's buffer, driven from the same net, so they keep their level. Round 1 made 24 copies and no deeper buffer, round 2 found no pin over the limit, and both sign-off runs passed the clock slew limit of 150 ps at typical.
 
-The copies stand at the centre of their sinks, so the long wire moved to the net above them. ``eco54_clock_5`` takes 0.38 ns on an input net of 0.314 pF, and ``u_regs.event_first_q[2]`` below it arrives 0.615 ns after the tree's mean at slow, the latest of the 29 port registers over the port-skew limit of 0.5 ns (see below). Whether each of the 29 sits below a copy was not traced. Three leaf buffers (``clkbuf_4_7_0_clk_regs``, ``clkbuf_4_13_0_clk_regs``, ``clkbuf_4_15_0_clk_regs``) were left driving only their dummy loads, which the own power check's attribution reports as errors. fa9c077 keeps dummy loads out of the grouping; it has not run through a routed pass.
+The copies stand at the centre of their sinks, so the long wire moved to the net above them. ``eco54_clock_5`` takes 0.38 ns on an input net of 0.314 pF, and ``u_regs.event_first_q[2]`` below it arrives 0.615 ns after the tree's mean at slow, the latest of the 29 port registers over the port-skew limit of 0.5 ns (see below). Whether each of the 29 sits below a copy was not traced. Three leaf buffers (``clkbuf_4_7_0_clk_regs``, ``clkbuf_4_13_0_clk_regs``, ``clkbuf_4_15_0_clk_regs``) were left driving only their dummy loads, which the own power check's attribution reports as errors. fa9c077 keeps dummy loads out of the grouping. Its first trial on this pass's fill stage stopped in ``repair_antennas`` with signal 11, because it removed the dummy loads after the incremental global route had started; 972da4f moves them with their buffer instead. Neither has run through a routed pass.
 
 First sign-off run
 ------------------
@@ -122,4 +122,4 @@ The attribution fails on the three leaf buffers that drive only dummy loads (see
 Not run or not finished
 -----------------------
 
-The density rules were not run. ``make signoff`` was not run as one command. ``make views`` was not run on this pass. A pass with the commits after f2ec4e2 (dummy loads left out of the clock grouping) has not run.
+The density rules were not run. ``make signoff`` was not run as one command. ``make views`` was not run on this pass. A pass with the commits after f2ec4e2 (dummy loads left out of the clock grouping) has not ended. It was started from this pass's fill stage with one more change that is not committed: copies and moved leaf buffers placed midway between the buffer above and their sinks, aimed at the port skew.

@@ -51,7 +51,7 @@ Worst paths of the fifth pass's sign-off run (the five of each mode and check, w
 
 Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance and clock slew, the balance of the two clock trees, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, and the power measurement on one sensor scene with every cell attributed to a unit and a class (on the fourth pass).
 
-Open, each in `signoff/pending` with its figure and cause: port skew, the mutant score, partial-load and every-pixel power (three attempts, best 57.4 % on a tree database, limited by the every-pixel units' registers and logic), and the power check's attribution on the fifth pass. Not run: the kit's density rules, `make signoff` as one command, and a routed pass with the ECO changes after f2ec4e2 (dummy loads kept out of the clock grouping), which has started.
+Open, each in `signoff/pending` with its figure and cause: port skew, the mutant score, partial-load and every-pixel power (three attempts, best 57.4 % on a tree database, limited by the every-pixel units' registers and logic), and the power check's attribution on the fifth pass. Not run: the kit's density rules, `make signoff` as one command, and a routed pass with the ECO changes after f2ec4e2 (dummy loads kept out of the clock grouping and moved with their buffer), which has started and not ended.
 
 ## Layout of the repository
 
