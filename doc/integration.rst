@@ -3,7 +3,7 @@ Enshi-LFM integration notes
 
 Enshi-LFM is delivered as one flat hard block, ``enshi_lfm``, in IHP SG13G2, with its ten SRAM macros inside. It sits behind the front sensor's CSI-2 receiver, takes one pixel a clock on ``core_clk`` at 115.2 MHz, and is programmed over AXI4-Lite on ``axi_clk`` at 57.6 MHz. The hand-off views are the GDS, the netlist, the SPEF, the SDC of each mode, the abstract LEF, and Liberty at the slow and fast corners. Ports and registers are specified in *Enshi-LFM interface*, and the function, clocks, resets and modes in *Enshi-LFM specification*. These notes give what the SoC must provide around the block and what it can rely on.
 
-The outline, the pins and the supply taps are given for the fixed outline of 2567.52 x 1719.90 um, as the flow configuration and its floorplan scripts place them. Every measured figure comes from the third pass, whose routed database (flow of f6282c9) has a smaller die of 2473.44 x 1655.64 um. Those figures stand in tables of their own, headed as measured, and are to be replaced from the first routed pass on the fixed outline.
+The outline, the pins and the supply taps are given for the fixed outline of 2567.52 x 1719.90 um, as the flow configuration and its floorplan scripts place them. Every measured figure comes from the fifth pass (record ``runs/fifth_pass.rst``), the first routed pass on that outline. Its routed database passed sign-off except for port skew and the mutant score, both listed under Open and not checked. The measured figures stand in tables of their own, headed as measured.
 
 Clocks
 ------
@@ -25,32 +25,31 @@ Every path between the two clocks is a timed synchronous path, and the block has
 - In the SoC's constraints ``axi_clk`` is a generated clock (``-divide_by 2``) of ``core_clk`` at the divider, and the two clocks are never declared asynchronous or exclusive.
 - Clock jitter and uncertainty stay within what the block was signed off with, 0.25 ns for setup and 0.05 ns for hold on every clock.
 
-``scan_clk`` reaches no register while ``test_mode`` is low. For its own tree the SoC takes the mean arrivals below as the insertion delay behind the two clock pins. The specification balances the axi_clk tree to the core_clk tree within 0.2 ns of mean sink arrival. The third pass misses that at the slow corner (0.316 ns below), and the window below is what the routed block actually allows.
+``scan_clk`` reaches no register while ``test_mode`` is low. For its own tree the SoC takes the mean arrivals below as the insertion delay behind the two clock pins. The specification balances the axi_clk tree to the core_clk tree within 0.2 ns of mean sink arrival, and the fifth pass meets that at every corner. The window below is what the routed block allows.
 
-Clock arrival at the register clock pins, measured (third pass, flow of f6282c9)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock arrival at the register clock pins, measured (fifth pass)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Arrivals are counted from the clock port, with the SDC's ``sg13g2_buf_2`` driving it, and taken midway between the early and late arrival, which is the arrival without the 5 % derate. Clock gates are not counted as sinks.
 
 ============  ========  ===========  =========  =========  =========  =========
 Corner        Clock     Sinks        Mean ns    Min ns     Max ns     Spread ns
 ============  ========  ===========  =========  =========  =========  =========
-slow          core_clk  5,895 flops  3.650      3.302      4.140      0.838
-slow          core_clk  12 SRAM CLK  3.722      3.444      3.976      0.532
-slow          axi_clk   583 flops    3.966      3.922      3.984      0.062
-fast          core_clk  5,895 flops  1.572      1.419      1.834      0.415
-fast          core_clk  12 SRAM CLK  1.621      1.482      1.755      0.273
-fast          axi_clk   583 flops    1.653      1.640      1.667      0.027
-typical       core_clk  flops        2.330      not        not        not
-                                                measured   measured   measured
-typical       axi_clk   flops        2.474      not        not        not
-                                                measured   measured   measured
+slow          core_clk  5,906 flops  3.730      3.365      4.392      1.027
+slow          core_clk  12 SRAM CLK  3.695      3.354      3.929      0.575
+slow          axi_clk   583 flops    3.796      3.740      3.840      0.100
+typical       core_clk  5,906 flops  2.367      2.117      2.840      0.724
+typical       core_clk  12 SRAM CLK  2.348      2.136      2.495      0.360
+typical       axi_clk   583 flops    2.387      2.344      2.422      0.078
+fast          core_clk  5,906 flops  1.588      1.405      1.960      0.555
+fast          core_clk  12 SRAM CLK  1.577      1.429      1.693      0.263
+fast          axi_clk   583 flops    1.618      1.598      1.646      0.048
 ============  ========  ===========  =========  =========  =========  =========
 
-The mean of the axi_clk flops lies 0.316 ns after that of the core_clk flops at the slow corner, 0.144 ns at typical and 0.081 ns at fast.
+The mean of the axi_clk flops lies 0.066 ns after that of the core_clk flops at the slow corner, 0.020 ns at typical and 0.030 ns at fast. Among the core_clk port registers, 29 of 1,009 arrive more than the specification's 0.5 ns after the mean at slow, the latest ``u_regs.event_first_q[2]`` 0.615 ns after it. The port budgets below were met at sign-off with these arrivals, and the port skew stays open (see Open and not checked).
 
-Crossing slack and port window, measured (third pass, flow of f6282c9)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Crossing slack and port window, measured (fifth pass)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slacks are the worst of mode func, on the sign-off SPEF of each corner. A delay of ``axi_clk`` at its port against ``core_clk`` reduces the hold slack from core to axi and the setup slack from axi to core, and an advance reduces the other two. The window is the smaller of each pair.
 
@@ -58,9 +57,12 @@ The slacks are the worst of mode func, on the sign-off SPEF of each corner. A de
 Corner        core to axi     core to axi     axi to core     axi to core     axi_clk port edge against
               setup ns        hold ns         setup ns        hold ns         core_clk port edge
 ============  ==============  ==============  ==============  ==============  ==============================
-slow          +3.55           +0.27           +2.75           +1.07           1.07 ns early to 0.27 ns late
-fast          +6.44           +0.16           +6.26           +0.30           0.30 ns early to 0.16 ns late
+slow          +1.52           +0.88           +2.92           +0.72           0.72 ns early to 0.88 ns late
+typical       +4.24           +0.55           +5.11           +0.36           0.36 ns early to 0.55 ns late
+fast          +5.73           +0.36           +6.29           +0.20           0.20 ns early to 0.36 ns late
 ============  ==============  ==============  ==============  ==============  ==============================
+
+Across the three corners the ``axi_clk`` port edge must therefore lie between 0.20 ns before and 0.36 ns after the ``core_clk`` port edge.
 
 Resets
 ------
@@ -116,20 +118,29 @@ Memory BIST
 
 Register accesses are served while BIST runs, and settings written then are held and follow the usual commit rule. Statistics reads are not accepted, and one accepted before BIST started completes with SLVERR. The output stream is not specified while BIST runs.
 
-Test figures, measured (third pass, flow of f6282c9)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Test figures, measured (fifth pass)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==============================  ==========================================================
 Item                            Value
 ==============================  ==========================================================
-Chain lengths, chains 0 to 7    583, 842, 842, 842, 842, 842, 842, 843 (6,478 flops)
-Longest load at 25 MHz          843 shifts, 33.72 us
-Scan shift                      1,750 shifts at 40 ns on the routed netlist, no mismatch
-BIST run time                   ``bist_done`` 15,378 core clocks after ``bist_en`` rose
-BIST power                      0.69 x full load (report_power), 0.78 x by counted SRAM
-                                accesses
+Chain lengths, chains 0 to 7    583, 843, 844, 844, 843, 844, 844, 844 (6,489 flops)
+Longest load at 25 MHz          844 shifts, 33.76 us
+Scan shift                      1,752 shifts at 40 ns on the routed netlist, no mismatch
+Scan capture                    4 patterns on the routed netlist, 25,956 flop captures
+                                compared (11,505 of them change the loaded value), no
+                                mismatch
+BIST run time                   ``bist_done`` 15,378 core clocks after ``bist_en`` rose, on
+                                the RTL and on the routed netlist, groups at clocks 12 to
+                                5131, 5132 to 10251 and 10252 to 15371
+BIST fault detection            a healthy run and one stuck-at bit in each of the ten SRAMs
+                                on the routed netlist, each reported in its own
+                                ``BIST_STATUS`` bit
+BIST power                      not measured
 Fault coverage                  not measured
 ==============================  ==========================================================
+
+BIST power was not measured on the fifth pass, because the own power check stops at its attribution of cells to units. On that pass three leaf buffers of the clock tree drive only their dummy loads, and the attribution rejects the buffers and the loads.
 
 Port budgets and views
 ----------------------
@@ -191,16 +202,16 @@ Core            11.52 11.34 2556.00 1708.56 um, 5301 sites by 449 rows
 Margins         11.52 um east and west, 11.34 um north and south
 ==============  ==============================================================
 
-==============================================  =======  ========  =========  ============================
-Pins                                            Count    Edge      Layer      Span (um)
-==============================================  =======  ========  =========  ============================
-s_axis_*                                        51       west      Metal3     y 725.76 to 1211.94
-m_axis_*                                        27       east      Metal3     y 725.76 to 1211.94
-all other signal ports                          133      south     Metal2     x 2228.64 to 2547.52
-VDD, VSS                                        5 each   north     TopMetal2  see supply taps
-==============================================  =======  ========  =========  ============================
+==============================================  =======  ========  =========  ============================  ============================
+Pins                                            Count    Edge      Layer      Span (um)                     Placed, fifth pass (um)
+==============================================  =======  ========  =========  ============================  ============================
+s_axis_*                                        51       west      Metal3     whole edge                    y 13.02 to 655.62
+m_axis_*                                        27       east      Metal3     y 0 to 859.95                 y 800.10 to 859.74
+all other signal ports                          133      south     Metal2     x 1065.01 to 2547.52          x 1065.12 to 1862.88
+VDD, VSS                                        5 each   north     TopMetal2  see supply taps               see supply taps
+==============================================  =======  ========  =========  ============================  ============================
 
-The south edge carries the AXI4-Lite, interrupt, BIST, scan, test, clock and reset pins. The stream pins face the lower line-buffer pair of their side (``lb1a`` and ``lb1b`` west, ``lb3a`` and ``lb3b`` east). The south pins start 20 um east of the easternmost SRAM that reaches into the southern half of the die, which on this outline is ``lb3b``, and end 20 um short of the south-east corner. The position of each pin within its span is set by the pin placer, and the LEF of the pass gives it.
+The south edge carries the AXI4-Lite, interrupt, BIST, scan, test, clock and reset pins. The west pins may lie anywhere on their edge and the east pins on the lower half of theirs. The south pins start 20 um east of the statistics pair (``ts0`` and ``ts1``, in the south-west corner) and end 20 um short of the south-east corner. The position of each pin within its span is set by the pin placer. The placed column gives the pin centres of the fifth pass, and the LEF of the pass gives every pin.
 
 Layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
@@ -224,34 +235,36 @@ Tap    VDD x (um)              VSS x (um)
 4      2503.52 to 2509.52      2548.52 to 2554.52
 =====  ======================  ======================
 
-Supply current and IR drop, measured (third pass, flow of f6282c9)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Supply current and IR drop, measured (fifth pass)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Full load is the ``workload_full`` run at the typical corner, 44.84 mW with 2.10 mW in the SRAMs, or 37.37 mA per rail at 1.2 V. Idle draws 8.8 % of the full-load standard-cell power. Each tap's current is the current through its TopVia2 array in the sign-off IR run, and the five add up to the rail's current. The taps of the third pass stood at other positions on its smaller die (left edge given below).
+Full load is the ``workload_full`` run at the typical corner, 46.68 mW with 2.07 mW in the SRAMs, or 38.90 mA per rail at 1.2 V. Each tap's current is the current through its TopVia2 array in the sign-off IR run, and the five add up to the rail's current. The taps are those of the table above.
 
-=====  =========  =============  ===========  =========  =============  ===========
-Tap    VDD x um   VDD full load  VDD x 1.25   VSS x um   VSS full load  VSS x 1.25
-=====  =========  =============  ===========  =========  =============  ===========
-0      73.52      6.340 mA       7.92 mA      28.52      5.803 mA       7.25 mA
-1      703.52     8.530 mA       10.66 mA     658.52     9.504 mA       11.88 mA
-2      1243.52    7.439 mA       9.30 mA      1288.52    6.586 mA       8.23 mA
-3      1873.52    8.659 mA       10.82 mA     1828.52    9.633 mA       12.04 mA
-4      2413.52    6.397 mA       8.00 mA      2458.52    5.840 mA       7.30 mA
-all               37.37 mA       46.71 mA                37.37 mA       46.71 mA
-=====  =========  =============  ===========  =========  =============  ===========
+=====  =============  ===========  =============  ===========
+Tap    VDD full load  VDD x 1.25   VSS full load  VSS x 1.25
+=====  =============  ===========  =============  ===========
+0      6.512 mA       8.14 mA      6.201 mA       7.75 mA
+1      9.228 mA       11.54 mA     9.621 mA       12.03 mA
+2      7.590 mA       9.49 mA      7.251 mA       9.06 mA
+3      9.104 mA       11.38 mA     9.611 mA       12.01 mA
+4      6.470 mA       8.09 mA      6.219 mA       7.77 mA
+all    38.90 mA       48.63 mA     38.90 mA       48.63 mA
+=====  =============  ===========  =============  ===========
+
+Idle power was not measured on the fifth pass, because the own power check stops at its attribution of cells to units (see Test figures).
 
 The specification's limit is a static drop under 2 % of the 1.2 V supply per rail at 1.25 times full-load power, from the SoC's supply to every cell. The drops of the SoC grid and of the block add, so the limit is shared between them. The block's drop is counted from ideal sources at its five taps and scales with current, so the share left to the SoC is 2 % less 1.25 times the block's drop at full load. The block's own sign-off holds it to 1.6 % at full load, the whole limit, so this share rests on the measured drop and must be checked again on every pass.
 
 ======  ===============================  ===================  ==========================
 Rail    Block, full load                 Block, 1.25 x        Left to the SoC, 1.25 x
 ======  ===============================  ===================  ==========================
-VDD     8.87 mV (0.739 %), worst at      11.09 mV (0.924 %)   12.91 mV (1.076 %)
-        (1011.82, 112.91) um
-VSS     10.64 mV (0.887 %), worst at     13.30 mV (1.109 %)   10.70 mV (0.891 %)
-        (1728.24, 858.45) um
+VDD     8.80 mV (0.733 %), worst at      11.00 mV (0.917 %)   13.00 mV (1.083 %)
+        (681.84, 348.27) um
+VSS     9.47 mV (0.789 %), worst at      11.84 mV (0.986 %)   12.16 mV (1.014 %)
+        (607.20, 351.54) um
 ======  ===============================  ===================  ==========================
 
-The SoC grid must therefore deliver every tap within 0.89 % (VSS) and 1.08 % (VDD) of the supply at 46.7 mA per rail, with the tap currents above.
+The SoC grid must therefore deliver every tap within 1.01 % (VSS) and 1.08 % (VDD) of the supply at 48.6 mA per rail, with the tap currents above.
 
 Programming
 -----------
@@ -268,20 +281,32 @@ Metal density                   Not checked. The block holds no metal fill on an
                                 kit's density rules were not run on it. Chip-level fill must
                                 cover the block's area on the merged layout, since the abstract
                                 obstructs every layer, and the density check runs there.
-Mutant score                    Open, 24 of 30 caught (80 %) against 85 %.
-Partial-load power              Open, 62.0 % of full load against 45 %.
-Every-pixel power               Open, 55.6 % of full load against 40 %.
-Utilization                     Open, 60.62 % of the core against 56 +- 1 % (third pass).
-Frame start in last flush row   Not simulated. A frame start during the last flush row with a
-                                smaller ``FRAME_WIDTH`` can miss that row's end. With the frame
-                                spacing of the specification that row has ended before the next
-                                frame may start.
-Tree balance                    0.316 ns between the mean arrivals at the slow corner against
-                                the specification's 0.2 ns.
-Scan capture                    Not timed. Only shift is a timed test mode.
+Port skew                       Open. At the slow corner 29 of 1,009 core_clk port registers
+                                arrive more than the specification's 0.5 ns from the mean, the
+                                worst 0.615 ns (fifth pass, modes func and bist).
+Mutant score                    Open, 22 of 30 caught (73.3 %, 2 more proved equivalent)
+                                against 85 % on the RTL of the fifth pass.
+Partial-load power              Open, not measured on the fifth pass. The third pass read
+                                62.0 % of full load against 45 %.
+Every-pixel power               Open, not measured on the fifth pass. The third pass read
+                                55.6 % of full load against 40 %.
+Utilization                     Passes, 56.55 % of the core against 56 +- 1 % (fifth pass).
+Frame start in last flush row   Simulated on the RTL of the fifth pass. The bench starts a
+                                frame during the last flush row with a smaller
+                                ``FRAME_WIDTH`` (run ``frame_edges``), and the row runs on the
+                                width it was launched with.
+Tree balance                    Passes, 0.066 ns between the mean arrivals at the slow corner
+                                against the specification's 0.2 ns (fifth pass).
+Scan capture                    Not timed. Only shift is a timed test mode. Capture was
+                                simulated on the routed netlist (see Test figures).
 Fault coverage                  Not measured.
-Fixed outline                   No routed pass on the fixed outline has been signed off, so
-                                every measured figure is from the third pass.
+Fixed outline                   Routed on the fifth pass and signed off except for port skew
+                                and the mutant score.
+Hand-off views                  Written from the fifth pass's routed database and checked:
+                                the stand-alone SDC of each mode and corner gives the slack
+                                and endpoint counts of the project's constraints, and the
+                                Liberty arcs keep within the port budgets by 0.336 ns (slow)
+                                and 0.188 ns (fast) at worst.
 ==============================  ==============================================================
 
 Sources of the measured figures
@@ -291,20 +316,24 @@ Sources of the measured figures
 Figures                           Source
 ================================  ================================================================
 Clock arrival and crossings       ``scripts/clock_arrivals.tcl`` in OpenROAD on ``6_final.odb`` of
-                                  the third pass, once for each corner with that corner's Liberty
-                                  of the cells and both SRAMs and the sign-off run's SPEF, mode func
-Clock arrival, typical            ``clock_arrival_*_func_typ_1p20V_25C_ns`` in the figures of the
-                                  full sign-off run of the third pass (mean only)
+                                  the fifth pass, once for each of the three corners with that
+                                  corner's Liberty of the cells and both SRAMs and the SPEF of the
+                                  pass's second full sign-off run, mode func
 Tap current                       the five TopMetal1 to TopMetal2 rows above the core in that run's
                                   ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
-IR drop, power                    ir and power checks of that run (``ir/VDD.log``, ``ir/VSS.log``,
-                                  figure ``power_mw``)
-Chains, idle and BIST power       ``make own-checks`` on ``6_final.odb`` with ``6_final.spef`` of
-                                  the third pass (scan shift, power, BIST power)
-BIST run time                     run ``bist`` of the testbench in that sign-off run
+IR drop                           ir check of that run (``ir/VDD.log``, ``ir/VSS.log``, and the
+                                  ``ir/*.voltage.csv`` tables for the worst point)
+Full-load power                   power check of that run, summed over its table of instances
+                                  (``power/instances.tsv``)
+Chains, scan shift and capture,   ``make own-checks`` on ``6_final.odb`` of the fifth pass (scan
+BIST on the netlist               shift, scan capture, BIST on the netlist)
+BIST run time                     run ``bist`` of the testbench in that sign-off run, and the BIST
+                                  runs on the netlist above
+Utilization                       ``scripts/check_floorplan.py`` on ``6_final.odb`` of the fifth
+                                  pass, within ``make own-checks``
 ================================  ================================================================
 
-The clock arrivals of one corner were measured as follows (slow shown, the fast corner alike with its own Liberty and SPEF).
+The clock arrivals of one corner were measured as follows (slow shown, the typical and fast corners alike with their own Liberty and SPEF).
 
 .. code-block:: sh
 
@@ -316,8 +345,8 @@ The clock arrivals of one corner were measured as follows (slow shown, the fast 
    ARRIVAL_SDC=constraints/enshi_lfm_func.sdc \
    openroad -no_init -no_splash -threads 1 -exit scripts/clock_arrivals.tcl
 
-The tap currents were read from the sign-off run's folder with the line below (1644.30 um was the top edge of the core in the third pass, 1708.56 um on the fixed outline).
+The tap currents were read from the sign-off run's folder with the line below (1708.56 um is the top edge of the core).
 
 .. code-block:: sh
 
-   awk -F, '$1 == "TopMetal1" && $4 == "TopMetal2" && $6 > 1644.30' ir/VDD.current.csv ir/VSS.current.csv
+   awk -F, '$1 == "TopMetal1" && $4 == "TopMetal2" && $6 > 1708.56' ir/VDD.current.csv ir/VSS.current.csv

@@ -119,7 +119,23 @@ Own checks
 
 The attribution fails on the three leaf buffers that drive only dummy loads (see Clock transitions), so the workload power, the partial-load ratio and BIST power were simulated but not reported on this pass. The workload runs themselves passed against the model. The three power attempts of ``power_attempt1.rst`` and ``power_attempt2.rst`` give the latest ratios, on tree databases.
 
+Hand-off views
+--------------
+
+The steps of ``make views`` were run one by one in the tree of f2ec4e2: ``do-generate_abstract`` for the slow and then the fast corner, the copy of the view files and ``make -f scripts/views.mk view-sdcs view-checks``. ``make views`` itself was not called, because its prerequisite ``finish`` merges the GDS again on every call (the flow's merge depends on a target declared phony) and would have written ``6_final.gds`` while the sign-off run's DRC read it. All 14 items passed:
+
+.. code-block:: text
+
+   mode   corner          setup ns           hold ns     endpoints failing s/h     ports timed  verdict
+   func   slow       0.0386/0.0387     0.1539/0.1539   16130/16130         0+0         207+207  PASS
+   shift  fast     17.3153/17.3153     0.0708/0.0708   16130/16130         0+0         206+206  PASS
+   PASS  pin sides: 27 east, 2 north, 133 south, 51 west
+   PASS  slow arcs against the port budgets: 186 ports timed, worst margin 0.336 ns
+   PASS  fast arcs against the port budgets: 186 ports timed, worst margin 0.188 ns
+
+The comparison uses the last ECO round's extraction of each corner, not sign-off's.
+
 Not run or not finished
 -----------------------
 
-The density rules were not run. ``make signoff`` was not run as one command. ``make views`` was not run on this pass. A pass with the commits after f2ec4e2 (dummy loads left out of the clock grouping) has not ended. It was started from this pass's fill stage with one more change that is not committed: copies and moved leaf buffers placed midway between the buffer above and their sinks, aimed at the port skew.
+The density rules were not run. ``make signoff`` was not run as one command. A pass with the commits after f2ec4e2 (dummy loads left out of the clock grouping) has not ended. It was started from this pass's fill stage with one more change that is not committed: copies and moved leaf buffers placed midway between the buffer above and their sinks, aimed at the port skew.

@@ -32,7 +32,7 @@ The block is not signed off. The figures below come from the fifth pass (`runs/f
 | Cells | planned about 31,000, corrected to about 49,000 placed | 49,643 routed (fill, taps, diodes and SRAMs left out; 48,554 on the fourth pass by the same count) | specification, Size |
 | Scan | 8 chains | 8 chains, 6,489 flops; shift passes, capture of 4 patterns passes (25,956 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
 | BIST on the netlist | done without fail, the faulty macro alone with a stuck cell | 12 of 12 runs pass: `bist_done` 15,378 clocks after `bist_en` with status 0x00010000; a stuck cell in each of the ten SRAMs in turn sets `bist_fail` and that macro's bit alone; the frame after the exit matches the model (918 pixels) | `make own-checks` (`bist-netlist`) |
-| Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | not yet written on the fifth pass; on the fourth pass the SDC of each mode and corner equalled the project's constraints to 0.1 ps, and the Liberty arcs kept within the port budgets by 0.175 ns (slow) and 0.089 ns (fast) | `make views` |
+| Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | on the fifth pass: SDC of each mode and corner equal in worst slack (to 0.1 ps) and endpoint counts; pin sides, layers and obstructions as planned; Liberty arcs within the port budgets by 0.336 ns (slow) and 0.188 ns (fast) at worst | the abstract, copy and check steps of `make views`, run one by one |
 | Flops behind clock gates | at least 92 % | 98.32 % (6,380 of 6,489) | `make own-checks` (`clock-gates`) |
 | Control outputs known after reset | none unknown | none (0 unknown in 30 samples) | `make own-checks` (`xcheck`) |
 | Idle and partial-load power | 15 %, 45 % | not reported on the fifth pass, because the power check's attribution fails on three leaf buffers that drive only dummy loads; fourth pass: idle 9.3 %, partial 61.7 %, every unit but the gain match 59.4 % against 40 %, full load 43.81 mW of standard cells and 2.05 mW of SRAMs; three attempts on tree databases reached 57.4 to 60.4 %, open | `make own-checks` (`power`); `runs/power_attempt1.rst`, `runs/power_attempt2.rst` |
@@ -80,7 +80,7 @@ The project needs the installed `signoff` command (version 1.6d), which is the p
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, in `build/flow` |
 | `make eco` | three ECO rounds on the routed database (`flow/eco.tcl`): two in func (rebuffer chains out, far clock sinks on copies of their leaf buffer, repeaters of loaded SRAM outputs moved, weak drivers sized up, setup by sizing and swaps, hold), then hold in shift at the fast corner alone, each on parasitics from an extraction in its own session (`flow/extract.tcl`); `ECO_SPEF_DIR=` names the parasitics folder of a sign-off run for the first round |
 | `make timing STAGE=... SPEF=...` | timing of one database in mode func, with extracted wires when SPEF is given |
-| `make views` | hand-off views: GDS, netlist, SPEF, LEF and Liberty per corner, and an SDC of each mode and corner with plain numbers, checked against the project's constraints and the pin plan (`scripts/views.mk`) |
+| the abstract, copy and check steps of `make views`, run one by one | hand-off views: GDS, netlist, SPEF, LEF and Liberty per corner, and an SDC of each mode and corner with plain numbers, checked against the project's constraints and the pin plan (`scripts/views.mk`) |
 | `make own-checks` | scan shift and capture, power, clock gates, SRAM enables, BIST power, BIST on the netlist, four-state check and floorplan on `6_final.odb` |
 | `make signoff` | the block from a clean checkout to GDS, `signoff run` and the own checks; runs outside CI |
 | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, scan chains and routing layers of the placed design |
