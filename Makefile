@@ -96,6 +96,11 @@ $(RESULTS)/5_8_eco.odb: $(RESULTS)/5_7_eco.odb $(RESULTS)/5_7_eco_slow.spef $(EC
 finish: eco
 	$(ORFS) finish
 
+# The flow's finish merges the GDS again on every call (its merge depends on a phony target), so
+# the views run it only when the last ECO round is newer than the GDS.
+$(RESULTS)/6_final.gds: $(RESULTS)/5_8_eco.applied
+	$(ORFS) finish
+
 # rerun one stage from the results of the stage before it
 .PHONY: redo-synth redo-floorplan redo-place redo-cts
 redo-synth redo-floorplan redo-place redo-cts:
@@ -180,7 +185,8 @@ VIEWS_DIR ?= build/views
 VIEW_FILES = 6_final.gds 6_final.v 6_final.spef 5_8_eco_slow.spef 5_8_eco_fast.spef enshi_lfm.lef enshi_lfm_slow.lib enshi_lfm_fast.lib
 
 .PHONY: views
-views: finish
+views: eco
+	$(MAKE) --no-print-directory $(RESULTS)/6_final.gds
 	$(ORFS) do-generate_abstract CORNERS=slow
 	$(ORFS) do-generate_abstract CORNERS=fast
 	mkdir -p $(VIEWS_DIR)

@@ -122,7 +122,7 @@ The attribution fails on the three leaf buffers that drive only dummy loads (see
 Hand-off views
 --------------
 
-The steps of ``make views`` were run one by one in the tree of f2ec4e2: ``do-generate_abstract`` for the slow and then the fast corner, the copy of the view files and ``make -f scripts/views.mk view-sdcs view-checks``. ``make views`` itself was not called, because its prerequisite ``finish`` merges the GDS again on every call (the flow's merge depends on a target declared phony) and would have written ``6_final.gds`` while the sign-off run's DRC read it. All 14 items passed:
+The steps of ``make views`` were run one by one in the tree of f2ec4e2: ``do-generate_abstract`` for the slow and then the fast corner, the copy of the view files and ``make -f scripts/views.mk view-sdcs view-checks``. ``make views`` itself was not called, because its prerequisite ``finish`` merges the GDS again on every call (the flow's merge depends on a target declared phony) and would have written ``6_final.gds`` while the sign-off run's DRC read it. With this record's commit ``make views`` runs ``finish`` only when the last ECO round is newer than the GDS, which ``make -n views`` showed on this pass's tree. All 14 items passed:
 
 .. code-block:: text
 
