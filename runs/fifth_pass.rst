@@ -76,7 +76,7 @@ Second sign-off run
               at 4.345, mean 3.73; 29 of 1009 port registers over
    OPEN  mutants      1 of 2 items passed
          fail all: 73.333 % (at least 85), 22 of 30 caught (2 others proved equivalent)
-   RUNNING drc      not ended at this record's commit
+   RUNNING drc      back, front, wells, extra1, extra2, extra3, extra5: 0 markers each; extra0, extra4 running after 2 h
 
 Every timing item passed, and the slack check failed only on the pending row of the fourth pass, which this record's commit removes. The clock slew limit passed. The mutant score is unchanged from the control runs on b1b1694.
 

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. The figures below come from the fifth pass (`runs/fifth_pass.rst`): the RTL of b1b1694 with the pin plan of 855bcd3, taken from synthesis to `finish` in the outline fixed at RTL freeze at 8 threads, with three ECO rounds of the flow of 8b70099 and two more of the flow of f2ec4e2 (6 threads). On its GDS, `signoff run signoff/enshi_lfm.toml -j 8 --record` ran from a copy of the working tree of f2ec4e2, and `make own-checks NUM_CORES=4` on the same `6_final.odb`. DRC had not ended when these figures were committed, and `make signoff` has not run as one command. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell coloured by unit. A build from the committed files runs all five ECO rounds with the latest script, so it does not repeat this pass byte for byte.
+The block is not signed off. The figures below come from the fifth pass (`runs/fifth_pass.rst`): the RTL of b1b1694 with the pin plan of 855bcd3, taken from synthesis to `finish` in the outline fixed at RTL freeze at 8 threads, with three ECO rounds of the flow of 8b70099 and two more of the flow of f2ec4e2 (6 threads). On its GDS, `signoff run signoff/enshi_lfm.toml -j 8 --record` ran from a copy of the working tree of f2ec4e2, and `make own-checks NUM_CORES=4` on the same `6_final.odb`. DRC had not ended when these figures were committed (seven of nine parts with 0 markers), and `make signoff` has not run as one command. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell coloured by unit. A build from the committed files runs all five ECO rounds with the latest script, so it does not repeat this pass byte for byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,7 +25,7 @@ The block is not signed off. The figures below come from the fifth pass (`runs/f
 | Clock trees balanced | axi_clk and core_clk means within 0.2 ns | 0.066 ns at slow (3.730 and 3.796 ns), 0.030 ns at fast | reference lines of the run's timing tables |
 | IR drop | 1.6 % at full load per rail | VDD 8.80 mV (0.73 %), VSS 9.47 mV (0.79 %) | `signoff run` ir |
 | LVS, routing, antenna | kit's deck, specification's limits | pass (11 of 11, 6 of 6, 1 of 1) | `signoff run` lvs, routing, antenna |
-| DRC | kit's deck | not ended at this commit; 0 markers over 862 rules in the third pass | `signoff run` drc |
+| DRC | kit's deck | not ended: seven of the deck's nine parts (back, front, wells, extra 1, 2, 3, 5) ended with 0 markers, extra 0 and 4 were still running after two hours; 0 markers over 862 rules in the third pass | `signoff run` drc |
 | Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl, lock | specification's limits | pass | `signoff run` |
 | Overall | SIGNOFF PASS | not reached: port skew and the mutant score are open | `signoff run` |
 | Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 56.55 %, core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2; every item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` |
