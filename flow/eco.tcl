@@ -126,8 +126,8 @@ foreach inst [$block getInsts] {
 
 # Register clock pins slower than the limit at either corner are relieved on their leaf net. The
 # leaf's sinks farther than reach from its driver are grouped around the farthest one (each group
-# within reach of its seed), and each group gets a copy of the leaf's buffer at its centre, driven
-# from the same net as that buffer, so that the sinks keep their level of the tree and their
+# within reach of its seed), and each group gets a copy of the leaf's buffer, driven from the same
+# net as that buffer, so that the sinks keep their level of the tree and their
 # latency stays near the tree's mean. Where the net above has no room for another load under the
 # fanout limit, or the leaf's driver is no buffer, the group gets a new buffer below the leaf
 # instead, one level deeper. The tree stage's clustering leaves leaves of a few registers that span
@@ -208,6 +208,7 @@ proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
     set input [$driver_inst findITerm A]
     set parent [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     set is_buffer [expr {$parent ne "NULL" && [regexp {^sg13g2_buf_[0-9]+$} [$master getName]]}]
+    set parent_driver [expr {$is_buffer ? [$parent getFirstOutput] : "NULL"}]
     foreach group $groups {
       set sum_x 0
       set sum_y 0
@@ -219,13 +220,24 @@ proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
       set count [llength $group]
       set centre_x [expr {round($sum_x / $count)}]
       set centre_y [expr {round($sum_y / $count)}]
+      # A copy or a moved leaf buffer stands midway between the buffer above it and its sinks.
+      # At the centre of the sinks, in the fifth pass (f2ec4e2), the long wire moved to the net
+      # above: eco54_clock_5 took 0.38 ns on an input net of 0.314 pF, and the register below it
+      # arrived 0.615 ns after the tree's mean, over the port-skew limit of 0.5 ns.
+      set place_x $centre_x
+      set place_y $centre_y
+      if {$parent_driver ne "NULL"} {
+        lassign [$parent_driver getAvgXY] found parent_x parent_y
+        set place_x [expr {round(($parent_x + $centre_x) / 2)}]
+        set place_y [expr {round(($parent_y + $centre_y) / 2)}]
+      }
       if {$is_buffer && $remaining eq {} && $group eq [lindex $groups end]} {
         # Every sink is far: the leaf's own buffer moves to the last group, and its dummy loads
         # move with it. Destroyed instead, after the incremental global route had started, they
         # stopped repair_antennas with signal 11 in a trial of this round (dbInst::getBBox).
-        $driver_inst setLocation $centre_x $centre_y
+        $driver_inst setLocation $place_x $place_y
         foreach dummy $dummies {
-          $dummy setLocation $centre_x $centre_y
+          $dummy setLocation $place_x $place_y
         }
         puts "ECO: [$driver_inst getName] moved to its $count far sinks of $net_name with [llength $dummies] dummy loads"
         continue
@@ -244,6 +256,8 @@ proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
         [$buffer findITerm A] connect $parent
         incr copies
         set kind "a copy of [$driver_inst getName]"
+        set centre_x $place_x
+        set centre_y $place_y
       } else {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
         [$buffer findITerm A] connect $net
