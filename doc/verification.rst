@@ -36,6 +36,32 @@ Not checked
 
 The outputs of a frame that contains an input fault are not specified, so they are not checked, and neither is ``FRAME_DONE`` for such a frame. A frame start between the start of the last flush row and three line periods after the last line is run at one point only, in ``frame_edges``. It keeps the gain settings of the previous frame, because new ones would reach the pixels still in the gain match, and it expects both frames to leave exactly as the model gives them and no other output. Both cases of this run and of ``core_reset`` failed on the RTL of the freeze (a flush row that ran on until ``row_phase`` wrapped, and a missing ``EARLY_START``) and pass since the fix in ``lfm_frame_timing`` and ``lfm_input``. Statistics entries beyond the width of the current frame are not checked. The behaviour with ``GAIN_MIN`` above ``GAIN_MAX`` is not specified, and no case sets it.
 
+Mutant survivors
+----------------
+
+The sign-off mutant check catches 23 of the 30 mutants of the all draw (76.7 % against 85 %), proves 3 more equivalent (12, 30, 32) and sets mutant 8 aside, and the control draw passes with 17 of 20. The seven survivors were driven, by a comparison bench outside the repository, in about 250 runs in all of 300,000 to 600,000 clocks that compared every output of the block with and without the mutant in every core clock. The stimulus held random frames up to 1920 pixels wide, every CFA phase, frame starts in and after the flush rows, short and long lines, gaps in ``tvalid``, core and AXI resets of 1 to 60 clocks on both clock phases, BIST left early and run to the end with frames in flight, and statistics and register traffic. No survivor changed an output in a run with well-formed input:
+
+=======  ===================================================  =================================================================
+Mutant   Change                                               Why the ports do not show it
+=======  ===================================================  =================================================================
+13       clock gate of a statistics SRAM's stage held open    the extra clocks come only while the SRAM is idle, and the four
+                                                              registers behind the gate reload the values they hold
+19       ``window_busy`` set after reset                      only the early-start check reads it, after a whole frame, and
+                                                              the last row of every frame sets it in both designs first
+24       read of ``lb3a`` left out of the line-buffer gate    the read-back word of line 3 is captured one line-buffer clock
+                                                              later with the same data, before any use
+25       estimator gate held open                             only the free-running pointer steps more, and every entry is
+                                                              read a fixed number of clocks after its write
+26       ``write_drain`` term inverted                        the last write of a line that ends early moves to the next open
+                                                              clock with the same address and data; it is lost only when a
+                                                              core reset comes first, which shows in the faulty frame alone
+27       statistics control gate held open                    as 25, for the three-entry delay pointer
+31       window gate not opened by the reset                  one pointer step fewer after reset, and the window pointers are
+                                                              only used relative to each other within a row
+=======  ===================================================  =================================================================
+
+Mutant 8 (a row launch in the first BIST clock) was set aside by the check's own analysis in both runs of ``signoff run --only design,bench,mutants,coverage`` on the RTL and bench of 5330cc9. The analysis works under a time limit, and the fifth pass's run counted the same mutant as a survivor (22 of 30), so the score can read either figure.
+
 Checks on the netlist
 ---------------------
 

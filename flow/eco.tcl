@@ -126,15 +126,16 @@ foreach inst [$block getInsts] {
 
 # Register clock pins slower than the limit at either corner are relieved on their leaf net. The
 # leaf's sinks farther than reach from its driver are grouped around the farthest one (each group
-# within reach of its seed), and each group gets a copy of the leaf's buffer, driven from the same
-# net as that buffer, so that the sinks keep their level of the tree and their
+# within reach of its seed), and each group gets a copy of the leaf's buffer at its centre, driven
+# from the same net as that buffer, so that the sinks keep their level of the tree and their
 # latency stays near the tree's mean. Where the net above has no room for another load under the
 # fanout limit, or the leaf's driver is no buffer, the group gets a new buffer below the leaf
 # instead, one level deeper. The tree stage's clustering leaves leaves of a few registers that span
 # up to 1,100 um of the die (up to 0.93 ns at slow on the fill stage's extraction of 855bcd3). In
 # the fourth pass (0abf621) every group had a buffer one level deeper, and the second round split
 # such a buffer's net again: u_window.slot_pointer then sat 0.85 ns after the tree's mean at slow,
-# over sign-off's port-skew limit of 0.5 ns.
+# over sign-off's port-skew limit of 0.5 ns. Copies placed midway between the buffer above and
+# the sinks (5330cc9) left four register clock pins at 197 ps at typical, over the 150 ps limit.
 proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -208,7 +209,6 @@ proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
     set input [$driver_inst findITerm A]
     set parent [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     set is_buffer [expr {$parent ne "NULL" && [regexp {^sg13g2_buf_[0-9]+$} [$master getName]]}]
-    set parent_driver [expr {$is_buffer ? [$parent getFirstOutput] : "NULL"}]
     foreach group $groups {
       set sum_x 0
       set sum_y 0
@@ -220,24 +220,13 @@ proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
       set count [llength $group]
       set centre_x [expr {round($sum_x / $count)}]
       set centre_y [expr {round($sum_y / $count)}]
-      # A copy or a moved leaf buffer stands midway between the buffer above it and its sinks.
-      # At the centre of the sinks, in the fifth pass (f2ec4e2), the long wire moved to the net
-      # above: eco54_clock_5 took 0.38 ns on an input net of 0.314 pF, and the register below it
-      # arrived 0.615 ns after the tree's mean, over the port-skew limit of 0.5 ns.
-      set place_x $centre_x
-      set place_y $centre_y
-      if {$parent_driver ne "NULL"} {
-        lassign [$parent_driver getAvgXY] found parent_x parent_y
-        set place_x [expr {round(($parent_x + $centre_x) / 2)}]
-        set place_y [expr {round(($parent_y + $centre_y) / 2)}]
-      }
       if {$is_buffer && $remaining eq {} && $group eq [lindex $groups end]} {
         # Every sink is far: the leaf's own buffer moves to the last group, and its dummy loads
         # move with it. Destroyed instead, after the incremental global route had started, they
         # stopped repair_antennas with signal 11 in a trial of this round (dbInst::getBBox).
-        $driver_inst setLocation $place_x $place_y
+        $driver_inst setLocation $centre_x $centre_y
         foreach dummy $dummies {
-          $dummy setLocation $place_x $place_y
+          $dummy setLocation $centre_x $centre_y
         }
         puts "ECO: [$driver_inst getName] moved to its $count far sinks of $net_name with [llength $dummies] dummy loads"
         continue
@@ -256,8 +245,6 @@ proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
         [$buffer findITerm A] connect $parent
         incr copies
         set kind "a copy of [$driver_inst getName]"
-        set centre_x $place_x
-        set centre_y $place_y
       } else {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
         [$buffer findITerm A] connect $net
@@ -432,6 +419,120 @@ proc relieve_macro_outputs {limit} {
   return $moved
 }
 
+# Port registers whose clock arrives more than the target after their clock's mean at slow lose
+# buffers from the delay chain that the tree stage put above them, as many as the excess needs and
+# as the earliest port register below the chain allows. The chain's buffers with the least load are
+# taken, so that no long wire joins the net before it. In the sixth pass (5330cc9) the 107
+# registers of the register file's gate sat 0.33 to 0.58 ns after the core_clk mean at slow, behind
+# a chain of 22 buffers of about 0.09 ns each, and 25 port registers among them were over
+# sign-off's port-skew limit of 0.5 ns.
+proc shorten_delay_chains {target} {
+  set ports [dict create]
+  foreach port [get_ports -filter "direction==input"] {
+    foreach end [get_fanout -from $port -endpoints_only -flat] {
+      if {![get_property $end is_port]} {
+        dict set ports [get_full_name [get_cells -of_objects $end]] 1
+      }
+    }
+  }
+  foreach port [get_ports -filter "direction==output"] {
+    if {[catch {get_fanin -to $port -startpoints_only -flat} starts]} {
+      continue
+    }
+    foreach start $starts {
+      if {![get_property $start is_port]} {
+        dict set ports [get_full_name [get_cells -of_objects $start]] 1
+      }
+    }
+  }
+
+  # chains above late port registers, with the arrivals of the port registers below them
+  set chains [dict create]
+  foreach clock {core_clk axi_clk} {
+    set sum 0.0
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        continue
+      }
+      set sum [expr {$sum + $arrival}]
+      lappend arrivals $pin $arrival
+    }
+    set mean [expr {$sum / ([llength $arrivals] / 2)}]
+    foreach {pin arrival} $arrivals {
+      if {![dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+      }
+      set chain {}
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+          break
+        }
+        if {[string match delaybuf_* [$driver getName]]} {
+          lappend chain $driver
+        } elseif {$chain ne {}} {
+          break
+        }
+        set net [$input getNet]
+      }
+      if {$chain ne {}} {
+        dict lappend chains $chain [expr {$arrival - $mean}]
+      }
+    }
+  }
+
+  set removed {}
+  dict for {chain offsets} $chains {
+    set latest [tcl::mathfunc::max {*}$offsets]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    if {$latest <= $target} {
+      continue
+    }
+    set buffers {}
+    set delay 0.0
+    foreach buffer $chain {
+      set name [$buffer getName]
+      set own [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      set delay [expr {$delay + $own}]
+      set output [$buffer findITerm X]
+      lassign [$output getAvgXY] found out_x out_y
+      set span 0
+      foreach iterm [[$output getNet] getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set span [expr {max($span, abs($x - $out_x) + abs($y - $out_y))}]
+      }
+      lappend buffers [list $buffer $span]
+    }
+    set step [expr {$delay / [llength $chain]}]
+    set count [expr {min(int(ceil(($latest - $target) / $step)), int(floor(($earliest + $target) / $step)), [llength $chain] - 1)}]
+    puts [format "ECO: %d port registers %.3f to %.3f ns after their mean below %d delay buffers of %.3f ns, %d removed" \
+      [llength $offsets] $earliest $latest [llength $chain] $step $count]
+    foreach buffer [lrange [lsort -integer -index 1 $buffers] 0 [expr {$count - 1}]] {
+      lappend removed [lindex $buffer 0]
+    }
+  }
+
+  # the loads of each removed buffer move to the net before it
+  set block [ord::get_db_block]
+  foreach buffer $removed {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+  return [llength $removed]
+}
+
 remove_fillers
 # Buffer removal stops the incremental global router (GRT-0703, no route segment at a pin, in a
 # trial of this stage), so it comes first and its nets lose their wires before that starts. New
@@ -443,6 +544,7 @@ if {$mode eq "func"} {
   if {$chained ne {}} {
     remove_buffers {*}$chained
   }
+  puts "ECO: [shorten_delay_chains $::env(ECO_PORT_SKEW)] delay buffers removed"
   destroy_wires [touched_nets $routed]
 }
 global_route -start_incremental
