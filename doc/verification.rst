@@ -60,7 +60,7 @@ Mutant   Change                                               Why the ports do n
                                                               only used relative to each other within a row
 =======  ===================================================  =================================================================
 
-Mutant 8 (a row launch in the first BIST clock) was set aside by the check's own analysis in both runs of ``signoff run --only design,bench,mutants,coverage`` on the RTL and bench of 5330cc9. The analysis works under a time limit, and the fifth pass's run counted the same mutant as a survivor (22 of 30), so the score can read either figure.
+Mutant 8 (a row launch in the first BIST clock) was set aside in every run of this RTL on the present machine, by the check's rule for changes that reach only a RAM's idle pins, unused reads, the order of words or scan mode, and the draw was filled up again. The fifth pass's run counted the same mutant as a survivor (22 of 30).
 
 Checks on the netlist
 ---------------------

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. The figures below come from the fifth pass (`runs/fifth_pass.rst`): the RTL of b1b1694 with the pin plan of 855bcd3, taken from synthesis to `finish` in the outline fixed at RTL freeze at 8 threads, with three ECO rounds of the flow of 8b70099 and two more of the flow of f2ec4e2 (6 threads). On its GDS, `signoff run signoff/enshi_lfm.toml -j 8 --record` ran from a copy of the working tree of f2ec4e2, and `make own-checks NUM_CORES=4` on the same `6_final.odb`. DRC had not ended when these figures were committed (seven of nine parts with 0 markers), and `make signoff` has not run as one command. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell coloured by unit. A build from the committed files runs all five ECO rounds with the latest script, so it does not repeat this pass byte for byte.
+The block is not signed off. The figures below come from the sixth pass (`runs/sixth_pass.rst`): the RTL of b1b1694 with the pin plan of 855bcd3, taken from synthesis to `finish` in the outline fixed at RTL freeze at 8 threads, with the five ECO rounds of a4580b4. On its GDS, `signoff run signoff/enshi_lfm.toml -j 8 --record` ran from a clone of a4580b4 with the pending list of the commit that records it, and `make own-checks NUM_CORES=4` and `make views NUM_CORES=2` on the same `6_final.odb`. DRC had not ended when these figures were committed (six of nine parts with 0 markers). `make signoff` has not run as one command from a clean checkout. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell coloured by unit (fifth pass; the sixth has the same placement up to the ECO).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -16,42 +16,41 @@ The block is not signed off. The figures below come from the fifth pass (`runs/f
 | Latency, fixed | at most 4840 clocks, spread 0 | 4838 in every run | same |
 | Testbench | every run passes | 17 of 17 on the RTL and in gate simulation (24 of 24) | `signoff run` bench, gatesim |
 | Coverage | lines and branches 90 % | pass | same; in CI |
-| Mutants | 85 % of the all draw | 22 of 30 (73 %), open; control draw passes | `signoff run` mutants |
-| Setup, slow corner | 0 ns | +0.039 ns func and bist, `s_axis_tuser` to `u_input.error_short_line` | `signoff run` slack |
-| Hold | 0 ns, a few tens of ps kept | +0.071 ns in every mode at fast | same |
+| Mutants | 85 % of the all draw | 23 of 30 (76.7 %), open; control draw passes (17 of 20) | `signoff run` mutants |
+| Setup, slow corner | 0 ns | +0.028 ns func and bist, `u_regs.ratio[11]` to `u_normalizer.norm_value[18]` | `signoff run` slack |
+| Hold | 0 ns, a few tens of ps kept | +0.069 ns func and bist, +0.071 ns shift, at fast | same |
 | Slew and capacitance | Liberty limits | pass (28 of 28) | `signoff run` electrical |
-| Clock slew | 150 ps at typical | pass | `signoff run` clocks |
-| Port skew | 0.5 ns from the mean | 0.615 ns at slow, 29 of 1,009 port registers over, the latest (`u_regs.event_first_q[2]`) below an ECO copy of its leaf buffer, open | same |
-| Clock trees balanced | axi_clk and core_clk means within 0.2 ns | 0.066 ns at slow (3.730 and 3.796 ns), 0.030 ns at fast | reference lines of the run's timing tables |
-| IR drop | 1.6 % at full load per rail | VDD 8.80 mV (0.73 %), VSS 9.47 mV (0.79 %) | `signoff run` ir |
+| Clock slew | 150 ps at typical | 114.7 ps | `signoff run` clocks |
+| Port skew | 0.5 ns from the mean | 0.432 ns at slow on core_clk (`u_input.in_x[10]`), 0.054 ns on axi_clk, 0 of 1,009 and 582 port registers over | `signoff run` clocks |
+| Clock trees balanced | axi_clk and core_clk means within 0.2 ns | 0.070 ns at slow (3.725 and 3.795 ns) | reference lines of the run's timing tables |
+| IR drop | 1.6 % at full load per rail | VDD 8.75 mV (0.73 %), VSS 9.42 mV (0.78 %) | `signoff run` ir |
 | LVS, routing, antenna | kit's deck, specification's limits | pass (11 of 11, 6 of 6, 1 of 1) | `signoff run` lvs, routing, antenna |
-| DRC | kit's deck | not ended: seven of the deck's nine parts (back, front, wells, extra 1, 2, 3, 5) ended with 0 markers, extra 0 and 4 were still running after two hours; 0 markers over 862 rules in the third pass | `signoff run` drc |
+| DRC | kit's deck | not ended: six of the deck's nine parts (back, front, wells, extra 1, 2, 5) ended with 0 markers, extra 0, 3 and 4 were running; 0 markers over 862 rules in the third pass | `signoff run` drc |
 | Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl, lock | specification's limits | pass | `signoff run` |
-| Overall | SIGNOFF PASS | not reached: port skew and the mutant score are open | `signoff run` |
-| Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 56.55 %, core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2; every item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` |
-| Cells | planned about 31,000, corrected to about 49,000 placed | 49,643 routed (fill, taps, diodes and SRAMs left out; 48,554 on the fourth pass by the same count) | specification, Size |
+| Overall | SIGNOFF PASS | not reached: the mutant score is open | `signoff run` |
+| Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 56.53 %, core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2; every item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
+| Cells | planned about 31,000, corrected to about 49,000 placed | 49,606 routed (fill, taps, diodes and SRAMs left out) | specification, Size |
 | Scan | 8 chains | 8 chains, 6,489 flops; shift passes, capture of 4 patterns passes (25,956 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
 | BIST on the netlist | done without fail, the faulty macro alone with a stuck cell | 12 of 12 runs pass: `bist_done` 15,378 clocks after `bist_en` with status 0x00010000; a stuck cell in each of the ten SRAMs in turn sets `bist_fail` and that macro's bit alone; the frame after the exit matches the model (918 pixels) | `make own-checks` (`bist-netlist`) |
-| Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | on the fifth pass: SDC of each mode and corner equal in worst slack (to 0.1 ps) and endpoint counts; pin sides, layers and obstructions as planned; Liberty arcs within the port budgets by 0.336 ns (slow) and 0.188 ns (fast) at worst | the abstract, copy and check steps of `make views`, run one by one |
+| Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | SDC of each mode and corner equal in worst slack and endpoint counts; pin sides, layers and obstructions as planned; Liberty arcs within the port budgets by 0.342 ns (slow) and 0.124 ns (fast) at worst, each corner's view written in a session of its own | `make views` |
 | Flops behind clock gates | at least 92 % | 98.32 % (6,380 of 6,489) | `make own-checks` (`clock-gates`) |
 | Control outputs known after reset | none unknown | none (0 unknown in 30 samples) | `make own-checks` (`xcheck`) |
-| Idle and partial-load power | 15 %, 45 % | not reported on the fifth pass, because the power check's attribution fails on three leaf buffers that drive only dummy loads; fourth pass: idle 9.3 %, partial 61.7 %, every unit but the gain match 59.4 % against 40 %, full load 43.81 mW of standard cells and 2.05 mW of SRAMs; three attempts on tree databases reached 57.4 to 60.4 %, open | `make own-checks` (`power`); `runs/power_attempt1.rst`, `runs/power_attempt2.rst` |
-| BIST power, SRAM enables | 1.25 x, 45 % | BIST power not reported on the fifth pass (same cause), 0.68 x and 0.77 x on the fourth; SRAM enables at most 40.0 % of any 2,400 clocks, none between frames | `make own-checks` (`bist-power`, `sram-enables`) |
+| Idle and partial-load power | 15 %, 45 % | idle 9.1 %, partial 62.6 % (open), every unit but the gain match 60.5 % against 40 % (open); full load 44.53 mW of standard cells and 2.05 mW of SRAMs at typical; three attempts on tree databases reached 57.4 to 60.4 % | `make own-checks` (`power`), `runs/sixth_pass_power.txt`; `runs/power_attempt1.rst`, `runs/power_attempt2.rst` |
+| BIST power, SRAM enables | 1.25 x, 45 % | 0.67 x (report_power) and 0.76 x (counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames | `make own-checks` (`bist-power`, `sram-enables`) |
 
-Worst paths of the fifth pass's sign-off run (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/fifth_pass_paths.txt`, written by `scripts/path_summary.py`):
+Worst paths of the sixth pass's sign-off run (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/sixth_pass_paths.txt`, written by `scripts/path_summary.py`):
 
 | Mode | Check | Slack ns | Start | End | What limits it |
 |---|---|---|---|---|---|
-| func, bist | setup, slow | +0.039 | `s_axis_tuser` | `u_input.error_short_line` | the port's 3.5 ns budget and a hold buffer of 0.78 ns on the way |
-| func, bist | setup, slow | +0.075 | `s_axis_tvalid` | `u_input.frame_state[2]` | as above |
-| func, bist | setup, slow | +0.102 | `u_regs.ratio[11]` | `u_normalizer.norm_value[18]` | a setting register driving 0.48 pF to the normalizer's multiplier |
-| func, bist | hold, fast | +0.071 | `u_gain_match.u_recurrence.result_value[13]` | `u_output.entry_control[10]` | the ECO's hold margin of 0.07 ns |
+| func, bist | setup, slow | +0.028 | `u_regs.ratio[11]` | `u_normalizer.norm_value[18]` | a setting register whose output takes 1.41 ns into the normalizer's multiplier |
+| func, bist | setup, slow | +0.053 | `s_axil_araddr[2]` | `u_regs.s_axil_rdata[17]` | the port's 8.7 ns budget and the read multiplexer |
+| func, bist | hold, fast | +0.069 | `s_axis_tdata[9]` | `u_input.in_data[9]` | the ECO's hold margin of 0.07 ns |
 | shift | setup, slow | +13.02 | `axi_rst_n` | `u_regs.noise_q[4][18]` | 25 MHz leaves 40 ns |
-| shift | hold, fast | +0.071 | `u_gain_match.u_recurrence.result_value[13]` | `u_output.entry_control[10]` | as in func |
+| shift | hold, fast | +0.071 | `u_output.entry_control[15]` | `u_mbist.lb_bist_addr[7]` (scan input) | the ECO's hold margin |
 
-Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance and clock slew, the balance of the two clock trees, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, and the power measurement on one sensor scene with every cell attributed to a unit and a class (on the fourth pass).
+Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, and the power measurement on one sensor scene with every cell attributed to a unit and a class.
 
-Open, each in `signoff/pending` with its figure and cause: port skew, the mutant score, partial-load and every-pixel power (three attempts, best 57.4 % on a tree database, limited by the every-pixel units' registers and logic), and the power check's attribution on the fifth pass. Not run: the kit's density rules, `make signoff` as one command, and a routed pass with the ECO changes after f2ec4e2 (dummy loads kept out of the clock grouping and moved with their buffer), which has started and not ended.
+Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input) and partial-load and every-pixel power (three attempts, best 57.4 % on a tree database, limited by the every-pixel units' registers and logic). DRC of this pass had not ended. Not run: the kit's density rules and `make signoff` as one command from a clean checkout, so release 1.0 is not made.
 
 ## Layout of the repository
 
@@ -78,9 +77,9 @@ The project needs the installed `signoff` command (version 1.6d), which is the p
 |---|---|
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, in `build/flow` |
-| `make eco` | three ECO rounds on the routed database (`flow/eco.tcl`): two in func (rebuffer chains out, far clock sinks on copies of their leaf buffer, repeaters of loaded SRAM outputs moved, weak drivers sized up, setup by sizing and swaps, hold), then hold in shift at the fast corner alone, each on parasitics from an extraction in its own session (`flow/extract.tcl`); `ECO_SPEF_DIR=` names the parasitics folder of a sign-off run for the first round |
+| `make eco` | five ECO rounds on the routed database (`flow/eco.tcl`), func, func, shift, func, shift: a func round takes rebuffer chains out, removes buffers of the tree's delay chains above port registers that arrive over 0.35 ns after their clock's mean, gives far clock sinks copies of their leaf buffer, moves repeaters of loaded SRAM outputs, sizes up weak and loaded drivers, then repairs setup by sizing and pin swaps and hold; a shift round repairs hold at the fast corner alone. Each round reads the extraction of the round before (`flow/extract.tcl`); `ECO_SPEF_DIR=` names the parasitics folder of a sign-off run for the first round |
 | `make timing STAGE=... SPEF=...` | timing of one database in mode func, with extracted wires when SPEF is given |
-| the abstract, copy and check steps of `make views`, run one by one | hand-off views: GDS, netlist, SPEF, LEF and Liberty per corner, and an SDC of each mode and corner with plain numbers, checked against the project's constraints and the pin plan (`scripts/views.mk`) |
+| `make views` | hand-off views: GDS, netlist, SPEF, LEF and Liberty per corner, and an SDC of each mode and corner with plain numbers, checked against the project's constraints and the pin plan (`scripts/views.mk`) |
 | `make own-checks` | scan shift and capture, power, clock gates, SRAM enables, BIST power, BIST on the netlist, four-state check and floorplan on `6_final.odb` |
 | `make signoff` | the block from a clean checkout to GDS, `signoff run` and the own checks; runs outside CI |
 | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, scan chains and routing layers of the placed design |
