@@ -280,9 +280,6 @@ Metal density                   Not checked. The block holds no metal fill on an
                                 kit's density rules were not run on it. Chip-level fill must
                                 cover the block's area on the merged layout, since the abstract
                                 obstructs every layer, and the density check runs there.
-DRC                             Not ended on the sixth pass when these notes were written: six
-                                of the deck's nine parts ended with 0 markers. The third pass
-                                ran all 862 rules with 0 markers.
 Mutant score                    Open, 23 of 30 caught (76.7 %, 3 more proved equivalent)
                                 against 85 % (sixth pass). The seven survivors change no
                                 output for well-formed input.

@@ -62,12 +62,14 @@ Round                       Start (setup/hold)  End (setup/hold)    Changes
 5 (shift, fast corner)      -- / +0.070         -- / +0.071         1 hold buffer
 ==========================  ==================  ==================  ==============================================
 
+The core_clk flops still spread from 3.378 to 4.394 ns at slow (``scripts/clock_arrivals.tcl`` on the sign-off SPEF). The latest are window registers 0.67 ns after the mean, which no port reaches, and sign-off's skew check counts port registers only, so the ECO leaves them.
+
 The start figures come from the round's own extraction, the end figures from estimated wires on the nets that the round changed. The routed block holds 49,606 cells (fill, taps, diodes and SRAMs left out) of 938,195 um2, at 56.53 % utilization.
 
 Sign-off run
 ------------
 
-``signoff run signoff/enshi_lfm.toml -j 8 --record`` on pass B's GDS, from the tree of a4580b4 with the pending list of this record's commit (the clock row removed):
+``signoff run signoff/enshi_lfm.toml -j 8 --record`` on pass B's GDS, from the tree of a4580b4 with the clock row of the pending list removed (its other rows differ from this record's commit in wording only):
 
 .. code-block:: text
 
@@ -76,7 +78,8 @@ Sign-off run
          sdc, power, gatesim (24 of 24), macros, routing (6 of 6), rtl, ir, lvs (11 of 11)
    OPEN  mutants      1 of 2 items passed
          fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent, 1 set aside)
-   RUNNING drc      back, front, wells, extra1, extra2, extra5: 0 markers each; extra0, extra3, extra4 running
+   PASS  drc          3 of 3 items passed, 6930 s (every part of the deck with 0 markers; density not checked)
+   SIGNOFF OPEN enshi_lfm (not signed off): 27 passed; open: mutants
 
 The worst setup path at slow is +0.028 ns, ``u_regs.ratio[11]`` to ``u_normalizer.norm_value[18]`` (a setting register driving the normalizer's multiplier). Hold keeps +0.069 ns at fast in func and bist and +0.071 ns in shift. The port skew at slow is 0.432 ns on core_clk (``u_input.in_x[10]``, mean 3.725 ns) and 0.054 ns on axi_clk (mean 3.795 ns), and the worst clock transition 114.7 ps at typical. The two trees' means lie 0.070 ns apart at slow. Static IR drop with the five TopMetal2 pins of each rail as sources was 8.75 mV (0.73 %) on VDD and 9.42 mV (0.78 %) on VSS. The five worst paths of each mode and check are in ``sixth_pass_paths.txt``, written by ``scripts/path_summary.py`` from this run's path reports.
 
@@ -98,6 +101,6 @@ Full load is 44.53 mW of standard cells and 2.05 mW of SRAMs at the typical corn
 Not run
 -------
 
-DRC had not ended when this record was committed: six of the deck's nine parts had ended with 0 markers within 31 minutes of its start, and extra 0, 3 and 4 were still running.
+The run's DRC took 6,930 s; extra 0 ended after 79 minutes and extra 4 last. It wrote ``runs/signoff.csv``.
 
 The kit's density rules were not run. ``make signoff`` was not run as one command from a clean checkout, so no release was made. Trial A's DRC was stopped before its last two parts ended.

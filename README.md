@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. The figures below come from the sixth pass (`runs/sixth_pass.rst`): the RTL of b1b1694 with the pin plan of 855bcd3, taken from synthesis to `finish` in the outline fixed at RTL freeze at 8 threads, with the five ECO rounds of a4580b4. On its GDS, `signoff run signoff/enshi_lfm.toml -j 8 --record` ran from a clone of a4580b4 with the pending list of the commit that records it, and `make own-checks NUM_CORES=4` and `make views NUM_CORES=2` on the same `6_final.odb`. DRC had not ended when these figures were committed (six of nine parts with 0 markers). `make signoff` has not run as one command from a clean checkout. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell coloured by unit (fifth pass; the sixth has the same placement up to the ECO).
+The block is not signed off. The figures below come from the sixth pass (`runs/sixth_pass.rst`): the RTL of b1b1694 with the pin plan of 855bcd3, taken from synthesis to `finish` in the outline fixed at RTL freeze at 8 threads, with the five ECO rounds of a4580b4. On its GDS, `signoff run signoff/enshi_lfm.toml -j 8 --record` ran from a clone of a4580b4 with the clock row of `signoff/pending` removed (the other rows differ from the committed list in wording only), and `make own-checks NUM_CORES=4` and `make views NUM_CORES=2` on the same `6_final.odb`. The run ended SIGNOFF OPEN with 27 checks passed and the mutant score open. `make signoff` has not run as one command from a clean checkout. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell coloured by unit (fifth pass; the sixth has the same placement up to the ECO).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,7 +25,7 @@ The block is not signed off. The figures below come from the sixth pass (`runs/s
 | Clock trees balanced | axi_clk and core_clk means within 0.2 ns | 0.070 ns at slow (3.725 and 3.795 ns) | reference lines of the run's timing tables |
 | IR drop | 1.6 % at full load per rail | VDD 8.75 mV (0.73 %), VSS 9.42 mV (0.78 %) | `signoff run` ir |
 | LVS, routing, antenna | kit's deck, specification's limits | pass (11 of 11, 6 of 6, 1 of 1) | `signoff run` lvs, routing, antenna |
-| DRC | kit's deck | not ended: six of the deck's nine parts (back, front, wells, extra 1, 2, 5) ended with 0 markers, extra 0, 3 and 4 were running; 0 markers over 862 rules in the third pass | `signoff run` drc |
+| DRC | kit's deck | pass, 0 markers in every part of the deck (density rules not run) | `signoff run` drc |
 | Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl, lock | specification's limits | pass | `signoff run` |
 | Overall | SIGNOFF PASS | not reached: the mutant score is open | `signoff run` |
 | Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 56.53 %, core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2; every item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
@@ -48,9 +48,9 @@ Worst paths of the sixth pass's sign-off run (the five of each mode and check, w
 | shift | setup, slow | +13.02 | `axi_rst_n` | `u_regs.noise_q[4][18]` | 25 MHz leaves 40 ns |
 | shift | hold, fast | +0.071 | `u_output.entry_control[15]` | `u_mbist.lb_bist_addr[7]` (scan input) | the ECO's hold margin |
 
-Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, and the power measurement on one sensor scene with every cell attributed to a unit and a class.
+Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, DRC, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, and the power measurement on one sensor scene with every cell attributed to a unit and a class.
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input) and partial-load and every-pixel power (three attempts, best 57.4 % on a tree database, limited by the every-pixel units' registers and logic). DRC of this pass had not ended. Not run: the kit's density rules and `make signoff` as one command from a clean checkout, so release 1.0 is not made.
+Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input) and partial-load and every-pixel power (three attempts, best 57.4 % on a tree database, limited by the every-pixel units' registers and logic). Not run: the kit's density rules and `make signoff` as one command from a clean checkout, so release 1.0 is not made.
 
 ## Layout of the repository
 
