@@ -3,7 +3,7 @@ Enshi-LFM integration notes
 
 Enshi-LFM is delivered as one flat hard block, ``enshi_lfm``, in IHP SG13G2, with its ten SRAM macros inside. It sits behind the front sensor's CSI-2 receiver, takes one pixel a clock on ``core_clk`` at 115.2 MHz, and is programmed over AXI4-Lite on ``axi_clk`` at 57.6 MHz. The hand-off views are the GDS, the netlist, the SPEF, the SDC of each mode, the abstract LEF, and Liberty at the slow and fast corners. Ports and registers are specified in *Enshi-LFM interface*, and the function, clocks, resets and modes in *Enshi-LFM specification*. These notes give what the SoC must provide around the block and what it can rely on.
 
-The outline, the pins and the supply taps are given for the fixed outline of 2567.52 x 1719.90 um, as the flow configuration and its floorplan scripts place them. Every measured figure comes from the sixth pass (record ``runs/sixth_pass.rst``). Its routed database passed sign-off except for the mutant score, which is listed under Open and not checked with the power ratios. The measured figures stand in tables of their own, headed as measured.
+The outline, the pins and the supply taps are given for the fixed outline of 2567.52 x 1719.90 um, as the flow configuration and its floorplan scripts place them. Every measured figure comes from the sixth pass (record ``runs/sixth_pass.rst``). The clean-checkout ``make signoff`` of release 1.0 (75ffc56, record ``runs/clean_checkout.rst``) built the same netlist and DEF byte for byte and repeated its sign-off figures. Its routed database passed sign-off except for the mutant score, which is listed under Open and not checked with the power ratios. The measured figures stand in tables of their own, headed as measured.
 
 Clocks
 ------

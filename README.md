@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off. The figures below come from the sixth pass (`runs/sixth_pass.rst`): the RTL of b1b1694 with the pin plan of 855bcd3, taken from synthesis to `finish` in the outline fixed at RTL freeze at 8 threads, with the five ECO rounds of a4580b4. On its GDS, `signoff run signoff/enshi_lfm.toml -j 8 --record` ran from a clone of a4580b4 with the clock row of `signoff/pending` removed (the other rows differ from the committed list in wording only), and `make own-checks NUM_CORES=4` and `make views NUM_CORES=2` on the same `6_final.odb`. The run ended SIGNOFF OPEN with 27 checks passed and the mutant score open. `make signoff` has not run as one command from a clean checkout. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell coloured by unit (fifth pass; the sixth has the same placement up to the ECO).
+The block is not signed off: the mutant score and the partial-load power ratios are open (see below). Release 1.0 is commit 75ffc56. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of that commit (`runs/clean_checkout.rst`), which built the block from the RTL to GDS, wrote the views, ran `signoff run signoff/enshi_lfm.toml -j 8` and then the own checks. The run ended SIGNOFF OPEN with 28 checks passed and the mutant score open. It repeated the sixth pass (`runs/sixth_pass.rst`) byte for byte in the final netlist and DEF: the RTL of b1b1694 with the pin plan of 855bcd3 in the outline fixed at RTL freeze, with the five ECO rounds of a4580b4. Commits after 75ffc56 change documents, records and `signoff/pending` only. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell coloured by unit (fifth pass; the sixth has the same placement up to the ECO).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ The block is not signed off. The figures below come from the sixth pass (`runs/s
 | Idle and partial-load power | 15 %, 45 % | idle 9.1 %, partial 62.6 % (open), every unit but the gain match 60.5 % against 40 % (open); full load 44.53 mW of standard cells and 2.05 mW of SRAMs at typical; three attempts on tree databases reached 57.4 to 60.4 % | `make own-checks` (`power`), `runs/sixth_pass_power.txt`; `runs/power_attempt1.rst`, `runs/power_attempt2.rst` |
 | BIST power, SRAM enables | 1.25 x, 45 % | 0.67 x (report_power) and 0.76 x (counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames | `make own-checks` (`bist-power`, `sram-enables`) |
 
-Worst paths of the sixth pass's sign-off run (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/sixth_pass_paths.txt`, written by `scripts/path_summary.py`):
+Worst paths of the clean-checkout run, the same as the sixth pass's (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/sixth_pass_paths.txt`, written by `scripts/path_summary.py`):
 
 | Mode | Check | Slack ns | Start | End | What limits it |
 |---|---|---|---|---|---|
@@ -48,9 +48,9 @@ Worst paths of the sixth pass's sign-off run (the five of each mode and check, w
 | shift | setup, slow | +13.02 | `axi_rst_n` | `u_regs.noise_q[4][18]` | 25 MHz leaves 40 ns |
 | shift | hold, fast | +0.071 | `u_output.entry_control[15]` | `u_mbist.lb_bist_addr[7]` (scan input) | the ECO's hold margin |
 
-Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, DRC, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, and the power measurement on one sensor scene with every cell attributed to a unit and a class.
+Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, DRC, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, the power measurement on one sensor scene with every cell attributed to a unit and a class, and one `make signoff` from a clean checkout.
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input) and partial-load and every-pixel power (three attempts, best 57.4 % on a tree database, limited by the every-pixel units' registers and logic). Not run: the kit's density rules and `make signoff` as one command from a clean checkout, so release 1.0 is not made.
+Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input, which the bench sees only at the ports and which assertions in the RTL cannot reach, because the mutant runs simulate Yosys's netlist without them) and partial-load and every-pixel power (three attempts, best 57.4 % on a tree database, limited by the every-pixel units' registers and logic). Not run: the kit's density rules, and `signoff run --release`, since items are open.
 
 ## Layout of the repository
 
