@@ -284,7 +284,8 @@ Mutant score                    Open, 23 of 30 caught (76.7 %, 3 more proved equ
                                 against 85 % (sixth pass). The seven survivors change no
                                 output for well-formed input.
 Partial-load power              Open, 62.6 % of full load against 45 % (sixth pass).
-Every-pixel power               Open, 60.5 % of full load against 40 % (sixth pass).
+Unit power budgets              Open, every unit but the gain match over its partial-load
+                                budget (sixth pass, specification, Power budget).
 Utilization                     Passes, 56.53 % of the core against 56 +- 1 % (sixth pass).
 Frame start in last flush row   Simulated on the RTL of the sixth pass. The bench starts a
                                 frame during the last flush row with a smaller

@@ -232,7 +232,36 @@ Every flop sits behind a clock gate (``lfm_clock_gate``, an ``sg13g2_slgcp_1`` w
 
 Unflagged pixels pass the gain match through a delay of equal length, a circular register file written once a clock under the output unit's gate, so the latency does not depend on the flag. The multiplier operands are held when their product is not used.
 
-Partial load (about 3 % of pixels flagged) may use at most 45 % of the full-load standard-cell power, and idle (clocks running, no pixels, register traffic) at most 15 %. At 3 % substitution the gain-match unit gate is still open in about 39 % of clocks, so the logic that works on every pixel is budgeted at 40 % of full-load power. At least 92 % of the flops are behind a clock gate.
+Partial load (about 3 % of pixels flagged) may use at most 45 % of the full-load standard-cell power, and idle (clocks running, no pixels, register traffic) at most 15 %. At least 92 % of the flops are behind a clock gate.
+
+Power budget
+~~~~~~~~~~~~
+
+Only the gain match does more work at full load than at partial load. Let ``E`` be the power of all other units, which is about the same at both loads, ``G`` the gain match's power at partial load and ``D`` its full-load power less ``G``. Partial load is then ``P = E + G`` and full load ``F = E + G + D``, and ``P <= 0.45 F`` holds only when::
+
+    E + G <= (0.45 / 0.55) * D = 0.82 * D
+
+Release 1.0 drew ``D`` = 16.66 - 0.95 = 15.71 mW and ``E`` = 26.95 mW at partial load (sixth pass, ``runs/sixth_pass_power.txt``), so ``E + G`` had to be at most 12.9 mW and was 27.9 mW. A smaller clock tree lowers ``D`` too. On the ``sg13g2_buf_4`` tree of power attempt 2c (28.49 mW at full and 16.82 mW at partial load, ``runs/power_attempt2.rst``) the bound is about 9.5 mW against 16.8 mW. The units that work on every pixel must therefore draw less than half of their release 1.0 power, and no flow setting achieves that alone.
+
+The budget is set for a partial load of 42 % of full load, which leaves 3 points of margin. At that ratio ``E + G = (0.42 / 0.58) * D = 0.72 * D``. The gain match at partial load is budgeted at 3.5 % of full load, against its 2.1 % in release 1.0, which leaves room for the line-start loads and the flagged pixels in flight. The other units share the remaining 38.5 % in proportion to their partial-load power in release 1.0, so each of them must fall by the same factor. Within a unit, 30 % of the budget is for the clock network, 40 % for registers and 30 % for logic and SRAM-bus repeaters, close to the split on the ``sg13g2_buf_4`` tree of attempt 2c (25, 41 and 34 %). The power check judges each unit's total at partial load against its budget and reports the classes beside their shares.
+
+================  =============  ===============  ==============
+Unit              Release 1.0    Budget           Budget
+                  partial load   % of full load   clock / register / logic, %
+================  =============  ===============  ==============
+Estimator         6.21 mW        8.9              2.7 / 3.6 / 2.7
+Line buffer       5.86 mW        8.4              2.5 / 3.4 / 2.5
+Normalizer        4.37 mW        6.2              1.9 / 2.5 / 1.9
+Register file     2.44 mW        3.5              1.1 / 1.4 / 1.1
+Gain match        0.95 mW        3.5              1.1 / 1.4 / 1.1
+Output            2.23 mW        3.2              1.0 / 1.3 / 1.0
+Input capture     1.81 mW        2.6              0.8 / 1.0 / 0.8
+Tile statistics   1.76 mW        2.5              0.8 / 1.0 / 0.8
+Window            1.66 mW        2.4              0.7 / 1.0 / 0.7
+Frame timing      0.50 mW        0.7              0.2 / 0.3 / 0.2
+Memory BIST       0.11 mW        0.1              0.0 / 0.0 / 0.0
+All               27.89 mW       42.0
+================  =============  ===============  ==============
 
 Power workloads
 ~~~~~~~~~~~~~~~

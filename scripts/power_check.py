@@ -21,7 +21,14 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORKLOADS = ["workload_full", "workload_partial", "workload_idle"]
 IDLE_LIMIT = 15.0
 PARTIAL_LIMIT = 45.0
-EVERY_PIXEL_LIMIT = 40.0
+# partial-load budget of each unit in % of full load, and its split over clock network, registers
+# and logic with SRAM-bus repeaters (specification, Power budget)
+UNIT_BUDGETS = {"u_estimator": 8.9, "u_line_buffer": 8.4, "u_normalizer": 6.2, "u_regs": 3.5, "u_gain_match": 3.5,
+                "u_output": 3.2, "u_input": 2.6, "u_tile_stats": 2.5, "u_window": 2.4, "u_frame_timing": 0.7,
+                "u_mbist": 0.1}
+CLASS_SHARES = {"clock": 0.3, "register": 0.4, "logic": 0.3}
+CLASS_GROUPS = {"clock": ["clock_root", "clock_unit", "clock_stage"], "register": ["register"],
+                "logic": ["logic", "sram_bus"]}
 # the power grid's IR drop is analysed at 1.25 times full-load power
 BIST_FACTOR = 1.25
 SRAM_LIB = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lib")
@@ -29,7 +36,6 @@ SRAM_LIBERTY = {"lb": os.path.join(SRAM_LIB, "RM_IHPSG13_1P_512x64_c2_bm_bist_ty
                 "ts": os.path.join(SRAM_LIB, "RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib")}
 STATE_BITS = {"MEN": 4, "WEN": 2, "REN": 1}
 TIMEOUT = 1800
-SUBSTITUTION_UNIT = "u_gain_match"
 CLASSES = ["clock_root", "clock_unit", "clock_stage", "register", "logic", "sram_bus"]
 PHYSICAL = ["antenna", "filler"]
 
@@ -86,6 +92,38 @@ def breakdown(power, workloads, path):
                      f"{100.0 * values[1] / full:25.1f}")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    for line in lines:
+        print(f"      {line}")
+    return ok
+
+
+def unit_budgets(partial, reference, path):
+    """Judges each unit at partial load against its budget and writes the classes beside their
+    shares. False when a unit is over its budget or has none."""
+    ok = True
+    lines = [f"  {'unit':16}{'partial %':>10}{'budget %':>10}" + "".join(f"{name + ' %':>12}{'of':>6}"
+                                                                     for name in CLASS_GROUPS)]
+    units = sorted(set(partial) | set(UNIT_BUDGETS))
+    for unit in units:
+        values = partial.get(unit, {})
+        cells = sum(values.get(cls, 0.0) for cls in CLASSES + PHYSICAL)
+        if not cells and not values.get("sram") and unit not in UNIT_BUDGETS:
+            continue
+        share = 100.0 * cells / reference
+        budget = UNIT_BUDGETS.get(unit)
+        if budget is None:
+            print(f"FAIL  {unit}: no power budget")
+            ok = False
+            continue
+        groups = {name: 100.0 * sum(values.get(cls, 0.0) for cls in members) / reference
+                  for name, members in CLASS_GROUPS.items()}
+        lines.append(f"  {unit:16}{share:10.2f}{budget:10.1f}" + "".join(
+            f"{groups[name]:12.2f}{CLASS_SHARES[name] * budget:6.2f}" for name in CLASS_GROUPS))
+        within = share <= budget
+        ok = ok and within
+        print(f"{'PASS' if within else 'FAIL'}  {unit} at partial load: {share:.2f} % of full load, budget {budget:.1f} %")
+    with open(path, "w") as handle:
+        handle.write("partial load by unit and class, % of full load, against the budgets:\n" + "\n".join(lines) + "\n")
     for line in lines:
         print(f"      {line}")
     return ok
@@ -279,11 +317,8 @@ def main():
 
     # by unit and class
     failed += not breakdown(power, workloads, os.path.join(args.out, "breakdown.txt"))
-    partial = power["workload_partial"]["breakdown_w"]
-    every_pixel = sum(sum(values.get(cls, 0.0) for cls in CLASSES + PHYSICAL)
-                      for unit, values in partial.items() if unit != SUBSTITUTION_UNIT)
-    failed += not judge("every-pixel logic (every unit but the gain match) at partial load / full",
-                        100.0 * every_pixel / reference, EVERY_PIXEL_LIMIT)
+    failed += not unit_budgets(power["workload_partial"]["breakdown_w"], reference,
+                               os.path.join(args.out, "budgets.txt"))
 
     print(f"{'PASS' if not failed else 'FAIL'}  standard-cell power: {failed} failed")
     return 1 if failed else 0

@@ -35,7 +35,7 @@ The block is not signed off: the mutant score and the partial-load power ratios 
 | Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | SDC of each mode and corner equal in worst slack and endpoint counts; pin sides, layers and obstructions as planned; Liberty arcs within the port budgets by 0.342 ns (slow) and 0.124 ns (fast) at worst, each corner's view written in a session of its own | `make views` |
 | Flops behind clock gates | at least 92 % | 98.32 % (6,380 of 6,489) | `make own-checks` (`clock-gates`) |
 | Control outputs known after reset | none unknown | none (0 unknown in 30 samples) | `make own-checks` (`xcheck`) |
-| Idle and partial-load power | 15 %, 45 % | idle 9.1 %, partial 62.6 % (open), every unit but the gain match 60.5 % against 40 % (open); full load 44.53 mW of standard cells and 2.05 mW of SRAMs at typical; three attempts on tree databases reached 57.4 to 60.4 % | `make own-checks` (`power`), `runs/sixth_pass_power.txt`; `runs/power_attempt1.rst`, `runs/power_attempt2.rst` |
+| Idle and partial-load power | 15 %, 45 % | idle 9.1 %, partial 62.6 % (open), every unit but the gain match over its partial-load budget of the specification (open); full load 44.53 mW of standard cells and 2.05 mW of SRAMs at typical; three attempts on tree databases reached 57.4 to 60.4 % | `make own-checks` (`power`), `runs/sixth_pass_power.txt`; `runs/power_attempt1.rst`, `runs/power_attempt2.rst` |
 | BIST power, SRAM enables | 1.25 x, 45 % | 0.67 x (report_power) and 0.76 x (counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames | `make own-checks` (`bist-power`, `sram-enables`) |
 
 Worst paths of the clean-checkout run, the same as the sixth pass's (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/sixth_pass_paths.txt`, written by `scripts/path_summary.py`):
@@ -50,7 +50,7 @@ Worst paths of the clean-checkout run, the same as the sixth pass's (the five of
 
 Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, DRC, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, the power measurement on one sensor scene with every cell attributed to a unit and a class, and one `make signoff` from a clean checkout.
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input, which the bench sees only at the ports and which assertions in the RTL cannot reach, because the mutant runs simulate Yosys's netlist without them) and partial-load and every-pixel power (three attempts, best 57.4 % on a tree database, limited by the every-pixel units' registers and logic). Not run: the kit's density rules, and `signoff run --release`, since items are open.
+Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input, which the bench sees only at the ports and which assertions in the RTL cannot reach, because the mutant runs simulate Yosys's netlist without them) and partial-load power with the units' budgets (three attempts, best 57.4 % on a tree database, limited by the every-pixel units' registers and logic). Not run: the kit's density rules, and `signoff run --release`, since items are open.
 
 ## Layout of the repository
 
