@@ -47,7 +47,7 @@ The noise model is a piecewise-linear curve through 16 points ``NOISE_0`` to ``N
     value  = smax if flag else mean
     margin = sat(|spread - thr| >> 6, 11)
 
-The scaled maximum is formed only for flagged pixels; its operands hold their value otherwise. The estimator result is the 32-bit word ``{margin[10:0], flag, value[19:0]}``. It is the unit of storage in the line buffers and of the window.
+The scaled maximum is formed only for flagged pixels, and its operands hold their value otherwise. The estimator does not carry a pixel's column and row through its stages. It carries a mark of column zero and of row zero, counts the column at its result stage and loads the row only at column zero, which relies on the order that the input capture enforces. The estimator result is the 32-bit word ``{margin[10:0], flag, value[19:0]}``. It is the unit of storage in the line buffers and of the window.
 
 Gain match
 ~~~~~~~~~~
@@ -141,7 +141,7 @@ The window is centred on row ``y - 2`` when input row ``y`` arrives. Its same-co
 
 A line of 1920 results is 960 words of two results, with the even column in bits 31:0. Even words go to SRAM ``a`` and odd words to SRAM ``b``, at address ``word / 2``, so each SRAM holds 480 words of a line. Over each group of four columns each SRAM is read in at most one clock and the ring's SRAM is written in one other clock. The read of row ``y - 4`` at an address always comes before the write of row ``y`` there.
 
-The centre row (``y - 2``) is read for every word, ahead of the window, and held in a five-entry delay so that its flags are known early. Row ``y - 4`` is read, and rows ``y - 4`` and ``y`` are written into the window, only for the words that hold a same-color neighbor of a flagged centre pixel (columns within ``2 x floor(h / 2)`` of it). Reads are issued ahead of the window column that needs them, so the read latency of the SRAMs adds nothing to ``D``. The SRAM wrappers are clocked by the line-buffer unit gate, and each macro has its own stage gate in its wrapper, which opens only for that SRAM's functional and BIST accesses and during a core reset.
+The centre row (``y - 2``) is read for every word, ahead of the window, and held in a five-entry delay so that its flags are known early. Row ``y - 4`` is read, and rows ``y - 4`` and ``y`` are written into the window, only for the words that hold a same-color neighbor of a flagged centre pixel (columns within ``2 x floor(h / 2)`` of it). Reads are issued ahead of the window column that needs them, so the read latency of the SRAMs adds nothing to ``D``. The SRAM wrappers are clocked by the line-buffer unit gate, and each macro has its own stage gate in its wrapper, which opens only for that SRAM's functional and BIST accesses and during a core reset. The write word of each SRAM is held in a register of the line buffer, which loads the two results of the word only for the pair being written and holds them until the macro has taken them, so the wrapper passes the write data to the macro without a register of its own. The request registers of a pair are clocked only while that pair has an access in flight. The line streams carry the centre line to the window, and the upper line only while neighbors are written, and are zero otherwise.
 
 SRAM enable budget
 ~~~~~~~~~~~~~~~~~~
@@ -189,7 +189,7 @@ Resets
 
 A simulation in which the reset is already low at the first clock applies an asynchronous reset only at a clock edge, so the clock gates of flops with such a reset are opened during a core reset as well. They are opened by a register in each unit (``reset_open``) that samples ``core_rst_n`` on the unit's ungated clock, and the SRAM wrappers take the register of their unit. The reset input never drives a gate enable directly, because a clock gate sits near the root of the tree and such an enable would have only half a period less the tree delay. The gates are therefore open from the second clock of a core reset to the first clock after it. In that last clock the state registers under them keep their reset values, and only free-running pointers, position registers that are reloaded before use and the shadow settings change. The shadow settings take the register file then, and take it again at the first frame start.
 
-The flops whose outputs enter the other domain are reset synchronously instead, through their data inputs, so that the assertion of one reset never changes a signal of the other domain on an untimed path. In the core domain they are clocked by the ungated clock, so that a reset of a single clock reaches them. In the axi domain ``axi_rst_n`` opens their clock gate directly, which the axi_clk period leaves time for.
+The flops whose outputs enter the other domain are reset synchronously instead, through their data inputs, so that the assertion of one reset never changes a signal of the other domain on an untimed path. In the core domain they sit behind a stage gate of the register file, which cannot open in the first clock of a core reset. Their outputs are therefore read as zero while the register file's ``reset_open`` is set, and their next state is formed from that value, so that a reset of a single clock reaches both domains as it would on an ungated clock. The axi side sees the core reset as ``reset_open`` or its copy from the clock before, which holds a reset of one core clock over an axi edge. In the axi domain ``axi_rst_n`` opens their clock gate directly, which the axi_clk period leaves time for.
 
 Core reset alone
     Clears the pixel pipeline, the line-buffer, statistics and gain state, the frame counter, the shadow settings and the BIST engine. The register file keeps its contents. Input is discarded until the next frame start after release, and that frame start copies the register file to the shadow settings whether or not a commit is pending. While the reset lasts, AXI4-Lite reads of the statistics window are not accepted, and a statistics read that was accepted before the reset completes with SLVERR. Register accesses are served.
@@ -228,11 +228,35 @@ On the falling edge of ``bist_en`` the exit mirrors the entry: one idle clock, `
 Clock gating and power
 ----------------------
 
-Every flop sits behind a clock gate (``lfm_clock_gate``, an ``sg13g2_slgcp_1`` whose test enable is ``test_mode``), except the port capture of ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``, the capture of ``bist_en``, the flops that sample a reset and the core-domain flops that the axi domain reads (events, frame counter, statistics status and read data, BIST status). There are two levels of gates. A unit-level gate feeds each unit (normalizer, estimator, line buffer and window, statistics, gain match, output, BIST, register file) and is open only while that unit has work. For the gain match that is while a flagged pixel is in flight, and in the clock of each output line start, which loads the unity gain. Below it, stage-level gates clock each pipeline stage only when its valid bit is set. This freezes whole stages of the substitution path while it is lightly used, as in *Design of Hardware Accelerators with Configurable Pipeline*, section 3.2, without its bypass, which would change the latency. The SRAM clock pins hang on the stage gates of their wrappers, below the line-buffer and statistics unit gates.
+Every flop sits behind a clock gate (``lfm_clock_gate``, an ``sg13g2_slgcp_1`` whose test enable is ``test_mode``), except the port capture of ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``, the capture of ``bist_en`` and the flops that sample a reset. There are two levels of gates. A unit-level gate feeds each unit (normalizer, estimator, line buffer and window, statistics, gain match, output, BIST, register file) and is open only while that unit has work. For the gain match that is while a flagged pixel is in flight, and in the clock of each output line start, which loads the unity gain. Below it, stage-level gates clock each pipeline stage only when its valid bit is set. This freezes whole stages of the substitution path while it is lightly used, as in *Design of Hardware Accelerators with Configurable Pipeline*, section 3.2, without its bypass, which would change the latency. In the line buffer, the window and the output, no register hangs directly below the unit gate, so that their registers all pass the same number of gates and the tree can balance them without delay chains. The tree designs its own branches for the registers that do (see Clock tree). The holding registers of the register file are clocked only on a register write. The SRAM clock pins hang on the stage gates of their wrappers, below the line-buffer and statistics unit gates.
 
-Unflagged pixels pass the gain match through a delay of equal length, a circular register file written once a clock under the output unit's gate, so the latency does not depend on the flag. The multiplier operands are held when their product is not used.
+Unflagged pixels pass the gain match through a delay of equal length, a circular register file written once a clock under the output unit's gate, so the latency does not depend on the flag. The multiplier operands are held when their product is not used, and the window passes the centre and its neighbors to the gain match only for a flagged centre and holds them at zero otherwise.
 
 Partial load (about 3 % of pixels flagged) may use at most 45 % of the full-load standard-cell power, and idle (clocks running, no pixels, register traffic) at most 15 %. At least 92 % of the flops are behind a clock gate.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock gate drives a tree of its own, and a gate that drove a tree of ``sg13g2_buf_16`` took up to 0.8 ns, which is what made the tree builder's delay chains necessary in release 1.0. The tree is therefore built with buffers sized to their loads, and its branches are balanced by their structure:
+
+- Where a clock net feeds clock gates and registers alike, the registers are moved behind a head buffer of their own, so that they get a tree apart from the gates.
+- Every tree buffer takes the smallest of ``sg13g2_buf_2``, 4, 8 and 16 that keeps the transition at its loads within 0.12 ns at leaves and 0.06 ns in the trunk at the slow corner, working from the leaves up. Gates then take 0.17 to 0.22 ns.
+- A gate clock pin or register-branch head whose registers arrive over 0.1 ns before the core_clk mean gets a short chain of ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd3_1`` (1.4 fF input), in three passes from the root down, and axi_clk is brought to the core_clk mean in the same way.
+- The tree builder's latency balancing and dummy loads are not used. The fanout limit of 8 binds every level.
+
+The levels below are those of power attempt 4 on the release placement (``runs/power_attempt4.rst``), with power at partial and full load on placement estimates.
+
+==========  ==========================================  ========  ======  =============================  ================
+Level       Drives                                      Buffers   Delay   Mean arrival, slow and fast    Power, partial
+                                                                  cells                                  and full load
+==========  ==========================================  ========  ======  =============================  ================
+core root   11 unit-gate clock pins and a branch to     41        23      gate pins 2.01 and 1.01 ns     0.68 mW
+            the registers on the free clock
+core unit   181 stage-gate clock pins and the unit      140       150     stage-gate pins 2.93 and       1.55 and 1.68 mW
+            register branches                                             1.44 ns
+core stage  5,653 registers and 24 SRAM clock pins      1,984     0       registers 3.56 and 1.73 ns     2.42 and 4.39 mW
+axi         the axi unit gate and 581 registers         133       8       registers 3.54 and 1.55 ns     in the above
+==========  ==========================================  ========  ======  =============================  ================
 
 Power budget
 ~~~~~~~~~~~~

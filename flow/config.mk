@@ -73,10 +73,17 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export SCAN_CHAINS = 8
 
 # clock tree
-# The kit's fanout limit of 8 binds the clock tree too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The kit's fanout limit of 8 binds the clock tree too. CTS_ARGS replaces the flow's own flags, so
+# the cluster size and buffer distance are given here. The tree builder's latency balancing and
+# dummy loads are left out: the post-tree hook sizes the buffers and delays early branches itself.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -no_insertion_delay -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CLOCK_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_LEAF_SLEW = 0.12
+export CLOCK_TRUNK_SLEW = 0.06
+export CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
+export CLOCK_BALANCE_TOLERANCE = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Hold is repaired with some margin, because the fast corner reads hold a little worse on extracted

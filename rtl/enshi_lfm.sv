@@ -83,7 +83,7 @@ module enshi_lfm #(
   // normalizer and estimator
   logic                    norm_valid;
   logic [79:0]             norm_value;
-  logic [10:0]             norm_x;
+  logic                    norm_first;
   logic [10:0]             norm_y;
   logic                    est_valid;
   logic [31:0]             est_result;
@@ -108,6 +108,7 @@ module enshi_lfm #(
   logic                    win_frame_start;
   logic                    win_frame_end;
   logic [31:0]             win_centre;
+  logic [20:0]             win_match_centre;
   logic [NEIGHBORS*20-1:0] win_neighbor_value;
   logic [NEIGHBORS-1:0]    win_neighbor_flag;
 
@@ -262,7 +263,7 @@ module enshi_lfm #(
     .ratio            (ratio),
     .norm_valid       (norm_valid),
     .norm_value       (norm_value),
-    .norm_x           (norm_x),
+    .norm_first       (norm_first),
     .norm_y           (norm_y)
   );
 
@@ -272,7 +273,7 @@ module enshi_lfm #(
     .test_mode        (test_mode),
     .norm_valid       (norm_valid),
     .norm_value       (norm_value),
-    .norm_x           (norm_x),
+    .norm_first       (norm_first),
     .norm_y           (norm_y),
     .lfm_enable       (lfm_enable),
     .smax_factor      (smax_factor),
@@ -356,6 +357,7 @@ module enshi_lfm #(
     .line_stream        (line_stream),
     .lower_result       (est_result[20:0]),
     .win_centre         (win_centre),
+    .win_match_centre   (win_match_centre),
     .win_neighbor_value (win_neighbor_value),
     .win_neighbor_flag  (win_neighbor_flag)
   );
@@ -397,7 +399,7 @@ module enshi_lfm #(
     .test_mode          (test_mode),
     .win_valid          (win_valid),
     .win_line_start     (win_line_start),
-    .win_centre         (win_centre[20:0]),
+    .win_centre         (win_match_centre),
     .win_neighbor_value (win_neighbor_value),
     .win_neighbor_flag  (win_neighbor_flag),
     .gain_min           (gain_min),

@@ -5,7 +5,7 @@ module lfm_estimator (
 
   input  logic         norm_valid,
   input  logic [79:0]  norm_value,
-  input  logic [10:0]  norm_x,
+  input  logic         norm_first,
   input  logic [10:0]  norm_y,
 
   input  logic         lfm_enable,
@@ -20,11 +20,12 @@ module lfm_estimator (
 
   localparam int DEPTH = 5;
 
+  // first marks column zero, top marks row zero
   typedef struct packed {
     logic [19:0] mean;
     logic [19:0] maximum;
-    logic [10:0] x;
-    logic [10:0] y;
+    logic        first;
+    logic        top;
   } entry_t;
 
   logic                 reset_open;
@@ -35,11 +36,15 @@ module lfm_estimator (
   logic [DEPTH-1:0]     entry_clk;
   logic                 operand_clk;
   logic                 product_clk;
+  logic                 row_clk;
 
   logic [2:0]           pointer;
+  logic [2:0]           fraction_pointer;
   logic [2:0]           operand_pointer;
   entry_t               entry [DEPTH];
   entry_t               entry_in;
+  entry_t               fraction_entry;
+  entry_t               result_entry;
 
   logic [3:0][19:0]     value;
   logic [5:0]           greater_equal;
@@ -51,32 +56,27 @@ module lfm_estimator (
   logic [19:0]          mean;
 
   logic [3:0]           s1_segment;
-  logic [7:0]           s1_fraction;
-  logic [19:0]          s1_max;
-  logic [19:0]          s1_min;
+  logic [19:0]          s1_spread;
 
   logic [19:0]          noise_low;
   logic [19:0]          noise_high;
 
-  logic [19:0]          s2_spread;
-  logic [19:0]          s2_low;
-  logic [19:0]          s2_high;
+  logic signed [20:0]   s2_difference;
+  logic signed [20:0]   s2_base;
   logic [7:0]           s2_fraction;
-
-  logic signed [20:0]   s3_difference;
-  logic signed [20:0]   s3_base;
-  logic [7:0]           s3_fraction;
 
   logic signed [29:0]   slope_product;
   logic signed [29:0]   interpolation;
   logic signed [20:0]   shortfall;
-  logic                 flag;
 
-  logic                 s4_flag;
-  logic signed [20:0]   s4_shortfall;
-  logic [19:0]          smax_operand;
+  logic                 s3_flag;
+  logic signed [20:0]   s3_shortfall;
 
   logic [13:0]          distance;
+
+  logic                 s4_flag;
+  logic [10:0]          s4_margin;
+  logic [19:0]          smax_operand;
 
   logic                 s5_flag;
   logic [10:0]          s5_margin;
@@ -100,7 +100,7 @@ module lfm_estimator (
   );
 
   // The pointer steps on every unit clock, and the unit clock runs while any pixel is in flight,
-  // so an entry is read back exactly DEPTH clocks after it was written.
+  // so an entry written at stage 1 is read k clocks later at pointer - k.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid   <= '0;
@@ -124,7 +124,7 @@ module lfm_estimator (
     );
   end
 
-  // stage 1: mean, maximum and minimum
+  // stage 1: mean, maximum, minimum and spread
   assign value = norm_value;
   assign sum   = 22'(value[0]) + 22'(value[1]) + 22'(value[2]) + 22'(value[3]);
   assign mean  = 20'(sum >> 2);
@@ -157,14 +157,14 @@ module lfm_estimator (
   end
 
   always_ff @(posedge stage_clk[1]) begin
-    s1_segment  <= mean[19:16];
-    s1_fraction <= mean[15:8];
-    s1_max      <= maximum;
-    s1_min      <= minimum;
+    s1_segment <= mean[19:16];
+    s1_spread  <= maximum - minimum;
   end
 
-  // mean, maximum and position wait in a circular delay until the result stage
-  assign entry_in = '{mean: mean, maximum: maximum, x: norm_x, y: norm_y};
+  // Mean, maximum and the row marks are written once into a circular delay. The fraction of the
+  // mean, the scaled-maximum operand and the result read them back from there instead of
+  // carrying them through the stages.
+  assign entry_in = '{mean: mean, maximum: maximum, first: norm_first, top: norm_y == '0};
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     lfm_clock_gate u_gate (
@@ -183,7 +183,12 @@ module lfm_estimator (
     assign entry[slot] = stored;
   end
 
-  // stage 2: spread, noise segment
+  assign fraction_pointer = (pointer >= 3'd1) ? pointer - 3'd1 : pointer + 3'd4;
+  assign operand_pointer  = (pointer >= 3'd3) ? pointer - 3'd3 : pointer + 3'd2;
+  assign fraction_entry   = entry[fraction_pointer];
+  assign result_entry     = entry[pointer];
+
+  // stage 2: noise segment, slope and threshold base
   // point 16 repeats point 15
   always_comb begin
     noise_low  = '0;
@@ -195,62 +200,52 @@ module lfm_estimator (
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    s2_spread   <= s1_max - s1_min;
-    s2_low      <= noise_low;
-    s2_high     <= noise_high;
-    s2_fraction <= s1_fraction;
+    s2_difference <= $signed(21'(noise_high) - 21'(noise_low));
+    s2_base       <= $signed(21'(noise_low) - 21'(s1_spread));
+    s2_fraction   <= fraction_entry.mean[15:8];
   end
 
-  // stage 3: slope of the segment, threshold base
-  always_ff @(posedge stage_clk[3]) begin
-    s3_difference <= $signed(21'(s2_high) - 21'(s2_low));
-    s3_base       <= $signed(21'(s2_low) - 21'(s2_spread));
-    s3_fraction   <= s2_fraction;
-  end
-
-  // stage 4: interpolation and flag
+  // stage 3: interpolation and flag
   // base * 256 is a multiple of 256, so adding it before the shift keeps the truncation of the
   // product. Threshold and spread are both below 2^20, and 21 bits hold their signed difference.
-  assign slope_product = s3_difference * $signed({1'b0, s3_fraction});
-  assign interpolation = slope_product + $signed({s3_base, 8'd0});
+  assign slope_product = s2_difference * $signed({1'b0, s2_fraction});
+  assign interpolation = slope_product + $signed({s2_base, 8'd0});
   assign shortfall     = 21'(interpolation >>> 8);
-  assign flag          = lfm_enable && shortfall[20];
 
-  always_ff @(posedge stage_clk[4]) begin
-    s4_flag      <= flag;
-    s4_shortfall <= shortfall;
+  always_ff @(posedge stage_clk[3]) begin
+    s3_flag      <= lfm_enable && shortfall[20];
+    s3_shortfall <= shortfall;
   end
 
-  // the scaled-maximum operands load for flagged pixels only
-  assign operand_pointer = (pointer >= 3'd3) ? pointer - 3'd3 : pointer + 3'd2;
+  // stage 4: margin, scaled-maximum operand for flagged pixels only
+  // the magnitude of a negative shortfall is its complement plus one, and the one carries into
+  // bit 6 only when the low six bits are zero
+  assign distance = s3_shortfall[20] ? ~s3_shortfall[19:6] + {13'd0, s3_shortfall[5:0] == 6'd0} : s3_shortfall[19:6];
 
-  // The flag settles late in the clock, after the interpolation product, so it selects the data
-  // rather than the gate, whose clock arrives early in the tree.
+  always_ff @(posedge stage_clk[4]) begin
+    s4_flag <= s3_flag;
+    if (|distance[13:11]) begin
+      s4_margin <= '1;
+    end else begin
+      s4_margin <= distance[10:0];
+    end
+  end
+
   lfm_clock_gate u_operand_gate (
     .clk       (unit_clk),
-    .enable    (valid[3]),
+    .enable    (valid[3] && s3_flag),
     .test_mode (test_mode),
     .gated_clk (operand_clk)
   );
 
   always_ff @(posedge operand_clk) begin
-    if (flag) begin
-      smax_operand <= entry[operand_pointer].maximum;
-    end
+    smax_operand <= entry[operand_pointer].maximum;
   end
 
-  // stage 5: margin, scaled-maximum partial products
-  // the magnitude of a negative shortfall is its complement plus one, and the one carries into
-  // bit 6 only when the low six bits are zero
-  assign distance = s4_shortfall[20] ? ~s4_shortfall[19:6] + {13'd0, s4_shortfall[5:0] == 6'd0} : s4_shortfall[19:6];
-
+  // stage 5: scaled-maximum partial products
   always_ff @(posedge stage_clk[5]) begin
-    s5_flag <= s4_flag;
-    if (|distance[13:11]) begin
-      s5_margin <= '1;
-    end else begin
-      s5_margin <= distance[10:0];
-    end
+    s5_flag   <= s4_flag;
+    s5_margin <= s4_margin;
   end
 
   lfm_clock_gate u_product_gate (
@@ -265,7 +260,7 @@ module lfm_estimator (
     smax_high <= 26'(smax_operand) * 26'(smax_factor[11:6]);
   end
 
-  // stage 6: scaled maximum, result
+  // stage 6: scaled maximum, result and position
   assign smax_wide = 24'((26'(smax_low) + smax_high) >> 2);
   assign smax      = (|smax_wide[23:20]) ? '1 : smax_wide[19:0];
 
@@ -273,10 +268,33 @@ module lfm_estimator (
     if (s5_flag) begin
       est_result <= {s5_margin, 1'b1, smax};
     end else begin
-      est_result <= {s5_margin, 1'b0, entry[pointer].mean};
+      est_result <= {s5_margin, 1'b0, result_entry.mean};
     end
-    est_x <= entry[pointer].x;
-    est_y <= entry[pointer].y;
+  end
+
+  // The column of an accepted pixel is zero or one more than that of the pixel before, and the
+  // row is zero at a frame start or one more than the row before, so both are counted here.
+  always_ff @(posedge stage_clk[6]) begin
+    if (result_entry.first) begin
+      est_x <= '0;
+    end else begin
+      est_x <= est_x + 11'd1;
+    end
+  end
+
+  lfm_clock_gate u_row_gate (
+    .clk       (unit_clk),
+    .enable    (valid[5] && result_entry.first),
+    .test_mode (test_mode),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (result_entry.top) begin
+      est_y <= '0;
+    end else begin
+      est_y <= est_y + 11'd1;
+    end
   end
 
 endmodule

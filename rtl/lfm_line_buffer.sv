@@ -32,6 +32,7 @@ module lfm_line_buffer #(
 
   logic         reset_open;
   logic         unit_clk;
+  logic         slot_clk;
   logic         role_clk;
   logic         address_clk;
   logic         history_clk;
@@ -65,8 +66,9 @@ module lfm_line_buffer #(
   logic [3:0]   pair_write;
   logic [3:0]   pair_prefetch;
   logic [3:0]   pair_request;
-  logic [3:0]   low_load;
-  logic [3:0]   high_load;
+  logic [3:0]   pair_busy;
+  logic [7:0]   low_load;
+  logic [7:0]   high_load;
   logic [8:0]   address_next [4];
 
   logic [7:0]   sram_men;
@@ -75,12 +77,16 @@ module lfm_line_buffer #(
   logic [7:0]   read_drain;
   logic [7:0]   write_drain;
   logic [3:0]   pair_address_clk;
-  logic [3:0]   low_clk;
-  logic [3:0]   high_clk;
+  logic [3:0]   request_clk;
+  logic [7:0]   low_clk;
+  logic [7:0]   high_clk;
   logic [8:0]   pair_address [4];
-  logic [63:0]  pair_data [4];
+  logic [63:0]  write_data [8];
   logic [63:0]  sram_dout [8];
   logic [1:0]   stream_column [4];
+  logic [3:0]   stream_used;
+  logic [31:0]  stream_word [4];
+  logic [31:0]  pair_result [4];
 
   // The request register takes the clock in which a wider window would need the flags of the next
   // centre word, so this read schedule holds for W = 3 only.
@@ -114,7 +120,17 @@ module lfm_line_buffer #(
   assign upper_a_next  = row_run && (row_phase[1:0] == 2'd1) && (row_phase >= 12'd5) && (row_phase <= width + 12'd3);
   assign upper_b_next  = row_run && (row_phase[1:0] == 2'd3) && (row_phase >= 12'd7) && (row_phase <= width + 12'd3);
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  // Every register of this unit sits below a stage gate, so the tree needs no delay buffers below
+  // the unit gate to match registers clocked directly from it.
+  lfm_clock_gate u_slot_gate (
+    .clk       (unit_clk),
+    .enable    (row_run || est_valid || centre_a_slot || centre_b_slot || upper_a_slot || upper_b_slot ||
+                row_complete || reset_open),
+    .test_mode (test_mode),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       centre_a_slot <= 1'b0;
       centre_b_slot <= 1'b0;
@@ -201,12 +217,18 @@ module lfm_line_buffer #(
       write[i]       = est_valid && (est_line == 2'(i / 2)) && (est_x[1:0] == ((i % 2 == 0) ? 2'd1 : 2'd3));
       request[i]     = !bist_active && (centre_read[i] || upper_read[i] || prefetch[i] || write[i]);
     end
+    for (int i = 0; i < 8; i++) begin
+      low_load[i]  = est_valid && (est_line == 2'(i / 2)) && (est_x[1:0] == ((i % 2 == 0) ? 2'd0 : 2'd2));
+      high_load[i] = write[i];
+    end
     for (int l = 0; l < 4; l++) begin
+      pair_result[l]   = (est_valid && (est_line == 2'(l))) ? est_result : '0;
       pair_write[l]    = est_valid && (est_line == 2'(l)) && est_x[0];
       pair_prefetch[l] = prefetch[2 * l];
       pair_request[l]  = request[2 * l] || request[2 * l + 1];
-      low_load[l]      = est_valid && (est_line == 2'(l)) && !est_x[0];
-      high_load[l]     = pair_write[l];
+      pair_busy[l]     = (request[2 * l +: 2] != 2'd0) || (write[2 * l +: 2] != 2'd0) ||
+                         (sram_men[2 * l +: 2] != 2'd0) || (read_late[2 * l +: 2] != 2'd0) ||
+                         (read_drain[2 * l +: 2] != 2'd0) || (write_drain[2 * l +: 2] != 2'd0);
       if (pair_write[l]) begin
         address_next[l] = est_x[10:2];
       end else if (pair_prefetch[l]) begin
@@ -219,25 +241,17 @@ module lfm_line_buffer #(
     end
   end
 
-  // request registers next to each pair
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sram_men    <= 8'd0;
-      sram_wen    <= 8'd0;
-      read_late   <= 8'd0;
-      read_drain  <= 8'd0;
-      write_drain <= 8'd0;
-    end else begin
-      sram_men    <= request;
-      sram_wen    <= write;
-      read_late   <= sram_men & ~sram_wen;
-      read_drain  <= read_late;
-      write_drain <= sram_men & sram_wen;
-    end
-  end
-
+  // request registers and address next to each pair
+  // a pair's request registers are clocked only while it has an access in flight
   generate
     for (genvar l = 0; l < 4; l++) begin : g_pair
+      lfm_clock_gate u_request_gate (
+        .clk       (unit_clk),
+        .enable    (pair_busy[l] || reset_open),
+        .test_mode (test_mode),
+        .gated_clk (request_clk[l])
+      );
+
       lfm_clock_gate u_address_gate (
         .clk       (unit_clk),
         .enable    (pair_request[l]),
@@ -245,38 +259,74 @@ module lfm_line_buffer #(
         .gated_clk (pair_address_clk[l])
       );
 
-      lfm_clock_gate u_low_gate (
-        .clk       (unit_clk),
-        .enable    (low_load[l]),
-        .test_mode (test_mode),
-        .gated_clk (low_clk[l])
-      );
+      logic [1:0] men;
+      logic [1:0] wen;
+      logic [1:0] late;
+      logic [1:0] drain;
+      logic [1:0] written;
+      logic [8:0] address;
 
-      lfm_clock_gate u_high_gate (
-        .clk       (unit_clk),
-        .enable    (high_load[l]),
-        .test_mode (test_mode),
-        .gated_clk (high_clk[l])
-      );
-
-      logic [8:0]  address;
-      logic [31:0] low;
-      logic [31:0] high;
+      always_ff @(posedge request_clk[l] or negedge rst_n) begin
+        if (!rst_n) begin
+          men     <= 2'd0;
+          wen     <= 2'd0;
+          late    <= 2'd0;
+          drain   <= 2'd0;
+          written <= 2'd0;
+        end else begin
+          men     <= request[2 * l +: 2];
+          wen     <= write[2 * l +: 2];
+          late    <= men & ~wen;
+          drain   <= late;
+          written <= men & wen;
+        end
+      end
 
       always_ff @(posedge pair_address_clk[l]) begin
         address <= address_next[l];
       end
 
-      always_ff @(posedge low_clk[l]) begin
-        low <= est_result;
+      assign sram_men[2 * l +: 2]    = men;
+      assign sram_wen[2 * l +: 2]    = wen;
+      assign read_late[2 * l +: 2]   = late;
+      assign read_drain[2 * l +: 2]  = drain;
+      assign write_drain[2 * l +: 2] = written;
+      assign pair_address[l]         = address;
+    end
+
+    // write data, one word register for each SRAM
+    // the estimator result reaches only the pair of the line being written
+    // The high half loads in the clock of the request and both halves hold for the two clocks
+    // until the macro takes the write, so the wrapper passes them to the macro unregistered.
+    // A frame start in the clock after an even-word request reloads the low half before the
+    // macro takes it. That word belongs to a row with a fault, whose output is not specified.
+    for (genvar i = 0; i < 8; i++) begin : g_word
+      lfm_clock_gate u_low_gate (
+        .clk       (unit_clk),
+        .enable    (low_load[i]),
+        .test_mode (test_mode),
+        .gated_clk (low_clk[i])
+      );
+
+      lfm_clock_gate u_high_gate (
+        .clk       (unit_clk),
+        .enable    (high_load[i]),
+        .test_mode (test_mode),
+        .gated_clk (high_clk[i])
+      );
+
+      logic [31:0] low;
+      logic [31:0] high;
+
+      always_ff @(posedge low_clk[i]) begin
+        low <= pair_result[i / 2];
       end
 
-      always_ff @(posedge high_clk[l]) begin
-        high <= est_result;
+      always_ff @(posedge high_clk[i]) begin
+        high <= pair_result[i / 2];
       end
 
-      assign pair_address[l] = address;
-      assign pair_data[l]    = {high, low};
+      assign write_data[i] = {high, low};
     end
   endgenerate
 
@@ -289,7 +339,7 @@ module lfm_line_buffer #(
     .wen         (sram_wen[0]),
     .ren         (!sram_wen[0]),
     .addr        (pair_address[0]),
-    .din         (pair_data[0]),
+    .din         (write_data[0]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[0]),
     .bist_wen    (lb_bist_wen[0]),
@@ -308,7 +358,7 @@ module lfm_line_buffer #(
     .wen         (sram_wen[1]),
     .ren         (!sram_wen[1]),
     .addr        (pair_address[0]),
-    .din         (pair_data[0]),
+    .din         (write_data[1]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[1]),
     .bist_wen    (lb_bist_wen[1]),
@@ -327,7 +377,7 @@ module lfm_line_buffer #(
     .wen         (sram_wen[2]),
     .ren         (!sram_wen[2]),
     .addr        (pair_address[1]),
-    .din         (pair_data[1]),
+    .din         (write_data[2]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[2]),
     .bist_wen    (lb_bist_wen[2]),
@@ -346,7 +396,7 @@ module lfm_line_buffer #(
     .wen         (sram_wen[3]),
     .ren         (!sram_wen[3]),
     .addr        (pair_address[1]),
-    .din         (pair_data[1]),
+    .din         (write_data[3]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[3]),
     .bist_wen    (lb_bist_wen[3]),
@@ -365,7 +415,7 @@ module lfm_line_buffer #(
     .wen         (sram_wen[4]),
     .ren         (!sram_wen[4]),
     .addr        (pair_address[2]),
-    .din         (pair_data[2]),
+    .din         (write_data[4]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[4]),
     .bist_wen    (lb_bist_wen[4]),
@@ -384,7 +434,7 @@ module lfm_line_buffer #(
     .wen         (sram_wen[5]),
     .ren         (!sram_wen[5]),
     .addr        (pair_address[2]),
-    .din         (pair_data[2]),
+    .din         (write_data[5]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[5]),
     .bist_wen    (lb_bist_wen[5]),
@@ -403,7 +453,7 @@ module lfm_line_buffer #(
     .wen         (sram_wen[6]),
     .ren         (!sram_wen[6]),
     .addr        (pair_address[3]),
-    .din         (pair_data[3]),
+    .din         (write_data[6]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[6]),
     .bist_wen    (lb_bist_wen[6]),
@@ -422,7 +472,7 @@ module lfm_line_buffer #(
     .wen         (sram_wen[7]),
     .ren         (!sram_wen[7]),
     .addr        (pair_address[3]),
-    .din         (pair_data[3]),
+    .din         (write_data[7]),
     .bist_enable (bist_sram_enable),
     .bist_men    (lb_bist_men[7]),
     .bist_wen    (lb_bist_wen[7]),
@@ -434,15 +484,19 @@ module lfm_line_buffer #(
 
   // unpacking next to each SRAM pair
   // the centre line takes column phase - 5, the upper line column phase - 10
+  // The window reads the upper line only while it writes neighbors, and the other two lines never,
+  // so their streams are held at zero on their way to the spine.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       stream_column[l] = centre_role[l] ? row_phase[1:0] + 2'd3 : row_phase[1:0] + 2'd2;
+      stream_used[l]   = centre_role[l] || (upper_role[l] && need_pipe[1]);
       case (stream_column[l])
-        2'd0:    line_stream[32*l +: 32] = sram_dout[2*l][31:0];
-        2'd1:    line_stream[32*l +: 32] = sram_dout[2*l][63:32];
-        2'd2:    line_stream[32*l +: 32] = sram_dout[2*l+1][31:0];
-        default: line_stream[32*l +: 32] = sram_dout[2*l+1][63:32];
+        2'd0:    stream_word[l] = sram_dout[2*l][31:0];
+        2'd1:    stream_word[l] = sram_dout[2*l][63:32];
+        2'd2:    stream_word[l] = sram_dout[2*l+1][31:0];
+        default: stream_word[l] = sram_dout[2*l+1][63:32];
       endcase
+      line_stream[32*l +: 32] = stream_used[l] ? stream_word[l] : '0;
     end
   end
 

@@ -13,7 +13,7 @@ module lfm_normalizer (
 
   output logic        norm_valid,
   output logic [79:0] norm_value,
-  output logic [10:0] norm_x,
+  output logic        norm_first,
   output logic [10:0] norm_y
 );
 
@@ -158,14 +158,9 @@ module lfm_normalizer (
     end
   end
 
-  // The column of an accepted pixel is zero or one more than that of the pixel before, so it is
-  // counted here instead of being carried. The row changes only with column zero.
+  // the estimator counts the column from the column-zero mark, the row changes only with column zero
   always_ff @(posedge value_clk) begin
-    if (read_entry.first) begin
-      norm_x <= '0;
-    end else begin
-      norm_x <= norm_x + 11'd1;
-    end
+    norm_first <= read_entry.first;
   end
 
   lfm_clock_gate u_row_gate (
@@ -179,16 +174,21 @@ module lfm_normalizer (
     norm_y <= start_row[side[0]];
   end
 
-  // the column count relies on the input order
+  // the position counts of the estimator rely on the input order
   logic [10:0] column_q;
+  logic [10:0] row_q;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       column_q <= in_x;
+      row_q    <= in_y;
     end
   end
 
   column_in_order : assert property (@(posedge clk) disable iff (!rst_n)
     (in_valid && !first) |-> (in_x == column_q + 11'd1));
+
+  row_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+    (in_valid && first && (in_y != '0)) |-> (in_y == row_q + 11'd1));
 
 endmodule

@@ -46,6 +46,7 @@ module lfm_output #(
 
   logic                   reset_open;
   logic                   unit_clk;
+  logic                   count_clk;
   logic                   port_clk;
   logic [4:0]             drain_count;
   logic [4:0]             pointer;
@@ -82,7 +83,16 @@ module lfm_output #(
     .gated_clk (unit_clk)
   );
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  // The counters and the port valid take a stage gate of their own, so that no register hangs
+  // directly below the unit gate and the tree needs no delay buffers there to match them.
+  lfm_clock_gate u_count_gate (
+    .clk       (unit_clk),
+    .enable    (win_valid || (drain_count != '0) || reset_open),
+    .test_mode (test_mode),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_count <= '0;
     end else if (win_valid) begin
@@ -93,7 +103,7 @@ module lfm_output #(
   end
 
   // equal-length delay, one entry written every open clock and read DEPTH clocks later
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= '0;
     end else if (pointer == LAST) begin
@@ -195,7 +205,7 @@ module lfm_output #(
   end
 
   // port register, zero while not valid
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
     end else begin

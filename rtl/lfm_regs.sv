@@ -93,14 +93,18 @@ module lfm_regs (
 
   logic         axi_unit_clk;
   logic         axi_unit_enable;
+  logic         holding_clk;
   logic         core_unit_clk;
   logic         core_unit_enable;
+  logic         status_enable;
+  logic         status_clk;
   logic         shadow_clk;
 
   logic         bist_request_q;
   logic         axi_reset_q;
   logic         reset_open;
-  logic         core_reset_hold_q;
+  logic         reset_late_q;
+  logic         core_reset_hold;
 
   logic         write_accept_q;
   logic         bvalid_q;
@@ -146,6 +150,18 @@ module lfm_regs (
   logic         bist_complete_q;
   logic [9:0]   bist_fail_bits_q;
 
+  logic [7:0]   event_first;
+  logic [7:0]   event_held;
+  logic [15:0]  frame_count;
+  logic         stats_valid_seen;
+  logic [15:0]  stats_frame;
+  logic [7:0]   stats_row;
+  logic [31:0]  stats_data;
+  logic         bist_active_seen;
+  logic         bist_busy;
+  logic         bist_complete;
+  logic [9:0]   bist_fail_bits;
+
   logic [9:0]   write_word;
   logic [9:0]   read_word;
   logic [19:0]  write_mask;
@@ -176,7 +192,7 @@ module lfm_regs (
 
   assign axi_unit_enable = !axi_rst_n || (s_axil_awvalid && s_axil_wvalid) || s_axil_arvalid
                         || write_accept_q || bvalid_q || read_accept_q || read_wait_q || rvalid_q
-                        || (|event_held_q[EVENT_COMMIT:0]) || bist_complete_q || bist_done_q;
+                        || (|event_held[EVENT_COMMIT:0]) || bist_complete || bist_done_q;
 
   lfm_clock_gate u_axi_unit_gate (
     .clk       (axi_clk),
@@ -209,7 +225,7 @@ module lfm_regs (
   // read channel
   assign read_word     = s_axil_araddr[11:2];
   assign read_stats    = s_axil_araddr[11];
-  assign stats_blocked = core_reset_hold_q || bist_active_q;
+  assign stats_blocked = core_reset_hold || bist_active_seen;
   assign read_start    = s_axil_arvalid && !read_accept_q && !read_wait_q && !rvalid_q && !(read_stats && stats_blocked);
 
   always_ff @(posedge axi_unit_clk or negedge axi_rst_n) begin
@@ -230,10 +246,10 @@ module lfm_regs (
         read_wait_q <= 1'b0;
         rvalid_q    <= 1'b1;
         rresp_q     <= 2'b10;
-      end else if (read_wait_q && event_held_q[EVENT_STATS]) begin
+      end else if (read_wait_q && event_held[EVENT_STATS]) begin
         read_wait_q <= 1'b0;
         rvalid_q    <= 1'b1;
-        rdata_q     <= stats_data_q;
+        rdata_q     <= stats_data;
       end else if (s_axil_rready) begin
         rvalid_q <= 1'b0;
         rdata_q  <= 32'd0;
@@ -259,9 +275,9 @@ module lfm_regs (
       ADDR_SMOOTH_SHIFT: register_data[2:0] = smooth_shift_q;
       ADDR_GAIN_MIN:     register_data[15:0] = gain_min_q;
       ADDR_GAIN_MAX:     register_data[15:0] = gain_max_q;
-      ADDR_FRAME_COUNT:  register_data[15:0] = frame_count_q;
-      ADDR_STATS_STATUS: register_data = {stats_valid_q, 7'd0, stats_frame_q, stats_row_q};
-      ADDR_BIST_STATUS:  register_data = {14'd0, bist_busy_q, bist_complete_q, 6'd0, bist_fail_bits_q};
+      ADDR_FRAME_COUNT:  register_data[15:0] = frame_count;
+      ADDR_STATS_STATUS: register_data = {stats_valid_seen, 7'd0, stats_frame, stats_row};
+      ADDR_BIST_STATUS:  register_data = {14'd0, bist_busy, bist_complete, 6'd0, bist_fail_bits};
       default: begin
         if (read_word[9:2] == ADDR_BLACK[9:2]) begin
           register_data[11:0] = black_q[read_word[1:0]];
@@ -275,7 +291,15 @@ module lfm_regs (
   end
 
   // holding registers, reset through D because the core reads them
-  always_ff @(posedge axi_unit_clk) begin
+  // they change only on a write, so reads and events leave them unclocked
+  lfm_clock_gate u_holding_gate (
+    .clk       (axi_unit_clk),
+    .enable    (!axi_rst_n || write_accept_q),
+    .test_mode (test_mode),
+    .gated_clk (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
     if (!axi_rst_n) begin
       control_q      <= 1'b1;
       frame_width_q  <= 11'd1920;
@@ -327,7 +351,7 @@ module lfm_regs (
   // An event seen in its second core clock comes from a copy at the previous axi edge, so a commit
   // written at that edge was not part of the copy and stays pending.
   assign commit_write = write_accept_q && (write_word == ADDR_COMMIT) && s_axil_wstrb[0] && s_axil_wdata[0];
-  assign commit_taken = event_held_q[EVENT_COMMIT] && !(commit_written_q && !event_first_q[EVENT_COMMIT]);
+  assign commit_taken = event_held[EVENT_COMMIT] && !(commit_written_q && !event_first[EVENT_COMMIT]);
 
   always_ff @(posedge axi_unit_clk) begin
     if (!axi_rst_n) begin
@@ -358,7 +382,7 @@ module lfm_regs (
 
   // status and interrupt
   assign status_clear    = (write_accept_q && write_word == ADDR_STATUS && s_axil_wstrb[0]) ? s_axil_wdata[5:0] : 6'd0;
-  assign status_next     = (status_q & ~status_clear) | event_held_q[5:0];
+  assign status_next     = (status_q & ~status_clear) | event_held[5:0];
   assign irq_enable_next = (write_accept_q && write_word == ADDR_IRQ_ENABLE) ? (irq_enable_q & write_keep[5:0]) | write_bits[5:0] : irq_enable_q;
 
   always_ff @(posedge axi_unit_clk or negedge axi_rst_n) begin
@@ -379,21 +403,19 @@ module lfm_regs (
       bist_done_q <= 1'b0;
       bist_fail_q <= 1'b0;
     end else begin
-      bist_done_q <= bist_complete_q;
-      bist_fail_q <= bist_complete_q && (|bist_fail_bits_q);
+      bist_done_q <= bist_complete;
+      bist_fail_q <= bist_complete && (|bist_fail_bits);
     end
   end
 
-  // core reset samplers, never gated
+  // core reset sampler, never gated
   // reset_open keeps the core gates open while the reset lasts, because a simulation that starts
-  // with the reset low applies the asynchronous reset only at a clock edge. The hold flop stretches
-  // a reset of one core clock so that an axi edge always sees it.
+  // with the reset low applies the asynchronous reset only at a clock edge.
   always_ff @(posedge clk) begin
-    reset_open        <= !rst_n;
-    core_reset_hold_q <= !rst_n || reset_open;
+    reset_open <= !rst_n;
   end
 
-  assign shadow_copy = frame_load && (reload_q || (commit_pending_q && !event_held_q[EVENT_COMMIT]));
+  assign shadow_copy = frame_load && (reload_q || (commit_pending_q && !event_held[EVENT_COMMIT]));
 
   assign event_pulse = {stats_read_done, shadow_copy, error_long_line, error_short_line,
                         error_missing_start, error_early_start, stats_ready, frame_done};
@@ -401,8 +423,9 @@ module lfm_regs (
   assign stats_read_request = (stats_toggle_q != stats_seen_q) && !axi_reset_q;
   assign stats_read_index   = stats_index_q;
 
-  assign core_unit_enable = reset_open || frame_started || (|event_pulse) || (|event_first_q) || (|event_held_q)
-                         || (stats_toggle_q != stats_seen_q) || bist_active || bist_active_q;
+  assign status_enable    = reset_open || frame_started || (|event_pulse) || (|event_first_q) || (|event_held_q)
+                         || bist_active || bist_active_q;
+  assign core_unit_enable = status_enable || reset_late_q || (stats_toggle_q != stats_seen_q);
 
   lfm_clock_gate u_core_unit_gate (
     .clk       (clk),
@@ -411,46 +434,81 @@ module lfm_regs (
     .gated_clk (core_unit_clk)
   );
 
-  // The flops read by the axi side are reset through D, so they sit on the free clock to see a
-  // reset of a single clock. Every input that changes them also opens the unit gate, so they
-  // behave as they did under it.
+  // The hold stretches a reset of one core clock so that an axi edge always sees it.
+  always_ff @(posedge core_unit_clk) begin
+    reset_late_q <= reset_open;
+  end
+
+  assign core_reset_hold = reset_open || reset_late_q;
+
+  // The flops read by the axi side are reset through D. Their gate cannot open in the first clock
+  // of a reset, so their outputs are forced to zero while reset_open is set, and their next state
+  // is formed from the forced value. The gate opens in every clock in which they can change.
+  // It is a stage gate of its own, which keeps the unit gate's tree small and gives the frame
+  // start from the port a later clock edge to meet.
+  lfm_clock_gate u_status_gate (
+    .clk       (core_unit_clk),
+    .enable    (status_enable),
+    .test_mode (test_mode),
+    .gated_clk (status_clk)
+  );
+
+  assign event_first      = reset_open ? '0 : event_first_q;
+  assign event_held       = reset_open ? '0 : event_held_q;
+  assign frame_count      = reset_open ? '0 : frame_count_q;
+  assign stats_valid_seen = reset_open ? '0 : stats_valid_q;
+  assign stats_frame      = reset_open ? '0 : stats_frame_q;
+  assign stats_row        = reset_open ? '0 : stats_row_q;
+  assign stats_data       = reset_open ? '0 : stats_data_q;
+  assign bist_active_seen = reset_open ? '0 : bist_active_q;
+  assign bist_busy        = reset_open ? '0 : bist_busy_q;
+  assign bist_complete    = reset_open ? '0 : bist_complete_q;
+  assign bist_fail_bits   = reset_open ? '0 : bist_fail_bits_q;
 
   // events for the axi side, held two core clocks so that one axi edge sees each
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       event_first_q <= 8'd0;
       event_held_q  <= 8'd0;
     end else begin
       event_first_q <= event_pulse;
-      event_held_q  <= event_pulse | event_first_q;
+      event_held_q  <= event_pulse | event_first;
     end
   end
 
   // frame counter and statistics status
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       frame_count_q <= 16'd0;
     end else if (frame_started) begin
-      frame_count_q <= frame_count_q + 16'd1;
+      frame_count_q <= frame_count + 16'd1;
+    end else begin
+      frame_count_q <= frame_count;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       stats_valid_q <= 1'b0;
       stats_frame_q <= 16'd0;
       stats_row_q   <= 8'd0;
     end else if (frame_started || bist_active) begin
       stats_valid_q <= 1'b0;
+      stats_frame_q <= stats_frame;
+      stats_row_q   <= stats_row;
     end else if (stats_ready) begin
       stats_valid_q <= 1'b1;
-      stats_frame_q <= frame_count_q;
+      stats_frame_q <= frame_count;
       stats_row_q   <= stats_tile_row;
+    end else begin
+      stats_valid_q <= stats_valid_seen;
+      stats_frame_q <= stats_frame;
+      stats_row_q   <= stats_row;
     end
   end
 
   // bist status copy
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       bist_active_q    <= 1'b0;
       bist_busy_q      <= 1'b0;
@@ -470,11 +528,13 @@ module lfm_regs (
   end
 
   // statistics read data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       stats_data_q <= 32'd0;
     end else if (stats_read_done) begin
       stats_data_q <= stats_read_data;
+    end else begin
+      stats_data_q <= stats_data;
     end
   end
 
@@ -540,7 +600,7 @@ module lfm_regs (
   assign bist_request   = bist_request_q;
   assign bist_done      = bist_done_q;
   assign bist_fail      = bist_fail_q;
-  assign stats_valid    = stats_valid_q;
-  assign stats_bank     = stats_row_q[0];
+  assign stats_valid    = stats_valid_seen;
+  assign stats_bank     = stats_row[0];
 
 endmodule

@@ -22,7 +22,6 @@ module lfm_sram_sp512x64 (
 
   logic        macro_clk;
   logic        access_clk;
-  logic        write_clk;
   logic        bist_clk;
   logic        dout_clk;
 
@@ -30,7 +29,6 @@ module lfm_sram_sp512x64 (
   logic        wen_q;
   logic        ren_q;
   logic [8:0]  addr_q;
-  logic [63:0] din_q;
   logic        bist_men_q;
   logic        bist_wen_q;
   logic        bist_ren_q;
@@ -61,18 +59,13 @@ module lfm_sram_sp512x64 (
   end
 
   // macro inputs, each group clocked only when it loads
+  // The write data is not registered here. The line buffer holds it in a register of this SRAM
+  // from before the request until after the macro has taken it.
   lfm_clock_gate u_access_gate (
     .clk       (clk),
     .enable    (men),
     .test_mode (test_mode),
     .gated_clk (access_clk)
-  );
-
-  lfm_clock_gate u_write_gate (
-    .clk       (clk),
-    .enable    (men && wen),
-    .test_mode (test_mode),
-    .gated_clk (write_clk)
   );
 
   // The BIST inputs load on every clock of BIST, because the per-access enable comes from the
@@ -90,12 +83,6 @@ module lfm_sram_sp512x64 (
     addr_q <= addr;
   end
 
-  // The write data is shared by all line-buffer SRAMs and changes with every other pixel. It passes
-  // only for a write of this SRAM, which keeps the register inputs quiet otherwise.
-  always_ff @(posedge write_clk) begin
-    din_q <= (men && wen) ? din : '0;
-  end
-
   always_ff @(posedge bist_clk) begin
     bist_wen_q  <= bist_wen;
     bist_ren_q  <= bist_ren;
@@ -109,7 +96,7 @@ module lfm_sram_sp512x64 (
     .A_WEN       (wen_q),
     .A_REN       (ren_q),
     .A_ADDR      (addr_q),
-    .A_DIN       (din_q),
+    .A_DIN       (din),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
     .A_BM        ({64{1'b1}}),

@@ -26,6 +26,7 @@ module lfm_window #(
   input  logic [20:0]             lower_result,
 
   output logic [31:0]             win_centre,
+  output logic [20:0]             win_match_centre,
   output logic [NEIGHBORS*20-1:0] win_neighbor_value,
   output logic [NEIGHBORS-1:0]    win_neighbor_flag
 );
@@ -52,6 +53,7 @@ module lfm_window #(
 
   logic                    reset_open;
   logic                    unit_clk;
+  logic                    strobe_clk;
   logic                    select_clk;
 
   logic                    centre_write;
@@ -87,6 +89,8 @@ module lfm_window #(
   logic [20:0]             lower_tap     [TAPS];
   logic [20:0]             above         [TAPS];
   logic [20:0]             below         [TAPS];
+  logic [NEIGHBORS*20-1:0] neighbor_value;
+  logic [NEIGHBORS-1:0]    neighbor_flag;
 
   // The gate opens through reset_open while the reset lasts, because a simulation that starts
   // with the reset low applies the asynchronous reset only at a clock edge.
@@ -103,9 +107,18 @@ module lfm_window #(
 
   // column strobes, one clock ahead
   // the pointers run freely while a row is in flight, because only their distance to the column matters
+  // These registers take a stage gate of their own, so that no register hangs directly below the
+  // unit gate and the tree needs no delay buffers there to match them.
   assign width = {1'b0, frame_width};
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  lfm_clock_gate u_strobe_gate (
+    .clk       (unit_clk),
+    .enable    (row_run || reset_open),
+    .test_mode (test_mode),
+    .gated_clk (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       centre_write   <= 1'b0;
       column_write   <= 1'b0;
@@ -202,6 +215,9 @@ module lfm_window #(
   end
 
   assign win_centre = {centre[23:21], 8'd0, centre[20:0]};
+
+  // the gain match takes its operands only from a flagged centre, so they are held at zero otherwise
+  assign win_match_centre = centre[20] ? centre[20:0] : 21'd0;
 
   // tap positions for the next centre, mirrored at the left and right edges
   assign left_gap   = row_phase - OUTPUT_LEAD;
@@ -305,15 +321,20 @@ module lfm_window #(
   // neighbor order: row above, centre row without the centre, row below
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
-      win_neighbor_value[20*k +: 20]            = above[k][19:0];
-      win_neighbor_flag[k]                      = above[k][20];
-      win_neighbor_value[20*(2*TAPS-1+k) +: 20] = below[k][19:0];
-      win_neighbor_flag[2*TAPS-1+k]             = below[k][20];
+      neighbor_value[20*k +: 20]            = above[k][19:0];
+      neighbor_flag[k]                      = above[k][20];
+      neighbor_value[20*(2*TAPS-1+k) +: 20] = below[k][19:0];
+      neighbor_flag[2*TAPS-1+k]             = below[k][20];
     end
     for (int k = 0; k < TAPS - 1; k++) begin
-      win_neighbor_value[20*(TAPS+k) +: 20] = centre_tap[(k < MID) ? k : k + 1][19:0];
-      win_neighbor_flag[TAPS+k]             = centre_tap[(k < MID) ? k : k + 1][20];
+      neighbor_value[20*(TAPS+k) +: 20] = centre_tap[(k < MID) ? k : k + 1][19:0];
+      neighbor_flag[TAPS+k]             = centre_tap[(k < MID) ? k : k + 1][20];
     end
   end
+
+  // A row mirrored from the centre row would pass the centre stream on, so the neighbors are
+  // held as well.
+  assign win_neighbor_value = centre[20] ? neighbor_value : '0;
+  assign win_neighbor_flag  = centre[20] ? neighbor_flag : '0;
 
 endmodule
