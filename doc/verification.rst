@@ -62,6 +62,8 @@ Mutant   Change                                               Why the ports do n
 
 Mutant 8 (a row launch in the first BIST clock) was set aside in the sixth pass's run, by the check's rule for changes that reach only a RAM's idle pins, unused reads, the order of words or scan mode, and the draw was filled up again. The fifth pass's run counted the same mutant as a survivor (22 of 30), and so did the run with the assertions below, which ran beside a routing job and proved only two mutants equivalent (12 and 30). The check's analysis gives up after a time limit, so these verdicts can differ between runs of the same RTL.
 
+On the RTL after release 1.0, whose every-pixel units changed for power (``runs/power_combined.rst``), one run of the check catches 23 of 30 again. Its survivors are the same mutants as above under other numbers (32, 26, 12, 25, 24 and 19 for 25, 27, 31, 26, 24 and 19), and mutant 6 is the row launch in the first BIST clock, which this run counted as a survivor. The comparison runs were not repeated on that RTL.
+
 Assertions inside the RTL cannot answer these survivors. The mutant runs simulate the netlist that Yosys writes from the mutated RTL, and Yosys reads the RTL without its assertions. Five assertions that close the estimator and line-buffer unit gates, the statistics control gate and the SRAM macro gates a few clocks after the last work were tried on a working copy of 75ffc56 (``signoff run --only design,bench,mutants,coverage -j 6``). The bench runs passed with them, and all seven survivors survived, so they were not committed.
 
 Checks on the netlist
