@@ -34,7 +34,7 @@ Timing after the tree, from ``make timing STAGE=4_cts`` (func mode, placement es
 What failed or was not run
 --------------------------
 
-- Global routing of this build ends with 155 overflows (``GRT-0116``): 28 on Metal3, 21 on Metal4 and 106 on Metal5, in the channels beside the statistics pair (x 300 to 500 um, y 200 to 400 um) and south of the gain match (x about 1000 um). The nets there are the statistics SRAMs' data and address, ``in_data``, the normalizer's and the register file's status registers. The designed tree on the release placement (attempt 4) routes with 0 overflow. The RTL of attempt 5 and of attempt 6, each rebuilt from synthesis with the release tree at 4 threads, end with 2 overflows (Metal5, at x 1015 um, y 270 um, among the register file's clock and settings nets) and 3 overflows. Each RTL change alone leaves the channels at their capacity, and together with the new tree they overflow. The cause is open and must be read and fixed before the full pass, which was therefore not started.
+- Global routing of this build ends with 155 overflows (``GRT-0116``): 28 on Metal3, 21 on Metal4 and 106 on Metal5, in the channels beside the statistics pair (x 300 to 500 um, y 200 to 400 um) and south of the gain match (x about 1000 um). The nets there are the statistics SRAMs' data and address, ``in_data``, the normalizer's and the register file's status registers. The designed tree on the release placement (attempt 4) routes with 0 overflow. The RTL of attempt 5 and of attempt 6, each rebuilt from synthesis with the release tree at 4 threads, end with 2 overflows (Metal5, at x 1015 um, y 270 um, among the register file's clock and settings nets) and 3 overflows. Each RTL change alone leaves the channels at their capacity, and together with the new tree they overflow. In every build that overflows, the overflowed cells of the routing grid lie in narrow columns at x 381 to 389 um and 1015 to 1022 um, across y 200 to 400 um. These are the positions of two TopMetal1 straps of the core grid (pitch 90 um from an offset of 20 um, ``flow/pdn.tcl``), whose via stacks down to the Metal1 rails take horizontal tracks on Metal2 to Metal5 at every rail. The south part of the block carries the most horizontal wire there, between the west inputs, the statistics pair and the register file, so the RTL changes, which move logic in that band, tip two strap columns over. The cause is open and must be read and fixed before the full pass, which was therefore not started.
 - The ECO's delay-chain and clock-copy steps were rewritten for this tree in a working copy and tried on this tree database only, where the delay step found no delay cell above the 175 late port registers (line-buffer read registers behind the address gates) and the copy step cleared 41 clock pins over 0.15 ns but left hold at -0.045 ns before the round's hold repair. That code was not run on a routed database and did not land, so the ECO on main is still that of the release 1.0 tree. Nothing was routed or extracted.
 - Mutants on this RTL (``signoff run --only design,bench,mutants,coverage -j 4``): 23 of 30 caught, as on release 1.0, with survivors 6, 12, 19, 24, 25, 26 and 32. Bench 17 of 17 and coverage pass.
 - Each build was made once.
