@@ -349,7 +349,8 @@ Spine                  about 280 um between the stacks: window registers, line s
                        selection, the output delay and output stage
 Below the stacks       estimator west of the spine's foot, normalizer and register file
                        south of it, gain match east
-South-west             statistics pair (``ts0`` N over ``ts1`` FS) and the statistics unit
+South-west             statistics pair (``ts0`` N over ``ts1`` FS), band about 120 um
+                       high, and the statistics unit
 West edge              s_axis pins
 East edge, lower half  m_axis pins
 South edge             AXI4-Lite, interrupt, BIST, scan, clock and reset pins, east of the
@@ -358,7 +359,7 @@ South edge             AXI4-Lite, interrupt, BIST, scan, clock and reset pins, e
 
 The output delay holds the centre pixels that arrive from both stacks through the spine, and the front end feeds the line-buffer bands of both stacks and the statistics pair, so both sit where these wide buses meet, at the spine and its foot. Only the 24 output and 51 input port nets lead to the edges, and their paths kept slack against the port budgets in the third pass. The strips west and east of the stacks (about 350 um each) therefore hold no logic beside the stacks. Placement regions, which would pull the front end and the output stage into the strips, stop the global placer of this flow's OpenROAD (``GPL-0305`` and ``GPL-0307``: it counts 297,986 um2 of fixed cells inside a free region of 166,857 um2). Stream pins moved to face the lower line pairs left both units where they were and made the path from ``s_axis_tuser`` to the register file's unit gate 0.089 ns too slow, so the stream pins keep the plan above.
 
-The bands and the spine are reserved for their logic by placement blockages, because the placer otherwise fills the channels beside the SRAMs and global routing overflows at their mouths. Macro orientations are N and FS only. The SRAMs are clocked from short early branches, which helps their 6.5 ns clock-to-output at the slow corner and the 0.7 to 1.0 ns hold at their inputs.
+The bands and the spine are reserved for their logic by placement blockages, because the placer otherwise fills the channels beside the SRAMs and global routing overflows at their mouths. The statistics band is wider than the line bands, because the buses between the register file, the front end and the statistics unit cross it from end to end. At 100 um its global route overflowed at both ends with the every-pixel RTL and the designed clock tree (``runs/power_combined.rst``). Macro orientations are N and FS only. The SRAMs are clocked from short early branches, which helps their 6.5 ns clock-to-output at the slow corner and the 0.7 to 1.0 ns hold at their inputs.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~

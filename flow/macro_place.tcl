@@ -11,6 +11,10 @@ set ::site_width [$site getWidth]
 set ::row_height [$site getHeight]
 
 set band [expr {round(100.0 * $::dbu)}]
+# The statistics pair's band also carries the east-west buses of the units on both sides of it
+# (statistics read data to the register file, front end to the statistics unit) through its two
+# ends. At 100 um its global route overflowed by up to 4 tracks a gcell at both ends.
+set stats_band [expr {round(120.0 * $::dbu)}]
 set spine [expr {round(280.0 * $::dbu)}]
 set back_gap [expr {2 * $::row_height}]
 set south_gap [expr {8 * $::row_height}]
@@ -109,7 +113,7 @@ set line1_lower [grid_y_below [expr {$line1_upper - $band - $line_height}]]
 
 # statistics pair in the south-west
 set stats_lower [grid_y_above [expr {$::core_bottom + $south_gap}]]
-set stats_upper [grid_y_above [expr {$stats_lower + $stats_height + $band}]]
+set stats_upper [grid_y_above [expr {$stats_lower + $stats_height + $stats_band}]]
 set stats_top [expr {$stats_upper + $stats_height}]
 
 if {$west_x < $::core_left || $stats_top + $channel > $line1_lower} {

@@ -38,3 +38,5 @@ What failed or was not run
 - The ECO's delay-chain and clock-copy steps were rewritten for this tree in a working copy and tried on this tree database only, where the delay step found no delay cell above the 175 late port registers (line-buffer read registers behind the address gates) and the copy step cleared 41 clock pins over 0.15 ns but left hold at -0.045 ns before the round's hold repair. That code was not run on a routed database and did not land, so the ECO on main is still that of the release 1.0 tree. Nothing was routed or extracted.
 - Mutants on this RTL (``signoff run --only design,bench,mutants,coverage -j 4``): 23 of 30 caught, as on release 1.0, with survivors 6, 12, 19, 24, 25, 26 and 32. Bench 17 of 17 and coverage pass.
 - Each build was made once.
+
+The overflow was later traced to the band between the statistics SRAMs as a whole, and a band of 120 um routed this build's netlist with none (``statistics_band.rst``).
