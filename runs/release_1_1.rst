@@ -1,0 +1,98 @@
+Release 1.1: clean-checkout make signoff of 7b1914a
+===================================================
+
+``make signoff NUM_CORES=8`` ran as one command in a fresh clone of 7b1914a, with an empty ``build/`` and HOME set to an empty folder. It built the block from the RTL to GDS with the designed clock tree, the every-pixel RTL and the 120 um statistics band (``statistics_band.rst``), wrote the views, ran ``signoff run signoff/enshi_lfm.toml -j 8`` and then the own checks. This is the full pass of the power work, and its database is release 1.1.
+
+=======================================  ========  ========
+Stage                                    Start     Minutes
+=======================================  ========  ========
+synthesis to the fill stage              21:48     66
+five ECO rounds                          22:54     84
+finish and the views                     00:18     15
+``signoff run``                          00:33        running
+own checks                               --           --
+=======================================  ========  ========
+
+Layout
+------
+
+Global route ended with 0 overflows and 4,075,005 um of wire, as in ``statistics_band.rst``, whose build had the same synthesized netlist and placement byte for byte. Detailed routing ended with 0 violations and 3,172,917 um of wire. The congestion report before routing showed no cell over capacity, and the worst setup path on placement estimates at global route was +0.295 ns (``s_axis_tuser`` to the register file's core unit gate), with hold at +0.050 ns.
+
+The five ECO rounds, each on the extraction of the round before:
+
+=====  =====  ====================  ====================  ===============================================
+Round  Mode   Setup before, after   Hold before, after    Changes
+=====  =====  ====================  ====================  ===============================================
+1      func   -0.278, +0.143 ns     +0.017, +0.070 ns     5 leaf buffers copied, 6 moved to their far sinks, 2 drivers and 4 cells sized up, 72 hold buffers
+2      func   +0.130, +0.130 ns     +0.066, +0.070 ns     3 clock groups relieved, 8 hold buffers
+3      shift  --                    -0.046, +0.071 ns     12 hold buffers
+4      func   +0.043, +0.043 ns     +0.070, +0.070 ns     none
+5      shift  --                    +0.054, +0.071 ns     none
+=====  =====  ====================  ====================  ===============================================
+
+The delay-chain step found nothing to remove, because the designed tree has no chains of the balancer's buffers. The copy step worked on the new tree as it stands.
+
+Sign-off run
+------------
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 15 s
+   PASS  bench        17 of 17 items passed, 24 s
+   PASS  coverage     3 of 3 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  crossings    4 of 4 items passed, 118 s
+   PASS  equiv        6 of 6 items passed, 142 s
+   PASS  placement    3 of 3 items passed, 222 s
+   PASS  antenna      1 of 1 items passed, 232 s
+   PASS  grid         7 of 7 items passed, 350 s
+   PASS  parasitics   3 of 3 items passed, 384 s
+   PASS  electrical   28 of 28 items passed, 387 s
+   PASS  slack        63 of 63 items passed, 398 s
+   PASS  corners      15 of 15 items passed, 416 s
+   PASS  exceptions   3 of 3 items passed, 626 s
+   PASS  clocks       21 of 21 items passed, 626 s
+   PASS  constrained  26 of 26 items passed, 626 s
+   PASS  sdc          31 of 31 items passed, 629 s
+   PASS  routing      6 of 6 items passed, 746 s
+   PASS  macros       11 of 11 items passed, 811 s
+   PASS  gatesim      24 of 24 items passed, 849 s
+   PASS  power        4 of 4 items passed, 991 s
+   OPEN  mutants      1 of 2 items passed, 1223 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent, 1 set aside)
+   PASS  rtl          6 of 6 items passed, 1252 s
+   PASS  ir           2 of 2 items passed, 1286 s
+   PASS  lvs          11 of 11 items passed, 1832 s
+
+Setup is +0.044 ns at slow in func and bist (``s_axil_araddr[11]`` to ``u_regs.s_axil_rdata[16]``, the port's budget and the read multiplexer), and hold +0.070 ns at fast in func and bist and +0.070 ns in shift, where the ECO's hold margin of 0.07 ns sets both. The register clock arrivals that the port budgets count from are 3.276 ns for core_clk and 3.349 ns for axi_clk at slow, 0.073 ns apart against the specification's 0.2 ns, and the clocks check (clock slew, port skew at every corner) passes. The worst paths of each mode are in ``release_1_1_paths.txt``, written by ``scripts/path_summary.py`` from this run's path reports.
+
+Own checks and power
+--------------------
+
+The DRC check of the sign-off run was still running when this record was first written, so the run's verdict and the own checks that follow it are not in this version of the record.
+
+Standard-cell power at the typical corner on the final database with extracted wires (``release_1_1_power.txt``):
+
+==============  ====================  ====================
+Workload        Release 1.0           Release 1.1
+==============  ====================  ====================
+Full load       44.53 mW              not yet measured
+Partial load    27.89 mW (62.6 %)     not yet measured
+Idle            4.07 mW (9.1 %)       not yet measured
+==============  ====================  ====================
+
+
+
+ECO steps rewritten for the designed tree
+-----------------------------------------
+
+The delay-cell and clock-copy steps rewritten for the designed tree (not on main) were tried once on this run's fill-stage database and extraction, as a first func round at 4 threads in a copy. They planned no delay-cell move for the 57 registers that their own port search placed over 0.35 ns after the core_clk mean, sized the five copies to their load and took 10 leaf buffers from ``sg13g2_buf_16`` down to ``sg13g2_buf_2`` or ``sg13g2_buf_4``. Hold then read -0.029 ns before repair, and the round's setup repair stopped with ``EST-0104`` (inconsistent parasitics state), after the steps' own placement estimates had replaced the extraction. They stay off main, and the release's ECO, whose port skew passed here, built this database.
+
+Not run
+-------
+
+The kit's density rules were not run. ``signoff run --release`` was not run, because items stay open. The run was not given ``--record``, so ``runs/signoff.csv`` keeps the sixth pass's figures.

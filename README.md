@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off: the mutant score and the partial-load power ratios are open (see below). Release 1.0 is commit 75ffc56. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of that commit (`runs/clean_checkout.rst`), which built the block from the RTL to GDS, wrote the views, ran `signoff run signoff/enshi_lfm.toml -j 8` and then the own checks. The run ended SIGNOFF OPEN with 28 checks passed and the mutant score open. It repeated the sixth pass (`runs/sixth_pass.rst`) byte for byte in the final netlist and DEF: the RTL of b1b1694 with the pin plan of 855bcd3 in the outline fixed at RTL freeze, with the five ECO rounds of a4580b4. Commits after 75ffc56 up to ec3c0a4 change documents, records and `signoff/pending` only. The commits after ec3c0a4 work towards release 1.1, which lowers the block's power: a designed clock tree and power changes in the every-pixel units and the register file (below). They have been built only to the tree stage, so the table below still gives release 1.0, and the routed block, sign-off and views of release 1.1 are not made yet. The picture above is that GDS, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell coloured by unit (fifth pass; the sixth has the same placement up to the ECO).
+The block is not signed off: the mutant score and the partial-load power ratios are open (see below). Release 1.0 is commit 75ffc56. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of that commit (`runs/clean_checkout.rst`), which built the block from the RTL to GDS, wrote the views, ran `signoff run signoff/enshi_lfm.toml -j 8` and then the own checks. The run ended SIGNOFF OPEN with 28 checks passed and the mutant score open. It repeated the sixth pass (`runs/sixth_pass.rst`) byte for byte in the final netlist and DEF: the RTL of b1b1694 with the pin plan of 855bcd3 in the outline fixed at RTL freeze, with the five ECO rounds of a4580b4. Commits after 75ffc56 up to ec3c0a4 change documents, records and `signoff/pending` only. The commits after ec3c0a4 work towards release 1.1, which lowers the block's power with a designed clock tree and power changes in the every-pixel units and the register file. Release 1.1 is built by one `make signoff NUM_CORES=8` from a clean checkout of 7b1914a (`runs/release_1_1.rst`). At this commit that run had passed every sign-off check that had ended except the mutant score, with setup +0.044 ns and hold +0.070 ns, while its DRC and the own checks that follow were still running. The table below therefore still gives release 1.0, except where a row names release 1.1. The picture above is the GDS of release 1.1, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.1 coloured by unit (`make picture`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,9 +58,9 @@ Standard-cell power at the typical corner, release 1.0 and the state of main. Th
 | Partial load | 27.89 mW (62.6 %) | 24.61 mW (60.6 %) | 14.03 mW (53.8 %) |
 | Idle | 4.07 mW (9.1 %) | 3.52 mW (8.7 %) | 0.45 mW (1.7 %) |
 
-The RTL and flow on main have not been routed: the global route of their build ends with 155 overflows beside the statistics pair (`runs/power_combined.rst`), which must be cleared before the full pass of release 1.1. The ECO's delay-chain and clock-copy steps are still those of the release 1.0 tree.
+The global route overflow of the combined build was removed by a 120 um statistics band (`runs/statistics_band.rst`). The ECO's delay-chain step finds no chain in the designed tree, and its clock-copy step works on it as it stands. Steps rewritten for the new tree stopped with `EST-0104` on a routed database and did not land (`runs/release_1_1.rst`).
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input, which the bench sees only at the ports and which assertions in the RTL cannot reach, because the mutant runs simulate Yosys's netlist without them) and partial-load power with the units' budgets (six attempts; best 53.8 % on the tree database of main, where the registers and logic of the every-pixel units limit it), and on main the global route overflow and the ECO's clock steps for the new tree. Not run: the kit's density rules, and `signoff run --release`, since items are open.
+Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input, which the bench sees only at the ports and which assertions in the RTL cannot reach, because the mutant runs simulate Yosys's netlist without them) and partial-load power with the units' budgets (six attempts; best 53.8 % on the tree database of main, where the registers and logic of the every-pixel units limit it). The ECO's steps rewritten for the new tree are open too. Not run: the kit's density rules, and `signoff run --release`, since items are open.
 
 ## Layout of the repository
 
