@@ -9,7 +9,7 @@ Stage                                    Start     Minutes
 synthesis to the fill stage              21:48     66
 five ECO rounds                          22:54     84
 finish and the views                     00:18     15
-``signoff run``                          00:33        running
+``signoff run``                          00:33     over 200
 own checks                               --           --
 =======================================  ========  ========
 
@@ -73,18 +73,19 @@ Setup is +0.044 ns at slow in func and bist (``s_axil_araddr[11]`` to ``u_regs.s
 Own checks and power
 --------------------
 
-The DRC check of the sign-off run was still running when this record was first written, so the run's verdict and the own checks that follow it are not in this version of the record.
+The run's DRC was still running after more than three hours when this record was last written (release 1.0's took 112 minutes), so the run's verdict is not known here and ``make signoff`` had not yet reached its own checks. To get the figures before the session ended, ``make own-checks NUM_CORES=4`` ran in a second clone of 7b1914a on a copy of the run's ``build/flow``, on the same ``6_final.odb`` and ``6_final.spef``. In that run scan shift passed on all 8 chains (6,039 flops), clock-gate coverage is 99.90 % (6,033 of 6,039 flops), the SRAM enables pass, BIST power is 0.82 and 0.92 times full load against 1.25, and no control output is unknown after reset. Idle power passes at 2.1 %. Partial-load power fails at 54.9 % against 45 %, and seven units are over their partial-load budgets (the input capture, estimator, line buffer, normalizer, output, tile statistics and window, by up to 4.1 points). The frame timing, gain match, memory BIST and register file are within theirs. Scan capture, BIST on the netlist and the floorplan check had not ended when this record was written.
 
 Standard-cell power at the typical corner on the final database with extracted wires (``release_1_1_power.txt``):
 
 ==============  ====================  ====================
 Workload        Release 1.0           Release 1.1
 ==============  ====================  ====================
-Full load       44.53 mW              not yet measured
-Partial load    27.89 mW (62.6 %)     not yet measured
-Idle            4.07 mW (9.1 %)       not yet measured
+Full load       44.53 mW              28.86 mW
+Partial load    27.89 mW (62.6 %)     15.85 mW (54.9 %)
+Idle            4.07 mW (9.1 %)       0.62 mW (2.1 %)
 ==============  ====================  ====================
 
+Full load falls by 35 % and partial load by 43 %. The ratio is 1.1 points above the tree-stage estimate of the same RTL and tree (53.8 %, ``power_combined.rst``), since the extracted wires and the ECO rounds add 1.8 mW at partial load and only 2.8 mW at full load. The clock network is 5.2 mW of the 15.8 mW at partial load, and the registers and logic of the every-pixel units are what is left over the specification's bound.
 
 
 ECO steps rewritten for the designed tree

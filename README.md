@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off: the mutant score and the partial-load power ratios are open (see below). Release 1.0 is commit 75ffc56. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of that commit (`runs/clean_checkout.rst`), which built the block from the RTL to GDS, wrote the views, ran `signoff run signoff/enshi_lfm.toml -j 8` and then the own checks. The run ended SIGNOFF OPEN with 28 checks passed and the mutant score open. It repeated the sixth pass (`runs/sixth_pass.rst`) byte for byte in the final netlist and DEF: the RTL of b1b1694 with the pin plan of 855bcd3 in the outline fixed at RTL freeze, with the five ECO rounds of a4580b4. Commits after 75ffc56 up to ec3c0a4 change documents, records and `signoff/pending` only. The commits after ec3c0a4 work towards release 1.1, which lowers the block's power with a designed clock tree and power changes in the every-pixel units and the register file. Release 1.1 is built by one `make signoff NUM_CORES=8` from a clean checkout of 7b1914a (`runs/release_1_1.rst`). At this commit that run had passed every sign-off check that had ended except the mutant score, with setup +0.044 ns and hold +0.070 ns, while its DRC and the own checks that follow were still running. The table below therefore still gives release 1.0, except where a row names release 1.1. The picture above is the GDS of release 1.1, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.1 coloured by unit (`make picture`).
+The block is not signed off: the mutant score and the partial-load power ratios are open (see below). Release 1.0 is commit 75ffc56. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of that commit (`runs/clean_checkout.rst`), which built the block from the RTL to GDS, wrote the views, ran `signoff run signoff/enshi_lfm.toml -j 8` and then the own checks. The run ended SIGNOFF OPEN with 28 checks passed and the mutant score open. It repeated the sixth pass (`runs/sixth_pass.rst`) byte for byte in the final netlist and DEF: the RTL of b1b1694 with the pin plan of 855bcd3 in the outline fixed at RTL freeze, with the five ECO rounds of a4580b4. Commits after 75ffc56 up to ec3c0a4 change documents, records and `signoff/pending` only. The commits after ec3c0a4 work towards release 1.1, which lowers the block's power with a designed clock tree and power changes in the every-pixel units and the register file. Release 1.1 is commit 7b1914a, built by one `make signoff NUM_CORES=8` from a clean checkout (`runs/release_1_1.rst`). That run passed every sign-off check that had ended except the mutant score, with setup +0.044 ns and hold +0.070 ns, but its DRC was still running after more than three hours at the commit of this README, so its verdict is not known. Its own checks were run from a copy of its final database (`make own-checks NUM_CORES=4`), and the power figures of release 1.1 below come from there. The table below gives release 1.0 except where a row names release 1.1. The picture above is the GDS of release 1.1, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.1 coloured by unit (`make picture`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ The block is not signed off: the mutant score and the partial-load power ratios 
 | Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | SDC of each mode and corner equal in worst slack and endpoint counts; pin sides, layers and obstructions as planned; Liberty arcs within the port budgets by 0.342 ns (slow) and 0.124 ns (fast) at worst, each corner's view written in a session of its own | `make views` |
 | Flops behind clock gates | at least 92 % | 98.32 % (6,380 of 6,489) | `make own-checks` (`clock-gates`) |
 | Control outputs known after reset | none unknown | none (0 unknown in 30 samples) | `make own-checks` (`xcheck`) |
-| Idle and partial-load power | 15 %, 45 % | idle 9.1 %, partial 62.6 % (open), every unit but the gain match over its partial-load budget of the specification (open); full load 44.53 mW of standard cells and 2.05 mW of SRAMs at typical; six attempts on tree databases reached 57.4 to 60.4 % alone and 53.8 % together on main | `make own-checks` (`power`), `runs/sixth_pass_power.txt`; `runs/power_attempt1.rst`, `runs/power_attempt2.rst`, `runs/power_attempt4.rst` to `runs/power_attempt6.rst`, `runs/power_combined.rst` |
+| Idle and partial-load power | 15 %, 45 % | release 1.1: idle 2.1 %, partial 54.9 % (open), seven units over their partial-load budgets (open); full load 28.86 mW of standard cells. Release 1.0: idle 9.1 %, partial 62.6 %, full load 44.53 mW | `make own-checks` (`power`) on each release's final database, `runs/release_1_1_power.txt`, `runs/sixth_pass_power.txt`; attempts in `runs/power_attempt1.rst`, `runs/power_attempt2.rst`, `runs/power_attempt4.rst` to `runs/power_attempt6.rst`, `runs/power_combined.rst` |
 | BIST power, SRAM enables | 1.25 x, 45 % | 0.67 x (report_power) and 0.76 x (counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames | `make own-checks` (`bist-power`, `sram-enables`) |
 
 Worst paths of the clean-checkout run, the same as the sixth pass's (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/sixth_pass_paths.txt`, written by `scripts/path_summary.py`):
@@ -50,17 +50,17 @@ Worst paths of the clean-checkout run, the same as the sixth pass's (the five of
 
 Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, DRC, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, the power measurement on one sensor scene with every cell attributed to a unit and a class, and one `make signoff` from a clean checkout.
 
-Standard-cell power at the typical corner, release 1.0 and the state of main. The two are not measured at the same stage: release 1.0 on its final database with extracted wires, main on its tree database with placement estimates, beside release 1.0 built again to the same stage.
+Standard-cell power at the typical corner, on each release's final database with extracted wires, with the tree-stage estimate of the same RTL and tree:
 
-| Workload | Release 1.0, final (`runs/sixth_pass_power.txt`) | Release 1.0, tree stage (`runs/baseline_tree_power.txt`) | Main, tree stage (`runs/power_combined_tree.txt`) |
+| Workload | Release 1.0 (`runs/sixth_pass_power.txt`) | Release 1.1 (`runs/release_1_1_power.txt`) | Release 1.1 RTL and tree, tree stage (`runs/power_combined_tree.txt`) |
 |---|---|---|---|
-| Full load | 44.53 mW | 40.59 mW | 26.10 mW |
-| Partial load | 27.89 mW (62.6 %) | 24.61 mW (60.6 %) | 14.03 mW (53.8 %) |
-| Idle | 4.07 mW (9.1 %) | 3.52 mW (8.7 %) | 0.45 mW (1.7 %) |
+| Full load | 44.53 mW | 28.86 mW | 26.10 mW |
+| Partial load | 27.89 mW (62.6 %) | 15.85 mW (54.9 %) | 14.03 mW (53.8 %) |
+| Idle | 4.07 mW (9.1 %) | 0.62 mW (2.1 %) | 0.45 mW (1.7 %) |
 
 The global route overflow of the combined build was removed by a 120 um statistics band (`runs/statistics_band.rst`). The ECO's delay-chain step finds no chain in the designed tree, and its clock-copy step works on it as it stands. Steps rewritten for the new tree stopped with `EST-0104` on a routed database and did not land (`runs/release_1_1.rst`).
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input, which the bench sees only at the ports and which assertions in the RTL cannot reach, because the mutant runs simulate Yosys's netlist without them) and partial-load power with the units' budgets (six attempts; best 53.8 % on the tree database of main, where the registers and logic of the every-pixel units limit it). The ECO's steps rewritten for the new tree are open too. Not run: the kit's density rules, and `signoff run --release`, since items are open.
+Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input, which the bench sees only at the ports and which assertions in the RTL cannot reach, because the mutant runs simulate Yosys's netlist without them) and partial-load power with the units' budgets (six attempts; 54.9 % on release 1.1's final database, where the registers and logic of the every-pixel units limit it). The ECO's steps rewritten for the new tree are open too, and so are the DRC verdict and the scan capture, BIST-on-netlist and floorplan checks of release 1.1, which had not ended at this commit. Not run: the kit's density rules, and `signoff run --release`, since items are open.
 
 ## Layout of the repository
 
