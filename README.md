@@ -28,7 +28,7 @@ The block is not signed off: the mutant score and the partial-load power ratios 
 | DRC | kit's deck | pass, 0 markers in every part of the deck (density rules not run) | `signoff run` drc |
 | Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl, lock | specification's limits | pass | `signoff run` |
 | Overall | SIGNOFF PASS | not reached: the mutant score is open | `signoff run` |
-| Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 56.53 %, core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2; every item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
+| Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | release 1.1: 53.40 % (open, outline unchanged). Release 1.0: 56.53 %, core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2; every item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
 | Cells | planned about 31,000, corrected to about 49,000 placed | 49,606 routed (fill, taps, diodes and SRAMs left out) | specification, Size |
 | Scan | 8 chains | 8 chains, 6,489 flops; shift passes, capture of 4 patterns passes (25,956 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
 | BIST on the netlist | done without fail, the faulty macro alone with a stuck cell | 12 of 12 runs pass: `bist_done` 15,378 clocks after `bist_en` with status 0x00010000; a stuck cell in each of the ten SRAMs in turn sets `bist_fail` and that macro's bit alone; the frame after the exit matches the model (918 pixels) | `make own-checks` (`bist-netlist`) |
@@ -60,7 +60,7 @@ Standard-cell power at the typical corner, on each release's final database with
 
 The global route overflow of the combined build was removed by a 120 um statistics band (`runs/statistics_band.rst`). The ECO's delay-chain step finds no chain in the designed tree, and its clock-copy step works on it as it stands. Steps rewritten for the new tree stopped with `EST-0104` on a routed database and did not land (`runs/release_1_1.rst`).
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input, which the bench sees only at the ports and which assertions in the RTL cannot reach, because the mutant runs simulate Yosys's netlist without them) and partial-load power with the units' budgets (six attempts; 54.9 % on release 1.1's final database, where the registers and logic of the every-pixel units limit it). The ECO's steps rewritten for the new tree are open too, and so are the DRC verdict and the scan capture, BIST-on-netlist and floorplan checks of release 1.1, which had not ended at this commit. Not run: the kit's density rules, and `signoff run --release`, since items are open.
+Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input, which the bench sees only at the ports and which assertions in the RTL cannot reach, because the mutant runs simulate Yosys's netlist without them) and partial-load power with the units' budgets (six attempts; 54.9 % on release 1.1's final database, where the registers and logic of the every-pixel units limit it). The ECO's steps rewritten for the new tree are open too, and so are the DRC verdict of release 1.1, which had not ended at this commit, and its routed utilization of 53.40 % against 56 +- 1 % in the fixed outline (`signoff/pending`). Not run: the kit's density rules, and `signoff run --release`, since items are open.
 
 ## Layout of the repository
 
