@@ -73,7 +73,7 @@ Setup is +0.044 ns at slow in func and bist (``s_axil_araddr[11]`` to ``u_regs.s
 Own checks and power
 --------------------
 
-The run's DRC was still running after more than three hours when this record was last written (release 1.0's took 112 minutes), so the run's verdict is not known here and ``make signoff`` had not yet reached its own checks. To get the figures before the session ended, ``make own-checks NUM_CORES=4`` ran in a second clone of 7b1914a on a copy of the run's ``build/flow``, on the same ``6_final.odb`` and ``6_final.spef``. In that run scan shift passed on all 8 chains (6,039 flops), clock-gate coverage is 99.90 % (6,033 of 6,039 flops), the SRAM enables pass, BIST power is 0.82 and 0.92 times full load against 1.25, and no control output is unknown after reset. Idle power passes at 2.1 %. Partial-load power fails at 54.9 % against 45 %, and seven units are over their partial-load budgets (the input capture, estimator, line buffer, normalizer, output, tile statistics and window, by up to 4.1 points). The frame timing, gain match, memory BIST and register file are within theirs. Scan capture passes (4 patterns, 24,156 flop captures, 0 mismatches), and so does BIST on the netlist (a healthy run with the frame after it, 918 pixels at 4838 clocks, and a stuck cell in each SRAM flagged in its own bit). The floorplan check passes every item but utilization, which is 53.40 % against 56 +- 1 %. The outline was fixed at RTL freeze and stays, and the power RTL has less cell area than the release 1.0 RTL for which it was sized. ``make own-checks`` returned 2 on the power ratio and the utilization.
+The run's DRC was still running after nearly four hours when this record was last written (release 1.0's took 112 minutes), with one part of the deck left and 0 markers in the report databases of the parts that had ended, so the run's verdict is not known here and ``make signoff`` had not yet reached its own checks. To get the figures before the session ended, ``make own-checks NUM_CORES=4`` ran in a second clone of 7b1914a on a copy of the run's ``build/flow``, on the same ``6_final.odb`` and ``6_final.spef``. In that run scan shift passed on all 8 chains (6,039 flops), clock-gate coverage is 99.90 % (6,033 of 6,039 flops), the SRAM enables pass, BIST power is 0.82 and 0.92 times full load against 1.25, and no control output is unknown after reset. Idle power passes at 2.1 %. Partial-load power fails at 54.9 % against 45 %, and seven units are over their partial-load budgets (the input capture, estimator, line buffer, normalizer, output, tile statistics and window, by up to 4.1 points). The frame timing, gain match, memory BIST and register file are within theirs. Scan capture passes (4 patterns, 24,156 flop captures, 0 mismatches), and so does BIST on the netlist (a healthy run with the frame after it, 918 pixels at 4838 clocks, and a stuck cell in each SRAM flagged in its own bit). The floorplan check passes every item but utilization, which is 53.40 % against 56 +- 1 %. The outline was fixed at RTL freeze and stays, and the power RTL has less cell area than the release 1.0 RTL for which it was sized. ``make own-checks`` returned 2 on the power ratio and the utilization.
 
 Standard-cell power at the typical corner on the final database with extracted wires (``release_1_1_power.txt``):
 
