@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off: the mutant score and the partial-load power ratios are open (see below). Release 1.0 is commit 75ffc56. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of that commit (`runs/clean_checkout.rst`), which built the block from the RTL to GDS, wrote the views, ran `signoff run signoff/enshi_lfm.toml -j 8` and then the own checks. The run ended SIGNOFF OPEN with 28 checks passed and the mutant score open. It repeated the sixth pass (`runs/sixth_pass.rst`) byte for byte in the final netlist and DEF: the RTL of b1b1694 with the pin plan of 855bcd3 in the outline fixed at RTL freeze, with the five ECO rounds of a4580b4. Commits after 75ffc56 up to ec3c0a4 change documents, records and `signoff/pending` only. The commits after ec3c0a4 work towards release 1.1, which lowers the block's power with a designed clock tree and power changes in the every-pixel units and the register file. Release 1.1 is commit 7b1914a, built by one `make signoff NUM_CORES=8` from a clean checkout (`runs/release_1_1.rst`). That run passed every sign-off check that had ended except the mutant score, with setup +0.044 ns and hold +0.070 ns, but its DRC was still running after more than three hours at the commit of this README, so its verdict is not known. Its own checks were run from a copy of its final database (`make own-checks NUM_CORES=4`), and the power figures of release 1.1 below come from there. The table below gives release 1.0 except where a row names release 1.1. The picture above is the GDS of release 1.1, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.1 coloured by unit (`make picture`).
+The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.1 is commit 7b1914a. It lowers the block's power with a designed clock tree and power changes in the every-pixel units and the register file, and keeps the function, ports, latency and outline of release 1.0 (commit 75ffc56, `runs/clean_checkout.rst`). The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of 7b1914a (`runs/release_1_1.rst`) unless a row names release 1.0. That command built the block from the RTL to GDS, wrote the views and started `signoff run signoff/enshi_lfm.toml -j 8`. Its DRC had not ended when the command was stopped, so the rest of the target's recipe ran again in the same clone with every flow result up to date: `signoff run signoff/enshi_lfm.toml -j 8 --record` and `make own-checks NUM_CORES=8`. The second sign-off run ended SIGNOFF OPEN with 27 checks passed and only the mutant score open, DRC included with 0 markers in every part of the deck, and it wrote `runs/signoff.csv`. Commits after 7b1914a change records, documents, `runs/signoff.csv` and `signoff/pending` only. The picture above is the GDS of release 1.1, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.1 coloured by unit (`make picture`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -16,39 +16,41 @@ The block is not signed off: the mutant score and the partial-load power ratios 
 | Latency, fixed | at most 4840 clocks, spread 0 | 4838 in every run | same |
 | Testbench | every run passes | 17 of 17 on the RTL and in gate simulation (24 of 24) | `signoff run` bench, gatesim |
 | Coverage | lines and branches 90 % | pass | same; in CI |
-| Mutants | 85 % of the all draw | 23 of 30 (76.7 %), open; control draw passes (17 of 20) | `signoff run` mutants |
-| Setup, slow corner | 0 ns | +0.028 ns func and bist, `u_regs.ratio[11]` to `u_normalizer.norm_value[18]` | `signoff run` slack |
-| Hold | 0 ns, a few tens of ps kept | +0.069 ns func and bist, +0.071 ns shift, at fast | same |
+| Mutants | 85 % of the all draw | 23 of 30 (76.7 %), open; control draw passes | `signoff run` mutants |
+| Setup, slow corner | 0 ns | +0.044 ns func and bist, `s_axil_araddr[11]` to `u_regs.s_axil_rdata[16]` (release 1.0: +0.028 ns) | `signoff run` slack |
+| Hold | 0 ns, a few tens of ps kept | +0.070 ns func, bist and shift, at fast (release 1.0: +0.069 ns) | same |
 | Slew and capacitance | Liberty limits | pass (28 of 28) | `signoff run` electrical |
-| Clock slew | 150 ps at typical | 114.7 ps | `signoff run` clocks |
-| Port skew | 0.5 ns from the mean | 0.432 ns at slow on core_clk (`u_input.in_x[10]`), 0.054 ns on axi_clk, 0 of 1,009 and 582 port registers over | `signoff run` clocks |
-| Clock trees balanced | axi_clk and core_clk means within 0.2 ns | 0.070 ns at slow (3.725 and 3.795 ns) | reference lines of the run's timing tables |
-| IR drop | 1.6 % at full load per rail | VDD 8.75 mV (0.73 %), VSS 9.42 mV (0.78 %) | `signoff run` ir |
+| Clock slew | 150 ps at typical | 92.6 ps (release 1.0: 114.7 ps) | `signoff run` clocks |
+| Port skew | 0.5 ns from the mean | 0.317 ns at slow on core_clk (`u_regs.ratio[4]`), 0.204 ns on axi_clk, 0 of 1,009 and 583 port registers over (release 1.0: 0.432 ns) | `signoff run` clocks |
+| Clock trees balanced | axi_clk and core_clk means within 0.2 ns | 0.073 ns at slow (3.276 and 3.349 ns) | reference lines of the run's timing tables |
+| IR drop | 1.6 % at full load per rail | VDD 5.68 mV (0.47 %), VSS 6.09 mV (0.51 %) | `signoff run` ir |
 | LVS, routing, antenna | kit's deck, specification's limits | pass (11 of 11, 6 of 6, 1 of 1) | `signoff run` lvs, routing, antenna |
 | DRC | kit's deck | pass, 0 markers in every part of the deck (density rules not run) | `signoff run` drc |
-| Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl, lock | specification's limits | pass | `signoff run` |
+| Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl | specification's limits | pass | `signoff run` |
 | Overall | SIGNOFF PASS | not reached: the mutant score is open | `signoff run` |
-| Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | release 1.1: 53.40 % (open, outline unchanged). Release 1.0: 56.53 %, core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2; every item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
-| Cells | planned about 31,000, corrected to about 49,000 placed | 49,606 routed (fill, taps, diodes and SRAMs left out) | specification, Size |
-| Scan | 8 chains | 8 chains, 6,489 flops; shift passes, capture of 4 patterns passes (25,956 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
+| Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 53.40 % (open, release 1.0: 56.53 %), core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2 as fixed at RTL freeze; every other item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
+| Cells | planned about 31,000, corrected to about 49,000 placed | 46,294 routed (fill, taps, diodes and SRAMs left out), 803,600 um2 (release 1.0: 49,606) | core cells in the run's `6_final.odb` without fill, tap, decap and antenna cells |
+| Scan | 8 chains | 8 chains, 6,039 flops; shift passes, capture of 4 patterns passes (24,156 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
 | BIST on the netlist | done without fail, the faulty macro alone with a stuck cell | 12 of 12 runs pass: `bist_done` 15,378 clocks after `bist_en` with status 0x00010000; a stuck cell in each of the ten SRAMs in turn sets `bist_fail` and that macro's bit alone; the frame after the exit matches the model (918 pixels) | `make own-checks` (`bist-netlist`) |
-| Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | SDC of each mode and corner equal in worst slack and endpoint counts; pin sides, layers and obstructions as planned; Liberty arcs within the port budgets by 0.342 ns (slow) and 0.124 ns (fast) at worst, each corner's view written in a session of its own | `make views` |
-| Flops behind clock gates | at least 92 % | 98.32 % (6,380 of 6,489) | `make own-checks` (`clock-gates`) |
-| Control outputs known after reset | none unknown | none (0 unknown in 30 samples) | `make own-checks` (`xcheck`) |
-| Idle and partial-load power | 15 %, 45 % | release 1.1: idle 2.1 %, partial 54.9 % (open), seven units over their partial-load budgets (open); full load 28.86 mW of standard cells. Release 1.0: idle 9.1 %, partial 62.6 %, full load 44.53 mW | `make own-checks` (`power`) on each release's final database, `runs/release_1_1_power.txt`, `runs/sixth_pass_power.txt`; attempts in `runs/power_attempt1.rst`, `runs/power_attempt2.rst`, `runs/power_attempt4.rst` to `runs/power_attempt6.rst`, `runs/power_combined.rst` |
-| BIST power, SRAM enables | 1.25 x, 45 % | 0.67 x (report_power) and 0.76 x (counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames | `make own-checks` (`bist-power`, `sram-enables`) |
+| Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | SDC of each mode and corner equal in worst slack and endpoint counts; pins 27 east, 2 north, 133 south, 51 west, layers and obstructions as planned; Liberty arcs within the port budgets by 0.352 ns (slow) and 0.112 ns (fast) at worst, each corner's view written in a session of its own | `make views` |
+| Flops behind clock gates | at least 92 % | 99.90 % (6,033 of 6,039; release 1.0: 98.32 %) | `make own-checks` (`clock-gates`) |
+| Control outputs known after reset | none unknown | none | `make own-checks` (`xcheck`) |
+| Idle and partial-load power | 15 %, 45 % | idle 2.1 %, partial 54.9 % (open), seven units over their partial-load budgets (open); full load 28.86 mW of standard cells. Release 1.0: idle 9.1 %, partial 62.6 %, full load 44.53 mW | `make own-checks` (`power`) on each release's final database, `runs/release_1_1_power.txt`, `runs/sixth_pass_power.txt`; attempts in `runs/power_attempt1.rst`, `runs/power_attempt2.rst`, `runs/power_attempt4.rst` to `runs/power_attempt6.rst`, `runs/power_combined.rst` |
+| BIST power, SRAM enables | 1.25 x, 45 % | 0.82 x (report_power) and 0.92 x (counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames | `make own-checks` (`bist-power`, `sram-enables`) |
 
-Worst paths of the clean-checkout run, the same as the sixth pass's (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/sixth_pass_paths.txt`, written by `scripts/path_summary.py`):
+The own checks in the table ran as `make own-checks NUM_CORES=4` in a second clone of 7b1914a, on a copy of the run's final database, while the run's DRC was still going. The same command in the run's own clone had not ended at this commit.
+
+Worst paths of release 1.1 (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/release_1_1_paths.txt`, written by `scripts/path_summary.py`):
 
 | Mode | Check | Slack ns | Start | End | What limits it |
 |---|---|---|---|---|---|
-| func, bist | setup, slow | +0.028 | `u_regs.ratio[11]` | `u_normalizer.norm_value[18]` | a setting register whose output takes 1.41 ns into the normalizer's multiplier |
-| func, bist | setup, slow | +0.053 | `s_axil_araddr[2]` | `u_regs.s_axil_rdata[17]` | the port's 8.7 ns budget and the read multiplexer |
-| func, bist | hold, fast | +0.069 | `s_axis_tdata[9]` | `u_input.in_data[9]` | the ECO's hold margin of 0.07 ns |
-| shift | setup, slow | +13.02 | `axi_rst_n` | `u_regs.noise_q[4][18]` | 25 MHz leaves 40 ns |
-| shift | hold, fast | +0.071 | `u_output.entry_control[15]` | `u_mbist.lb_bist_addr[7]` (scan input) | the ECO's hold margin |
+| func, bist | setup, slow | +0.044 | `s_axil_araddr[11]` | `u_regs.s_axil_rdata[16]` | the port's 8.7 ns budget and the read multiplexer |
+| func, bist | setup, slow | +0.132 | `s_axis_tuser` | `u_regs.u_core_unit_gate` | the port's budget and the register file's unit-gate enable |
+| func, bist | hold, fast | +0.070 | `u_line_buffer.g_word[1].low[8]` | `u_line_buffer.u_lb0b` (SRAM data input) | the ECO's hold margin of 0.07 ns |
+| shift | setup, slow | +12.70 | `axi_rst_n` | `u_regs.u_axi_unit_gate` | 25 MHz leaves 40 ns |
+| shift | hold, fast | +0.070 | `s_axil_wdata[15]` | `u_regs.ratio_q[0][15]` | the ECO's hold margin |
 
-Closed: the outline fixed at RTL freeze and utilization of the routed block, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, DRC, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, the power measurement on one sensor scene with every cell attributed to a unit and a class, and one `make signoff` from a clean checkout.
+Closed: the outline fixed at RTL freeze, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, the power measurement on one sensor scene with every cell attributed to a unit and a class, the designed clock tree and the power RTL in a routed release, and one `make signoff` from a clean checkout of each release.
 
 Standard-cell power at the typical corner, on each release's final database with extracted wires, with the tree-stage estimate of the same RTL and tree:
 
@@ -58,9 +60,9 @@ Standard-cell power at the typical corner, on each release's final database with
 | Partial load | 27.89 mW (62.6 %) | 15.85 mW (54.9 %) | 14.03 mW (53.8 %) |
 | Idle | 4.07 mW (9.1 %) | 0.62 mW (2.1 %) | 0.45 mW (1.7 %) |
 
-The global route overflow of the combined build was removed by a 120 um statistics band (`runs/statistics_band.rst`). The ECO's delay-chain step finds no chain in the designed tree, and its clock-copy step works on it as it stands. Steps rewritten for the new tree stopped with `EST-0104` on a routed database and did not land (`runs/release_1_1.rst`).
+The global route overflow of the combined build was removed by a 120 um statistics band (`runs/statistics_band.rst`). The ECO's delay-chain step finds no chain in the designed tree, and its clock-copy step works on it as it stands. Steps rewritten for the new tree were tried twice on release 1.1's fill stage and did not land: the first trial stopped with `EST-0104`, and the second ran all five rounds but ended at setup -0.111 ns on its extraction (`runs/release_1_1.rst`).
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input, which the bench sees only at the ports and which assertions in the RTL cannot reach, because the mutant runs simulate Yosys's netlist without them) and partial-load power with the units' budgets (six attempts; 54.9 % on release 1.1's final database, where the registers and logic of the every-pixel units limit it). The ECO's steps rewritten for the new tree are open too, and so are the DRC verdict of release 1.1, which had not ended at this commit, and its routed utilization of 53.40 % against 56 +- 1 % in the fixed outline (`signoff/pending`). Not run: the kit's density rules, and `signoff run --release`, since items are open.
+Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input, which the bench sees only at the ports and which assertions in the RTL cannot reach, because the mutant runs simulate Yosys's netlist without them), partial-load power with the units' budgets (six attempts; 54.9 % on release 1.1's final database, where the registers and logic of the every-pixel units limit it), and the routed utilization of 53.40 % against 56 +- 1 % in the fixed outline, since the power RTL and tree have less cell area than the RTL for which the outline was sized. The ECO steps rewritten for the new tree are open too. Not run: the kit's density rules, and `signoff run --release`, since items are open.
 
 ## Layout of the repository
 
