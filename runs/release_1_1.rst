@@ -11,7 +11,7 @@ five ECO rounds                           22:54         84
 finish and the views                      00:18         15
 ``signoff run``, stopped in DRC           00:33         over 250
 ``signoff run --record``                  25 Dec 05:04  297
-own checks                                10:01         not ended
+own checks                                10:01         49
 ========================================  ============  ========
 
 Layout
@@ -85,7 +85,7 @@ Setup is +0.044 ns at slow in func and bist (``s_axil_araddr[11]`` to ``u_regs.s
 Own checks and power
 --------------------
 
-The own checks of the run's clone had not ended when this record was last written. The figures below come from ``make own-checks NUM_CORES=4``, which ran during the first run's DRC in a second clone of 7b1914a on a copy of the run's ``build/flow``, on the same ``6_final.odb`` and ``6_final.spef``. In that run scan shift passed on all 8 chains (6,039 flops), clock-gate coverage is 99.90 % (6,033 of 6,039 flops), the SRAM enables pass, BIST power is 0.82 and 0.92 times full load against 1.25, and no control output is unknown after reset. Idle power passes at 2.1 %. Partial-load power fails at 54.9 % against 45 %, and seven units are over their partial-load budgets (the input capture, estimator, line buffer, normalizer, output, tile statistics and window, by up to 4.1 points). The frame timing, gain match, memory BIST and register file are within theirs. Scan capture passes (4 patterns, 24,156 flop captures, 0 mismatches), and so does BIST on the netlist (a healthy run with the frame after it, 918 pixels at 4838 clocks, and a stuck cell in each SRAM flagged in its own bit). The floorplan check passes every item but utilization, which is 53.40 % against 56 +- 1 %. The outline was fixed at RTL freeze and stays, and the power RTL has less cell area than the release 1.0 RTL for which it was sized. ``make own-checks`` returned 2 on the power ratio and the utilization.
+``make own-checks NUM_CORES=8`` ran in the run's clone after the second sign-off run. An earlier ``make own-checks NUM_CORES=4``, run during the first run's DRC in a second clone of 7b1914a on a copy of the run's ``build/flow``, gave the same results on the same ``6_final.odb`` and ``6_final.spef``, with the same power breakdown line for line. Scan shift passed on all 8 chains (6,039 flops), clock-gate coverage is 99.90 % (6,033 of 6,039 flops), the SRAM enables pass, BIST power is 0.82 and 0.92 times full load against 1.25, and no control output is unknown after reset. Idle power passes at 2.1 %. Partial-load power fails at 54.9 % against 45 %, and seven units are over their partial-load budgets (the input capture, estimator, line buffer, normalizer, output, tile statistics and window, by up to 4.1 points). The frame timing, gain match, memory BIST and register file are within theirs. Scan capture passes (4 patterns, 24,156 flop captures, 0 mismatches), and so does BIST on the netlist (a healthy run with the frame after it, 918 pixels at 4838 clocks, and a stuck cell in each SRAM flagged in its own bit). The floorplan check passes every item but utilization, which is 53.40 % against 56 +- 1 %. The outline was fixed at RTL freeze and stays, and the power RTL has less cell area than the release 1.0 RTL for which it was sized. ``make own-checks`` returned 2 on the power ratio, the units' budgets and the utilization, so ``make signoff`` fails on them, while the sign-off run itself ended SIGNOFF OPEN.
 
 Standard-cell power at the typical corner on the final database with extracted wires (``release_1_1_power.txt``):
 

@@ -38,7 +38,7 @@ The block is not signed off: the mutant score, partial-load power with the units
 | Idle and partial-load power | 15 %, 45 % | idle 2.1 %, partial 54.9 % (open), seven units over their partial-load budgets (open); full load 28.86 mW of standard cells. Release 1.0: idle 9.1 %, partial 62.6 %, full load 44.53 mW | `make own-checks` (`power`) on each release's final database, `runs/release_1_1_power.txt`, `runs/sixth_pass_power.txt`; attempts in `runs/power_attempt1.rst`, `runs/power_attempt2.rst`, `runs/power_attempt4.rst` to `runs/power_attempt6.rst`, `runs/power_combined.rst` |
 | BIST power, SRAM enables | 1.25 x, 45 % | 0.82 x (report_power) and 0.92 x (counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames | `make own-checks` (`bist-power`, `sram-enables`) |
 
-The own checks in the table ran as `make own-checks NUM_CORES=4` in a second clone of 7b1914a, on a copy of the run's final database, while the run's DRC was still going. The same command in the run's own clone had not ended at this commit.
+The own checks in the table ran as `make own-checks NUM_CORES=8` in the run's clone after the second sign-off run, and returned 2 on the partial-load power ratio, the units' budgets and the utilization, so `make signoff` fails on them. An earlier `make own-checks NUM_CORES=4` on a copy of the same final database gave the same results and the same power breakdown line for line.
 
 Worst paths of release 1.1 (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/release_1_1_paths.txt`, written by `scripts/path_summary.py`):
 
@@ -50,7 +50,7 @@ Worst paths of release 1.1 (the five of each mode and check, with launch and cap
 | shift | setup, slow | +12.70 | `axi_rst_n` | `u_regs.u_axi_unit_gate` | 25 MHz leaves 40 ns |
 | shift | hold, fast | +0.070 | `s_axil_wdata[15]` | `u_regs.ratio_q[0][15]` | the ECO's hold margin |
 
-Closed: the outline fixed at RTL freeze, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, the power measurement on one sensor scene with every cell attributed to a unit and a class, the designed clock tree and the power RTL in a routed release, and one `make signoff` from a clean checkout of each release.
+Closed: the outline fixed at RTL freeze, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, DRC, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, the power measurement on one sensor scene with every cell attributed to a unit and a class, the designed clock tree and the power RTL in a routed release, and one `make signoff` from a clean checkout of each release.
 
 Standard-cell power at the typical corner, on each release's final database with extracted wires, with the tree-stage estimate of the same RTL and tree:
 
