@@ -277,6 +277,36 @@ def process_frame(words, settings, window=WINDOW_WIDTH):
     return est, gain_match_frame(est, settings, window)
 
 
+# frames with an input fault
+
+def faulty_rows(height, fault, row):
+    """Output rows of a frame with one input fault at input row `row`.
+
+    Returns {output row: "exact" or "free"}. A free row keeps its line timing and sideband but its
+    data is not specified. Rows that are not listed never leave.
+    """
+    rows = {r: "exact" for r in range(height)}
+    if fault in ("long_line", "missing_start"):
+        return rows
+    if fault == "short_line":
+        for r in range(row - 2, row + 3):
+            if 0 <= r < height:
+                rows[r] = "free"
+        return rows
+    if fault == "gap":
+        if row >= 2:
+            rows[row - 2] = "free"
+        return rows
+    # A frame start cuts the frame. For "cut", `row` counts the input rows and flush rows that had
+    # started, the flush rows as rows height and height + 1. For "cut_inside", `row` is the input
+    # row that the frame start ended after at least one pixel.
+    last_launched = row - 1 if fault == "cut" else row
+    rows = {r: "exact" for r in range(min(last_launched - 1, height))}
+    if fault == "cut_inside" and row >= 2:
+        rows[row - 2] = "free"
+    return rows
+
+
 # tile statistics
 
 def tile_rows(est, settings):

@@ -377,7 +377,8 @@ class Run:
                 sideband = (x == 0 and y == 0) << 25 | (x == width - 1) << 24
                 a = f.out[y][x] | sideband
                 b = a if f.out_b is None else f.out_b[y][x] | sideband
-                f.entries.append([start + y * period + x + latency, f.index[y] + x, a, b, f.out_b is not None])
+                f.entries.append([start + y * period + x + latency, f.index[y] + x, a, b, f.out_b is not None,
+                                  False, False])
         self.expected.extend(f.entries)
         self.status.add(f.out_last, f.out_last + 24, m.STATUS_FRAME_DONE)
         f.tile_rows = []
@@ -387,6 +388,44 @@ class Run:
             self.status.add(done, done + 80, m.STATUS_STATS_READY)
             f.tile_rows.append((tile_row, done, entries))
         self.frames.append(f)
+        self.end = max(self.end, f.out_last + 200)
+        return f
+
+    def faulty_frame(self, start, image, lines, faults, frame_done=True):
+        """A frame with input faults, sent as lines [(clock, words)]; faults [(kind, row)] as the model
+        takes them. Rows that the model gives as exact are checked in full, free rows for their
+        timing and sideband, and no other row may leave."""
+        assert self.now + 8 <= start, "%s: commands planned up to %d, past the frame start %d" % (
+            self.name, self.now, start)
+        s = self.copy_at_start()
+        height, width = len(image), len(image[0])
+        assert (width, height) == (s.width, s.height)
+        period = s.line_period
+        for clock, words in lines:
+            self.burst(clock, words)
+        self.count += 1
+        self.frame_count.add(start, start + 16, self.count)
+        rows = None
+        for kind, row in faults:
+            plan = m.faulty_rows(height, kind, row)
+            rows = plan if rows is None else {r: ("exact" if v == "exact" and plan[r] == "exact" else "free")
+                                              for r, v in rows.items() if r in plan}
+        _, out = m.process_frame(image, s)
+        f = SimpleNamespace(start=start, settings=s, period=period, width=width, height=height, entries=[])
+        for r, kind in sorted(rows.items()):
+            first = start + (r + 2) * period + m.LATENCY_LEAD
+            for x in range(width):
+                sideband = (x == 0 and r == 0) << 25 | (x == width - 1) << 24
+                word = out[r][x] | sideband
+                f.entries.append([first + x, first + x, word, word, False, kind == "free", True])
+        self.expected.extend(f.entries)
+        f.input_last = max(clock + len(words) - 1 for clock, words in lines)
+        f.out_last = max([e[0] for e in f.entries] + [f.input_last])
+        if frame_done:
+            self.status.add(f.out_last, f.out_last + 24, m.STATUS_FRAME_DONE)
+        # statistics of a faulty frame are not specified
+        self.stats.add(start, f.input_last + 3 * period, None)
+        self.status.add(start, f.input_last + 3 * period, m.STATUS_STATS_READY)
         self.end = max(self.end, f.out_last + 200)
         return f
 
@@ -452,8 +491,9 @@ class Run:
             dump("pixels", ["%013x" % w for w in self.pixels])
         dump("events", ["%08x%02x%06x%08x" % (c, k, a, b) for c, k, a, b in events])
         if expected:
-            dump("expected", ["%019x" % (int(dual) << 72 | b << 46 | a << 20 | index)
-                              for _, index, a, b, dual in expected])
+            dump("expected", ["%019x" % (int(free) << 74 | int(timed) << 73 | int(dual) << 72 | b << 46 | a << 20 |
+                                         (clock if timed else index))
+                              for clock, index, a, b, dual, free, timed in expected])
         dump("commands", ["%02x%06x%08x%08x%08x" % c for c in self.commands])
         return self.end
 
@@ -1425,6 +1465,243 @@ def malformed():
     return run
 
 
+def malformed_part2():
+    """Second part of the malformed run: the stated outcome of each fault and of settings out of range."""
+    run = Run("malformed_part2", 0, 92)
+    rng = run.rng
+    period = 80
+    width, height = 16, 12
+    s = hdr_settings(rng, width, height, period=period, SMOOTH_SHIFT=3)
+    startup(run, s, irq_enable=STATUS_ERRORS)
+    maker = PixelMaker(s, rng)
+
+    def image(flags="edge"):
+        if flags == "all":
+            return maker.image(width, height, all_flags(width, height))
+        return maker.image(width, height, edge_flags(width, height, rng))
+
+    def lines_of(start, picture):
+        lines = []
+        for y, row in enumerate(picture):
+            words = list(row)
+            if y == 0:
+                words[0] |= 1 << 48
+            words[-1] |= 1 << 49
+            lines.append((start + y * period, words))
+        return lines
+
+    def clear_status():
+        run.write("STATUS", 0x3F)
+        run.settle_irq()
+
+    def check_status(bits, done):
+        """Error bits and FRAME_DONE after a frame, then cleared."""
+        value = bits | (m.STATUS_FRAME_DONE if done else 0)
+        run.read("STATUS", value=value, mask=0x3D)
+        run.irq_level(int(bool(bits)))
+        clear_status()
+        run.irq_level(0)
+
+    clock = 1600
+    f = run.frame(clock, image())
+    run.wait(f.out_last + 40)
+    check_status(0, True)
+    clock = even(max(run.next_start(f), run.now + 40))
+
+    def faulty(bits, done, build, faults, picture=None, end_rows=3):
+        """A faulty frame built by build(start, lines), then its status and a recovery frame."""
+        nonlocal clock
+        picture = picture or image()
+        lines = build(clock, lines_of(clock, picture))
+        g = run.faulty_frame(clock, picture, lines, faults, frame_done=done)
+        run.status.add(clock, g.input_last + 40, bits)
+        run.wait(max(g.out_last, g.input_last) + 40)
+        run.read("FRAME_COUNT")
+        check_status(bits, done)
+        clock = max(run.now + 40, g.input_last + end_rows * period)
+        clock += clock % 2
+        h = run.frame(clock, image())
+        run.wait(h.out_last + 40)
+        check_status(0, True)
+        clock = even(max(run.next_start(h), run.now + 40))
+
+    def short(row, last):
+        def build(start, lines):
+            when, words = lines[row]
+            words = words[:last + 1]
+            words[-1] |= 1 << 49
+            lines[row] = (when, words)
+            return lines
+        return build
+
+    def long(row, extra):
+        def build(start, lines):
+            when, words = lines[row]
+            words[-1] &= ~(1 << 49)
+            words = words + [maker.plain(rng.randint(0, 300000)) for _ in range(extra)]
+            words[-1] |= 1 << 49
+            lines[row] = (when, words)
+            return lines
+        return build
+
+    def gaps(splits):
+        def build(start, lines):
+            out = []
+            for y, (when, words) in enumerate(lines):
+                if y not in splits:
+                    out.append((when, words))
+                    continue
+                position, offset = 0, 0
+                for cut, gap in splits[y]:
+                    out.append((when + offset + position, words[position:cut]))
+                    offset += gap
+                    position = cut
+                out.append((when + offset + position, words[position:]))
+            return out
+        return build
+
+    # short lines in the first, a middle and the last row
+    faulty(m.STATUS_SHORT_LINE, True, short(5, 8), [("short_line", 5)], image("all"))
+    faulty(m.STATUS_SHORT_LINE, True, short(0, 3), [("short_line", 0)])
+    faulty(m.STATUS_SHORT_LINE, True, short(11, 12), [("short_line", 11)])
+
+    # long lines, one without TLAST at its last column, one with TLAST there as well
+    faulty(m.STATUS_LONG_LINE, True, long(4, 5), [("long_line", 4)], image("all"))
+    faulty(m.STATUS_LONG_LINE, True, long(11, 3), [("long_line", 11)])
+
+    # gaps in tvalid, the line still ending before the next line starts
+    every = {9: [(x, 3) for x in range(1, width)]}
+    faulty(0, True, gaps({6: [(3, 20), (9, 30)], **every}), [("gap", 6), ("gap", 9)], image("all"))
+    faulty(0, True, gaps({2: [(1, 60)]}), [("gap", 2)], image("all"))
+
+    # pixels without a frame start, in the first flush row and after the frame
+    def missing(start, lines):
+        stray = [maker.plain(rng.randint(0, 300000)) for _ in range(width)]
+        stray[-1] |= 1 << 49
+        return lines + [(start + (height + 0) * period + 5, stray[:6]),
+                        (start + (height + 2) * period, stray)]
+
+    faulty(m.STATUS_MISSING_START, True, missing, [("missing_start", height)])
+
+    # frame starts that cut a frame: at a line start, inside a line, and in the first flush row
+    def cut(build, faults, picture=None):
+        """build(start, lines) gives the lines sent and the clock of the new frame start."""
+        nonlocal clock
+        picture = picture or image()
+        lines, new_start = build(clock, lines_of(clock, picture))
+        g = run.faulty_frame(clock, picture, lines, faults, frame_done=False)
+        run.status.add(new_start, new_start + 40, m.STATUS_EARLY_START)
+        h = run.frame(new_start, image())
+        # the cut frame never sets FRAME_DONE
+        run.wait(g.out_last + 40)
+        run.read("STATUS", value=m.STATUS_EARLY_START, mask=0x3D)
+        run.wait(h.out_last + 40)
+        run.read("FRAME_COUNT")
+        check_status(m.STATUS_EARLY_START, True)
+        clock = even(max(run.next_start(h), run.now + 40))
+
+    def cut_at(rows):
+        def build(start, lines):
+            return lines[:rows], start + rows * period
+        return build
+
+    def cut_inside(row, column):
+        def build(start, lines):
+            when, words = lines[row]
+            words = [w & ~(1 << 49) for w in words[:column]]
+            return lines[:row] + [(when, words)], when + column
+        return build
+
+    def cut_in_flush(offset):
+        def build(start, lines):
+            return lines, start + height * period + offset
+        return build
+
+    cut(cut_at(7), [("cut", 7)], image("all"))
+    cut(cut_inside(6, 7), [("cut_inside", 6)], image("all"))
+    cut(cut_inside(2, 1), [("cut_inside", 2)])
+    cut(cut_in_flush(30), [("cut", height + 1)])
+
+    # GAIN_MIN above GAIN_MAX: the lower limit is tested first
+    crossed = s.copy(GAIN_MIN=0x3000, GAIN_MAX=0x0800)
+    run.set(crossed)
+    clock = even(max(clock, run.now + 40))
+    f = run.frame(clock, image("all"))
+    run.wait(f.out_last + 40)
+    run.set(s)
+    clock = even(max(run.next_start(f), run.now + 40))
+    f = run.frame(clock, image())
+    run.wait(f.out_last + 40)
+    check_status(0, True)
+    clock = even(max(run.next_start(f), run.now + 40))
+
+    # settings out of range, each run on a frame that matches them, then a frame on good settings
+    for changes, line in [(dict(FRAME_WIDTH=17), period), (dict(FRAME_WIDTH=8), period),
+                          (dict(FRAME_HEIGHT=5), period), (dict(FRAME_HEIGHT=2), period),
+                          (dict(LINE_PERIOD=40), 40)]:
+        bad = s.copy(**changes)
+        run.set(bad)
+        run.read("FRAME_WIDTH")
+        run.read("FRAME_HEIGHT")
+        bad_start = max(clock, run.now + 40)
+        bad_start += bad_start % 2
+        run.copy_at_start()
+        run.count += 1
+        run.frame_count.add(bad_start, bad_start + 16, run.count)
+        picture = PixelMaker(bad, rng).image(bad.width, bad.height, sparse_flags(bad.width, bad.height, rng, 0.2))
+        for y, row in enumerate(picture):
+            words = list(row)
+            if y == 0:
+                words[0] |= 1 << 48
+            words[-1] |= 1 << 49
+            run.burst(bad_start + y * line, words)
+        run.wait(bad_start + 20)
+        bad_end = bad_start + (bad.height + 3) * max(line, bad.line_period)
+        run.stats.add(bad_start, bad_end, None)
+        run.status.add(bad_start, bad_end, m.STATUS_FRAME_DONE | m.STATUS_STATS_READY)
+        run.set(s)
+        run.wait(bad_end)
+        run.read("STATUS", value=0, mask=STATUS_ERRORS)
+        clock = even(run.now + 40)
+        run.ignore(bad_start, clock + 2 * period)
+        f = run.frame(clock, image())
+        run.wait(f.out_last + 40)
+        run.read("FRAME_COUNT")
+        check_status(0, True)
+        clock = even(max(run.next_start(f), run.now + 40))
+
+    # a one-row frame as the first frame after a core reset: a frame start after its row is not early
+    reset_at = even(max(clock, run.now + 40))
+    run.core_reset(reset_at, reset_at + 20)
+    run.status.reset(reset_at)
+    one = s.copy(FRAME_HEIGHT=1)
+    run.now = max(run.now, reset_at + 30)
+    run.set(one, commit=False)
+    clock = even(reset_at + 200)
+    run.copy_at_start()
+    run.count += 1
+    run.frame_count.add(clock, clock + 16, run.count)
+    words = list(image()[0])
+    words[0] |= 1 << 48
+    words[-1] |= 1 << 49
+    run.burst(clock, words)
+    run.stats.add(clock, clock + 3 * period, None)
+    run.status.add(clock, clock + 3 * period, m.STATUS_STATS_READY)
+    run.wait(clock + 20)
+    run.set(s)
+    # no output row and no FRAME_DONE for the one-row frame
+    run.wait(clock + 3 * period)
+    run.read("STATUS", value=0, mask=0x3D)
+    clock = even(max(clock + 3 * period, run.now + 40))
+    f = run.frame(clock, image())
+    run.wait(f.start + 2 * period)
+    run.read("STATUS", value=0, mask=STATUS_ERRORS)
+    run.wait(f.out_last + 40)
+    check_status(0, True)
+    run.finish()
+    return run
+
+
 def events():
     run = Run("events", 0, 101)
     rng = run.rng
@@ -1586,7 +1863,7 @@ def main():
     full = workload("workload_full", 1.0, 1)
     runs = [full, workload("workload_partial", 0.03, 2), workload_idle(full.end), frame_edges(),
             core_reset(), axi_reset(), idle_resets(), registers(), statistics(), bist(), malformed(),
-            events()]
+            events(), malformed_part2()]
     total = 0
     for run in runs:
         end = run.write_files()

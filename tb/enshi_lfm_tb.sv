@@ -152,6 +152,8 @@ module enshi_lfm_tb;
 
   int          irq_rises;
   bit          irq_last;
+  bit          part_waiting;
+  int          part;
   int          stats_aborted;
   int          transfers_dropped;
   int          pair_state;
@@ -161,14 +163,18 @@ module enshi_lfm_tb;
     $display("ERROR %s cycle %0d: %s", test_name, cycle, text);
   endfunction
 
-  function automatic void finish_run(string reason);
-    if (finished) return;
-    finished = 1;
-    if (reason != "") fail(reason);
+  function automatic void check_part_counts();
     if (stats_aborted != int'(meta[7]))
       fail($sformatf("aborted statistics reads %0d, expected %0d", stats_aborted, meta[7]));
     if (transfers_dropped != int'(meta[8]))
       fail($sformatf("dropped transfers %0d, expected %0d", transfers_dropped, meta[8]));
+  endfunction
+
+  function automatic void finish_run(string reason);
+    if (finished) return;
+    finished = 1;
+    if (reason != "") fail(reason);
+    check_part_counts();
     if (latency_checked > 0) begin
       $display("checked %0d output pixels, latency %0d clocks", latency_checked, latency_seen);
       if (meta[5][1]) $display("FIGURE latency_clocks %0d", latency_seen);
@@ -250,29 +256,46 @@ module enshi_lfm_tb;
       test_name = "none";
       finish_run("no +test=NAME given");
     end else begin
-      for (int i = 0; i < MAX_PIXELS; i++) in_clock[i] = -1;
-      for (int i = 0; i < 16; i++) meta[i] = '0;
-      $readmemh({"tests/cases/", test_name, "_meta.hex"}, meta);
-      pixel_count      = int'(meta[0]);
-      event_count      = int'(meta[1]);
-      expected_count   = int'(meta[2]);
-      command_count    = int'(meta[3]);
-      latency_expected = int'(meta[4]);
-      watchdog_cycles  = int'(meta[6]);
-      if (event_count == 0 || command_count == 0 || watchdog_cycles == 0) begin
-        finish_run($sformatf("no case data for test %s", test_name));
-      end else if (pixel_count > MAX_PIXELS || event_count > MAX_EVENTS || expected_count > MAX_EXPECTED ||
-                   command_count > MAX_COMMANDS) begin
-        finish_run("case data larger than the bench's memories");
-      end else begin
-        if (pixel_count > 0) $readmemh({"tests/cases/", test_name, "_pixels.hex"}, pixels);
-        $readmemh({"tests/cases/", test_name, "_events.hex"}, events);
-        if (expected_count > 0) $readmemh({"tests/cases/", test_name, "_expected.hex"}, expected);
-        $readmemh({"tests/cases/", test_name, "_commands.hex"}, commands);
-        loaded = 1;
-      end
+      part = 1;
+      part_waiting = 0;
+      load_part(test_name);
     end
   end
+
+  // A run may have a second part in the files named <test>_part2_*. It starts with both resets
+  // once the first part has ended and passed, with the clock count back at zero on an axi edge.
+  function automatic bit part2_exists();
+    int fd;
+    fd = $fopen({"tests/cases/", test_name, "_part2_meta.hex"}, "r");
+    if (fd == 0) return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  function automatic void load_part(string prefix);
+    for (int i = 0; i < MAX_PIXELS; i++) in_clock[i] = -1;
+    for (int i = 0; i < 16; i++) meta[i] = '0;
+    $readmemh({"tests/cases/", prefix, "_meta.hex"}, meta);
+    pixel_count      = int'(meta[0]);
+    event_count      = int'(meta[1]);
+    expected_count   = int'(meta[2]);
+    command_count    = int'(meta[3]);
+    latency_expected = int'(meta[4]);
+    watchdog_cycles  = int'(meta[6]);
+    if (event_count == 0 || command_count == 0 || watchdog_cycles == 0) begin
+      finish_run($sformatf("no case data for test %s", prefix));
+    end else if (pixel_count > MAX_PIXELS || event_count > MAX_EVENTS || expected_count > MAX_EXPECTED ||
+                 command_count > MAX_COMMANDS) begin
+      finish_run("case data larger than the bench's memories");
+    end else begin
+      if (pixel_count > 0) $readmemh({"tests/cases/", prefix, "_pixels.hex"}, pixels);
+      $readmemh({"tests/cases/", prefix, "_events.hex"}, events);
+      if (expected_count > 0) $readmemh({"tests/cases/", prefix, "_expected.hex"}, expected);
+      $readmemh({"tests/cases/", prefix, "_commands.hex"}, commands);
+      loaded = 1;
+    end
+  endfunction
+
 
   // core reset at the first clock
   // core_rst_n is low from time zero. Every run but the one with flag 8 also gives it a falling
@@ -315,6 +338,8 @@ module enshi_lfm_tb;
     return which == 2 ? entry[71:46] : entry[45:20];
   endfunction
 
+  // Entry bit 73 gives the output clock in bits 19:0 in place of a pixel index, and bit 74 leaves
+  // the data free, so that only valid, TUSER and TLAST are compared.
   task automatic check_output();
     logic [75:0] entry;
     logic [25:0] seen;
@@ -328,6 +353,10 @@ module enshi_lfm_tb;
       return;
     end
     entry = expected[expected_index];
+    if (entry[73]) begin
+      check_timed_output(entry, seen);
+      return;
+    end
     index = int'(entry[19:0]);
     latency = cycle - 1 - in_clock[index];
     if (in_clock[index] < 0) fail($sformatf("output for pixel %0d before it was sent", index));
@@ -366,9 +395,34 @@ module enshi_lfm_tb;
     end
   endtask
 
+  task automatic check_timed_output(input logic [75:0] entry, input logic [25:0] seen);
+    if (cycle - 1 != int'(entry[19:0])) begin
+      fail($sformatf("output %h user %b last %b at clock %0d, expected at clock %0d", m_axis_tdata, m_axis_tuser,
+                     m_axis_tlast, cycle - 1, entry[19:0]));
+    end else if (entry[74]) begin
+      if (seen[25:24] != entry[45:44])
+        fail($sformatf("output at clock %0d: user %b last %b, expected %b %b (data free)", cycle - 1, m_axis_tuser,
+                       m_axis_tlast, entry[45], entry[44]));
+    end else if (seen != entry[45:20]) begin
+      fail($sformatf("output at clock %0d: expected %h user %b last %b, seen %h user %b last %b", cycle - 1,
+                     entry[43:20], entry[45], entry[44], m_axis_tdata, m_axis_tuser, m_axis_tlast));
+    end
+    expected_index++;
+  endtask
+
   always @(posedge core_clk) begin
     logic [51:0] word;
-    if (loaded && !finished) begin
+    if (loaded && !finished && part_waiting && !axi_clk) begin
+      start_part2();
+      cycle <= 0;
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata  <= '0;
+      s_axis_tuser  <= 1'b0;
+      s_axis_tlast  <= 1'b0;
+      if (m_axis_tvalid || m_axis_tdata != '0 || m_axis_tuser || m_axis_tlast)
+        fail($sformatf("m_axis valid %b data %h user %b last %b between the parts", m_axis_tvalid, m_axis_tdata,
+                       m_axis_tuser, m_axis_tlast));
+    end else if (loaded && !finished) begin
       cycle <= cycle + 1;
       if (cycle == 2) judging = 1;
 
@@ -405,7 +459,12 @@ module enshi_lfm_tb;
         end else if (!ignore_output) begin
           check_output();
         end
-        if (expected_index < expected_count) begin
+        if (expected_index < expected_count && expected[expected_index][73]) begin
+          if (cycle - 1 >= int'(expected[expected_index][19:0])) begin
+            fail($sformatf("no output for clock %0d", expected[expected_index][19:0]));
+            expected_index++;
+          end
+        end else if (expected_index < expected_count) begin
           int index;
           index = int'(expected[expected_index][19:0]);
           if (in_clock[index] >= 0 && cycle - 1 >= in_clock[index] + latency_expected) begin
@@ -416,7 +475,10 @@ module enshi_lfm_tb;
       end
 
       if (errors >= MAX_ERRORS) finish_run("too many errors");
-      if (stimulus_done && commands_done && expected_index >= expected_count) finish_run("");
+      if (stimulus_done && commands_done && expected_index >= expected_count && !part_waiting) begin
+        if (part == 1 && errors == 0 && part2_exists()) part_waiting = 1;
+        else finish_run("");
+      end
       if (cycle >= watchdog_cycles)
         finish_run($sformatf("watchdog: events %0d/%0d, outputs %0d/%0d, commands done %0d", event_index,
                              event_count, expected_index, expected_count, commands_done));
@@ -881,5 +943,34 @@ module enshi_lfm_tb;
       end
     end
   end
+
+  // called on a core edge that is not an axi edge, so the axi processes are not running
+  function automatic void start_part2();
+    check_part_counts();
+    $display("part 1 of %s ended at clock %0d with %0d errors", test_name, cycle, errors);
+    part           = 2;
+    part_waiting   = 0;
+    event_index    = 0;
+    burst_next     = 0;
+    burst_left     = 0;
+    ignore_output  = 0;
+    expected_index = 0;
+    alt_state      = 0;
+    alt_expect     = -1;
+    stimulus_done  = 0;
+    commands_done  = 0;
+    command_index  = 0;
+    master_state   = M_IDLE;
+    irq_rises      = 0;
+    stats_aborted  = 0;
+    transfers_dropped = 0;
+    pair_state     = 0;
+    b_waiting      = 0;
+    r_waiting      = 0;
+    stats_open     = 0;
+    line_first     = -1;
+    line_pixels    = 0;
+    load_part({test_name, "_part2"});
+  endfunction
 
 endmodule
