@@ -145,6 +145,7 @@ module enshi_lfm_tb;
 
   int          latency_seen;
   int          latency_checked;
+  int          timed_checked;
   int          line_first;
   int          line_pixels;
   int          rate_min;
@@ -179,6 +180,7 @@ module enshi_lfm_tb;
       $display("checked %0d output pixels, latency %0d clocks", latency_checked, latency_seen);
       if (meta[5][1]) $display("FIGURE latency_clocks %0d", latency_seen);
     end
+    if (timed_checked > 0) $display("checked %0d output pixels at a stated clock", timed_checked);
     if (meta[5][0]) begin
       if (lines_seen == 0) fail("no output line for the pixel rate");
       else $display("FIGURE pixel_rate_permille %0d", rate_min);
@@ -242,6 +244,7 @@ module enshi_lfm_tb;
     noise_state       = 32'h1;
     latency_seen      = -1;
     latency_checked   = 0;
+    timed_checked     = 0;
     line_first        = -1;
     line_pixels       = 0;
     rate_min          = 1000000;
@@ -262,20 +265,34 @@ module enshi_lfm_tb;
     end
   end
 
-  // A run may have a second part in the files named <test>_part2_*. It starts with both resets
-  // once the first part has ended and passed, with the clock count back at zero on an axi edge.
-  function automatic bit part2_exists();
+  // A run may have a second part in the files named <test>_part2_*. It starts once the first part
+  // has ended and passed, with the clock count back at zero on an axi edge, and its case files
+  // begin with both resets. The runs listed here must have one.
+  function automatic bit part2_required();
+    return test_name == "malformed";
+  endfunction
+
+  function automatic bit case_file_exists(string name);
     int fd;
-    fd = $fopen({"tests/cases/", test_name, "_part2_meta.hex"}, "r");
+    fd = $fopen({"tests/cases/", name, ".hex"}, "r");
     if (fd == 0) return 0;
     $fclose(fd);
     return 1;
+  endfunction
+
+  function automatic bit part2_exists();
+    return case_file_exists({test_name, "_part2_meta"});
   endfunction
 
   function automatic void load_part(string prefix);
     for (int i = 0; i < MAX_PIXELS; i++) in_clock[i] = -1;
     for (int i = 0; i < 16; i++) meta[i] = '0;
     $readmemh({"tests/cases/", prefix, "_meta.hex"}, meta);
+    // a missing file of the second part would leave the first part's data in place
+    if (part == 2 && (!case_file_exists({prefix, "_events"}) || !case_file_exists({prefix, "_commands"}) ||
+                      (int'(meta[0]) > 0 && !case_file_exists({prefix, "_pixels"})) ||
+                      (int'(meta[2]) > 0 && !case_file_exists({prefix, "_expected"}))))
+      fail($sformatf("case files of %s incomplete", prefix));
     pixel_count      = int'(meta[0]);
     event_count      = int'(meta[1]);
     expected_count   = int'(meta[2]);
@@ -407,6 +424,7 @@ module enshi_lfm_tb;
       fail($sformatf("output at clock %0d: expected %h user %b last %b, seen %h user %b last %b", cycle - 1,
                      entry[43:20], entry[45], entry[44], m_axis_tdata, m_axis_tuser, m_axis_tlast));
     end
+    timed_checked++;
     expected_index++;
   endtask
 
@@ -477,6 +495,7 @@ module enshi_lfm_tb;
       if (errors >= MAX_ERRORS) finish_run("too many errors");
       if (stimulus_done && commands_done && expected_index >= expected_count && !part_waiting) begin
         if (part == 1 && errors == 0 && part2_exists()) part_waiting = 1;
+        else if (part == 1 && part2_required()) finish_run($sformatf("no second part for %s", test_name));
         else finish_run("");
       end
       if (cycle >= watchdog_cycles)
@@ -947,6 +966,8 @@ module enshi_lfm_tb;
   // called on a core edge that is not an axi edge, so the axi processes are not running
   function automatic void start_part2();
     check_part_counts();
+    // figures, the rate check and the reset flag are taken from the first part's flags at the end
+    if (meta[5][1:0] != 0) fail("a run with figures has a second part");
     $display("part 1 of %s ended at clock %0d with %0d errors", test_name, cycle, errors);
     part           = 2;
     part_waiting   = 0;
@@ -971,6 +992,7 @@ module enshi_lfm_tb;
     line_first     = -1;
     line_pixels    = 0;
     load_part({test_name, "_part2"});
+    if (meta[5][3:0] != 0) fail("flags for figures or reset level in a second part");
   endfunction
 
 endmodule
