@@ -495,7 +495,7 @@ module enshi_lfm_tb;
       if (errors >= MAX_ERRORS) finish_run("too many errors");
       if (stimulus_done && commands_done && expected_index >= expected_count && !part_waiting) begin
         if (part == 1 && errors == 0 && part2_exists()) part_waiting = 1;
-        else if (part == 1 && part2_required()) finish_run($sformatf("no second part for %s", test_name));
+        else if (part == 1 && errors == 0 && part2_required()) finish_run($sformatf("no second part for %s", test_name));
         else finish_run("");
       end
       if (cycle >= watchdog_cycles)
@@ -966,7 +966,8 @@ module enshi_lfm_tb;
   // called on a core edge that is not an axi edge, so the axi processes are not running
   function automatic void start_part2();
     check_part_counts();
-    // figures, the rate check and the reset flag are taken from the first part's flags at the end
+    // Figures and the rate check are judged at the end with the flags then loaded, and the reset
+    // flag acts at time zero only, so neither part may set them in a run of two parts.
     if (meta[5][1:0] != 0) fail("a run with figures has a second part");
     $display("part 1 of %s ended at clock %0d with %0d errors", test_name, cycle, errors);
     part           = 2;
@@ -992,7 +993,7 @@ module enshi_lfm_tb;
     line_first     = -1;
     line_pixels    = 0;
     load_part({test_name, "_part2"});
-    if (meta[5][3:0] != 0) fail("flags for figures or reset level in a second part");
+    if (meta[5][3] || meta[5][1:0] != 0) fail("flags for figures or reset level in a second part");
   endfunction
 
 endmodule
