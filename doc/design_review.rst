@@ -75,20 +75,20 @@ S5   Only the first row of a tile row wrote without reading, so    medium    The
 Power review
 ------------
 
-The changes of release 1.1 to what the every-pixel units store and compute (``runs/power_attempt5.rst``, ``runs/power_attempt6.rst``) were reviewed against the requirements before their RTL landed. The released and the changed RTL were simulated side by side and compared at every port, at the estimator result and at every line-buffer SRAM pin in every clock, over about 6 million clocks of ordinary, malformed and reset traffic, with BIST in mid-frame. Two differences were found, both inside frames that carry a fault and whose output is not specified.
+The changes of release 1.1 to what the every-pixel units store and compute (``runs/power_attempt5.rst``, ``runs/power_attempt6.rst``) were reviewed against the requirements before their RTL landed. The released and the changed RTL were simulated side by side, with a comparison bench that is not in the repository, and compared at every port, at the estimator result and at every line-buffer SRAM pin in every clock, over about 6 million clocks of ordinary, malformed and reset traffic, with BIST in mid-frame. Two differences were found, both in rows of faulty frames whose data the specification leaves free (Output of a faulty frame).
 
 ===  ============================================================  ========  ====================================================  ==================================
 Row  Failing case                                                  Severity  Fix                                                   Test or run
 ===  ============================================================  ========  ====================================================  ==================================
 P1   A frame start one clock after the request of an even-word     low       None. The word belongs to a row with EARLY_START or   ``malformed``, ``frame_edges``;
-     write to line 0 reaches the word register of ``lb0a`` before            SHORT_LINE, whose output is not specified, and the    the side-by-side comparison of the
+     write to line 0 reaches the word register of ``lb0a`` before            SHORT_LINE, which only free rows read, and the        the side-by-side comparison of the
      the macro takes the write, so the word holds the new frame's            next well-formed frame writes every word before it    review
      pixel in its low half. With a short first row the word is               reads it. The line buffer's comment says so.
      later read as a centre, and 13 pixels of that row differ.
 P2   ``LFM_ENABLE`` is sampled one stage earlier in the            low       None. Only pixels of a frame cut short by             ``malformed``; the side-by-side
-     estimator. When a commit that sets it is copied at an                   EARLY_START see it, and a well-formed frame start     comparison of the review
-     EARLY_START, a pixel of the old frame still in flight is not            has no pixel in flight.
-     flagged where the released RTL flagged it.
+     estimator. When a commit that sets it is copied at an                   EARLY_START see it, only when the frame start comes   comparison of the review
+     EARLY_START, a pixel of the old frame still in flight is not            so soon that their row is free, and a well-formed
+     flagged where the released RTL flagged it.                              frame start has no pixel in flight.
 ===  ============================================================  ========  ====================================================  ==================================
 
 Found sound in the same review: the register file's status registers behind their stage gate, read as zero during ``reset_open``, give the released values clock by clock for core resets of one and more clocks; every new gate opens in every clock in which its registers change and takes ``test_mode``; the counted column and row equal the carried ones, because input rows are consecutive and a core reset or BIST forces a frame start; the estimator keeps six stages; the four-state check passes on the changed RTL. Not covered by the review: static timing, scan, gate-level simulation and mutants, which the sign-off run covers.

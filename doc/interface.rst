@@ -121,6 +121,8 @@ Address    Name              Type    Reset           Fields
                                                      read as zero
 =========  ================  ======  ==============  =========================================================================
 
+Writes are stored as written in the bits of each field, outside the stated ranges too, and read back unchanged. A frame that runs on a ``FRAME_WIDTH``, ``FRAME_HEIGHT`` or ``LINE_PERIOD`` outside its range has output that is not specified, but ``STATUS``, the zero data outputs while ``m_axis_tvalid`` is low and the next frame on settings within range are as the specification states (Settings out of range). ``GAIN_MIN`` may be above ``GAIN_MAX``: the lower limit is tested first.
+
 The fail bits of ``BIST_STATUS`` are ordered ``lb0a``, ``lb0b``, ``lb1a``, ``lb1b``, ``lb2a``, ``lb2b``, ``lb3a``, ``lb3b``, ``ts0``, ``ts1`` from bit 0. The frame number in ``STATS_STATUS`` is the value of ``FRAME_COUNT`` during the frame that filled the bank.
 
-``irq`` is high while any bit of ``STATUS`` is set whose ``IRQ_ENABLE`` bit is set. ``FRAME_DONE`` is set when the last pixel of a frame leaves the output. ``STATS_READY`` is set when a tile row is finished. The error bits are set as listed in the specification (Malformed input). Each event is passed from the core domain held for two core clocks, so that it is seen exactly once whichever core edge it starts on.
+``irq`` is high while any bit of ``STATUS`` is set whose ``IRQ_ENABLE`` bit is set. ``FRAME_DONE`` is set when the last pixel of a frame leaves the output. ``STATS_READY`` is set when a tile row is finished. The error bits are set as listed in the specification (Malformed input), which also gives the output rows of a frame with a fault. Each event is passed from the core domain held for two core clocks, so that it is seen exactly once whichever core edge it starts on.

@@ -77,6 +77,8 @@ The reciprocal of ``v`` is formed from a normalized mantissa with a 32-entry see
     q     = p >> (23 - lz)
     g_new = clamp(q, GAIN_MIN, GAIN_MAX)            unsigned 4.12
 
+``clamp`` tests the lower limit first. With ``GAIN_MIN`` above ``GAIN_MAX``, a ``q`` below ``GAIN_MIN`` gives ``GAIN_MIN`` and every other ``q`` gives ``GAIN_MAX``.
+
 The gain recurrence has one state ``g`` (unsigned 4.12) for all channels. It is loaded with 4096 (unity) at the start of every output line and holds its value on unflagged pixels. On a flagged pixel::
 
     d   = g_new - g                                 17 bits signed
@@ -117,22 +119,59 @@ Total                                   38
 Malformed input
 ---------------
 
-Each fault below sets its bit in ``STATUS`` and is handled as stated. Output pixels of a frame that contains a fault are not specified, except that the output keeps the line timing of the rows that the block accepted. The first well-formed frame after the fault is processed exactly.
+Each fault below sets its bit in ``STATUS`` and is handled as stated.
 
 =================  ==========================================================  ===================================================
 Fault              Condition                                                   Handling
 =================  ==========================================================  ===================================================
-EARLY_START        TUSER on a pixel that is not the first of a line, before     The new frame starts with this pixel as (0, 0). Rows
-                   the previous frame has received ``FRAME_HEIGHT`` rows, or    of the old frame that have not started are dropped.
-                   before its last flush row has started
+EARLY_START        TUSER before the previous frame has received                The new frame starts with this pixel as (0, 0). Rows
+                   ``FRAME_HEIGHT`` rows, or before its last flush row has     of the old frame that have not started are dropped.
+                   started
 MISSING_START      A pixel without TUSER after a frame has received all its     The pixel is discarded.
                    rows
-SHORT_LINE         TLAST on a column below ``FRAME_WIDTH - 1``                  The row ends there. Its missing columns keep old
-                                                                                line-buffer contents.
+SHORT_LINE         TLAST on a column below ``FRAME_WIDTH - 1``                  The row ends there, and the next pixel starts the
+                                                                                next row. The missing columns keep old line-buffer
+                                                                                contents.
 LONG_LINE          A pixel at column ``FRAME_WIDTH`` or beyond                 The pixel is discarded, up to and including TLAST.
 =================  ==========================================================  ===================================================
 
-Pixels that arrive after a core reset or after BIST, before the next frame start, are discarded without an error. A gap in ``s_axis_tvalid`` inside a line is not detected, and the output of such a line is not specified.
+Pixels that arrive after a core reset or after BIST, before the next frame start, are discarded without an error. A gap in ``s_axis_tvalid`` inside a line is not detected. The pixels of such a line are taken as consecutive columns in the order in which they arrive.
+
+Output of a faulty frame
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output rows of a frame with one fault are listed below. Every row that leaves does so at the clock at which it would leave in a well-formed frame with the same frame start, which is ``D`` clocks after the start of input row ``r + 2`` at ``LINE_PERIOD`` spacing, with TUSER on pixel (0, 0) and TLAST on pixel ``FRAME_WIDTH - 1``. An exact row also carries the pixels that the model gives for the frame as it was meant to be sent. That is the frame with the discarded pixels left out and the pixels of a line with gaps closed up. A free row has the timing, TUSER and TLAST of an exact row, but its ``m_axis_tdata`` is not specified. A row that is not listed never leaves.
+
+=====================================  ===================================================  ==============
+Fault at input row ``y``               Output rows                                          FRAME_DONE
+=====================================  ===================================================  ==============
+SHORT_LINE                             ``y - 2`` to ``y + 2`` free, every other row exact   set
+LONG_LINE                              every row exact                                      set
+MISSING_START after the frame          every row exact                                      set
+Gap in ``s_axis_tvalid`` in row        ``y - 2`` free, every other row exact                set
+``y``, its last pixel before row
+``y + 1`` starts
+EARLY_START on the first pixel of a    rows 0 to ``k - 3`` exact                            not set
+line, after ``k`` rows have started
+EARLY_START inside row ``k``, after    rows 0 to ``k - 3`` exact, row ``k - 2`` free         not set
+at least one of its pixels
+=====================================  ===================================================  ==============
+
+For EARLY_START, the flush rows count as rows ``FRAME_HEIGHT`` and ``FRAME_HEIGHT + 1``, so a frame start during the first flush row leaves rows 0 to ``FRAME_HEIGHT - 2`` exact. These rows hold when the row that holds the frame start begins ``FRAME_WIDTH + 64`` clocks or more after the start of the row before it, as every row of a well-formed frame does. When it begins sooner, row ``k - 3`` is free as well, because pixels of the old frame can still be in the pipeline when the new frame's settings are copied. The frame that the early start begins is processed exactly, and so is the first well-formed frame after any other fault. The data outputs are zero while ``m_axis_tvalid`` is low in every case. The tile statistics of a frame with a fault (its entries, ``STATS_STATUS`` and ``STATS_READY``) are not specified.
+
+Settings out of range
+~~~~~~~~~~~~~~~~~~~~~
+
+``FRAME_WIDTH``, ``FRAME_HEIGHT`` and ``LINE_PERIOD`` are stored as written, in the bits of their fields, and read back as written. No value is clamped or refused. The block is specified for the ranges given in the interface, and every value of the other fields is in range.
+
+A frame that runs on a width that is odd, below 16 or above 1920, on a height that is odd, below 4 or above 1536, or on lines that start less than ``FRAME_WIDTH + 64`` clocks apart, has free output. Its pixel data, the number, length and timing of its output rows, their TUSER and TLAST, ``FRAME_DONE`` and its statistics are not specified. The following still hold:
+
+* The error bits of ``STATUS`` follow the conditions above, taken with the stored ``FRAME_WIDTH`` and ``FRAME_HEIGHT``.
+* The data outputs are zero while ``m_axis_tvalid`` is low.
+* No reset is needed. A frame on settings within range that starts three line periods or more after the last row of such a frame is processed exactly.
+* A frame of one row (``FRAME_HEIGHT`` of 1) starts no flush row, sends no output row and does not set ``FRAME_DONE``. It has received all its rows after that row, so a frame start after it is not early.
+
+With ``GAIN_MIN`` above ``GAIN_MAX`` the gain is still defined, because the lower limit is tested first (see `Gain match`_).
 
 Line buffers and window
 -----------------------

@@ -23,48 +23,61 @@ registers          reset values, masks, strobes, W1C, W1S, same-clock read and w
 statistics         all entries against the model, a full tile of maximum values, bank swap
 bist               BIST entered and left in mid-frame, SLVERR and held statistics reads
 malformed          early and missing frame start, short and long lines, status, irq, recovery,
-                   statistics status and entry of each recovery frame
+                   statistics status and entry of each recovery frame; a second part with the
+                   stated output of each fault, gaps in ``tvalid``, ``GAIN_MIN`` above
+                   ``GAIN_MAX``, sizes and line spacing out of range, and a one-row frame after
+                   a core reset
 events             events on both core phases, W1C, commit and holding races at frame start
 =================  ==========================================================================
 
+A run can have a second part in the case files ``<run>_part2_*``. It starts once the first part has ended without an error, with both resets and the clock count back at zero, and the run prints ``part 1 of <run> ended at clock N`` when it does. Only ``malformed`` has one. Its expected outputs give each output clock directly, and a row whose data is free is checked for its clock, TUSER and TLAST alone, so a free row that leaves late, early, short or long fails, and so does any row that the specification says never leaves.
+
 Every run with well-formed input prints ``FIGURE latency_clocks N`` and fails if the latency of any pixel differs from the first. The workload runs print ``FIGURE pixel_rate_permille N``, which is 1000 times the output pixels of each line over the clocks that the line's output spans, the least over the lines. The ``malformed`` and ``events`` runs use a line period of 80 clocks to stay short, so they check the latency but do not print it.
 
-Each check of the testbench was seen to fail on a bad input: 22 output faults planted in a copy of the block (a pixel bit, the confidence, a delay of one clock, data while invalid, late or lost responses, accepts during reset or BIST, a stuck interrupt) and 28 corruptions of the case files.
+Each check of the testbench was seen to fail on a bad input: 22 output faults planted in a copy of the block (a pixel bit, the confidence, a delay of one clock, data while invalid, late or lost responses, accepts during reset or BIST, a stuck interrupt) and 28 corruptions of the case files. The checks of the second part were seen to fail on seven corruptions of its expected outputs (a data bit of an exact row, TUSER and TLAST of a free row, the clock of an exact and of a free pixel, a free row and an exact row left out), on each of its five files removed, and on the mutant that sets ``window_busy`` after reset, and to pass with a data bit of a free row changed and with an exact row made free (``runs/malformed_outcomes.rst``).
 
 Not checked
 -----------
 
-The outputs of a frame that contains an input fault are not specified, so they are not checked, and neither is ``FRAME_DONE`` for such a frame. A frame start between the start of the last flush row and three line periods after the last line is run at one point only, in ``frame_edges``. It keeps the gain settings of the previous frame, because new ones would reach the pixels still in the gain match, and it expects both frames to leave exactly as the model gives them and no other output. Both cases of this run and of ``core_reset`` failed on the RTL of the freeze (a flush row that ran on until ``row_phase`` wrapped, and a missing ``EARLY_START``) and pass since the fix in ``lfm_frame_timing`` and ``lfm_input``. Statistics entries beyond the width of the current frame are not checked. The behaviour with ``GAIN_MIN`` above ``GAIN_MAX`` is not specified, and no case sets it.
+The data of free rows is not checked, nor are the statistics of a frame with a fault. Frames on settings out of range are checked only for the error bits of ``STATUS``, the zero outputs while ``m_axis_tvalid`` is low and the exact frame that follows. The bench runs widths 17 and 8, heights 5 and 2 and lines 40 clocks apart at width 16. Widths above 1920 and heights above 1536 are not run, since a frame of 1537 rows alone takes about 123,000 clocks at the shortest line period, and they rest on the same rule. A gap that makes a line end after the next line has started is not run. A frame start between the start of the last flush row and three line periods after the last line is run at one point only, in ``frame_edges``. It keeps the gain settings of the previous frame, because new ones would reach the pixels still in the gain match then, and it expects both frames to leave exactly as the model gives them and no other output. Both cases of this run and of ``core_reset`` failed on the RTL of the freeze (a flush row that ran on until ``row_phase`` wrapped, and a missing ``EARLY_START``) and pass since the fix in ``lfm_frame_timing`` and ``lfm_input``. Statistics entries beyond the width of the current frame are not checked.
 
 Mutant survivors
 ----------------
 
-The sign-off mutant check catches 23 of the 30 mutants of the all draw (76.7 % against 85 %), proves 3 more equivalent (12, 30, 32) and sets mutant 8 aside, and the control draw passes with 17 of 20. The seven survivors were driven, by a comparison bench outside the repository, in about 250 runs in all of 300,000 to 600,000 clocks that compared every output of the block with and without the mutant in every core clock. The stimulus held random frames up to 1920 pixels wide, every CFA phase, frame starts in and after the flush rows, short and long lines, gaps in ``tvalid``, core and AXI resets of 1 to 60 clocks on both clock phases, BIST left early and run to the end with frames in flight, and statistics and register traffic. No survivor changed an output in a run with well-formed input:
+On release 1.1's RTL the sign-off mutant check catches 24 of the 30 mutants of the all draw (80 % against 85 %), proves 3 more equivalent (11, 30, 31) and sets mutant 13 aside, and the control draw passes with 17 of 20 (``runs/malformed_outcomes.rst``). Mutant 19 is caught since the second part of ``malformed``. Each remaining survivor changes a clock-gate enable or a launch condition. In the run on a0bc7a4 the proofs of 6, 12, 25, 26 and 32 ended with a counterexample, and the proof of 24 stopped undecided at its limit of 8 time frames. A run of the check with ``patience = 16`` in place of 4 gave the same verdicts, because that limit does not grow with the setting, so the setting stays at 4. The proofs start from zeros with the SRAM macros cut out, so a counterexample can rest on read data that a macro never gives.
 
-=======  ===================================================  =================================================================
-Mutant   Change                                               Why the ports do not show it
-=======  ===================================================  =================================================================
-13       clock gate of a statistics SRAM's stage held open    the extra clocks come only while the SRAM is idle, and the four
-                                                              registers behind the gate reload the values they hold
-19       ``window_busy`` set after reset                      only the early-start check reads it, after a whole frame, and
-                                                              the last row of every frame sets it in both designs first
-24       read of ``lb3a`` left out of the line-buffer gate    the read-back word of line 3 is captured one line-buffer clock
-                                                              later with the same data, before any use
-25       estimator gate held open                             only the free-running pointer steps more, and every entry is
-                                                              read a fixed number of clocks after its write
-26       ``write_drain`` term inverted                        the last write of a line that ends early moves to the next open
-                                                              clock with the same address and data; it is lost only when a
-                                                              core reset comes first, which shows in the faulty frame alone
-27       statistics control gate held open                    as 25, for the three-entry delay pointer
-31       window gate not opened by the reset                  one pointer step fewer after reset, and the window pointers are
-                                                              only used relative to each other within a row
-=======  ===================================================  =================================================================
+=======  =================================================  ===============================================================
+Mutant   Change                                             Answer
+=======  =================================================  ===============================================================
+19       ``window_busy`` held at 1 in the clock after a     caught by ``malformed``: after a one-row frame that follows a
+         core reset                                         core reset, the next frame start sets ``EARLY_START``
+6        a row launched in the first BIST clock             no port shows it. BIST holds ``row_run`` low, so the launch
+                                                            only reloads ``row_phase`` and the row settings, and the
+                                                            first launch after BIST reloads them before any use
+12       window gate not opened by the reset                no port shows it. It differs only when the reset is low from
+                                                            time zero with no edge, and then only in four strobe and
+                                                            pointer registers that the first row rewrites before use,
+                                                            the pointers being used relative to each other
+24       ``lb3a``'s read drain left out of the line-buffer  no port shows it. The read-back word reaches the wrapper one
+         gate                                               gate clock later with the same data, because ``lb3a`` is not
+                                                            accessed in between, and before it is used
+25       ``write_drain`` term inverted                      no specified output shows it. The last write of a row that
+                                                            ends with no output row running (rows 0 and 1) is taken at
+                                                            the next open clock with the same address and data, and is
+                                                            lost only if a core reset comes first. Only the missing
+                                                            columns of a later short row read that word, and their rows
+                                                            are free
+26       statistics control gate held open                  no port shows it. When the gate would be closed, every
+                                                            register behind it loads the value it holds, except the
+                                                            delay pointer, which is used relative to its own steps
+32       estimator unit gate held open                      no port shows it. Only the free-running pointer steps more,
+                                                            and every entry is read a fixed number of clocks after its
+                                                            write
+=======  =================================================  ===============================================================
 
-Mutant 8 (a row launch in the first BIST clock) was set aside in the sixth pass's run, by the check's rule for changes that reach only a RAM's idle pins, unused reads, the order of words or scan mode, and the draw was filled up again. The fifth pass's run counted the same mutant as a survivor (22 of 30), and so did the run with the assertions below, which ran beside a routing job and proved only two mutants equivalent (12 and 30). The check's analysis gives up after a time limit, so these verdicts can differ between runs of the same RTL.
+The answers for 6, 12, 24, 26 and 32 come from reading the RTL. Two tests aimed at survivors were run with a copy of the testbench that prints every output and every register read, outside the repository, on the release 1.1 RTL with and without the mutant. For mutant 6, BIST was entered at 18 offsets from 12 clocks before to 5 clocks after a row start. For mutant 25, a row 5 that ends at column 8 was followed by a core reset 0 to 5 clocks after its TLAST and by frames whose row 5 ends at column 4, and a row 1 that ends at column 8 was followed by a core reset 1, 3, 6 or 12 clocks after its TLAST and by a frame whose row 1 ends at column 2. Only the reset 12 clocks after the TLAST of row 1 changed outputs, columns 6 to 15 of output rows 1 and 3 of the next frame, which are free rows of its short row 1. For mutant 6 no output or read changed.
 
-On the RTL after release 1.0, whose every-pixel units changed for power (``runs/power_combined.rst``), one run of the check catches 23 of 30 again. Its survivors are the same mutants as above under other numbers (32, 26, 12, 25, 24 and 19 for 25, 27, 31, 26, 24 and 19), and mutant 6 is the row launch in the first BIST clock, which this run counted as a survivor. The comparison runs were not repeated on that RTL.
-
-Assertions inside the RTL cannot answer these survivors. The mutant runs simulate the netlist that Yosys writes from the mutated RTL, and Yosys reads the RTL without its assertions. Five assertions that close the estimator and line-buffer unit gates, the statistics control gate and the SRAM macro gates a few clocks after the last work were tried on a working copy of 75ffc56 (``signoff run --only design,bench,mutants,coverage -j 6``). The bench runs passed with them, and all seven survivors survived, so they were not committed.
+Earlier versions of this section rested on about 250 comparison runs of the release 1.0 RTL with a comparison bench that is not in the repository. Those runs are not repeated here, and no claim above rests on them. Five assertions that closed unit gates a few clocks after the last work were tried on a working copy of release 1.0 and caught no survivor, because the mutant runs simulate the netlist that Yosys writes without assertions.
 
 Checks on the netlist
 ---------------------

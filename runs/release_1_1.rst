@@ -99,6 +99,49 @@ Idle            4.07 mW (9.1 %)       0.62 mW (2.1 %)
 
 Full load falls by 35 % and partial load by 43 %. The ratio is 1.1 points above the tree-stage estimate of the same RTL and tree (53.8 %, ``power_combined.rst``), since the extracted wires and the ECO rounds add 1.8 mW at partial load and only 2.8 mW at full load. The clock network is 5.2 mW of the 15.8 mW at partial load, and the registers and logic of the every-pixel units are what is left over the specification's bound.
 
+Partial-load power history
+--------------------------
+
+The release 1.0 column above comes from ``make own-checks`` on the final database and extraction of the sixth pass and of the clean-checkout ``make signoff`` of 75ffc56 (``sixth_pass_power.txt``). Partial load was 62.6 % there, and idle passed at 9.1 %. Six earlier attempts each stayed above the 45 % limit. Each was measured on its own tree database with wires estimated from placement:
+
+========  ===================================================  ==============  ========================
+Attempt   Change                                               Partial / full  Record
+========  ===================================================  ==============  ========================
+1         line-buffer pair gates and a leaner estimator delay  60.4 %          ``power_attempt1.rst``
+2         smaller clock buffers (2a, 2b, 2c)                   59.0 to 60.4 %  ``power_attempt2.rst``
+3         clock tree without latency balancing                 57.4 %          ``power_attempt2.rst``
+4         designed clock tree                                  59.2 %          ``power_attempt4.rst``
+5         line buffer, window, output and register file RTL    57.6 %          ``power_attempt5.rst``
+6         estimator and normalizer RTL                         58.7 %          ``power_attempt6.rst``
+========  ===================================================  ==============  ========================
+
+The combined build of release 1.1's RTL and tree read 53.8 % on its tree database (26.10 mW full, 14.03 mW partial, idle 1.7 %, ``power_combined.rst``), against 60.6 % for release 1.0 built again to the same stage (``baseline_tree_power.txt``). The specification's bound (Power budget) needs ``E + G`` at most 0.82 ``D``, which is 9.3 mW on the combined build against 14.0 mW. What is left is the registers and logic of the units that work on every pixel (10.1 mW), and they hold and compute what the function needs for each pixel.
+
+Partial-load power of each unit on this run's final database against its budget, in % of full load (``release_1_1_power.txt``):
+
+================  ============  ======
+Unit              Partial load  Budget
+================  ============  ======
+estimator         12.96         8.9
+line buffer       10.81         8.4
+normalizer        10.02         6.2
+output            5.60          3.2
+input capture     4.37          2.6
+window            4.04          2.4
+tile statistics   3.76          2.5
+gain match        1.82          3.5
+register file     0.75          3.5
+frame timing      0.69          0.7
+memory BIST       0.08          0.1
+================  ============  ======
+
+The first seven are over their budgets. The same seven were over on the tree database of the combined build (``power_combined_tree.txt``), and in release 1.0 every unit but the gain match was over (``sixth_pass_power.txt``).
+
+Routed utilization
+------------------
+
+``scripts/check_floorplan.py`` in ``make own-checks`` on this run's final database reads 53.40 % against 56 +- 1 %, where release 1.0 had 56.53 % (``sixth_pass.rst``). The outline was fixed at RTL freeze for the release 1.0 RTL and stays, as the power work requires. The power RTL and the designed clock tree have less cell area, so the core is now larger than the logic needs.
+
 
 ECO steps rewritten for the designed tree
 -----------------------------------------

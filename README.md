@@ -8,15 +8,15 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.1 is commit 7b1914a. It lowers the block's power with a designed clock tree and power changes in the every-pixel units and the register file, and keeps the function, ports, latency and outline of release 1.0 (commit 75ffc56, `runs/clean_checkout.rst`). The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of 7b1914a (`runs/release_1_1.rst`) unless a row names release 1.0. That command built the block from the RTL to GDS, wrote the views and started `signoff run signoff/enshi_lfm.toml -j 8`. Its DRC had not ended when the command was stopped, so the rest of the target's recipe ran again in the same clone with every flow result up to date: `signoff run signoff/enshi_lfm.toml -j 8 --record` and `make own-checks NUM_CORES=8`. The second sign-off run ended SIGNOFF OPEN with 27 checks passed and only the mutant score open, DRC included with 0 markers in every part of the deck, and it wrote `runs/signoff.csv`. Commits after 7b1914a change records, documents, `runs/signoff.csv` and `signoff/pending` only. The picture above is the GDS of release 1.1, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.1 coloured by unit (`make picture`).
+The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.1 is commit 7b1914a. It lowers the block's power with a designed clock tree and power changes in the every-pixel units and the register file, and keeps the function, ports, latency and outline of release 1.0 (commit 75ffc56, `runs/clean_checkout.rst`). The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of 7b1914a (`runs/release_1_1.rst`) unless a row names release 1.0. That command built the block from the RTL to GDS, wrote the views and started `signoff run signoff/enshi_lfm.toml -j 8`. Its DRC had not ended when the command was stopped, so the rest of the target's recipe ran again in the same clone with every flow result up to date: `signoff run signoff/enshi_lfm.toml -j 8 --record` and `make own-checks NUM_CORES=8`. The second sign-off run ended SIGNOFF OPEN with 27 checks passed and only the mutant score open, DRC included with 0 markers in every part of the deck, and it wrote `runs/signoff.csv`. Commits after 7b1914a change records, documents, `runs/signoff.csv`, `signoff/pending`, the testbench, the model and the generated test cases only. The testbench, coverage and mutant rows come from `signoff run signoff/enshi_lfm.toml --only design,bench,gatesim,coverage,mutants -j 8` on commit a0bc7a4, with the bench that checks the specified output of faulty frames and of settings out of range, run against release 1.1's synthesized netlist and final database (`runs/malformed_outcomes.rst`). The RTL is that of release 1.1, so no new release was made. The picture above is the GDS of release 1.1, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.1 coloured by unit (`make picture`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pixel rate | 1000 permille | 1000 | `signoff run` bench, `workload_full`, `workload_partial` |
 | Latency, fixed | at most 4840 clocks, spread 0 | 4838 in every run | same |
-| Testbench | every run passes | 17 of 17 on the RTL and in gate simulation (24 of 24) | `signoff run` bench, gatesim |
-| Coverage | lines and branches 90 % | pass | same; in CI |
-| Mutants | 85 % of the all draw | 23 of 30 (76.7 %), open; control draw passes | `signoff run` mutants |
+| Testbench | every run passes | 17 of 17 items on the RTL, the 12 runs passing, and 24 of 24 in gate simulation on release 1.1's netlists | `signoff run --only` on a0bc7a4 (bench, gatesim) |
+| Coverage | lines and branches 90 % | lines 98.69 %, branches 98.05 % | same; in CI |
+| Mutants | 85 % of the all draw | 24 of 30 (80.0 %), open (release 1.1 run: 23 of 30); control draw passes with 17 of 20 | `signoff run --only` on a0bc7a4 (mutants) |
 | Setup, slow corner | 0 ns | +0.044 ns func and bist, `s_axil_araddr[11]` to `u_regs.s_axil_rdata[16]` (release 1.0: +0.028 ns) | `signoff run` slack |
 | Hold | 0 ns, a few tens of ps kept | +0.070 ns func, bist and shift, at fast (release 1.0: +0.069 ns) | same |
 | Slew and capacitance | Liberty limits | pass (28 of 28) | `signoff run` electrical |
@@ -50,7 +50,7 @@ Worst paths of release 1.1 (the five of each mode and check, with launch and cap
 | shift | setup, slow | +12.70 | `axi_rst_n` | `u_regs.u_axi_unit_gate` | 25 MHz leaves 40 ns |
 | shift | hold, fast | +0.070 | `s_axil_wdata[15]` | `u_regs.ratio_q[0][15]` | the ECO's hold margin |
 
-Closed: the outline fixed at RTL freeze, the extended testbench on the fixed RTL in simulation and on the netlist, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, DRC, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, the power measurement on one sensor scene with every cell attributed to a unit and a class, the designed clock tree and the power RTL in a routed release, and one `make signoff` from a clean checkout of each release.
+Closed: the outline fixed at RTL freeze, the extended testbench on the fixed RTL in simulation and on the netlist, the specified output of faulty frames and of settings out of range with its checks, setup and hold with the margin kept at sign-off, slew, capacitance, clock slew and port skew, the balance of the two clock trees, DRC, LVS, IR drop, routing, scan shift and capture and BIST on the netlist, the hand-off views, the power measurement on one sensor scene with every cell attributed to a unit and a class, the designed clock tree and the power RTL in a routed release, and one `make signoff` from a clean checkout of each release.
 
 Standard-cell power at the typical corner, on each release's final database with extracted wires, with the tree-stage estimate of the same RTL and tree:
 
@@ -62,7 +62,7 @@ Standard-cell power at the typical corner, on each release's final database with
 
 The global route overflow of the combined build was removed by a 120 um statistics band (`runs/statistics_band.rst`). The ECO's delay-chain step finds no chain in the designed tree, and its clock-copy step works on it as it stands. Steps rewritten for the new tree were tried twice on release 1.1's fill stage and did not land: the first trial stopped with `EST-0104`, and the second ran all five rounds but ended at setup -0.111 ns on its extraction (`runs/release_1_1.rst`).
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score (seven survivors that change no output for well-formed input, which the bench sees only at the ports and which assertions in the RTL cannot reach, because the mutant runs simulate Yosys's netlist without them), partial-load power with the units' budgets (six attempts; 54.9 % on release 1.1's final database, where the registers and logic of the every-pixel units limit it), and the routed utilization of 53.40 % against 56 +- 1 % in the fixed outline, since the power RTL and tree have less cell area than the RTL for which the outline was sized. The ECO steps rewritten for the new tree are open too. Not run: the kit's density rules, and `signoff run --release`, since items are open.
+Open, each in `signoff/pending` with its figure and cause: the mutant score (24 of 30 after three attempts; the six survivors change clock-gate enables or a launch in the first BIST clock and no specified output, `doc/verification.rst`, Mutant survivors), partial-load power with the units' budgets (six attempts; 54.9 % on release 1.1's final database, where the registers and logic of the every-pixel units limit it), and the routed utilization of 53.40 % against 56 +- 1 % in the fixed outline, since the power RTL and tree have less cell area than the RTL for which the outline was sized. The ECO steps rewritten for the new tree are open too. Not run: the kit's density rules, and `signoff run --release`, since items are open.
 
 ## Layout of the repository
 
