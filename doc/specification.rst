@@ -143,10 +143,10 @@ Output of a faulty frame
 The output rows of a frame with one fault are listed below. Every row that leaves does so at the clock at which it would leave in a well-formed frame with the same frame start, which is ``D`` clocks after the start of input row ``r + 2`` at ``LINE_PERIOD`` spacing, with TUSER on pixel (0, 0) and TLAST on pixel ``FRAME_WIDTH - 1``. An exact row also carries the pixels that the model gives for the frame as it was meant to be sent. That is the frame with the discarded pixels left out and the pixels of a line with gaps closed up. A free row has the timing, TUSER and TLAST of an exact row, but its ``m_axis_tdata`` is not specified. A row that is not listed never leaves.
 
 =====================================  ===================================================  ==============
-Fault at input row ``y``               Output rows                                          FRAME_DONE
+Fault                                  Output rows                                          FRAME_DONE
 =====================================  ===================================================  ==============
-SHORT_LINE                             ``y - 2`` to ``y + 2`` free, every other row exact   set
-LONG_LINE                              every row exact                                      set
+SHORT_LINE in row ``y``                ``y - 2`` to ``y + 2`` free, every other row exact   set
+LONG_LINE in any row                   every row exact                                      set
 MISSING_START after the frame          every row exact                                      set
 Gap in ``s_axis_tvalid`` in row        ``y - 2`` free, every other row exact                set
 ``y``, its last pixel before row
@@ -164,7 +164,7 @@ Settings out of range
 
 ``FRAME_WIDTH``, ``FRAME_HEIGHT`` and ``LINE_PERIOD`` are stored as written, in the bits of their fields, and read back as written. No value is clamped or refused. The block is specified for the ranges given in the interface, and every value of the other fields is in range.
 
-A frame that runs on a width that is odd, below 16 or above 1920, on a height that is odd, below 4 or above 1536, or on lines that start less than ``FRAME_WIDTH + 64`` clocks apart, has free output. Its pixel data, the number, length and timing of its output rows, their TUSER and TLAST, ``FRAME_DONE`` and its statistics are not specified. The following still hold:
+A frame that runs on a width that is odd, below 16 or above 1920, on a height that is odd, below 4 or above 1536, on lines that start less than ``FRAME_WIDTH + 64`` clocks apart, or with ``LINE_PERIOD`` below ``FRAME_WIDTH + 64``, has free output. Its pixel data, the number, length and timing of its output rows, their TUSER and TLAST, ``FRAME_DONE`` and its statistics are not specified. The following still hold:
 
 * The error bits of ``STATUS`` follow the conditions above, taken with the stored ``FRAME_WIDTH`` and ``FRAME_HEIGHT``.
 * The data outputs are zero while ``m_axis_tvalid`` is low.
