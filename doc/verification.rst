@@ -36,7 +36,7 @@ Every run with well-formed input prints ``FIGURE latency_clocks N`` and fails if
 
 Each check of the testbench was seen to fail on a bad input: 22 output faults planted in a copy of the block (a pixel bit, the confidence, a delay of one clock, data while invalid, late or lost responses, accepts during reset or BIST, a stuck interrupt) and 28 corruptions of the case files. The checks of the second part were seen to fail on seven corruptions of its expected outputs (a data bit of an exact row, TUSER and TLAST of a free row, the clock of an exact and of a free pixel, a free row and an exact row left out), on each of its five files removed, and on the mutant that sets ``window_busy`` after reset, and to pass with a data bit of a free row changed and with an exact row made free (``runs/malformed_outcomes.rst``).
 
-The diff of the testbench, the case files and their generator against release 1.1 (7b1914a) was read in full, in two readings, up to 305b00a. Every case file of release 1.1 is byte-identical, the generator writes them again byte for byte, every run of the release 1.1 bench and of the new one prints the same results apart from the second part, and no check was removed or loosened. The readings found weak points in the second part (it could be skipped when a file was missing, the one-row frame's output was not checked, figure flags of two parts were mixed), and each was fixed and seen to fail on a bad input. a0bc7a4 then changed only a comment, allowed the quiet-bus flag in a second part and dropped a second message when the first part has already failed, as the second reading proposed (``runs/malformed_outcomes.rst``).
+The diff of the testbench, the case files and their generator against release 1.1 (7b1914a) was read in full, in two readings, up to 305b00a. Every case file of release 1.1 is byte-identical, the generator writes them again byte for byte, every run of the release 1.1 bench and of the new one prints the same results apart from the second part, and no check was removed or loosened. The readings found weak points in the second part (it could be skipped when a file was missing, the one-row frame's output was not checked, figure flags of two parts were mixed), and each was fixed and seen to fail on a bad input. a0bc7a4 then changed only a comment, allowed the quiet-bus flag in a second part and dropped a second message when the first part has already failed, as the second reading proposed, and a third reading of that change found no check loosened that release 1.1 had. The comment was worded again after the sign-off run, with no change to the code (``runs/malformed_outcomes.rst``).
 
 Not checked
 -----------

@@ -54,7 +54,7 @@ each file of the second part removed             fails: ``no second part`` or ``
 mutant 19 (``window_busy`` after reset)          fails: ``read of 00c: 00000006, expected 00000000``
 ===============================================  ==================================================================
 
-The diff of the testbench, the case files and the generator against release 1.1 was read in full in two readings, first up to the first version of the second part and then the changes after it up to 305b00a. Every file of ``tests/cases`` at 7b1914a is byte-identical at 305b00a, the generator writes them again byte for byte, and all twelve runs of the release bench and of the new one print the same results apart from the second part. No check was removed or loosened. The first reading found six weak points, and each was fixed: the part could be skipped when its meta file was missing, a missing data file left the first part's data in place, the one-row frame's output was not checked, the first part's figure flags were judged with the second part's, a comment, and the count of pixels checked at a stated clock. The second reading found the fixes in place and three small points (a comment, a misleading second message when the first part has already failed, and the quiet-bus flag refused in a second part), which a0bc7a4 changed. a0bc7a4 itself was not read again.
+The diff of the testbench, the case files and the generator against release 1.1 was read in full in two readings, first up to the first version of the second part and then the changes after it up to 305b00a. Every file of ``tests/cases`` at 7b1914a is byte-identical at 305b00a, the generator writes them again byte for byte, and all twelve runs of the release bench and of the new one print the same results apart from the second part. No check was removed or loosened. The first reading found six weak points, and each was fixed: the part could be skipped when its meta file was missing, a missing data file left the first part's data in place, the one-row frame's output was not checked, the first part's figure flags were judged with the second part's, a comment, and the count of pixels checked at a stated clock. The second reading found the fixes in place and three small points (a comment, a misleading second message when the first part has already failed, and the quiet-bus flag refused in a second part), which a0bc7a4 changed. A third reading of that change, by the code alone, found no check loosened that release 1.1 had: the quiet-bus flag, now allowed in a second part, is read every clock from the part's own files, and the rule on second-part flags did not exist in release 1.1. It also found the new comment on the flags too broad, and the comment was worded again after the sign-off run below, with no change to the code.
 
 Mutant survivors
 ----------------

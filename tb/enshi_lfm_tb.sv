@@ -966,8 +966,8 @@ module enshi_lfm_tb;
   // called on a core edge that is not an axi edge, so the axi processes are not running
   function automatic void start_part2();
     check_part_counts();
-    // Figures and the rate check are judged at the end with the flags then loaded, and the reset
-    // flag acts at time zero only, so neither part may set them in a run of two parts.
+    // Figures and the rate check are judged at the end with the flags then loaded, so a run of two
+    // parts may not ask for them. The reset flag acts at time zero only, so a second part may not set it.
     if (meta[5][1:0] != 0) fail("a run with figures has a second part");
     $display("part 1 of %s ended at clock %0d with %0d errors", test_name, cycle, errors);
     part           = 2;
