@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 31000
 
 [[corner]]
 name = "slow_1p08V_125C"
