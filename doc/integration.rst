@@ -76,7 +76,7 @@ axi_rst_n   axi_clk    register file, ``COMMIT.PENDING`` (to 1), interrupt, AXI4
                        slave
 ==========  =========  ===============================================================
 
-Both resets are active low and must be asserted and released synchronously to their own clocks, within the port budgets below, because the block has no reset synchronizer. They act on the flops' asynchronous reset pins, and the flops whose outputs enter the other domain are reset through their data inputs. The clock must therefore run while a reset is asserted. A reset of one clock of its own domain is enough, since the core-side flops of that kind run on the ungated clock and ``axi_rst_n`` opens the gate of the axi-side ones directly.
+Both resets are active low and must be asserted and released synchronously to their own clocks, within the port budgets below, because the block has no reset synchronizer. They act on the flops' asynchronous reset pins, and the flops whose outputs enter the other domain are reset through their data inputs. The clock must therefore run while a reset is asserted. A reset of one clock of its own domain is enough, and reaches both domains as *Enshi-LFM specification* (Resets) describes.
 
 No order between the two resets is required. Either can be asserted alone, and both together return the whole block to its reset state. After a reset of either domain the first frame start copies the register file to the shadow settings without a commit.
 
@@ -112,9 +112,9 @@ Memory BIST
 
 1. Hold ``test_mode`` and ``scan_en`` low, run both functional clocks and release both resets.
 2. Raise ``bist_en`` on the register bus's budget and hold it high for the whole test. It is captured by one ungated axi_clk flop.
-3. On its rising edge the sequencer blocks every functional SRAM enable, waits one idle clock, raises ``A_BIST_EN`` of every SRAM, waits another and runs March C- at the core clock in three groups (``lb0a`` to ``lb1b``, ``lb2a`` to ``lb3b``, then ``ts0`` and ``ts1``).
+3. On its rising edge the sequencer blocks every functional SRAM enable, waits four idle clocks, raises ``A_BIST_EN`` of every SRAM, waits four more and runs March C- at the core clock in three groups (``lb0a`` to ``lb1b``, ``lb2a`` to ``lb3b``, then ``ts0`` and ``ts1``).
 4. Wait for ``bist_done``. ``bist_fail`` is valid with it and is the OR of the ten fail bits, which ``BIST_STATUS`` holds one per SRAM beside ``DONE`` and ``BUSY``.
-5. Lower ``bist_en``. The exit mirrors the entry, ``bist_done`` and ``bist_fail`` clear, the statistics valid bits are cleared, and the pipeline waits for the next frame start as after a core reset.
+5. Lower ``bist_en``. The exit mirrors the entry, with four idle clocks on each side of the fall of ``A_BIST_EN``. ``bist_done`` and ``bist_fail`` then clear, and the pipeline waits for the next frame start as after a core reset.
 
 Register accesses are served while BIST runs, and settings written then are held and follow the usual commit rule. Statistics reads are not accepted, and one accepted before BIST started completes with SLVERR. The output stream is not specified while BIST runs.
 

@@ -67,7 +67,7 @@ AXI4-Lite slave
 
 The slave accepts a write when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high. It then raises ``s_axil_awready`` and ``s_axil_wready`` together for one clock and answers with ``s_axil_bvalid`` in the next clock, held until ``s_axil_bready``. No new write is accepted while a response waits. A read is accepted with ``s_axil_arready`` for one clock when no read response waits, and answered with ``s_axil_rvalid`` held until ``s_axil_rready``. A register read answers in the clock after acceptance, and a statistics read after at most 12 axi clocks. Writes honour ``s_axil_wstrb`` byte by byte.
 
-Every address is answered. Unmapped addresses read as zero and ignore writes. Writes to read-only registers and to the statistics window are ignored. All of these answer OKAY.
+Every address is answered. Unmapped addresses read as zero and ignore writes. The statistics window is 0x800 to 0xFFC, entries 480 to 511 included. Writes to read-only registers and to the statistics window are ignored. All of these answer OKAY.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -83,7 +83,10 @@ Statistics read across a bank swap                      The entry comes from the
                                                         port A is read. Software reads ``STATS_STATUS`` before and after to tell.
 Statistics read during a core reset or BIST             Not accepted (``s_axil_arready`` stays low) until it ends.
 Statistics read accepted, then core reset or BIST       Completes with SLVERR and zero data.
-Statistics read in the first clock after a core reset   Accepted and served. The banks are invalid, so the data is zero.
+Statistics read and the capture of ``bist_en`` within   The order is free. The read completes with OKAY and the entry, or with
+3 axi clocks                                            SLVERR and zero data.
+Statistics read in the first clock after a core reset   Accepted within 3 axi clocks and served. The banks are invalid, so the data
+                                                        is zero.
 Register access during a core reset                     Served.
 Any access during an axi reset                          Not accepted. A transfer in progress when the reset asserts is dropped.
 Settings written during BIST                            Held, and copied by the usual commit rule after BIST.
@@ -92,7 +95,7 @@ Settings written during BIST                            Held, and copied by the 
 Registers
 ---------
 
-All registers are 32 bits wide at byte addresses in the 4 KB space. Bits not listed read as zero. Holding registers marked S are copied to the shadow settings as described in the specification (Settings and commit).
+All registers are 32 bits wide at byte addresses in the 4 KB space. The low two address bits are ignored. Bits not listed read as zero. Holding registers marked S are copied to the shadow settings as described in the specification (Settings and commit).
 
 =========  ================  ======  ==============  =========================================================================
 Address    Name              Type    Reset           Fields
@@ -125,4 +128,4 @@ Writes are stored as written in the bits of each field, outside the stated range
 
 The fail bits of ``BIST_STATUS`` are ordered ``lb0a``, ``lb0b``, ``lb1a``, ``lb1b``, ``lb2a``, ``lb2b``, ``lb3a``, ``lb3b``, ``ts0``, ``ts1`` from bit 0. The frame number in ``STATS_STATUS`` is the value of ``FRAME_COUNT`` during the frame that filled the bank.
 
-``irq`` is high while any bit of ``STATUS`` is set whose ``IRQ_ENABLE`` bit is set. ``FRAME_DONE`` is set when the last pixel of a frame leaves the output. ``STATS_READY`` is set when a tile row is finished. The error bits are set as listed in the specification (Malformed input), which also gives the output rows of a frame with a fault. Each event is passed from the core domain held for two core clocks, so that it is seen exactly once whichever core edge it starts on.
+``irq`` is high while any bit of ``STATUS`` is set whose ``IRQ_ENABLE`` bit is set. ``FRAME_DONE`` is set when the last pixel of a frame leaves the output. ``STATS_READY`` is set when a tile row is finished. The error bits are set as listed in the specification (Malformed input), which also gives the output rows of a frame with a fault. Each event is passed from the core domain held for two core clocks, so that it is seen exactly once whichever core edge it starts on. An error bit is set within 4 core clocks of the pixel that causes it, ``FRAME_DONE`` within 4 of the last pixel leaving, ``STATS_READY`` within 24 of the tile row's last pixel entering, and ``COMMIT.PENDING`` clears within 2 of the copy.

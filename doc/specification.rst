@@ -97,7 +97,7 @@ Pixel timing and latency
 
 Output row ``r`` uses input rows ``r - 2`` to ``r + 2``, so it leaves while input row ``r + 2`` arrives. Its first pixel leaves exactly ``D = 38`` clocks after the first pixel of input row ``r + 2`` entered, and its pixels leave on consecutive clocks. The last two rows of a frame have no row ``r + 2``. They are flushed ``LINE_PERIOD`` and ``2 x LINE_PERIOD`` clocks after the start of the last input row, again with a lead of ``D``. The latency of every pixel is therefore ``2 x LINE_PERIOD + 38`` clocks, which is 4838 clocks at the sensor's timing, against the specification's bound of two lines plus 40 clocks. The stage budget below keeps ``D`` the same for every ``W`` from 3 to 9.
 
-A frame start after the last flush row has started, and before the next frame is due, is accepted without an error. The flush row keeps the width and line timing that it was launched with, even where the new frame's settings change ``FRAME_WIDTH``. Its output pixels are not specified, no other row of the previous frame is output, and the new frame is processed exactly.
+A frame start after the last flush row has started, and before the next frame is due, is accepted without an error. A frame start in the clock in which a flush row starts comes after that flush row has started. The flush row keeps the width and line timing that it was launched with, even where the new frame's settings change ``FRAME_WIDTH``. It leaves whole, with TLAST on its last pixel and ``FRAME_DONE`` set with that pixel, whatever the spacing to the new frame. Where the new frame's first output row begins before a row of the previous frame has left, that row ends in the clock before, without TLAST, and a cut last flush row sets ``FRAME_DONE`` with the last pixel that leaves. The output pixels of the flush row are not specified, no other row of the previous frame is output, and the new frame is processed exactly.
 
 Output rows 0 and 1 read mirrored rows above the frame and leave while input rows 2 and 3 arrive. No output row leaves during input rows 0 and 1 of a frame.
 
@@ -135,12 +135,12 @@ SHORT_LINE         TLAST on a column below ``FRAME_WIDTH - 1``                  
 LONG_LINE          A pixel at column ``FRAME_WIDTH`` or beyond                 The pixel is discarded, up to and including TLAST.
 =================  ==========================================================  ===================================================
 
-Pixels that arrive after a core reset or after BIST, before the next frame start, are discarded without an error. A gap in ``s_axis_tvalid`` inside a line is not detected. The pixels of such a line are taken as consecutive columns in the order in which they arrive.
+Pixels that arrive after a core reset or after BIST, before the next frame start, are discarded without an error. Pixels and frame starts that arrive while BIST runs are discarded and not counted in ``FRAME_COUNT``. A gap in ``s_axis_tvalid`` inside a line is not detected. The pixels of such a line are taken as consecutive columns in the order in which they arrive. A missing TLAST, and a line that starts more than ``LINE_PERIOD`` clocks after the one before, give free output within the bounds of `Settings out of range`_.
 
 Output of a faulty frame
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The output rows of a frame with one fault are listed below. Every row that leaves does so at the clock at which it would leave in a well-formed frame with the same frame start, which is ``D`` clocks after the start of input row ``r + 2`` at ``LINE_PERIOD`` spacing, with TUSER on pixel (0, 0) and TLAST on pixel ``FRAME_WIDTH - 1``. An exact row also carries the pixels that the model gives for the frame as it was meant to be sent. That is the frame with the discarded pixels left out and the pixels of a line with gaps closed up. A free row has the timing, TUSER and TLAST of an exact row, but its ``m_axis_tdata`` is not specified. A row that is not listed never leaves.
+The output rows of a frame with one fault are listed below. Every row that leaves does so at the clock at which it would leave in a well-formed frame with the same frame start, which is ``D`` clocks after the start of input row ``r + 2`` at ``LINE_PERIOD`` spacing, with TUSER on pixel (0, 0) and TLAST on pixel ``FRAME_WIDTH - 1``. An exact row also carries the pixels that the model gives for the frame as it was meant to be sent. That is the frame with the discarded pixels left out and the pixels of a line with gaps closed up. A free row has the timing, TUSER and TLAST of an exact row, but its ``m_axis_tdata`` is not specified. A row that is not listed never leaves. A row that meets the new frame's first output row is cut short without TLAST, as stated under `Pixel timing and latency`_.
 
 =====================================  ===================================================  ==============
 Fault                                  Output rows                                          FRAME_DONE
@@ -157,7 +157,7 @@ EARLY_START inside row ``k``, after    rows 0 to ``k - 3`` exact, row ``k - 2`` 
 at least one of its pixels
 =====================================  ===================================================  ==============
 
-For EARLY_START, the flush rows count as rows ``FRAME_HEIGHT`` and ``FRAME_HEIGHT + 1``, so a frame start during the first flush row leaves rows 0 to ``FRAME_HEIGHT - 2`` exact. These rows hold when the row that holds the frame start begins ``FRAME_WIDTH + 64`` clocks or more after the start of the row before it, as every row of a well-formed frame does. When it begins sooner, row ``k - 3`` is free as well, because pixels of the old frame can still be in the pipeline when the new frame's settings are copied. The frame that the early start begins is processed exactly, and so is the first well-formed frame after any other fault. The data outputs are zero while ``m_axis_tvalid`` is low in every case. The tile statistics of a frame with a fault (its entries, ``STATS_STATUS`` and ``STATS_READY``) are not specified.
+For EARLY_START, the flush rows count as rows ``FRAME_HEIGHT`` and ``FRAME_HEIGHT + 1``, so a frame start during the first flush row leaves rows 0 to ``FRAME_HEIGHT - 2`` exact. These rows hold when the row that holds the frame start (row ``k`` for a start inside it) begins ``FRAME_WIDTH + 64`` clocks or more after the start of the row before it, as every row of a well-formed frame does. When it begins sooner, row ``k - 3`` is free as well, because pixels of the old frame can still be in the pipeline when the new frame's settings are copied. The frame that the early start begins is processed exactly, and so is the first well-formed frame after any other fault. The data outputs are zero while ``m_axis_tvalid`` is low in every case. The tile statistics of a frame with a fault or with a gap in ``s_axis_tvalid`` (its entries, ``STATS_STATUS`` and ``STATS_READY``) are not specified.
 
 Settings out of range
 ~~~~~~~~~~~~~~~~~~~~~
@@ -200,11 +200,11 @@ The window is written one column a clock into a rotating set of ``W`` column reg
 Tile statistics
 ---------------
 
-The statistics are an output for software. A tile is 16 columns by 8 rows, so a 1920 x 1536 frame has 120 tile columns and 192 tile rows. For each tile and channel the block sums the values of the unflagged pixels of the input rows and counts them. An entry is ``{1'b0, count[5:0], sum[24:0]}`` and counts at most 32 pixels. Entry ``e = 4 * tile_column + channel`` (0 to 479) is stored at address ``e`` of the bank ``tile_row mod 2``.
+The statistics are an output for software. A tile is 16 columns by 8 rows, so a 1920 x 1536 frame has 120 tile columns and 192 tile rows. For each tile and channel the block sums the values of the unflagged pixels of the input rows and counts them. An entry is ``{1'b0, count[5:0], sum[24:0]}`` and counts at most 32 pixels. Entry ``e = 4 * tile_column + channel`` (0 to 479) is stored at address ``e`` of the bank ``tile_row mod 2``. A partial tile at the right edge of the frame has an entry of its own.
 
 The sums of each 16-column span of a line are kept in registers for both channels of the line, and each entry is written once at the end of the span. On the first two rows of a tile row (``y mod 8`` of 0 or 1) the entry is written without reading, because each channel has its first row there. On the other rows port A reads the entry and port B writes the sum. No bank is ever cleared.
 
-A tile row is finished after its last row (``y mod 8 = 7``, or the last row of the frame). Its bank then becomes the finished bank, its valid bit is set, ``STATS_STATUS`` records the frame number and tile row, and ``STATUS.STATS_READY`` is set. The finished bank is read over AXI4-Lite through port A. It stays readable until the bank is filled again two tile rows later. Frame start, a core reset and BIST clear both valid bits. A read of an invalid bank returns zero.
+A tile row is finished after its last row (``y mod 8 = 7``, or the last row of the frame). Its bank then becomes the finished bank, its valid bit is set, ``STATS_STATUS`` records the frame number and tile row, and ``STATUS.STATS_READY`` is set. The finished bank is read over AXI4-Lite through port A. It stays readable until the bank is filled again two tile rows later. A frame start and a core reset clear both valid bits. BIST clears both valid bits when it starts, and they stay clear through its exit. A read of an invalid bank returns zero.
 
 Clocks
 ------
@@ -231,10 +231,10 @@ A simulation in which the reset is already low at the first clock applies an asy
 The flops whose outputs enter the other domain are reset synchronously instead, through their data inputs, so that the assertion of one reset never changes a signal of the other domain on an untimed path. In the core domain they sit behind a stage gate of the register file, which cannot open in the first clock of a core reset. Their outputs are therefore read as zero while the register file's ``reset_open`` is set, and their next state is formed from that value, so that a reset of a single clock reaches both domains as it would on an ungated clock. The axi side sees the core reset as ``reset_open`` or its copy from the clock before, which holds a reset of one core clock over an axi edge. In the axi domain ``axi_rst_n`` opens their clock gate directly, which the axi_clk period leaves time for.
 
 Core reset alone
-    Clears the pixel pipeline, the line-buffer, statistics and gain state, the frame counter, the shadow settings and the BIST engine. The register file keeps its contents. Input is discarded until the next frame start after release, and that frame start copies the register file to the shadow settings whether or not a commit is pending. While the reset lasts, AXI4-Lite reads of the statistics window are not accepted, and a statistics read that was accepted before the reset completes with SLVERR. Register accesses are served.
+    Clears the pixel pipeline, the line-buffer, statistics and gain state, ``STATS_STATUS``, the frame counter, the shadow settings and the BIST engine. The register file keeps its contents. Input is discarded until the next frame start after release, and that frame start copies the register file to the shadow settings whether or not a commit is pending. While the reset lasts, AXI4-Lite reads of the statistics window are not accepted, and a statistics read that was accepted before the reset completes with SLVERR. Register accesses are served.
 
 Axi reset alone
-    Returns the register file, ``COMMIT.PENDING`` (which resets to 1), the interrupt and the AXI4-Lite slave to their reset state. No AXI4-Lite transfer is accepted while it lasts. The pipeline finishes the current frame on its shadow settings, and the next frame start copies the reset values.
+    Returns the register file, ``COMMIT.PENDING`` (which resets to 1), the interrupt and the AXI4-Lite slave to their reset state. No AXI4-Lite transfer is accepted while it lasts. The pipeline finishes the current frame on its shadow settings, and the next frame start copies the reset values. While ``bist_en`` is high, an axi reset leaves ``bist_done``, ``bist_fail`` and ``BIST_STATUS`` unspecified until ``bist_en`` falls, and the next run is exact.
 
 Both resets
     Return the whole block to its reset state.
@@ -260,9 +260,9 @@ bist    test_mode = 0, scan_en = 0                        core_clk, axi_clk
 Memory BIST
 -----------
 
-On a rising edge of the captured ``bist_en`` the sequencer blocks every functional SRAM enable, waits one idle clock, raises ``A_BIST_EN`` of every SRAM from a flop, waits another idle clock and starts. It runs March C- (``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, with all-zero and all-one words) at the core clock through the SRAMs' BIST ports, in three groups so that its power stays near the full-load figure: ``lb0a`` to ``lb1b``, then ``lb2a`` to ``lb3b``, then ``ts0`` and ``ts1`` (port A). It records a fail bit for each SRAM and then raises ``bist_done``, with ``bist_fail`` as the OR of the fail bits.
+On a rising edge of the captured ``bist_en`` the sequencer blocks every functional SRAM enable, waits four idle clocks, raises ``A_BIST_EN`` of every SRAM from a flop, waits four more and starts. It runs March C- (``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, with all-zero and all-one words) at the core clock through the SRAMs' BIST ports, in three groups so that its power stays near the full-load figure: ``lb0a`` to ``lb1b``, then ``lb2a`` to ``lb3b``, then ``ts0`` and ``ts1`` (port A). It records a fail bit for each SRAM and then raises ``bist_done``, with ``bist_fail`` as the OR of the fail bits.
 
-On the falling edge of ``bist_en`` the exit mirrors the entry: one idle clock, ``A_BIST_EN`` falls, one more idle clock. ``bist_done`` and ``bist_fail`` clear, the statistics valid bits are cleared, and the pipeline waits for the next frame start as after a core reset. Settings written during BIST are held and follow the usual commit rule. Statistics reads are not accepted while BIST runs, and one accepted before it started completes with SLVERR. Each SRAM wrapper contains an assertion that both enables of a port are low in the clock before and the clock after every change of ``A_BIST_EN``.
+On the falling edge of ``bist_en`` the exit mirrors the entry with four idle clocks, the fall of ``A_BIST_EN`` and four more. ``bist_done`` and ``bist_fail`` fall 12 core clocks after the axi_clk edge that first samples ``bist_en`` low, and the pipeline waits for the next frame start as after a core reset. Settings written during BIST are held and follow the usual commit rule. Statistics reads are not accepted while BIST runs, and one accepted before it started completes with SLVERR. Each SRAM wrapper contains an assertion that both enables of a port are low in the clock before and the clock after every change of ``A_BIST_EN``.
 
 Clock gating and power
 ----------------------
@@ -371,7 +371,7 @@ The outline was fixed at RTL freeze from the routed block of the first full pass
 Size
 ~~~~
 
-The plan's estimate was about 31,000 placed standard cells. Trial synthesis (``runs/trial_synthesis.rst``) gave 50,365 cells at W = 5 and 46,089 at W = 3, the low end of the accepted widths, both well above the estimate. The gain-match arithmetic is about a third of the standard-cell area, and each flop without a reset needs a tie cell. The planned size is therefore corrected to the trial synthesis at W = 3: about 45,000 synthesized cells and, with the 8 % that repair, the clock tree and hold buffers added in the third full pass (45,257 cells from synthesis, 48,897 routed), about 49,000 placed cells. The cell figure in the limits is a ceiling against growth, not the plan.
+The requirements give the block as about 31,000 standard cells as placed, and the specification's cell limit is 31,000. The size check allows synthesized cells up to 1.5 times the limit, which is 46,500. Release 1.1 synthesizes to 44,426 cells (``synth_cells`` in ``runs/signoff.csv``), 2,074 below that bound. Its routed block holds 46,294 core cells without fill, taps, diodes and SRAMs (the routed database of release 1.1's sign-off run), 1.49 times the requirements' figure. Trial synthesis (``runs/trial_synthesis.rst``) gave 50,365 cells at W = 5 and 46,089 at W = 3, the low end of the accepted widths. The gain-match arithmetic is about a third of the standard-cell area, and each flop without a reset needs a tie cell.
 
 Floorplan
 ~~~~~~~~~

@@ -29,7 +29,7 @@ The block is not signed off: the mutant score, partial-load power with the units
 | Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl | specification's limits | pass | `signoff run` |
 | Overall | SIGNOFF PASS | not reached: the mutant score is open | `signoff run` |
 | Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 53.40 % (open, release 1.0: 56.53 %), core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2 as fixed at RTL freeze; every other item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
-| Cells | planned about 31,000, corrected to about 49,000 placed | 46,294 routed (fill, taps, diodes and SRAMs left out), 803,600 um2 (release 1.0: 49,606) | core cells in the run's `6_final.odb` without fill, tap, decap and antenna cells |
+| Cells | about 31,000 placed (requirements), at most 46,500 synthesized (size check, 1.5 times the specification's 31,000) | 44,426 synthesized, 46,294 routed (fill, taps, diodes and SRAMs left out), 1.49 times the requirements' figure, 803,600 um2 (release 1.0: 49,606 routed) | `synth_cells` in `runs/signoff.csv`, core cells in the run's `6_final.odb` without fill, tap, decap and antenna cells |
 | Scan | 8 chains | 8 chains, 6,039 flops; shift passes, capture of 4 patterns passes (24,156 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
 | BIST on the netlist | done without fail, the faulty macro alone with a stuck cell | 12 of 12 runs pass: `bist_done` 15,378 clocks after `bist_en` with status 0x00010000; a stuck cell in each of the ten SRAMs in turn sets `bist_fail` and that macro's bit alone; the frame after the exit matches the model (918 pixels) | `make own-checks` (`bist-netlist`) |
 | Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | SDC of each mode and corner equal in worst slack and endpoint counts; pins 27 east, 2 north, 133 south, 51 west, layers and obstructions as planned; Liberty arcs within the port budgets by 0.352 ns (slow) and 0.112 ns (fast) at worst, each corner's view written in a session of its own | `make views` |
