@@ -43,14 +43,22 @@ module lfm_frame_timing #(
   logic        flush_clk;
   logic        row_clk;
   logic        launch_clk;
+  logic        settings_clk;
+  logic        output_clk;
 
   logic        frame_active;
   logic        flush_pending;
   logic        flush_second;
   logic [11:0] flush_count;
+  logic [10:0] flush_width;
+  logic [10:0] flush_row;
   logic        row_last;
+  logic [10:0] output_count;
+  logic        output_first;
+  logic        output_last;
 
   logic        last_input_row;
+  logic        frame_start;
   logic        flush_arm;
   logic        real_start;
   logic        flush_start;
@@ -58,14 +66,16 @@ module lfm_frame_timing #(
   logic [10:0] launch_row;
   logic [10:0] row_width;
   logic [11:0] phase_last;
-  logic [11:0] phase_output_end;
   logic        row_end;
+  logic        output_load;
   logic        output_next;
   logic        line_start_next;
   logic        line_end_next;
+  logic        frame_end_next;
 
   // row launch
   assign last_input_row = in_y == frame_height - 11'd1;
+  assign frame_start    = in_row_start && in_frame_start;
   assign real_start     = in_row_start && frame_active && !bist_active && (in_y[10:1] != 10'd0);
   assign flush_start    = flush_pending && (flush_count == 12'd0) && !bist_active;
   assign launch         = real_start || flush_start;
@@ -74,22 +84,17 @@ module lfm_frame_timing #(
     if (real_start) begin
       launch_row = in_y;
     end else if (flush_second) begin
-      launch_row = frame_height + 11'd1;
+      launch_row = flush_row + 11'd1;
     end else begin
-      launch_row = frame_height;
+      launch_row = flush_row;
     end
   end
 
-  // phase limits
+  // row end
   // A row runs on the width that it was launched with, because a frame start during the last flush
   // row copies the next frame's width into the settings while that row is still running.
-  assign phase_output_end = {1'b0, row_width} + OUTPUT_LEAD - 12'd1;
-  assign phase_last       = {1'b0, row_width} + OUTPUT_LEAD;
-  assign row_end          = row_phase == phase_last;
-
-  assign output_next     = row_run && !launch && !bist_active && (row_phase >= OUTPUT_LEAD) && (row_phase <= phase_output_end);
-  assign line_start_next = output_next && (row_phase == OUTPUT_LEAD);
-  assign line_end_next   = output_next && (row_phase == phase_output_end);
+  assign phase_last = {1'b0, row_width} + OUTPUT_LEAD;
+  assign row_end    = row_phase == phase_last;
 
   // unit gate
   // This gate and the ones below it that clock reset flops open through reset_open while the reset
@@ -108,15 +113,15 @@ module lfm_frame_timing #(
   );
 
   // frame state
+  // A frame stays active until a core reset or BIST. Ending it with its last flush row would also
+  // end a frame that starts in the launch clock of that row.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_active <= 1'b0;
     end else if (bist_active) begin
       frame_active <= 1'b0;
-    end else if (in_row_start && in_frame_start) begin
+    end else if (frame_start) begin
       frame_active <= 1'b1;
-    end else if (row_run && row_end && row_last) begin
-      frame_active <= 1'b0;
     end
   end
 
@@ -136,7 +141,7 @@ module lfm_frame_timing #(
       flush_second  <= 1'b0;
       flush_count   <= 12'd0;
       window_busy   <= 1'b0;
-    end else if (bist_active || (in_row_start && in_frame_start)) begin
+    end else if (bist_active || frame_start) begin
       flush_pending <= 1'b0;
       window_busy   <= 1'b0;
     end else if (flush_arm) begin
@@ -157,6 +162,21 @@ module lfm_frame_timing #(
         window_busy <= 1'b0;
       end
     end
+  end
+
+  // flush row settings, taken at the last input row
+  // A frame start is seen one clock after the settings were copied for the next frame, so a flush
+  // row launched in that clock must not take them from the shadow settings.
+  lfm_clock_gate u_settings_gate (
+    .clk       (unit_clk),
+    .enable    (flush_arm),
+    .test_mode (test_mode),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    flush_width <= frame_width;
+    flush_row   <= frame_height;
   end
 
   // row stream
@@ -182,9 +202,6 @@ module lfm_frame_timing #(
         row_last <= flush_start && flush_second;
       end else begin
         row_run <= row_run && !row_end;
-        if (in_row_start && in_frame_start) begin
-          row_last <= 1'b0;
-        end
       end
     end
   end
@@ -198,7 +215,7 @@ module lfm_frame_timing #(
   );
 
   always_ff @(posedge launch_clk) begin
-    row_width <= frame_width;
+    row_width <= real_start ? frame_width : flush_width;
     row_line  <= launch_row[1:0];
     row_upper <= launch_row[10:2] != 9'd0;
     row_lower <= real_start;
@@ -218,6 +235,44 @@ module lfm_frame_timing #(
     end
   end
 
+  // output count
+  // A row's output is counted apart from its phase, so that the row keeps leaving after the next
+  // row's launch. The next row's count replaces it in the clock before that row's first pixel, so
+  // a row that would overlap ends there without TLAST and keeps its frame end.
+  assign output_load = row_run && !launch && !bist_active && (row_phase == OUTPUT_LEAD - 12'd1);
+
+  lfm_clock_gate u_output_gate (
+    .clk       (unit_clk),
+    .enable    (output_load || (output_count != 11'd0) || output_first || reset_open),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_count <= 11'd0;
+      output_first <= 1'b0;
+      output_last  <= 1'b0;
+    end else if (bist_active) begin
+      output_count <= 11'd0;
+      output_first <= 1'b0;
+    end else if (output_load) begin
+      output_count <= row_width;
+      output_first <= 1'b1;
+      output_last  <= row_last;
+    end else begin
+      if (output_count != 11'd0) begin
+        output_count <= output_count - 11'd1;
+      end
+      output_first <= 1'b0;
+    end
+  end
+
+  assign output_next     = !bist_active && (output_count != 11'd0);
+  assign line_start_next = output_next && output_first;
+  assign line_end_next   = output_next && (output_count == 11'd1);
+  assign frame_end_next  = output_next && output_last && ((output_count == 11'd1) || output_load);
+
   // output framing
   // only the first output row takes its upper neighbors from the lower row
   always_ff @(posedge row_clk or negedge rst_n) begin
@@ -232,7 +287,7 @@ module lfm_frame_timing #(
       win_line_start  <= line_start_next;
       win_line_end    <= line_end_next;
       win_frame_start <= line_start_next && (upper_source == SOURCE_LOWER);
-      win_frame_end   <= line_end_next && row_last;
+      win_frame_end   <= frame_end_next;
     end
   end
 

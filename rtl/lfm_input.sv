@@ -50,10 +50,16 @@ module lfm_input (
   logic         receiving;
   logic         line_full;
   logic         accept;
-  logic         row_end;
+  logic [10:0]  next_column;
+  logic [10:0]  next_row;
   logic [10:0]  column;
   logic [10:0]  row;
   logic         last_row;
+  logic         short_end;
+  logic         start_row_end;
+  logic         single_row_end;
+  logic         incomplete;
+  logic         complete;
   logic         state_load;
   logic         early;
   logic         missing;
@@ -64,27 +70,35 @@ module lfm_input (
   // port decode
   assign start     = s_axis_tvalid && s_axis_tuser && !bist_active;
   assign pixel     = s_axis_tvalid && !s_axis_tuser && !bist_active;
-  assign receiving = pixel && (frame_state == RECEIVING);
+  assign receiving = pixel && incomplete;
   assign line_full = row_open && (in_x == frame_width - 11'd1);
   assign accept    = start || (receiving && !line_full);
-  assign row_end   = (start || receiving) && s_axis_tlast;
 
   assign frame_load = start;
 
+  // position of a pixel without TUSER, so that the port enters the checks last
   always_comb begin
-    if (start) begin
-      column = '0;
-      row    = '0;
-    end else if (row_open) begin
-      column = in_x + 11'd1;
-      row    = in_y;
+    if (row_open) begin
+      next_column = in_x + 11'd1;
+      next_row    = in_y;
     end else begin
-      column = '0;
-      row    = in_y + 11'd1;
+      next_column = '0;
+      next_row    = in_y + 11'd1;
     end
   end
 
-  assign last_row = row == frame_height - 11'd1;
+  assign column    = start ? '0 : next_column;
+  assign row       = start ? '0 : next_row;
+  assign last_row  = next_row == frame_height - 11'd1;
+  assign short_end = next_column != frame_width - 11'd1;
+
+  // checks on the TUSER pixel
+  // The settings of a frame are copied at the edge that takes its TUSER pixel, so a TUSER pixel
+  // that ends its row is checked in the next clock. A frame of one row is complete from then on.
+  assign start_row_end  = in_frame_start && !row_open && !bist_active;
+  assign single_row_end = start_row_end && (frame_height == 11'd1);
+  assign incomplete     = (frame_state == RECEIVING) && !single_row_end;
+  assign complete       = (frame_state == COMPLETE) || single_row_end;
 
   // port capture of valid and sideband, never gated
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,18 +123,19 @@ module lfm_input (
 
   lfm_clock_gate u_unit_gate (
     .clk       (clk),
-    .enable    (s_axis_tvalid || bist_active || error_any || reset_open),
+    .enable    (s_axis_tvalid || bist_active || error_any || start_row_end || reset_open),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
 
   // frame state, clocked only when it changes or an error pulse is set or cleared
-  assign state_load = bist_active || start || (receiving && (s_axis_tlast || !row_open));
+  assign state_load = bist_active || start || (receiving && (s_axis_tlast || !row_open)) || single_row_end;
   // A last row of one pixel completes the frame a clock before the frame timing arms its flush rows,
-  // so the row start that is still in the capture registers counts as busy too.
-  assign early      = start && ((frame_state == RECEIVING) || ((frame_state == COMPLETE) && (window_busy || in_row_start)));
-  assign missing    = pixel && (frame_state == COMPLETE);
-  assign short_line = accept && s_axis_tlast && (column != frame_width - 11'd1);
+  // so the row start that is still in the capture registers counts as busy too. Neither belongs to
+  // the frame whose start is still in the capture registers.
+  assign early      = start && (incomplete || (complete && !in_frame_start && (window_busy || in_row_start)));
+  assign missing    = pixel && complete;
+  assign short_line = (receiving && !line_full && s_axis_tlast && short_end) || (start_row_end && (frame_width != 11'd1));
   assign long_line  = receiving && line_full;
   assign error_any  = error_early_start || error_missing_start || error_short_line || error_long_line;
 
@@ -139,12 +154,14 @@ module lfm_input (
       frame_state <= DISCARD;
       row_open    <= 1'b0;
     end else if (start || receiving) begin
-      if (row_end && last_row) begin
+      if (receiving && s_axis_tlast && last_row) begin
         frame_state <= COMPLETE;
       end else begin
         frame_state <= RECEIVING;
       end
       row_open <= !s_axis_tlast;
+    end else if (single_row_end) begin
+      frame_state <= COMPLETE;
     end
   end
 
