@@ -26,11 +26,18 @@ malformed          early and missing frame start, short and long lines, status, 
                    statistics status and entry of each recovery frame; a second part with the
                    stated output of each fault, gaps in ``tvalid``, ``GAIN_MIN`` above
                    ``GAIN_MAX``, sizes and line spacing out of range, and a one-row frame after
-                   a core reset
-events             events on both core phases, W1C, commit and holding races at frame start
+                   a core reset; parts 3 to 8 with frame starts around the launch of a flush
+                   row, FRAME_DONE after the last flush row, the width of a flush row launched
+                   at a frame start, a first output row that follows or cuts the last flush row,
+                   the gain reload at that row, and one-pixel frames of one row
+events             events on both core phases, W1C, commit and holding races at frame start;
+                   parts 2 and 3 with ``STATS_STATUS`` after a frame start that cuts a frame
+                   after its last tile row, and a statistics read raised as a core reset falls
 =================  ==========================================================================
 
-A run can have a second part in the case files ``<run>_part2_*``. It starts once the first part has ended without an error, with both resets and the clock count back at zero, and the run prints ``part 1 of <run> ended at clock N`` when it does. Only ``malformed`` has one. Its expected outputs give each output clock directly, and a row whose data is free is checked for its clock, TUSER and TLAST alone, so a free row that leaves late, early, short or long fails, and so does any row that the specification says never leaves.
+A run can have further parts in the case files ``<run>_part<N>_*``, numbered from 2. Each starts once the part before it has ended, with both resets and the clock count back at zero, whatever the verdict of that part. A part that failed is followed by eight clocks of both resets, so that nothing it left in flight reaches the next one. In a run of several parts each part prints its verdict and title when it ends, a failing one as ``BENCH FAIL <run> part N (title)`` with its first error, so a failing part hides none of the others. ``malformed`` must have a second part. The expected outputs of the later parts give each output clock directly, and a row whose data is free is checked for its clock, TUSER and TLAST alone, so a free row that leaves late, early, short or long fails, and so does any row that the specification says never leaves. Outputs at a stated clock that are missing, come where none is due or carry other data count as one error over consecutive clocks.
+
+The frame timing of the later parts comes from ``frame_outcomes`` in the model, which gives the output rows of each frame, the clock of its FRAME_DONE and whether the next frame start sets EARLY_START. Where a choice is left open the bench accepts each allowed outcome. A tile row of the old frame that finishes after a frame start may be reported with the old frame's number or not at all, and a statistics read that meets the first axi edge of a core reset may end with SLVERR or be accepted after the reset. A handshake at that first edge is allowed, because its ``s_axil_arready`` rose before the reset, and one at a later edge of the reset fails.
 
 Every run with well-formed input prints ``FIGURE latency_clocks N`` and fails if the latency of any pixel differs from the first. The workload runs print ``FIGURE pixel_rate_permille N``, which is 1000 times the output pixels of each line over the clocks that the line's output spans, the least over the lines. The ``malformed`` and ``events`` runs use a line period of 80 clocks to stay short, so they check the latency but do not print it.
 
@@ -41,7 +48,7 @@ The diff of the testbench, the case files and their generator against release 1.
 Not checked
 -----------
 
-The data of free rows is not checked, nor are the statistics of a frame with a fault. Frames on settings out of range are checked only for the error bits of ``STATUS``, the zero outputs while ``m_axis_tvalid`` is low and the exact frame that follows. The bench runs widths 17 and 8, heights 5 and 2 and lines 40 clocks apart at width 16. Widths above 1920 and heights above 1536 are not run, since a frame of 1537 rows alone takes about 123,000 clocks at the shortest line period, and they rest on the same rule. A gap that makes a line end after the next line has started is not run. A frame start between the start of the last flush row and three line periods after the last line is run at one point only, in ``frame_edges``. It keeps the gain settings of the previous frame, because new ones would reach the pixels still in the gain match then, and it expects both frames to leave exactly as the model gives them and no other output. Both cases of this run and of ``core_reset`` failed on the RTL of the freeze (a flush row that ran on until ``row_phase`` wrapped, and a missing ``EARLY_START``) and pass since the fix in ``lfm_frame_timing`` and ``lfm_input``. Statistics entries beyond the width of the current frame are not checked.
+The data of free rows is not checked, nor are the statistics of a frame with a fault. Frames on settings out of range are checked only for the error bits of ``STATUS``, the zero outputs while ``m_axis_tvalid`` is low and the exact frame that follows. The bench runs widths 17 and 8, heights 5 and 2 and lines 40 clocks apart at width 16. Widths above 1920 and heights above 1536 are not run, since a frame of 1537 rows alone takes about 123,000 clocks at the shortest line period, and they rest on the same rule. A gap that makes a line end after the next line has started is not run. A frame start between the start of the last flush row and three line periods after the last line is run in ``frame_edges`` and in parts 3 to 7 of ``malformed``, at widths from 40 to 1358. Only ``frame_edges`` checks the data of the last flush row when it is not cut, because the specification leaves it free. A row cut by the next frame's first output row is checked for its clock, length and TLAST, and its data is free as well. No frame start in these parts changes the gain settings. Each of these parts, and parts 2 and 3 of ``events``, was seen to fail on the RTL of release 1.1, and the reads that accept either of two outcomes were seen to fail with neither. Both cases of this run and of ``core_reset`` failed on the RTL of the freeze (a flush row that ran on until ``row_phase`` wrapped, and a missing ``EARLY_START``) and pass since the fix in ``lfm_frame_timing`` and ``lfm_input``. Statistics entries beyond the width of the current frame are not checked.
 
 Mutant survivors
 ----------------

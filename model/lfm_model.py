@@ -307,6 +307,71 @@ def faulty_rows(height, fault, row):
     return rows
 
 
+def row_status(length, width):
+    """Error bits of an input row whose TLAST comes on its pixel `length`, counted from 1."""
+    if length < width:
+        return STATUS_SHORT_LINE
+    if length > width:
+        return STATUS_LONG_LINE
+    return 0
+
+
+# frame timing
+
+FrameStart = namedtuple("FrameStart", "start width height period")
+OutputRow = namedtuple("OutputRow", "row first count last kind")
+FrameOutcome = namedtuple("FrameOutcome", "rows done cut")
+
+
+def frame_rows(frame, following=None):
+    """Output rows and FRAME_DONE clock of a well-formed frame, given the start of the next one.
+
+    Output row r is launched when input row r + 2 starts, and the last two rows when the two flush
+    rows start, LINE_PERIOD and 2 x LINE_PERIOD after the last input row. Each row leaves
+    LATENCY_LEAD clocks after its launch. The next frame starts between two rows of this one. An
+    input row cannot start in the clock of that frame start, because the frame start takes its place,
+    but a flush row that is launched in that clock has started.
+    """
+    if frame.height == 1:
+        # no flush row and no output row, and every row has been received after the first
+        return FrameOutcome([], None, False)
+    starts = [frame.start + y * frame.period for y in range(frame.height + 2)]
+
+    def row(r, kind, count=frame.width, last=True):
+        return OutputRow(r, starts[r + 2] + LATENCY_LEAD, count, last, kind)
+
+    if following is None:
+        rows = [row(r, "exact") for r in range(frame.height)]
+        return FrameOutcome(rows, rows[-1].first + frame.width - 1, False)
+
+    begun = following.start
+    started = sum(1 for y, s in enumerate(starts) if s < begun or (y >= frame.height and s == begun))
+    assert started >= 1
+    if started < frame.height + 2:
+        # EARLY_START; a frame start soon after the row before it leaves old pixels in the pipeline
+        kinds = faulty_rows(frame.height, "cut", started)
+        if started >= 3 and begun - starts[started - 1] < frame.width + 64:
+            kinds[started - 3] = "free"
+        rows = [row(r, kind) for r, kind in sorted(kinds.items())]
+        assert all(r.first + r.count <= begun + 2 * following.period + LATENCY_LEAD for r in rows)
+        return FrameOutcome(rows, None, True)
+
+    # the last flush row has started: every row leaves, and that row's data is free; the next
+    # frame's first output row cuts it, without TLAST, in the clock before that row
+    rows = [row(r, "exact") for r in range(frame.height - 1)]
+    last = row(frame.height - 1, "free")
+    next_first = begun + 2 * following.period + LATENCY_LEAD
+    if next_first < last.first + frame.width:
+        last = row(frame.height - 1, "free", count=next_first - last.first, last=False)
+    rows.append(last)
+    return FrameOutcome(rows, last.first + last.count - 1, False)
+
+
+def frame_outcomes(frames):
+    """FrameOutcome of each of a sequence of FrameStart; cut tells that the next start set EARLY_START."""
+    return [frame_rows(frame, following) for frame, following in zip(frames, frames[1:] + [None])]
+
+
 # tile statistics
 
 def tile_rows(est, settings):

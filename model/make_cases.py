@@ -22,6 +22,7 @@ CMD_READ = 0x11
 CMD_READ_PAIR = 0x12
 CMD_READ_WRITE = 0x13
 CMD_READ_ALT = 0x14
+CMD_READ_EITHER = 0x15
 CMD_IRQ_LEVEL = 0x20
 CMD_WAIT_IRQ = 0x21
 CMD_IRQ_COUNT = 0x22
@@ -129,8 +130,9 @@ class Timeline:
 
 
 class Run:
-    def __init__(self, name, flags=FLAG_LATENCY, seed=1, core_release=RESET_RELEASE):
+    def __init__(self, name, flags=FLAG_LATENCY, seed=1, core_release=RESET_RELEASE, title=None):
         self.name = name
+        self.title = title
         self.flags = flags
         self.rng = random.Random(seed)
         self.pixels = []
@@ -244,7 +246,8 @@ class Run:
             return 0, 0xFFFFFFFF
         return 0, 0xFFFFFFFF
 
-    def read(self, where, value=None, mask=None, ready=0, resp=0, not_before=0, droppable=False, overlap=False):
+    def read(self, where, value=None, mask=None, ready=0, resp=0, not_before=0, droppable=False, overlap=False,
+             reset_may_abort=False):
         addr = A(where) if isinstance(where, str) else where
         start = max(self.now, not_before)
         end = start + self._cost(COST_STATS if addr >= m.STATS_BASE else COST_REGISTER, ready) * (
@@ -255,8 +258,8 @@ class Run:
                 mask = auto_mask
         if mask is None:
             mask = 0xFFFFFFFF
-        self.command(CMD_READ, addr | resp << 16 | ready << 18 | int(droppable) << 21 | int(overlap) << 22,
-                     value & mask, mask, not_before)
+        self.command(CMD_READ, addr | resp << 16 | ready << 18 | int(droppable) << 21 | int(overlap) << 22 |
+                     int(reset_may_abort) << 23, value & mask, mask, not_before)
         self.now = end
 
     def read_pair(self, addr, first, second, ready=0, final=False):
@@ -429,6 +432,77 @@ class Run:
         self.end = max(self.end, f.out_last + 200)
         return f
 
+    def send_frame(self, start, image):
+        """Input rows of a well-formed frame on the settings that its frame start copies. The output
+        is added by expect_frames, once the start of the next frame is known."""
+        assert self.now + 8 <= start, "%s: commands planned up to %d, past the frame start %d" % (
+            self.name, self.now, start)
+        s = self.copy_at_start()
+        height, width = len(image), len(image[0])
+        assert (width, height) == (s.width, s.height)
+        assert width + 64 <= s.line_period
+        f = SimpleNamespace(start=start, settings=s, period=s.line_period, width=width, height=height)
+        self.count += 1
+        f.number = self.count
+        self.frame_count.add(start, start + 16, self.count)
+        for y, row in enumerate(image):
+            words = list(row)
+            words[0] |= (y == 0) << 48
+            words[-1] |= 1 << 49
+            self.burst(start + y * f.period, words)
+        f.est, f.out = m.process_frame(image, s)
+        f.input_last = start + (height - 1) * f.period + width - 1
+        return f
+
+    def expect_frames(self, frames, unchecked=()):
+        """Output rows, FRAME_DONE and EARLY_START of frames sent one after another, as the model's frame
+        timing gives them. Each row is checked at its clock, an exact row in full and a free row for
+        TUSER and TLAST. Rows named in unchecked as (frame, row) are left to another test, and
+        outputs in their clocks are not judged."""
+        timing = [m.FrameStart(f.start, f.width, f.height, f.period) for f in frames]
+        for i, (f, outcome) in enumerate(zip(frames, m.frame_outcomes(timing))):
+            for row in outcome.rows:
+                if any(f is frame and row.row == r for frame, r in unchecked):
+                    self.ignore(row.first, row.first + row.count)
+                    continue
+                for x in range(row.count):
+                    sideband = (x == 0 and row.row == 0) << 25 | (row.last and x == row.count - 1) << 24
+                    word = f.out[row.row][x] | sideband
+                    self.expected.append([row.first + x, row.first + x, word, word, False, row.kind == "free", True])
+            f.rows = outcome.rows
+            f.done = outcome.done
+            f.out_last = max([r.first + r.count - 1 for r in outcome.rows] + [f.input_last])
+            if outcome.done is not None:
+                self.status.add(outcome.done, outcome.done + 24, m.STATUS_FRAME_DONE)
+            if outcome.cut:
+                begun = frames[i + 1].start
+                self.status.add(begun, begun + 40, m.STATUS_EARLY_START)
+                # statistics of a frame with a fault are not specified
+                self.stats.add(f.start, f.input_last + 3 * f.period, None)
+                self.status.add(f.start, f.input_last + 3 * f.period, m.STATUS_STATS_READY)
+            else:
+                self.stats.add(f.start, f.start + 16, None)
+                for tile_row, last_row, entries in m.tile_rows(f.est, f.settings):
+                    done = f.start + last_row * f.period + f.width - 1
+                    self.stats.add(done, done + 80, (f.number, tile_row, entries))
+                    self.status.add(done, done + 80, m.STATUS_STATS_READY)
+            self.end = max(self.end, f.out_last + 200)
+
+    def read_status(self, clock, judged, mask=0x3D):
+        """STATUS read from clock on, the value from the model's status; the bits of judged must lie
+        outside every window in which the model leaves a bit open."""
+        self.wait(clock)
+        value, known = self.status.read(self.now, self.now + COST_REGISTER)
+        assert known & judged == judged, "%s: STATUS read at %d leaves %x open" % (
+            self.name, self.now, judged & ~known)
+        self.read("STATUS", value=value, mask=known & mask)
+
+    def read_either(self, where, first, second, second_mask):
+        """A read that must return first, or second under second_mask, when the specification allows both."""
+        addr = A(where) if isinstance(where, str) else where
+        self.command(CMD_READ_EITHER, addr, first, second_mask, second & second_mask)
+        self.now += COST_STATS if addr >= m.STATS_BASE else COST_REGISTER
+
     def next_start(self, f, blanking=3):
         """Earliest start after frame f, at the specification's minimum vertical blanking."""
         return f.start + (f.height - 1) * f.period + blanking * f.period
@@ -480,6 +554,11 @@ class Run:
         watchdog = self.end + 20000
         meta = [len(self.pixels), len(events), len(expected), len(self.commands), latency, self.flags,
                 watchdog, self.aborted, self.dropped]
+        if self.title:
+            text = self.title.encode("ascii")
+            assert len(text) <= 24, "%s: title longer than 24 characters" % self.name
+            text = text.rjust(24, b"\0")
+            meta += [0] + [int.from_bytes(text[i:i + 4], "big") for i in range(0, 24, 4)]
 
         def dump(suffix, lines):
             with open(os.path.join(CASES, "%s_%s.hex" % (self.name, suffix)), "w") as out:
@@ -1854,6 +1933,256 @@ def events():
     return run
 
 
+def last_flush_start():
+    """Frame starts in the clock in which the last flush row starts, and one clock to either side."""
+    run = Run("malformed_part3", 0, 93, title="start at last flush row")
+    rng = run.rng
+    s = hdr_settings(rng, 40, 4, period=120, SMOOTH_SHIFT=2)
+    startup(run, s)
+    maker = PixelMaker(s, rng)
+    judged = m.STATUS_FRAME_DONE | STATUS_ERRORS
+
+    def image():
+        return maker.image(40, 4, sparse_flags(40, 4, rng, 0.2))
+
+    # FRAME_DONE of the first frame one clock after the launch is left to done_after_flush
+    clock = 1000
+    for offset in (600, 599, 601):
+        a = run.send_frame(clock, image())
+        b = run.send_frame(a.start + offset, image())
+        run.expect_frames([a, b])
+        run.read_status(max(a.out_last + 28, b.start + 44), judged, mask=0x3D if offset <= 600 else STATUS_ERRORS)
+        run.write("STATUS", 0x3F)
+        run.read_status(b.done + 28, judged)
+        run.write("STATUS", 0x3F)
+        clock = even(max(run.next_start(b), run.now + 40))
+    run.finish()
+    return run
+
+
+def done_after_flush():
+    """FRAME_DONE of a frame whose successor starts after its last flush row has started."""
+    run = Run("malformed_part4", 0, 94, title="frame done after flush")
+    rng = run.rng
+    s = hdr_settings(rng, 48, 4, period=140, SMOOTH_SHIFT=2)
+    startup(run, s)
+    maker = PixelMaker(s, rng)
+    judged = m.STATUS_FRAME_DONE | STATUS_ERRORS
+
+    def image():
+        return maker.image(48, 4, sparse_flags(48, 4, rng, 0.2))
+
+    clock = 1000
+    for delay in (1, 2, 25, 50, 59, 60, 139):
+        a = run.send_frame(clock, image())
+        run.wait(a.start + 40)
+        run.write("STATUS", 0x3F)
+        b = run.send_frame(a.start + 5 * 140 + delay, image())
+        run.expect_frames([a, b])
+        # clear until the last pixel of the last flush row, set after it
+        run.read_status(a.done - 30, judged)
+        run.read_status(max(a.done + 28, b.start + 44), judged)
+        run.write("STATUS", 0x3F)
+        run.read_status(b.done + 28, judged)
+        run.write("STATUS", 0x3F)
+        clock = even(max(run.next_start(b), run.now + 40))
+    # the next frame's first output row close behind the flush row, and cutting it
+    close_frames(run, clock, (11, -30), flush_row=False, frame_done=True)
+    run.finish()
+    return run
+
+
+FLUSH_WIDTH_CASES = [((108, 172), (76, 140), 688), ((108, 172), (76, 140), 687), ((108, 172), (76, 140), 689),
+                     ((40, 104), (100, 164), 4 * 104)]
+
+
+def flush_row_width(name="malformed_part5", cases=FLUSH_WIDTH_CASES):
+    """Frame starts with a new width and line period around the clock in which the first flush row of
+    the frame before starts: cases of ((width, line period) before, after, offset of the start)."""
+    run = Run(name, 0, 95, title="flush row width")
+    rng = run.rng
+    base = hdr_settings(rng, 108, 4, period=172, SMOOTH_SHIFT=2)
+    maker = PixelMaker(base, rng)
+    judged = m.STATUS_FRAME_DONE | STATUS_ERRORS
+    run.wait(RESET_RELEASE + 4)
+
+    def image(s):
+        return maker.image(s.width, s.height, sparse_flags(s.width, s.height, rng, 0.2))
+
+    clock = 1000
+    for wide, narrow, offset in cases:
+        first = base.copy(FRAME_WIDTH=wide[0], LINE_PERIOD=wide[1])
+        second = base.copy(FRAME_WIDTH=narrow[0], LINE_PERIOD=narrow[1])
+        run.set(first)
+        clock = even(max(clock, run.now + 40))
+        a = run.send_frame(clock, image(first))
+        run.wait(a.start + 40)
+        run.set(second)
+        b = run.send_frame(a.start + offset, image(second))
+        run.expect_frames([a, b])
+        run.read_status(max(a.out_last + 28, b.start + 44), judged)
+        run.write("STATUS", 0x3F)
+        run.read_status(b.done + 28, judged)
+        run.write("STATUS", 0x3F)
+        clock = even(max(run.next_start(b), run.now + 40))
+    run.finish()
+    return run
+
+
+def close_frames(run, clock, offsets, noise=None, flush_row=True, frame_done=False):
+    """A 1358 x 4 frame and a 112 x 16 frame whose start comes after the last flush row of the first
+    has started, at offsets g from 8115 clocks after the first frame start, from clock on. The second
+    frame's first output row then begins g clocks after the last pixel of that flush row, and cuts
+    it for a g of 0 or less.
+
+    With noise, the second frame runs on that noise curve, and every pixel of the first frame and
+    pixel (0, 0) of the second are flagged, so that the gain recurrence steps on old pixels just
+    before the new row's first flagged pixel. Without noise, no pixel of the first frame is flagged,
+    so that the recurrence cannot carry a gain into the second frame. Without flush_row the last
+    flush row is left to another test, and with frame_done STATUS is read on either side of the clock
+    at which that row's last pixel leaves.
+    """
+    rng = run.rng
+    first = hdr_settings(rng, 1358, 4, period=1422, SMOOTH_SHIFT=2)
+    second = first.copy(FRAME_WIDTH=112, FRAME_HEIGHT=16, LINE_PERIOD=176)
+    if noise is not None:
+        second.update(**{"NOISE_%d" % k: noise for k in range(16)})
+    first_maker = PixelMaker(first, rng)
+    second_maker = PixelMaker(second, rng)
+    judged = m.STATUS_FRAME_DONE | STATUS_ERRORS
+
+    def first_image():
+        flags = all_flags if noise is not None else no_flags
+        return first_maker.image(1358, 4, flags(1358, 4))
+
+    def second_image():
+        flags = sparse_flags(112, 16, rng, 0.85 if noise is not None else 0.05)
+        flags[0][0] = noise is not None
+        return second_maker.image(112, 16, flags)
+
+    run.set(first)
+    for offset in offsets:
+        clock = even(max(clock, run.now + 40))
+        a = run.send_frame(clock, first_image())
+        run.wait(a.start + 40)
+        run.set(second)
+        run.wait(a.start + 7000)
+        run.write("STATUS", 0x3F)
+        b = run.send_frame(a.start + 8115 + offset, second_image())
+        run.expect_frames([a, b], unchecked=[] if flush_row else [(a, 3)])
+        if frame_done:
+            run.read_status(a.done - 30, judged)
+            run.read_status(max(a.done + 28, b.start + 44), judged)
+        else:
+            run.wait(b.start + 44)
+        run.set(first)
+        run.write("STATUS", 0x3F)
+        run.read_status(b.done + 28, judged)
+        clock = run.next_start(b)
+    return clock
+
+
+def close_rows(name, seed, title, offsets, **options):
+    run = Run(name, 0, seed, title=title)
+    run.wait(RESET_RELEASE + 4)
+    close_frames(run, 1000, offsets, **options)
+    run.finish()
+    return run
+
+
+def one_row_frames():
+    """One-pixel frames of one row, each followed by a well-formed frame: after a core reset, after a
+    frame of four rows, and on a width of one."""
+    run = Run("malformed_part8", 0, 98, title="one-row frame settings")
+    rng = run.rng
+    s = hdr_settings(rng, 32, 4, period=96, SMOOTH_SHIFT=2)
+    maker = PixelMaker(s, rng)
+    judged = m.STATUS_FRAME_DONE | STATUS_ERRORS
+    run.wait(RESET_RELEASE + 4)
+
+    clock = 600
+    for single in (s.copy(FRAME_HEIGHT=1), s.copy(FRAME_HEIGHT=1), s.copy(FRAME_WIDTH=1, FRAME_HEIGHT=1)):
+        run.set(single)
+        clock = even(max(clock, run.now + 40))
+        copied = run.copy_at_start()
+        run.count += 1
+        run.frame_count.add(clock, clock + 16, run.count)
+        run.burst(clock, [maker.plain(rng.randint(0, 200000)) | 3 << 48])
+        run.status.add(clock, clock + 40, m.row_status(1, copied.width))
+        run.stats.add(clock, clock + 3 * s.line_period, None)
+        run.status.add(clock, clock + 3 * s.line_period, m.STATUS_STATS_READY)
+
+        run.read_status(clock + 44, judged)
+        run.write("STATUS", 0x3F)
+        run.set(s)
+        f = run.send_frame(clock + 1000, maker.image(32, 4, sparse_flags(32, 4, rng, 0.2)))
+        single_frame = m.FrameStart(clock, copied.width, 1, copied.line_period)
+        outcome = m.frame_outcomes([single_frame, m.FrameStart(f.start, f.width, f.height, f.period)])[0]
+        assert outcome == m.FrameOutcome([], None, False)
+        run.expect_frames([f])
+        run.read_status(f.start + 44, judged)
+        run.write("STATUS", 0x3F)
+        run.read_status(f.done + 28, judged)
+        run.write("STATUS", 0x3F)
+        clock = run.next_start(f)
+    run.finish()
+    return run
+
+
+def stats_label():
+    """STATS_STATUS after a frame start that cuts a frame in the clocks after its last tile row."""
+    run = Run("events_part2", 0, 102, title="stats label at start")
+    rng = run.rng
+    s = hdr_settings(rng, 32, 16, period=96, SMOOTH_SHIFT=2)
+    startup(run, s)
+    maker = PixelMaker(s, rng)
+
+    def image():
+        return maker.image(32, 16, sparse_flags(32, 16, rng, 0.1))
+
+    clock = 1000
+    for delay in (1, 2, 8, 15):
+        a = run.send_frame(clock, image())
+        b = run.send_frame(a.input_last + delay, image())
+        run.expect_frames([a, b])
+        run.wait(b.start + 40)
+        run.read("FRAME_COUNT")
+        # either the old frame's last tile row keeps the old frame's number, or it is never finished
+        last_tile_row = m.tile_rows(a.est, a.settings)[-1][0]
+        for offset in (90, 350, 640):
+            run.wait(b.start + offset)
+            run.read_either("STATS_STATUS", 0x80000000 | a.number << 8 | last_tile_row, 0, 0x80000000)
+        run.read_status(run.now, m.STATUS_EARLY_START)
+        run.write("STATUS", 0x3F)
+        clock = even(max(run.next_start(b), run.now + 40))
+
+    c = run.send_frame(clock, image())
+    run.expect_frames([c])
+    for tile_row in (0, 1):
+        run.wait(c.start + (8 * tile_row + 7) * c.period + c.width + 100)
+        run.read("STATS_STATUS")
+    run.finish()
+    return run
+
+
+def stats_read_reset():
+    """A statistics read raised around the fall of a core reset of 3 to 9 clocks, with the banks invalid."""
+    run = Run("events_part3", 0, 103, title="stats read at reset")
+    run.wait(RESET_RELEASE + 4)
+    run.read("FRAME_COUNT")
+    # The read's arvalid rises lead clocks before the first axi edge of the reset. A handshake at that
+    # edge counts as before the reset and ends with SLVERR, one after the reset is served.
+    for lead, length in ((2, 3), (2, 4), (2, 9), (4, 3), (4, 9), (0, 3)):
+        edge = even(run.now + 40)
+        run.wait(edge - lead)
+        run.read(m.STATS_BASE, value=0, mask=0xFFFFFFFF, reset_may_abort=True)
+        run.core_reset(edge - 1, edge - 1 + length)
+        run.read("FRAME_COUNT")
+        run.read(m.STATS_BASE + 4 * 5, value=0)
+    run.finish()
+    return run
+
+
 def main():
     m.check_tables()
     os.makedirs(CASES, exist_ok=True)
@@ -1863,7 +2192,11 @@ def main():
     full = workload("workload_full", 1.0, 1)
     runs = [full, workload("workload_partial", 0.03, 2), workload_idle(full.end), frame_edges(),
             core_reset(), axi_reset(), idle_resets(), registers(), statistics(), bist(), malformed(),
-            events(), malformed_part2()]
+            events(), malformed_part2(), last_flush_start(), done_after_flush(), flush_row_width(),
+            close_rows("malformed_part6", 96, "flush row before row 0", (1, 2, 10, 11, 0, -30)),
+            close_rows("malformed_part7", 97, "gain reload at row 0", (11, 1, 6, 10, 0, -1, -11, -30, 12),
+                       noise=0x80, flush_row=False),
+            one_row_frames(), stats_label(), stats_read_reset()]
     total = 0
     for run in runs:
         end = run.write_files()

@@ -1,8 +1,8 @@
 module enshi_lfm_tb;
 
-  localparam int MAX_PIXELS   = 65536;
+  localparam int MAX_PIXELS   = 131072;
   localparam int MAX_EVENTS   = 4096;
-  localparam int MAX_EXPECTED = 65536;
+  localparam int MAX_EXPECTED = 131072;
   localparam int MAX_COMMANDS = 8192;
   localparam int MAX_ERRORS   = 20;
 
@@ -21,6 +21,7 @@ module enshi_lfm_tb;
   localparam logic [7:0] CMD_READ_PAIR  = 8'h12;
   localparam logic [7:0] CMD_READ_WRITE = 8'h13;
   localparam logic [7:0] CMD_READ_ALT   = 8'h14;
+  localparam logic [7:0] CMD_READ_EITHER = 8'h15;
   localparam logic [7:0] CMD_IRQ_LEVEL  = 8'h20;
   localparam logic [7:0] CMD_WAIT_IRQ   = 8'h21;
   localparam logic [7:0] CMD_IRQ_COUNT  = 8'h22;
@@ -155,18 +156,26 @@ module enshi_lfm_tb;
   bit          irq_last;
   bit          part_waiting;
   int          part;
+  int          part_errors;
+  string       part_first_error;
+  string       failed_parts;
+  int          drain_left;
   int          stats_aborted;
+  int          stats_aborted_either;
   int          transfers_dropped;
   int          pair_state;
 
   function automatic void fail(string text);
     errors++;
+    part_errors++;
+    if (part_errors == 1) part_first_error = $sformatf("clock %0d: %s", cycle, text);
     $display("ERROR %s cycle %0d: %s", test_name, cycle, text);
   endfunction
 
   function automatic void check_part_counts();
-    if (stats_aborted != int'(meta[7]))
-      fail($sformatf("aborted statistics reads %0d, expected %0d", stats_aborted, meta[7]));
+    if (stats_aborted - stats_aborted_either != int'(meta[7]))
+      fail($sformatf("aborted statistics reads %0d, expected %0d and %0d that were allowed either way", stats_aborted,
+                     meta[7], stats_aborted_either));
     if (transfers_dropped != int'(meta[8]))
       fail($sformatf("dropped transfers %0d, expected %0d", transfers_dropped, meta[8]));
   endfunction
@@ -175,7 +184,6 @@ module enshi_lfm_tb;
     if (finished) return;
     finished = 1;
     if (reason != "") fail(reason);
-    check_part_counts();
     if (latency_checked > 0) begin
       $display("checked %0d output pixels, latency %0d clocks", latency_checked, latency_seen);
       if (meta[5][1]) $display("FIGURE latency_clocks %0d", latency_seen);
@@ -185,6 +193,7 @@ module enshi_lfm_tb;
       if (lines_seen == 0) fail("no output line for the pixel rate");
       else $display("FIGURE pixel_rate_permille %0d", rate_min);
     end
+    if (failed_parts != "") $display("failed parts of %s:%s", test_name, failed_parts);
     $display("run %s: %0d clocks, %0d errors", test_name, cycle, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -252,8 +261,13 @@ module enshi_lfm_tb;
     irq_rises         = 0;
     irq_last          = 0;
     stats_aborted     = 0;
+    stats_aborted_either = 0;
     transfers_dropped = 0;
     pair_state        = 0;
+    part_errors       = 0;
+    part_first_error  = "";
+    failed_parts      = "";
+    drain_left        = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
@@ -265,11 +279,52 @@ module enshi_lfm_tb;
     end
   end
 
-  // A run may have a second part in the files named <test>_part2_*. It starts once the first part
-  // has ended and passed, with the clock count back at zero on an axi edge, and its case files
-  // begin with both resets. The runs listed here must have one.
+  // A run may have further parts in the files named <test>_part<N>_*, numbered on from 2. Each starts
+  // once the part before it has ended, with the clock count back at zero on an axi edge, and its case
+  // files begin with both resets. A part runs whatever the verdict of the part before it, so that a
+  // failing part hides none of the others. The runs listed here must have a second part.
   function automatic bit part2_required();
     return test_name == "malformed";
+  endfunction
+
+  function automatic string part_prefix(int number);
+    return number == 1 ? test_name : $sformatf("%s_part%0d", test_name, number);
+  endfunction
+
+  function automatic bit part_exists(int number);
+    return case_file_exists({part_prefix(number), "_meta"});
+  endfunction
+
+  // meta words 10 to 15 may hold a title of the part in ASCII
+  function automatic string part_name();
+    string title;
+    title = "";
+    for (int i = 10; i < 16; i++)
+      for (int b = 3; b >= 0; b--)
+        if (meta[i][8*b +: 8] != 8'h00) title = {title, $sformatf("%c", meta[i][8*b +: 8])};
+    return title == "" ? $sformatf("part %0d", part) : $sformatf("part %0d (%s)", part, title);
+  endfunction
+
+  function automatic void end_part(string reason);
+    report_streak();
+    if (reason != "") fail(reason);
+    check_part_counts();
+    if (part > 1 || part_exists(2)) begin
+      if (part_errors == 0) begin
+        $display("%s of %s passed at clock %0d", part_name(), test_name, cycle);
+      end else begin
+        $display("BENCH FAIL %s %s: %0d errors, first at %s", test_name, part_name(), part_errors, part_first_error);
+        failed_parts = $sformatf("%s %0d", failed_parts, part);
+      end
+    end
+    if (part_exists(part + 1)) begin
+      part_waiting = 1;
+      // a failed part can leave pixels, outputs and transfers in flight, so both resets come first
+      drain_left = part_errors == 0 ? 0 : 8;
+    end else begin
+      if (part == 1 && part2_required()) fail($sformatf("no second part for %s", test_name));
+      finish_run("");
+    end
   endfunction
 
   function automatic bit case_file_exists(string name);
@@ -280,16 +335,12 @@ module enshi_lfm_tb;
     return 1;
   endfunction
 
-  function automatic bit part2_exists();
-    return case_file_exists({test_name, "_part2_meta"});
-  endfunction
-
   function automatic void load_part(string prefix);
     for (int i = 0; i < MAX_PIXELS; i++) in_clock[i] = -1;
     for (int i = 0; i < 16; i++) meta[i] = '0;
     $readmemh({"tests/cases/", prefix, "_meta.hex"}, meta);
-    // a missing file of the second part would leave the first part's data in place
-    if (part == 2 && (!case_file_exists({prefix, "_events"}) || !case_file_exists({prefix, "_commands"}) ||
+    // a missing file of a later part would leave the data of the part before in place
+    if (part > 1 && (!case_file_exists({prefix, "_events"}) || !case_file_exists({prefix, "_commands"}) ||
                       (int'(meta[0]) > 0 && !case_file_exists({prefix, "_pixels"})) ||
                       (int'(meta[2]) > 0 && !case_file_exists({prefix, "_expected"}))))
       fail($sformatf("case files of %s incomplete", prefix));
@@ -412,17 +463,57 @@ module enshi_lfm_tb;
     end
   endtask
 
+  // Outputs at a stated clock that are missing, that come where none is due or whose data differs
+  // count as one error over consecutive clocks, so that one bad row does not use up the error limit
+  // of its part.
+  localparam int STREAK_MISSING = 0;
+  localparam int STREAK_EXTRA   = 1;
+  localparam int STREAK_DATA    = 2;
+
+  int streak_kind;
+  int streak_first = -1;
+  int streak_last  = -1;
+
+  function automatic void report_streak();
+    string what;
+    case (streak_kind)
+      STREAK_MISSING: what = "no output";
+      STREAK_EXTRA:   what = "outputs where none is due";
+      default:        what = "outputs with other data";
+    endcase
+    if (streak_last > streak_first)
+      $display("ERROR %s cycle %0d: %s at clocks %0d to %0d, %0d outputs", test_name, cycle, what, streak_first,
+               streak_last, streak_last - streak_first + 1);
+    streak_first = -1;
+    streak_last  = -1;
+  endfunction
+
+  function automatic void streak(int kind, int clock, string text);
+    if (streak_last >= 0 && kind == streak_kind && clock == streak_last + 1) begin
+      streak_last = clock;
+    end else begin
+      report_streak();
+      fail(text);
+      streak_kind  = kind;
+      streak_first = clock;
+      streak_last  = clock;
+    end
+  endfunction
+
+  // an entry's clock is never behind the output, because the missing check passes it at that clock
   task automatic check_timed_output(input logic [75:0] entry, input logic [25:0] seen);
     if (cycle - 1 != int'(entry[19:0])) begin
-      fail($sformatf("output %h user %b last %b at clock %0d, expected at clock %0d", m_axis_tdata, m_axis_tuser,
-                     m_axis_tlast, cycle - 1, entry[19:0]));
+      streak(STREAK_EXTRA, cycle - 1, $sformatf("output %h user %b last %b at clock %0d, next one due at clock %0d",
+                                                m_axis_tdata, m_axis_tuser, m_axis_tlast, cycle - 1, entry[19:0]));
+      return;
     end else if (entry[74]) begin
       if (seen[25:24] != entry[45:44])
         fail($sformatf("output at clock %0d: user %b last %b, expected %b %b (data free)", cycle - 1, m_axis_tuser,
                        m_axis_tlast, entry[45], entry[44]));
     end else if (seen != entry[45:20]) begin
-      fail($sformatf("output at clock %0d: expected %h user %b last %b, seen %h user %b last %b", cycle - 1,
-                     entry[43:20], entry[45], entry[44], m_axis_tdata, m_axis_tuser, m_axis_tlast));
+      streak(STREAK_DATA, cycle - 1,
+             $sformatf("output at clock %0d: expected %h user %b last %b, seen %h user %b last %b", cycle - 1,
+                       entry[43:20], entry[45], entry[44], m_axis_tdata, m_axis_tuser, m_axis_tlast));
     end
     timed_checked++;
     expected_index++;
@@ -430,16 +521,25 @@ module enshi_lfm_tb;
 
   always @(posedge core_clk) begin
     logic [51:0] word;
-    if (loaded && !finished && part_waiting && !axi_clk) begin
-      start_part2();
-      cycle <= 0;
+    if (loaded && !finished && part_waiting) begin
       s_axis_tvalid <= 1'b0;
       s_axis_tdata  <= '0;
       s_axis_tuser  <= 1'b0;
       s_axis_tlast  <= 1'b0;
-      if (m_axis_tvalid || m_axis_tdata != '0 || m_axis_tuser || m_axis_tlast)
-        fail($sformatf("m_axis valid %b data %h user %b last %b between the parts", m_axis_tvalid, m_axis_tdata,
-                       m_axis_tuser, m_axis_tlast));
+      if (drain_left > 0) begin
+        if (axi_clk) begin
+          core_rst_n <= 1'b0;
+          axi_rst_n  <= 1'b0;
+          bist_en    <= 1'b0;
+        end
+        if (axi_clk || !axi_rst_n) drain_left--;
+      end else if (!axi_clk) begin
+        start_part();
+        cycle <= 0;
+        if (m_axis_tvalid || m_axis_tdata != '0 || m_axis_tuser || m_axis_tlast)
+          fail($sformatf("m_axis valid %b data %h user %b last %b between the parts", m_axis_tvalid, m_axis_tdata,
+                         m_axis_tuser, m_axis_tlast));
+      end
     end else if (loaded && !finished) begin
       cycle <= cycle + 1;
       if (cycle == 2) judging = 1;
@@ -479,7 +579,8 @@ module enshi_lfm_tb;
         end
         if (expected_index < expected_count && expected[expected_index][73]) begin
           if (cycle - 1 >= int'(expected[expected_index][19:0])) begin
-            fail($sformatf("no output for clock %0d", expected[expected_index][19:0]));
+            streak(STREAK_MISSING, int'(expected[expected_index][19:0]),
+                   $sformatf("no output for clock %0d", expected[expected_index][19:0]));
             expected_index++;
           end
         end else if (expected_index < expected_count) begin
@@ -490,17 +591,14 @@ module enshi_lfm_tb;
             expected_index++;
           end
         end
+        if (streak_last >= 0 && streak_last < cycle - 1) report_streak();
       end
 
-      if (errors >= MAX_ERRORS) finish_run("too many errors");
-      if (stimulus_done && commands_done && expected_index >= expected_count && !part_waiting) begin
-        if (part == 1 && errors == 0 && part2_exists()) part_waiting = 1;
-        else if (part == 1 && errors == 0 && part2_required()) finish_run($sformatf("no second part for %s", test_name));
-        else finish_run("");
-      end
-      if (cycle >= watchdog_cycles)
-        finish_run($sformatf("watchdog: events %0d/%0d, outputs %0d/%0d, commands done %0d", event_index,
-                             event_count, expected_index, expected_count, commands_done));
+      if (part_errors >= MAX_ERRORS) end_part("too many errors");
+      else if (stimulus_done && commands_done && expected_index >= expected_count) end_part("");
+      else if (cycle >= watchdog_cycles)
+        end_part($sformatf("watchdog: events %0d/%0d, outputs %0d/%0d, commands done %0d", event_index,
+                           event_count, expected_index, expected_count, commands_done));
     end
   end
 
@@ -515,6 +613,7 @@ module enshi_lfm_tb;
   int          bist_rise;
   bit          bist_done_last;
   logic        core_rst_n_last;
+  int          reset_axi_edges;
 
   // A core reset of one clock between two axi edges is seen only here.
   always @(posedge core_clk) core_rst_n_last <= core_rst_n;
@@ -530,12 +629,14 @@ module enshi_lfm_tb;
     bist_high  = 0;
     bist_rise  = 0;
     bist_done_last = 0;
+    reset_axi_edges = 0;
   end
 
   always @(posedge axi_clk) begin
     bit write_accept;
     bit read_accept;
-    if (judging && !finished) begin
+    reset_axi_edges = core_rst_n ? 0 : reset_axi_edges + 1;
+    if (judging && !finished && !part_waiting) begin
       if (!s_axil_bvalid && s_axil_bresp != 2'b00) fail($sformatf("bresp %0d while bvalid is low", s_axil_bresp));
       if (!s_axil_rvalid && (s_axil_rdata != '0 || s_axil_rresp != 2'b00))
         fail($sformatf("rdata %h rresp %0d while rvalid is low", s_axil_rdata, s_axil_rresp));
@@ -580,11 +681,14 @@ module enshi_lfm_tb;
         r_held      = s_axil_rdata;
         r_held_resp = s_axil_rresp;
 
+        // A handshake at the first axi edge of a core reset takes an arready raised before the
+        // reset, so the read counts as accepted before it and must end with SLVERR.
         if (read_accept && s_axil_araddr[11]) begin
-          if (!core_rst_n) fail("statistics read accepted during core reset");
+          if (reset_axi_edges > 1)
+            fail($sformatf("statistics read accepted at axi edge %0d of a core reset", reset_axi_edges));
           if (bist_high >= 3) fail("statistics read accepted during BIST");
           stats_open = 1;
-          stats_hit  = bist_en;
+          stats_hit  = bist_en || !core_rst_n;
         end
       end
 
@@ -655,11 +759,21 @@ module enshi_lfm_tb;
   function automatic void check_read(input logic [31:0] data, input logic [1:0] resp);
     logic [31:0] mask;
     case (op)
+      // a[23] leaves the response to the monitor, which expects SLVERR when a core reset or BIST met the read
       CMD_READ: begin
         mask = arg_c;
-        if (resp != arg_a[17:16]) fail($sformatf("read of %h: rresp %0d, expected %0d", address, resp, arg_a[17:16]));
+        if (arg_a[23]) begin
+          if (resp == 2'b10) stats_aborted_either++;
+        end else if (resp != arg_a[17:16]) begin
+          fail($sformatf("read of %h: rresp %0d, expected %0d", address, resp, arg_a[17:16]));
+        end
         if ((data & mask) != (arg_b & mask))
           fail($sformatf("read of %h: %h, expected %h (mask %h)", address, data, arg_b, mask));
+      end
+      CMD_READ_EITHER: begin
+        if (resp != 2'b00) fail($sformatf("read of %h: rresp %0d", address, resp));
+        if (data != arg_b && (data & arg_c) != arg_d)
+          fail($sformatf("read of %h: %h, expected %h or %h under mask %h", address, data, arg_b, arg_d, arg_c));
       end
       CMD_READ_PAIR: begin
         if (resp != 2'b00) fail($sformatf("read of %h: rresp %0d", address, resp));
@@ -709,7 +823,7 @@ module enshi_lfm_tb;
         if (ready_delay == 7) s_axil_bready <= 1'b1;
         master_state = M_WRITE_ADDR;
       end
-      CMD_READ, CMD_READ_PAIR, CMD_READ_ALT: begin
+      CMD_READ, CMD_READ_PAIR, CMD_READ_ALT, CMD_READ_EITHER: begin
         not_before = op == CMD_READ ? int'(arg_d) : 0;
         droppable  = op == CMD_READ && arg_a[21];
         if (op == CMD_READ_ALT) ready_delay = 0;
@@ -949,9 +1063,12 @@ module enshi_lfm_tb;
   endfunction
 
   always @(posedge axi_clk) begin
-    if (loaded && !finished && !commands_done) begin
+    if (loaded && !finished && part_waiting) begin
+      release_bus();
+      master_state = M_IDLE;
+    end else if (loaded && !finished && !commands_done) begin
       step_master();
-      while (master_state == M_IDLE && !commands_done && errors < MAX_ERRORS) begin
+      while (master_state == M_IDLE && !commands_done && part_errors < MAX_ERRORS) begin
         if (command_index >= command_count) begin
           commands_done = 1;
         end else begin
@@ -964,13 +1081,13 @@ module enshi_lfm_tb;
   end
 
   // called on a core edge that is not an axi edge, so the axi processes are not running
-  function automatic void start_part2();
-    check_part_counts();
-    // Figures and the rate check are judged at the end with the flags then loaded, so a run of two
-    // parts may not ask for them. The reset flag acts at time zero only, so a second part may not set it.
+  function automatic void start_part();
+    part_errors      = 0;
+    part_first_error = "";
+    // Figures and the rate check are judged at the end with the flags then loaded, so a run of several
+    // parts may not ask for them. The reset flag acts at time zero only, so a later part may not set it.
     if (meta[5][1:0] != 0) fail("a run with figures has a second part");
-    $display("part 1 of %s ended at clock %0d with %0d errors", test_name, cycle, errors);
-    part           = 2;
+    part           = part + 1;
     part_waiting   = 0;
     event_index    = 0;
     burst_next     = 0;
@@ -985,6 +1102,7 @@ module enshi_lfm_tb;
     master_state   = M_IDLE;
     irq_rises      = 0;
     stats_aborted  = 0;
+    stats_aborted_either = 0;
     transfers_dropped = 0;
     pair_state     = 0;
     b_waiting      = 0;
@@ -992,8 +1110,8 @@ module enshi_lfm_tb;
     stats_open     = 0;
     line_first     = -1;
     line_pixels    = 0;
-    load_part({test_name, "_part2"});
-    if (meta[5][3] || meta[5][1:0] != 0) fail("flags for figures or reset level in a second part");
+    load_part(part_prefix(part));
+    if (meta[5][3] || meta[5][1:0] != 0) fail("flags for figures or reset level in a later part");
   endfunction
 
 endmodule
