@@ -92,3 +92,25 @@ P2   ``LFM_ENABLE`` is sampled one stage earlier in the            low       Non
 ===  ============================================================  ========  ====================================================  ==================================
 
 Found sound in the same review: the register file's status registers behind their stage gate, read as zero during ``reset_open``, give the released values clock by clock for core resets of one and more clocks; every new gate opens in every clock in which its registers change and takes ``test_mode``; the counted column and row equal the carried ones, because input rows are consecutive and a core reset or BIST forces a frame start; the estimator keeps six stages; the four-state check passes on the changed RTL. Not covered by the review: static timing, scan, gate-level simulation and mutants, which the sign-off run covers.
+
+Release 1.2 review
+------------------
+
+Output framing was moved out of the row sequencer of ``lfm_frame_timing`` into a context of its own (``output_count``, ``output_first``, ``output_last``), and flush rows take their width and row number from registers loaded at the last input row. The change was reviewed against the requirements and the specification before it landed, by reading the RTL and by simulating frames sent back to back at 32 x 4 and 1920 x 4, frame starts from two clocks before to 40 clocks after the launch of the last flush row, width changes between frames, frames of one row, and core resets of one clock at the launch, at the output load and just before the next frame start. In each the new frame was exact and the old frame's rows, TLAST and FRAME_DONE were as specified.
+
+===  ============================================================  ========  ====================================================  ==================================
+Row  Failing case                                                  Severity  Fix                                                   Test or run
+===  ============================================================  ========  ====================================================  ==================================
+N1   A 256 x 4 frame at ``LINE_PERIOD`` 320 is followed by a       low       The specification states the cut (Pixel timing and    ``malformed`` part 6
+     16 x 4 frame at ``LINE_PERIOD`` 80 whose TUSER comes 0, 1               latency, Output of a faulty frame). A sink frames
+     or 5 clocks after the launch of the old frame's last flush              such a row by the TUSER of the next one.
+     row. That row leaves 160 to 165 pixels without TLAST, and
+     the next row starts with TUSER in the next clock. A sink that
+     frames rows on TLAST alone joins the two rows.
+N2   The change adds two stage gates and 35 flops in the frame     low       None in the RTL. The clock-tree table and the unit    release 1.2 layout: ``power`` and
+     timing, and ``output_count`` counts on every output clock.              power figures are taken again from the release's      ``structure`` of the sign-off run,
+     The clock-tree table and the frame timing's power budget                layout.                                               ``make own-checks`` (``power``)
+     were written for release 1.1.
+===  ============================================================  ========  ====================================================  ==================================
+
+Found sound in the same review: every new register is clocked in each clock in which it changes, including the clock after a reset and BIST, because ``output_count`` is nonzero only while ``row_run`` holds the unit gate open; ``row_last`` gives exactly one FRAME_DONE for each last flush row, cut or not; ``win_frame_start`` samples ``upper_source`` before a later launch can change it; ``frame_active``, now cleared only by a core reset or BIST, lets no unaccepted pixel launch a row. The line buffer and window still decode an old row with the new frame's ``FRAME_WIDTH`` after a frame start, which changes only that row's pixels, which are free. Not covered by the review: BIST entry and exit in the launch and load clocks (read, not simulated), a frame start inside an input row, a full 1920 x 1536 frame, gate-level simulation, timing and power.
