@@ -39,12 +39,15 @@ module lfm_gain_match #(
 
   logic                           centre_flagged;
   logic                           unity_load;
+  logic                           line_open;
+  logic                           line_first;
   logic [11:1]                    valid;
   logic                           recurrence_busy;
   logic                           unit_clk;
   logic [11:1]                    stage_enable;
   logic [11:1]                    stage_clk;
 
+  logic                           s1_first;
   logic [19:0]                    s1_value;
   logic [NEIGHBORS*20-1:0]        s1_neighbor_value;
   logic [NEIGHBORS-1:0]           s1_neighbor_flag;
@@ -58,12 +61,14 @@ module lfm_gain_match #(
   logic [14:0]                    mantissa;
 
   logic [GROUPS-1:0][21:0]        s2_group_sum;
+  logic                           s2_first;
   logic [3:0]                     s2_count;
   logic [14:0]                    s2_mantissa;
   logic [4:0]                     s2_shift;
   logic [19:0]                    s2_value;
 
   logic [23:0]                    total;
+  logic                           s3_first;
   logic [23:0]                    s3_total;
   logic [18:0]                    s3_reciprocal;
   logic [15:0]                    s3_seed;
@@ -71,6 +76,7 @@ module lfm_gain_match #(
   logic [4:0]                     s3_shift;
   logic [19:0]                    s3_value;
 
+  logic                           s4_first;
   logic [23:0]                    s4_reference_low;
   logic [28:0]                    s4_reference_high;
   logic [23:0]                    s4_product_low;
@@ -79,6 +85,7 @@ module lfm_gain_match #(
   logic [4:0]                     s4_shift;
   logic [19:0]                    s4_value;
 
+  logic                           s5_first;
   logic                           s5_reference_carry;
   logic [15:0]                    s5_reference_low;
   logic [20:0]                    s5_reference_high;
@@ -87,6 +94,7 @@ module lfm_gain_match #(
   logic [4:0]                     s5_shift;
   logic [19:0]                    s5_value;
 
+  logic                           s6_first;
   logic [20:0]                    s6_reference;
   logic [26:0]                    s6_term0;
   logic [26:0]                    s6_term1;
@@ -95,6 +103,7 @@ module lfm_gain_match #(
   logic [4:0]                     s6_shift;
   logic [19:0]                    s6_value;
 
+  logic                           s7_first;
   logic [19:0]                    s7_reference;
   logic [1:0]                     s7_carry;
   logic [4:0]                     s7_term0;
@@ -103,21 +112,26 @@ module lfm_gain_match #(
   logic [4:0]                     s7_shift;
   logic [19:0]                    s7_value;
 
+  logic                           s8_first;
   logic [19:0]                    s8_reference;
   logic [15:0]                    s8_reciprocal;
   logic [4:0]                     s8_shift;
   logic [19:0]                    s8_value;
 
+  logic                           s9_first;
   logic [23:0]                    s9_product_low;
   logic [27:0]                    s9_product_high;
   logic [4:0]                     s9_shift;
   logic [19:0]                    s9_value;
 
+  logic                           s10_first;
   logic [31:0]                    s10_product;
   logic [4:0]                     s10_shift;
   logic [19:0]                    s10_value;
 
   logic [31:0]                    quotient;
+
+  logic                           s11_first;
   logic [15:0]                    s11_quotient;
   logic                           s11_overflow;
   logic [19:0]                    s11_value;
@@ -147,6 +161,21 @@ module lfm_gain_match #(
 
   assign stage_enable = {valid[10:1], centre_flagged};
 
+  // line start mark
+  // The unity load travels with the first flagged pixel of the line, so that it reaches the
+  // recurrence after every flagged pixel of the row before, however close the rows are.
+  assign line_first = centre_flagged && (unity_load || line_open);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_open <= 1'b0;
+    end else if (centre_flagged) begin
+      line_open <= 1'b0;
+    end else if (unity_load) begin
+      line_open <= 1'b1;
+    end
+  end
+
   for (genvar stage = 1; stage <= 11; stage++) begin : g_stage_gate
     lfm_clock_gate u_gate (
       .clk       (unit_clk),
@@ -158,6 +187,7 @@ module lfm_gain_match #(
 
   // stage 1: input register
   always_ff @(posedge stage_clk[1]) begin
+    s1_first          <= line_first;
     s1_value          <= win_centre[19:0];
     s1_neighbor_value <= win_neighbor_value;
     s1_neighbor_flag  <= win_neighbor_flag;
@@ -196,6 +226,7 @@ module lfm_gain_match #(
   assign mantissa = 15'((s1_value << (5'd19 - leading_one)) >> 4);
 
   always_ff @(posedge stage_clk[2]) begin
+    s2_first     <= s1_first;
     s2_group_sum <= group_sum;
     s2_count     <= count;
     s2_mantissa  <= mantissa;
@@ -212,6 +243,7 @@ module lfm_gain_match #(
   end
 
   always_ff @(posedge stage_clk[3]) begin
+    s3_first      <= s2_first;
     s3_total      <= total;
     s3_reciprocal <= RECIPROCAL[s2_count];
     s3_seed       <= SEED[s2_mantissa[14:10]];
@@ -222,6 +254,7 @@ module lfm_gain_match #(
 
   // stage 4: partial products of total * reciprocal and mantissa * seed
   always_ff @(posedge stage_clk[4]) begin
+    s4_first          <= s3_first;
     s4_reference_low  <= 24'((34'(s3_total) * 34'(s3_reciprocal[9:0])) >> 10);
     s4_reference_high <= 29'(s3_total) * 29'(s3_reciprocal[18:10]);
     s4_product_low    <= 24'({1'b1, s3_mantissa}) * 24'(s3_seed[7:0]);
@@ -234,6 +267,7 @@ module lfm_gain_match #(
   // stage 5: carry below bit 18, newton error
   // the error is kept as its ones' complement, the missing seed term is added in stage 7
   always_ff @(posedge stage_clk[5]) begin
+    s5_first           <= s4_first;
     s5_reference_carry <= 1'((9'(s4_reference_low[7:0]) + 9'(s4_reference_high[7:0])) >> 8);
     s5_reference_low   <= s4_reference_low[23:8];
     s5_reference_high  <= s4_reference_high[28:8];
@@ -245,6 +279,7 @@ module lfm_gain_match #(
 
   // stage 6: reference sum, partial products of seed * error
   always_ff @(posedge stage_clk[6]) begin
+    s6_first     <= s5_first;
     s6_reference <= 21'(s5_reference_low) + s5_reference_high + 21'(s5_reference_carry);
     s6_term0     <= 27'(s5_seed) * 27'(s5_error[10:0]);
     s6_term1     <= 27'(s5_seed) * 27'(s5_error[21:11]);
@@ -256,6 +291,7 @@ module lfm_gain_match #(
 
   // stage 7: reference saturation, low part of the newton product
   always_ff @(posedge stage_clk[7]) begin
+    s7_first <= s6_first;
     if (s6_reference[20]) begin
       s7_reference <= '1;
     end else begin
@@ -271,6 +307,7 @@ module lfm_gain_match #(
 
   // stage 8: reciprocal of the mantissa, bits 46:31 of the newton product
   always_ff @(posedge stage_clk[8]) begin
+    s8_first      <= s7_first;
     s8_reference  <= s7_reference;
     s8_reciprocal <= 16'((26'(s7_term0) + 26'(s7_term1) + s7_term2 + 26'(s7_carry)) >> 9);
     s8_shift      <= s7_shift;
@@ -279,6 +316,7 @@ module lfm_gain_match #(
 
   // stage 9: partial products of reference * reciprocal, bits 3:0 dropped
   always_ff @(posedge stage_clk[9]) begin
+    s9_first        <= s8_first;
     s9_product_low  <= 24'((28'(s8_reference) * 28'(s8_reciprocal[7:0])) >> 4);
     s9_product_high <= 28'(s8_reference) * 28'(s8_reciprocal[15:8]);
     s9_shift        <= s8_shift;
@@ -287,6 +325,7 @@ module lfm_gain_match #(
 
   // stage 10: product sum
   always_ff @(posedge stage_clk[10]) begin
+    s10_first   <= s9_first;
     s10_product <= {28'(s9_product_low[23:4]) + s9_product_high, s9_product_low[3:0]};
     s10_shift   <= s9_shift;
     s10_value   <= s9_value;
@@ -296,6 +335,7 @@ module lfm_gain_match #(
   assign quotient = s10_product >> s10_shift;
 
   always_ff @(posedge stage_clk[11]) begin
+    s11_first    <= s10_first;
     s11_quotient <= quotient[15:0];
     s11_overflow <= |quotient[31:16];
     s11_value    <= s10_value;
@@ -322,8 +362,8 @@ module lfm_gain_match #(
     .clk          (unit_clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
-    .unity_load   (unity_load),
     .step_valid   (valid[11]),
+    .step_first   (s11_first),
     .gain_new     (gain_new),
     .value        (s11_value),
     .smooth_shift (smooth_shift),

@@ -3,8 +3,8 @@ module lfm_gain_recurrence (
   input  logic        rst_n,
   input  logic        test_mode,
 
-  input  logic        unity_load,
   input  logic        step_valid,
+  input  logic        step_first,
   input  logic [15:0] gain_new,
   input  logic [19:0] value,
   input  logic [2:0]  smooth_shift,
@@ -21,6 +21,7 @@ module lfm_gain_recurrence (
   logic        sum_clk;
   logic        result_clk;
 
+  logic        input_first;
   logic [15:0] input_high;
   logic [6:0]  input_low;
   logic [6:0]  low_mask;
@@ -31,6 +32,7 @@ module lfm_gain_recurrence (
   logic [27:0] product_high;
   logic [23:0] rounded;
 
+  logic [15:0] gain_base;
   logic [15:0] gain_high;
   logic        borrow;
   logic [15:0] partial_sum;
@@ -57,7 +59,7 @@ module lfm_gain_recurrence (
 
   lfm_clock_gate u_gain_gate (
     .clk       (clk),
-    .enable    (unity_load || valid[1]),
+    .enable    (valid[1]),
     .test_mode (test_mode),
     .gated_clk (gain_clk)
   );
@@ -87,6 +89,7 @@ module lfm_gain_recurrence (
   assign low_mask = 7'((8'd1 << smooth_shift) - 8'd1);
 
   always_ff @(posedge input_clk) begin
+    input_first <= step_first;
     input_high  <= gain_new >> smooth_shift;
     input_low   <= gain_new[6:0] & low_mask;
     input_value <= value;
@@ -95,15 +98,15 @@ module lfm_gain_recurrence (
   // gain loop, closes in one clock
   // The step g + ((new - g) >>> s) is built as g - (g >> s) + (new >> s) - borrow, where borrow
   // is set when the low s bits of g exceed those of new. This leaves one carry chain in the loop.
-  assign gain_high     = gain >> smooth_shift;
-  assign borrow        = (gain[6:0] & low_mask) > input_low;
-  assign partial_sum   = gain ^ ~gain_high ^ input_high;
-  assign partial_carry = (gain[14:0] & ~gain_high[14:0]) | (gain[14:0] & input_high[14:0]) | (~gain_high[14:0] & input_high[14:0]);
+  // The first flagged pixel of a line steps from unity in place of g.
+  assign gain_base     = input_first ? 16'd4096 : gain;
+  assign gain_high     = gain_base >> smooth_shift;
+  assign borrow        = (gain_base[6:0] & low_mask) > input_low;
+  assign partial_sum   = gain_base ^ ~gain_high ^ input_high;
+  assign partial_carry = (gain_base[14:0] & ~gain_high[14:0]) | (gain_base[14:0] & input_high[14:0]) | (~gain_high[14:0] & input_high[14:0]);
 
   always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gain <= 16'd4096;
-    end else if (unity_load) begin
       gain <= 16'd4096;
     end else begin
       gain <= partial_sum + {partial_carry, !borrow};

@@ -139,6 +139,7 @@ module lfm_regs (
   logic [7:0]   event_first_q;
   logic [7:0]   event_held_q;
   logic         reload_q;
+  logic [3:0]   stats_stale_q;
   logic [15:0]  frame_count_q;
   logic         stats_valid_q;
   logic [15:0]  stats_frame_q;
@@ -171,6 +172,7 @@ module lfm_regs (
   logic         read_start;
   logic         read_stats;
   logic         stats_blocked;
+  logic         stats_refused;
   logic         commit_write;
   logic         commit_taken;
   logic [5:0]   status_clear;
@@ -179,6 +181,7 @@ module lfm_regs (
   logic [31:0]  register_data;
   logic [7:0]   event_pulse;
   logic         shadow_copy;
+  logic         stats_finish;
 
   // bist_en capture, never gated
   always_ff @(posedge axi_clk) begin
@@ -225,8 +228,11 @@ module lfm_regs (
   // read channel
   assign read_word     = s_axil_araddr[11:2];
   assign read_stats    = s_axil_araddr[11];
+  // core_rst_n itself refuses a statistics read at the first axi edge of a core reset, which
+  // reset_open reaches a core clock late. The port is timed to the axi flops like a core input.
   assign stats_blocked = core_reset_hold || bist_active_seen;
-  assign read_start    = s_axil_arvalid && !read_accept_q && !read_wait_q && !rvalid_q && !(read_stats && stats_blocked);
+  assign stats_refused = stats_blocked || !rst_n;
+  assign read_start    = s_axil_arvalid && !read_accept_q && !read_wait_q && !rvalid_q && !(read_stats && stats_refused);
 
   always_ff @(posedge axi_unit_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -418,14 +424,14 @@ module lfm_regs (
   assign shadow_copy = frame_load && (reload_q || (commit_pending_q && !event_held[EVENT_COMMIT]));
 
   assign event_pulse = {stats_read_done, shadow_copy, error_long_line, error_short_line,
-                        error_missing_start, error_early_start, stats_ready, frame_done};
+                        error_missing_start, error_early_start, stats_finish, frame_done};
 
   assign stats_read_request = (stats_toggle_q != stats_seen_q) && !axi_reset_q;
   assign stats_read_index   = stats_index_q;
 
   assign status_enable    = reset_open || frame_started || (|event_pulse) || (|event_first_q) || (|event_held_q)
                          || bist_active || bist_active_q;
-  assign core_unit_enable = status_enable || reset_late_q || (stats_toggle_q != stats_seen_q);
+  assign core_unit_enable = status_enable || reset_late_q || (stats_toggle_q != stats_seen_q) || (stats_stale_q != 4'd0);
 
   lfm_clock_gate u_core_unit_gate (
     .clk       (clk),
@@ -496,7 +502,7 @@ module lfm_regs (
       stats_valid_q <= 1'b0;
       stats_frame_q <= stats_frame;
       stats_row_q   <= stats_row;
-    end else if (stats_ready) begin
+    end else if (stats_finish) begin
       stats_valid_q <= 1'b1;
       stats_frame_q <= frame_count;
       stats_row_q   <= stats_tile_row;
@@ -537,6 +543,23 @@ module lfm_regs (
       stats_data_q <= stats_data;
     end
   end
+
+  // tile rows finished after a frame start
+  // stats_ready comes 16 clocks after the tile row's last pixel was in the input register
+  // (normalizer 3, estimator 6, statistics 7), where frame_started marks the frame's first pixel.
+  // A row that finishes in the 15 clocks after a frame start, or with it, belongs to the frame
+  // before, which FRAME_COUNT no longer names, so it is dropped.
+  always_ff @(posedge core_unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stats_stale_q <= 4'd0;
+    end else if (frame_started) begin
+      stats_stale_q <= 4'd15;
+    end else if (stats_stale_q != 4'd0) begin
+      stats_stale_q <= stats_stale_q - 4'd1;
+    end
+  end
+
+  assign stats_finish = stats_ready && !frame_started && (stats_stale_q == 4'd0);
 
   // reload after a core reset
   always_ff @(posedge core_unit_clk or negedge rst_n) begin
