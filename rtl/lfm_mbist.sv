@@ -233,6 +233,7 @@ module lfm_mbist (
   end
 
   // bist port drive
+  // The statistics wrappers take the writes on port B and the reads on port A.
   assign lb_bist_men  = {{4{running && group_q == 2'd1}}, {4{running && group_q == 2'd0}}};
   assign lb_bist_wen  = lb_bist_men & {8{op_write}};
   assign lb_bist_ren  = lb_bist_men & {8{!op_write}};

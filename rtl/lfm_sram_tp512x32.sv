@@ -31,9 +31,8 @@ module lfm_sram_tp512x32 (
   logic        write_men_q;
   logic [8:0]  write_addr_q;
   logic [31:0] write_data_q;
-  logic        bist_men_q;
-  logic        bist_wen_q;
-  logic        bist_ren_q;
+  logic        bist_read_q;
+  logic        bist_write_q;
   logic [8:0]  bist_addr_q;
   logic [31:0] bist_din_q;
   logic        read_done_q;
@@ -55,13 +54,15 @@ module lfm_sram_tp512x32 (
 
   always_ff @(posedge macro_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_men_q  <= 1'b0;
-      write_men_q <= 1'b0;
-      bist_men_q  <= 1'b0;
+      read_men_q   <= 1'b0;
+      write_men_q  <= 1'b0;
+      bist_read_q  <= 1'b0;
+      bist_write_q <= 1'b0;
     end else begin
-      read_men_q  <= read_men;
-      write_men_q <= write_men;
-      bist_men_q  <= bist_men;
+      read_men_q   <= read_men;
+      write_men_q  <= write_men;
+      bist_read_q  <= bist_men && bist_ren;
+      bist_write_q <= bist_men && bist_wen;
     end
   end
 
@@ -99,13 +100,14 @@ module lfm_sram_tp512x32 (
   end
 
   always_ff @(posedge bist_clk) begin
-    bist_wen_q  <= bist_wen;
-    bist_ren_q  <= bist_ren;
     bist_addr_q <= bist_addr;
     bist_din_q  <= bist_din;
   end
 
-  // port a reads, port b writes, bist uses port a
+  // port a reads and port b writes, in bist as in the function
+  // BIST writes through port B so that its write path is tested too. A word written through B is
+  // read through A at the next edge at the earliest, never at the same edge, because the macro has
+  // no collision handling between its ports.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (macro_clk),
     .A_MEN       (read_men_q),
@@ -118,11 +120,11 @@ module lfm_sram_tp512x32 (
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (macro_clk),
     .A_BIST_EN   (bist_enable),
-    .A_BIST_MEN  (bist_men_q),
-    .A_BIST_WEN  (bist_wen_q),
-    .A_BIST_REN  (bist_ren_q),
+    .A_BIST_MEN  (bist_read_q),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (bist_read_q),
     .A_BIST_ADDR (bist_addr_q),
-    .A_BIST_DIN  (bist_din_q),
+    .A_BIST_DIN  ({32{1'b0}}),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (macro_clk),
     .B_MEN       (write_men_q),
@@ -134,12 +136,12 @@ module lfm_sram_tp512x32 (
     .B_DOUT      (macro_dout_b),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (macro_clk),
-    .B_BIST_EN   (1'b0),
-    .B_BIST_MEN  (1'b0),
-    .B_BIST_WEN  (1'b0),
+    .B_BIST_EN   (bist_enable),
+    .B_BIST_MEN  (bist_write_q),
+    .B_BIST_WEN  (bist_write_q),
     .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR ({9{1'b0}}),
-    .B_BIST_DIN  ({32{1'b0}}),
+    .B_BIST_ADDR (bist_addr_q),
+    .B_BIST_DIN  (bist_din_q),
     .B_BIST_BM   ({32{1'b1}})
   );
 
@@ -148,7 +150,7 @@ module lfm_sram_tp512x32 (
     if (!rst_n) begin
       read_done_q <= 1'b0;
     end else begin
-      read_done_q <= (read_men_q && !bist_enable) || (bist_men_q && bist_ren_q && bist_enable);
+      read_done_q <= (read_men_q && !bist_enable) || (bist_read_q && bist_enable);
     end
   end
 
@@ -163,7 +165,7 @@ module lfm_sram_tp512x32 (
     dout <= macro_dout_a;
   end
 
-  // the datasheet forbids any access in the clock before and after A_BIST_EN changes
+  // the datasheet forbids any access in the clock before and after A_BIST_EN or B_BIST_EN changes
   logic bist_enable_q;
   logic quiet_q;
 
@@ -173,13 +175,13 @@ module lfm_sram_tp512x32 (
       quiet_q       <= 1'b1;
     end else begin
       bist_enable_q <= bist_enable;
-      quiet_q       <= !read_men_q && !write_men_q && !bist_men_q;
+      quiet_q       <= !read_men_q && !write_men_q && !bist_read_q && !bist_write_q;
     end
   end
 
   /* verilator lint_off SYNCASYNCNET */
   bist_switch_quiet : assert property (@(posedge clk) disable iff (!rst_n)
-    (bist_enable != bist_enable_q) |-> (quiet_q && !read_men_q && !write_men_q && !bist_men_q));
+    (bist_enable != bist_enable_q) |-> (quiet_q && !read_men_q && !write_men_q && !bist_read_q && !bist_write_q));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

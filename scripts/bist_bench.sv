@@ -46,30 +46,34 @@ module bist_bench;
 
   enshi_lfm dut (.*);
 
-  // macro pins
-  logic [MACROS-1:0] bist_men;
-  logic [MACROS-1:0] bist_select;
+  // macro pins, port b of ts0 and ts1 at 10 and 11
+  localparam int PORTS = MACROS + 2;
 
-  assign bist_men[0]    = dut.\u_line_buffer.u_lb0a.u_macro .A_BIST_MEN;
-  assign bist_men[1]    = dut.\u_line_buffer.u_lb0b.u_macro .A_BIST_MEN;
-  assign bist_men[2]    = dut.\u_line_buffer.u_lb1a.u_macro .A_BIST_MEN;
-  assign bist_men[3]    = dut.\u_line_buffer.u_lb1b.u_macro .A_BIST_MEN;
-  assign bist_men[4]    = dut.\u_line_buffer.u_lb2a.u_macro .A_BIST_MEN;
-  assign bist_men[5]    = dut.\u_line_buffer.u_lb2b.u_macro .A_BIST_MEN;
-  assign bist_men[6]    = dut.\u_line_buffer.u_lb3a.u_macro .A_BIST_MEN;
-  assign bist_men[7]    = dut.\u_line_buffer.u_lb3b.u_macro .A_BIST_MEN;
-  assign bist_men[8]    = dut.\u_tile_stats.u_ts0.u_macro .A_BIST_MEN;
-  assign bist_men[9]    = dut.\u_tile_stats.u_ts1.u_macro .A_BIST_MEN;
-  assign bist_select[0] = dut.\u_line_buffer.u_lb0a.u_macro .A_BIST_EN;
-  assign bist_select[1] = dut.\u_line_buffer.u_lb0b.u_macro .A_BIST_EN;
-  assign bist_select[2] = dut.\u_line_buffer.u_lb1a.u_macro .A_BIST_EN;
-  assign bist_select[3] = dut.\u_line_buffer.u_lb1b.u_macro .A_BIST_EN;
-  assign bist_select[4] = dut.\u_line_buffer.u_lb2a.u_macro .A_BIST_EN;
-  assign bist_select[5] = dut.\u_line_buffer.u_lb2b.u_macro .A_BIST_EN;
-  assign bist_select[6] = dut.\u_line_buffer.u_lb3a.u_macro .A_BIST_EN;
-  assign bist_select[7] = dut.\u_line_buffer.u_lb3b.u_macro .A_BIST_EN;
-  assign bist_select[8] = dut.\u_tile_stats.u_ts0.u_macro .A_BIST_EN;
-  assign bist_select[9] = dut.\u_tile_stats.u_ts1.u_macro .A_BIST_EN;
+  logic [PORTS-1:0] bist_select;
+  logic [PORTS-1:0] bist_men;
+  logic [PORTS-1:0] bist_wen;
+  logic [PORTS-1:0] bist_ren;
+  logic [PORTS-1:0] function_men;
+
+`define PORT_PINS(index, macro, port) \
+  assign bist_select[index]  = macro .``port``_BIST_EN; \
+  assign bist_men[index]     = macro .``port``_BIST_MEN; \
+  assign bist_wen[index]     = macro .``port``_BIST_WEN; \
+  assign bist_ren[index]     = macro .``port``_BIST_REN; \
+  assign function_men[index] = macro .``port``_MEN;
+
+  `PORT_PINS(0, `SRAM_LB0A, A)
+  `PORT_PINS(1, `SRAM_LB0B, A)
+  `PORT_PINS(2, `SRAM_LB1A, A)
+  `PORT_PINS(3, `SRAM_LB1B, A)
+  `PORT_PINS(4, `SRAM_LB2A, A)
+  `PORT_PINS(5, `SRAM_LB2B, A)
+  `PORT_PINS(6, `SRAM_LB3A, A)
+  `PORT_PINS(7, `SRAM_LB3B, A)
+  `PORT_PINS(8, `SRAM_TS0, A)
+  `PORT_PINS(9, `SRAM_TS1, A)
+  `PORT_PINS(10, `SRAM_TS0, B)
+  `PORT_PINS(11, `SRAM_TS1, B)
 
   sram_fault fault ();
 
@@ -88,37 +92,87 @@ module bist_bench;
   end
 
   // bist port activity by core clock
-  int cycle;
-  int first_men [MACROS];
-  int last_men  [MACROS];
-  int select_rise;
-  int select_fall;
-  int bist_rise;
-  int done_rise;
-  int exit_start;
-  int errors;
+  string port_name [PORTS] = '{"lb0a A", "lb0b A", "lb1a A", "lb1b A", "lb2a A", "lb2b A", "lb3a A", "lb3b A",
+                               "ts0 A", "ts1 A", "ts0 B", "ts1 B"};
+  int    port_macro [PORTS] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 8, 9};
+  int    cycle;
+  int    first_men [MACROS];
+  int    last_men  [MACROS];
+  int    reads     [PORTS];
+  int    writes    [PORTS];
+  int    men_alone [PORTS];
+  int    men_alone_first [PORTS];
+  int    near_change [PORTS];
+  int    near_change_first [PORTS];
+  int    both_ports [2];
+  int    both_ports_first [2];
+  int    select_split;
+  int    select_split_first;
+  int    select_rise;
+  int    select_fall;
+  int    bist_rise;
+  int    done_rise;
+  int    exit_start;
+  int    errors;
+
+  logic [PORTS-1:0] select_last;
+  logic [PORTS-1:0] access_last;
+  logic [PORTS-1:0] access;
+
+  assign access = bist_men | function_men;
 
   initial begin
     cycle = 0;
     select_rise = -1;
     select_fall = -1;
+    select_last = '0;
+    access_last = '0;
+    select_split = 0;
+    select_split_first = -1;
+    both_ports = '{0, 0};
+    both_ports_first = '{-1, -1};
     for (int m = 0; m < MACROS; m++) begin
       first_men[m] = -1;
       last_men[m]  = -1;
     end
+    for (int p = 0; p < PORTS; p++) begin
+      reads[p]             = 0;
+      writes[p]            = 0;
+      men_alone[p]         = 0;
+      men_alone_first[p]   = -1;
+      near_change[p]       = 0;
+      near_change_first[p] = -1;
+    end
   end
 
   always @(posedge core_clk) begin
-    for (int m = 0; m < MACROS; m++) begin
-      if (bist_men[m]) begin
-        if (first_men[m] < 0) first_men[m] = cycle;
-        last_men[m] = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      if (bist_men[p] && bist_select[p]) begin
+        if (first_men[port_macro[p]] < 0) first_men[port_macro[p]] = cycle;
+        last_men[port_macro[p]] = cycle;
+        if (bist_wen[p]) writes[p]++;
+        if (bist_ren[p] && !bist_wen[p]) reads[p]++;
+      end
+      if (bist_men[p] && !bist_select[p]) begin
+        if (men_alone[p]++ == 0) men_alone_first[p] = cycle;
+      end
+      if (bist_select[p] != select_last[p] && (access[p] || access_last[p])) begin
+        if (near_change[p]++ == 0) near_change_first[p] = cycle;
       end
     end
-    if (bist_select != '0 && bist_select != '1)
-      fail($sformatf("A_BIST_EN differs between macros (%b) at clock %0d", bist_select, cycle));
+    // the two-port macros have no collision handling
+    for (int t = 0; t < 2; t++) begin
+      if (access[8+t] && access[10+t]) begin
+        if (both_ports[t]++ == 0) both_ports_first[t] = cycle;
+      end
+    end
+    if (bist_select != '0 && bist_select != '1) begin
+      if (select_split++ == 0) select_split_first = cycle;
+    end
     if (select_rise < 0 && bist_select == '1) select_rise = cycle;
     if (select_rise >= 0 && select_fall < 0 && bist_select == '0) select_fall = cycle;
+    select_last = bist_select;
+    access_last = access;
     cycle++;
   end
 
@@ -230,6 +284,26 @@ module bist_bench;
     for (int m = 0; m < MACROS; m++)
       $display("MEN %s first %0d last %0d", fault.macro_name[m], first_men[m] < 0 ? -1 : first_men[m] - bist_rise,
                last_men[m] < 0 ? -1 : last_men[m] - bist_rise);
+    for (int p = 0; p < PORTS; p++)
+      $display("ACCESS %s reads %0d writes %0d", port_name[p], reads[p], writes[p]);
+
+    // pin rules, one line for each rule and port
+    for (int p = 0; p < PORTS; p++) begin
+      if (men_alone[p] != 0)
+        fail($sformatf("%s_BIST_MEN high with its BIST_EN low at %0d clocks, the first at clock %0d", port_name[p],
+                       men_alone[p], men_alone_first[p]));
+      if (near_change[p] != 0)
+        fail($sformatf("%s accessed next to a change of its BIST_EN at %0d clocks, the first at clock %0d",
+                       port_name[p], near_change[p], near_change_first[p]));
+    end
+    for (int t = 0; t < 2; t++) begin
+      if (both_ports[t] != 0)
+        fail($sformatf("%s accessed through both ports at one edge at %0d clocks, the first at clock %0d",
+                       fault.macro_name[8+t], both_ports[t], both_ports_first[t]));
+    end
+    if (select_split != 0)
+      fail($sformatf("BIST_EN differs between ports at %0d clocks, the first at clock %0d", select_split,
+                     select_split_first));
     $display("run bist: %0d clocks, %0d errors", cycle, errors);
     $finish(0);
   end

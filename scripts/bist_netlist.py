@@ -2,6 +2,7 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import subprocess
@@ -18,30 +19,65 @@ WIDTH = {name: 64 if name.startswith("lb") else 32 for name in MACROS}
 DONE = 1 << 16
 BUSY = 1 << 17
 EXIT_CLOCKS = 64
+TWO_PORT = ["ts0", "ts1"]
+# BIST access counts of each port of a macro: March C- reads and writes every word five times
+ACCESSES = {**{f"{name} A": (2560, 2560) for name in MACROS if name not in TWO_PORT},
+            **{f"{name} A": (2560, 0) for name in TWO_PORT}, **{f"{name} B": (0, 2560) for name in TWO_PORT}}
 # one stuck cell in each macro in turn, at both ends of the address and bit ranges and in between
 FAULTS = ["lb0a:0:0:1", "lb0b:511:63:0", "lb1a:0x0f3:17:1", "lb1b:0x100:40:0", "lb2a:0x001:62:1",
           "lb2b:0x0a5:37:1", "lb3a:0x1fe:1:0", "lb3b:0x155:32:1", "ts0:0:31:1", "ts1:0x1c3:12:0"]
+# Port B of the statistics SRAMs carries only their writes. A stuck bit of its address or data,
+# after the macro's BIST multiplexer, is reached by no read, so only writes through port B find it.
+PORT_B_FAULTS = ["ts0:port_b_address:4:1", "ts1:port_b_address:0:0", "ts0:port_b_data:7:0", "ts1:port_b_data:30:1"]
+KINDS = {"cell": 0, "port_b_address": 1, "port_b_data": 2}
 TIMEOUT = 1800
 
 
 def parse_fault(text):
-    """MACRO:ADDRESS:BIT:VALUE, numbers in any base Python reads."""
+    """MACRO:ADDRESS:BIT:VALUE for a stuck cell, or MACRO:port_b_address:BIT:VALUE and
+    MACRO:port_b_data:BIT:VALUE for a stuck bit of port B of ts0 or ts1; numbers in any base
+    Python reads. Returns (macro, kind, address, bit, value), address None for port B."""
     fields = text.split(":")
     if len(fields) != 4 or fields[0] not in MACROS:
         raise argparse.ArgumentTypeError(f"'{text}' is not MACRO:ADDRESS:BIT:VALUE with MACRO one of {MACROS}")
     macro = fields[0]
-    address, bit, value = (int(field, 0) for field in fields[1:])
-    if not (0 <= address < WORDS[macro] and 0 <= bit < WIDTH[macro] and value in (0, 1)):
+    try:
+        if fields[1] in KINDS:
+            kind, address = fields[1], None
+        else:
+            kind, address = "cell", int(fields[1], 0)
+        bit, value = int(fields[2], 0), int(fields[3], 0)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"'{text}' has a field that is not a number")
+    if kind == "cell":
+        inside = 0 <= address < WORDS[macro] and 0 <= bit < WIDTH[macro]
+    else:
+        inside = macro in TWO_PORT and 0 <= bit < (9 if kind == "port_b_address" else WIDTH[macro])
+    if not inside or value not in (0, 1):
         raise argparse.ArgumentTypeError(f"'{text}' lies outside {macro}")
-    return macro, address, bit, value
+    return macro, kind, address, bit, value
 
 
 def fault_options(fault):
     if fault is None:
         return []
-    macro, address, bit, value = fault
-    return [f"+fault={MACROS.index(macro)}", f"+fault_address={address}", f"+fault_bit={bit}",
-            f"+fault_value={value}"]
+    macro, kind, address, bit, value = fault
+    return [f"+fault={MACROS.index(macro)}", f"+fault_kind={KINDS[kind]}", f"+fault_address={address or 0}",
+            f"+fault_bit={bit}", f"+fault_value={value}"]
+
+
+def fault_text(fault):
+    if fault is None:
+        return "healthy"
+    macro, kind, address, bit, value = fault
+    if kind == "cell":
+        return f"{macro} address {address} bit {bit} stuck at {value}"
+    return f"{macro} {kind.replace('_', ' ')} bit {bit} stuck at {value}"
+
+
+def fault_name(fault):
+    macro, kind, address, bit, value = fault
+    return f"{macro}_{address if kind == 'cell' else kind}_{bit}_{value}"
 
 
 def judge_sequence(text, fault):
@@ -77,7 +113,11 @@ def judge_sequence(text, fault):
         problems.append(f"BIST_STATUS {exit_status} after the exit, expected no fail or busy bit")
     select = value(r"^SELECT rise (-?\d+) fall (-?\d+)$")
     if select is not None and (int(select[0]) < 0 or int(select[1]) < 0):
-        problems.append(f"A_BIST_EN rise {select[0]} fall {select[1]} clocks after bist_en")
+        problems.append(f"BIST_EN rise {select[0]} fall {select[1]} clocks after bist_en")
+    for port, (reads, writes) in ACCESSES.items():
+        counts = value(rf"^ACCESS {port} reads (\d+) writes (\d+)$")
+        if counts is not None and (int(counts[0]), int(counts[1])) != (reads, writes):
+            problems.append(f"{port}: {counts[0]} BIST reads and {counts[1]} writes, expected {reads} and {writes}")
 
     # groups in order, each macro of a group over the same clocks
     spans = {}
@@ -91,7 +131,7 @@ def judge_sequence(text, fault):
             ranges = {spans[name] for name in group}
             first, last = min(spans[name][0] for name in group), max(spans[name][1] for name in group)
             if len(ranges) != 1 or first < 0:
-                problems.append(f"group {number} A_BIST_MEN spans {[spans[name] for name in group]}")
+                problems.append(f"group {number} BIST_MEN spans {[spans[name] for name in group]}")
             elif first <= previous:
                 problems.append(f"group {number} starts at clock {first}, before group {number - 1} ends")
             previous = last
@@ -117,50 +157,72 @@ def judge_frame(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", help="flat netlist, or a database whose netlist OpenROAD writes")
+    parser.add_argument("netlist", nargs="?", help="flat netlist, or a database whose netlist OpenROAD writes")
+    parser.add_argument("--rtl", nargs="?", const=os.path.join(ROOT, "rtl"), metavar="DIR",
+                        help="simulate the RTL of design.json instead, its rtl files taken from DIR (default rtl)")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/checks/bist_netlist"))
-    parser.add_argument("--faults", nargs="*", type=parse_fault, default=[parse_fault(text) for text in FAULTS])
+    parser.add_argument("--faults", nargs="*", type=parse_fault,
+                        default=[parse_fault(text) for text in FAULTS + PORT_B_FAULTS])
     parser.add_argument("--frame-fault", type=parse_fault,
-                        help="stuck cell in the testbench run of the bist case")
+                        help="stuck cell or port B bit in the testbench run of the bist case")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+    if (args.netlist is None) == (args.rtl is None):
+        parser.error("give either a netlist or --rtl")
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
-    netlist = os.path.abspath(args.netlist)
-    if not os.path.exists(netlist):
-        print(f"FAIL  netlist: {netlist} does not exist")
-        return 1
-    stage = os.path.splitext(os.path.basename(netlist))[0]
-    if netlist.endswith(".odb"):
-        netlist = power_sim.write_netlist(netlist, out)
-        if not netlist:
-            return 1
-    print(f"netlist: {stage} ({netlist})")
-
     cells = power_sim.cell_models(os.path.join(out, "cells"))
     if not cells:
         return 1
     models = [cells, power_sim.CLOCK_GATE_MODELS, *power_sim.SRAM_MODELS]
-    masters, problems = power_sim.model_problems(netlist, models)
-    for problem in problems:
-        print(f"FAIL  cell model: {problem}")
-    if problems:
-        return 1
+
+    # design sources
+    if args.rtl:
+        rtl = os.path.abspath(args.rtl)
+        with open(os.path.join(ROOT, "design.json")) as handle:
+            design = [os.path.join(rtl, os.path.relpath(name, "rtl")) if name.startswith("rtl/")
+                      else os.path.join(ROOT, name) for name in json.load(handle)["files"]]
+        missing = [name for name in design if not os.path.exists(name)]
+        if missing:
+            print(f"FAIL  rtl: {', '.join(missing)} missing")
+            return 1
+        stage = "rtl"
+        sequence_options = frame_options = ["-DFAULT_RTL"]
+        print(f"rtl: {rtl}")
+    else:
+        netlist = os.path.abspath(args.netlist)
+        if not os.path.exists(netlist):
+            print(f"FAIL  netlist: {netlist} does not exist")
+            return 1
+        stage = os.path.splitext(os.path.basename(netlist))[0]
+        if netlist.endswith(".odb"):
+            netlist = power_sim.write_netlist(netlist, out)
+            if not netlist:
+                return 1
+        print(f"netlist: {stage} ({netlist})")
+        masters, problems = power_sim.model_problems(netlist, models)
+        for problem in problems:
+            print(f"FAIL  cell model: {problem}")
+        if problems:
+            return 1
+        design = [netlist]
+        # gate optimization is off in the testbench model of a netlist for the reason given in power_sim.py
+        sequence_options, frame_options = [], ["-fno-gate"]
 
     # two models, built side by side
-    # Gate optimization is off in the testbench model for the reason given in power_sim.py.
     fault_model = os.path.join(ROOT, "scripts/sram_fault.sv")
-    sequence_sources = [*models, netlist, fault_model, os.path.join(ROOT, "scripts/bist_bench.sv")]
-    frame_sources = [*models, netlist, fault_model, os.path.join(ROOT, "tb/enshi_lfm_tb.sv"),
+    sequence_sources = [*models, *design, fault_model, os.path.join(ROOT, "scripts/bist_bench.sv")]
+    frame_sources = [*models, *design, fault_model, os.path.join(ROOT, "tb/enshi_lfm_tb.sv"),
                      os.path.join(ROOT, "scripts/bist_frame_bench.sv")]
     half = max(1, args.jobs // 2)
     with concurrent.futures.ThreadPoolExecutor(2) as pool:
         sequence_build = pool.submit(power_sim.build_model, "bist_bench", sequence_sources,
-                                     ["-DFUNCTIONAL", "-DFAULT_ROOT=bist_bench.dut", "-DFAULT_CLOCK=bist_bench.core_clk"],
+                                     ["-DFUNCTIONAL", "-DFAULT_ROOT=bist_bench.dut",
+                                      "-DFAULT_CLOCK=bist_bench.core_clk", *sequence_options],
                                      os.path.join(out, "obj_sequence"), os.path.join(out, "build_sequence.log"), half)
         frame_build = pool.submit(power_sim.build_model, "bist_frame_bench", frame_sources,
                                   ["-DFUNCTIONAL", "-DFAULT_ROOT=bist_frame_bench.tb.dut",
-                                   "-DFAULT_CLOCK=bist_frame_bench.tb.core_clk", "-fno-gate"],
+                                   "-DFAULT_CLOCK=bist_frame_bench.tb.core_clk", *frame_options],
                                   os.path.join(out, "obj_frame"), os.path.join(out, "build_frame.log"), half)
         sequence_binary, frame_binary = sequence_build.result(), frame_build.result()
     if not sequence_binary or not frame_binary:
@@ -169,8 +231,7 @@ def main():
     # runs
     runs = [("healthy", sequence_binary, [], None, "sequence")]
     for fault in args.faults:
-        macro, address, bit, value = fault
-        runs.append((f"{macro}_{address}_{bit}_{value}", sequence_binary, fault_options(fault), fault, "sequence"))
+        runs.append((fault_name(fault), sequence_binary, fault_options(fault), fault, "sequence"))
     runs.append(("frame", frame_binary, ["+test=bist", *fault_options(args.frame_fault), "+period_ns=8.68"],
                  args.frame_fault, "frame"))
 
@@ -204,7 +265,7 @@ def main():
                 problems.append(f"time-out after {TIMEOUT} s")
             seconds = time.time() - started
             passed = not problems
-            what = "healthy" if fault is None else f"{fault[0]} address {fault[1]} bit {fault[2]} stuck at {fault[3]}"
+            what = fault_text(fault)
             print(f"{'PASS' if passed else 'FAIL'}  {name} ({kind}, {what}) on {stage}: {summary} ({seconds:.0f} s)")
             if not passed:
                 for problem in problems[:10]:
