@@ -105,8 +105,8 @@ N1   A 256 x 4 frame at ``LINE_PERIOD`` 320 is followed by a       low       The
      16 x 4 frame at ``LINE_PERIOD`` 80 whose TUSER comes 0, 1               latency, Output of a faulty frame). A sink frames
      or 5 clocks after the launch of the old frame's last flush              such a row by the TUSER of the next one.
      row. That row leaves 160 to 165 pixels without TLAST, and
-     the next row starts with TUSER in the next clock. A sink that
-     frames rows on TLAST alone joins the two rows.
+     the next row starts with TUSER in the next clock. A sink
+     that frames rows on TLAST alone joins the two rows.
 N2   The change adds two stage gates and 35 flops in the frame     low       None in the RTL. The clock-tree table and the unit    release 1.2 layout: ``power`` and
      timing, and ``output_count`` counts on every output clock.              power figures are taken again from the release's      ``structure`` of the sign-off run,
      The clock-tree table and the frame timing's power budget                layout.                                               ``make own-checks`` (``power``)

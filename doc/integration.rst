@@ -112,7 +112,7 @@ Memory BIST
 
 1. Hold ``test_mode`` and ``scan_en`` low, run both functional clocks and release both resets.
 2. Raise ``bist_en`` on the register bus's budget and hold it high for the whole test. It is captured by one ungated axi_clk flop.
-3. On its rising edge the sequencer blocks every functional SRAM enable, waits four idle clocks, raises ``A_BIST_EN`` of every SRAM, waits four more and runs March C- at the core clock in three groups (``lb0a`` to ``lb1b``, ``lb2a`` to ``lb3b``, then ``ts0`` and ``ts1``).
+3. On its rising edge the sequencer blocks every functional SRAM enable, waits four idle clocks, raises ``A_BIST_EN`` of every SRAM and ``B_BIST_EN`` of the statistics SRAMs, waits four more and runs March C- at the core clock in three groups (``lb0a`` to ``lb1b``, ``lb2a`` to ``lb3b``, then ``ts0`` and ``ts1``, written through port B and read through port A).
 4. Wait for ``bist_done``. ``bist_fail`` is valid with it and is the OR of the ten fail bits, which ``BIST_STATUS`` holds one per SRAM beside ``DONE`` and ``BUSY``.
 5. Lower ``bist_en``. The exit mirrors the entry, with four idle clocks on each side of the fall of ``A_BIST_EN``. ``bist_done`` and ``bist_fail`` then clear, and the pipeline waits for the next frame start as after a core reset.
 

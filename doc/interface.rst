@@ -81,7 +81,8 @@ Commit written in the clock that a frame start copies   ``PENDING`` stays set, a
 Holding register written in the frame-start clock       The new value applies from the next copy.
 Statistics read across a bank swap                      The entry comes from the bank that is finished in the core clock in which
                                                         port A is read. Software reads ``STATS_STATUS`` before and after to tell.
-Statistics read during a core reset or BIST             Not accepted (``s_axil_arready`` stays low) until it ends.
+Statistics read during a core reset or BIST             Not accepted (``s_axil_arready`` stays low) until it ends. For a core reset this
+                                                        holds from the first axi_clk edge at which ``core_rst_n`` is low.
 Statistics read accepted, then core reset or BIST       Completes with SLVERR and zero data.
 Statistics read and the capture of ``bist_en`` within   The order is free. The read completes with OKAY and the entry, or with
 3 axi clocks                                            SLVERR and zero data.

@@ -79,7 +79,7 @@ The reciprocal of ``v`` is formed from a normalized mantissa with a 32-entry see
 
 ``clamp`` tests the lower limit first. With ``GAIN_MIN`` above ``GAIN_MAX``, a ``q`` below ``GAIN_MIN`` gives ``GAIN_MIN`` and every other ``q`` gives ``GAIN_MAX``.
 
-The gain recurrence has one state ``g`` (unsigned 4.12) for all channels. It is loaded with 4096 (unity) at the start of every output line and holds its value on unflagged pixels. On a flagged pixel::
+The gain recurrence has one state ``g`` (unsigned 4.12) for all channels. Every output line starts it at 4096 (unity). The first flagged pixel of a line steps from 4096 in place of ``g``, so that the recurrence starts again at every line however closely the lines follow each other, and the mark of the line start travels with that pixel through the gain-match stages. ``g`` holds its value on unflagged pixels. On a flagged pixel::
 
     d   = g_new - g                                 17 bits signed
     g   = g + (d >>> SMOOTH_SHIFT)                  arithmetic shift, 0 to 7
@@ -204,7 +204,7 @@ The statistics are an output for software. A tile is 16 columns by 8 rows, so a 
 
 The sums of each 16-column span of a line are kept in registers for both channels of the line, and each entry is written once at the end of the span. On the first two rows of a tile row (``y mod 8`` of 0 or 1) the entry is written without reading, because each channel has its first row there. On the other rows port A reads the entry and port B writes the sum. No bank is ever cleared.
 
-A tile row is finished after its last row (``y mod 8 = 7``, or the last row of the frame). Its bank then becomes the finished bank, its valid bit is set, ``STATS_STATUS`` records the frame number and tile row, and ``STATUS.STATS_READY`` is set. The finished bank is read over AXI4-Lite through port A. It stays readable until the bank is filled again two tile rows later. A frame start and a core reset clear both valid bits. BIST clears both valid bits when it starts, and they stay clear through its exit. A read of an invalid bank returns zero.
+A tile row is finished after its last row (``y mod 8 = 7``, or the last row of the frame). Its bank then becomes the finished bank, its valid bit is set, ``STATS_STATUS`` records the frame number and tile row, and ``STATUS.STATS_READY`` is set. The finished bank is read over AXI4-Lite through port A. It stays readable until the bank is filled again two tile rows later. A tile row is finished 16 clocks after its last pixel is captured. A tile row that would finish in the clock of a frame start or in the 15 clocks after it is dropped. Its bank does not become the finished bank, and neither its valid bit nor ``STATS_READY`` is set, so ``STATS_STATUS`` never names a frame before that frame has finished a tile row. A frame start and a core reset clear both valid bits. BIST clears both valid bits when it starts, and they stay clear through its exit. A read of an invalid bank returns zero.
 
 Clocks
 ------
@@ -260,14 +260,14 @@ bist    test_mode = 0, scan_en = 0                        core_clk, axi_clk
 Memory BIST
 -----------
 
-On a rising edge of the captured ``bist_en`` the sequencer blocks every functional SRAM enable, waits four idle clocks, raises ``A_BIST_EN`` of every SRAM from a flop, waits four more and starts. It runs March C- (``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, with all-zero and all-one words) at the core clock through the SRAMs' BIST ports, in three groups so that its power stays near the full-load figure: ``lb0a`` to ``lb1b``, then ``lb2a`` to ``lb3b``, then ``ts0`` and ``ts1`` (port A). It records a fail bit for each SRAM and then raises ``bist_done``, with ``bist_fail`` as the OR of the fail bits.
+On a rising edge of the captured ``bist_en`` the sequencer blocks every functional SRAM enable, waits four idle clocks, raises ``A_BIST_EN`` of every SRAM, and ``B_BIST_EN`` of the statistics SRAMs, from a flop, waits four more and starts. It runs March C- (``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, with all-zero and all-one words) at the core clock through the SRAMs' BIST ports, in three groups so that its power stays near the full-load figure: ``lb0a`` to ``lb1b``, then ``lb2a`` to ``lb3b``, then ``ts0`` and ``ts1``. The statistics SRAMs are written through port B and read through port A, so that BIST tests the write path that carries every tile sum. A word written through port B is read through port A one clock later at the earliest, and no word is accessed through both ports at one edge. It records a fail bit for each SRAM and then raises ``bist_done``, with ``bist_fail`` as the OR of the fail bits.
 
 On the falling edge of ``bist_en`` the exit mirrors the entry with four idle clocks, the fall of ``A_BIST_EN`` and four more. ``bist_done`` and ``bist_fail`` fall 12 core clocks after the axi_clk edge that first samples ``bist_en`` low, and the pipeline waits for the next frame start as after a core reset. Settings written during BIST are held and follow the usual commit rule. Statistics reads are not accepted while BIST runs, and one accepted before it started completes with SLVERR. Each SRAM wrapper contains an assertion that both enables of a port are low in the clock before and the clock after every change of ``A_BIST_EN``.
 
 Clock gating and power
 ----------------------
 
-Every flop sits behind a clock gate (``lfm_clock_gate``, an ``sg13g2_slgcp_1`` whose test enable is ``test_mode``), except the port capture of ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``, the capture of ``bist_en`` and the flops that sample a reset. There are two levels of gates. A unit-level gate feeds each unit (normalizer, estimator, line buffer and window, statistics, gain match, output, BIST, register file) and is open only while that unit has work. For the gain match that is while a flagged pixel is in flight, and in the clock of each output line start, which loads the unity gain. Below it, stage-level gates clock each pipeline stage only when its valid bit is set. This freezes whole stages of the substitution path while it is lightly used, as in *Design of Hardware Accelerators with Configurable Pipeline*, section 3.2, without its bypass, which would change the latency. In the line buffer, the window and the output, no register hangs directly below the unit gate, so that their registers all pass the same number of gates and the tree can balance them without delay chains. The tree designs its own branches for the registers that do (see Clock tree). The holding registers of the register file are clocked only on a register write. The SRAM clock pins hang on the stage gates of their wrappers, below the line-buffer and statistics unit gates.
+Every flop sits behind a clock gate (``lfm_clock_gate``, an ``sg13g2_slgcp_1`` whose test enable is ``test_mode``), except the port capture of ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``, the capture of ``bist_en`` and the flops that sample a reset. There are two levels of gates. A unit-level gate feeds each unit (normalizer, estimator, line buffer and window, statistics, gain match, output, BIST, register file) and is open only while that unit has work. For the gain match that is while a flagged pixel is in flight, and in the clock of each output line start, which marks the line's first flagged pixel. Below it, stage-level gates clock each pipeline stage only when its valid bit is set. This freezes whole stages of the substitution path while it is lightly used, as in *Design of Hardware Accelerators with Configurable Pipeline*, section 3.2, without its bypass, which would change the latency. In the line buffer, the window and the output, no register hangs directly below the unit gate, so that their registers all pass the same number of gates and the tree can balance them without delay chains. The tree designs its own branches for the registers that do (see Clock tree). The holding registers of the register file are clocked only on a register write. The SRAM clock pins hang on the stage gates of their wrappers, below the line-buffer and statistics unit gates.
 
 Unflagged pixels pass the gain match through a delay of equal length, a circular register file written once a clock under the output unit's gate, so the latency does not depend on the flag. The multiplier operands are held when their product is not used, and the window passes the centre and its neighbors to the gain match only for a flagged centre and holds them at zero otherwise.
 
