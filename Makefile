@@ -163,6 +163,7 @@ ci:
 
 ci-function:
 	signoff run signoff/enshi_lfm.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/ci/function
+	$(MAKE) --no-print-directory -f scripts/test.mk bist-rtl TEST_JOBS=2 TEST_OUT=build/ci
 
 global-place:
 	$(ORFS) floorplan

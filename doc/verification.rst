@@ -53,13 +53,11 @@ The data of free rows is not checked, nor are the statistics of a frame with a f
 Mutant survivors
 ----------------
 
-On release 1.1's RTL the sign-off mutant check catches 24 of the 30 mutants of the all draw (80 % against 85 %), proves 3 more equivalent (11, 30, 31) and sets mutant 13 aside, and the control draw passes with 17 of 20 (``runs/malformed_outcomes.rst``). Mutant 19 is caught since the second part of ``malformed``. Each remaining survivor changes a clock-gate enable or a launch condition. In the run on a0bc7a4 the proofs of 6, 12, 25, 26 and 32 ended with a counterexample, and the proof of 24 stopped undecided at its limit of 8 time frames. A run of the check with ``patience = 16`` in place of 4 gave the same verdicts, because that limit does not grow with the setting, so the setting stays at 4. The proofs start from zeros with the SRAM macros cut out, so a counterexample can rest on read data that a macro never gives.
+On the RTL of release 1.2 (commit 6fc8d5c) the sign-off mutant check catches 25 of the 30 mutants of the all draw (83.3 % against 85 %), proves mutant 11 equivalent and sets mutant 13 aside, and the control draw passes with 18 of 20 (``signoff run --only lock,design,bench,coverage,mutants -j 8``). Release 1.1's RTL with the same kind of bench caught 24 of 30. Each remaining survivor changes a clock-gate enable or a launch condition, and four of the five are the survivors of release 1.1 under new numbers. The proofs start from zeros with the SRAM macros cut out, so a counterexample can rest on read data that a macro never gives.
 
 =======  =================================================  ===============================================================
 Mutant   Change                                             Answer
 =======  =================================================  ===============================================================
-19       ``window_busy`` held at 1 in the clock after a     caught by ``malformed``: after a one-row frame that follows a
-         core reset                                         core reset, the next frame start sets ``EARLY_START``
 6        a row launched in the first BIST clock             no port shows it. BIST holds ``row_run`` low, so the launch
                                                             only reloads ``row_phase`` and the row settings, and the
                                                             first launch after BIST reloads them before any use
@@ -67,24 +65,21 @@ Mutant   Change                                             Answer
                                                             time zero with no edge, and then only in four strobe and
                                                             pointer registers that the first row rewrites before use,
                                                             the pointers being used relative to each other
-24       ``lb3a``'s read drain left out of the line-buffer  no port shows it. The read-back word reaches the wrapper one
+25       ``lb3a``'s read drain left out of the line-buffer  no port shows it. The read-back word reaches the wrapper one
          gate                                               gate clock later with the same data, because ``lb3a`` is not
                                                             accessed in between, and before it is used
-25       ``write_drain`` term inverted                      no specified output shows it. The last write of a row that
+27       ``write_drain`` term inverted                      no specified output shows it. The last write of a row that
                                                             ends with no output row running (rows 0 and 1) is taken at
                                                             the next open clock with the same address and data, and is
                                                             lost only if a core reset comes first. Only the missing
                                                             columns of a later short row read that word, and their rows
                                                             are free
-26       statistics control gate held open                  no port shows it. When the gate would be closed, every
+28       statistics control gate held open                  no port shows it. When the gate would be closed, every
                                                             register behind it loads the value it holds, except the
                                                             delay pointer, which is used relative to its own steps
-32       estimator unit gate held open                      no port shows it. Only the free-running pointer steps more,
-                                                            and every entry is read a fixed number of clocks after its
-                                                            write
 =======  =================================================  ===============================================================
 
-The answers for 6, 12, 24, 26 and 32 come from reading the RTL. Two tests aimed at survivors were run with a copy of the testbench that prints every output and every register read, outside the repository, on the release 1.1 RTL with and without the mutant. For mutant 6, BIST was entered at 18 offsets from 12 clocks before to 5 clocks after a row start. For mutant 25, a row 5 that ends at column 8 was followed by a core reset 0 to 5 clocks after its TLAST and by frames whose row 5 ends at column 4, and a row 1 that ends at column 8 was followed by a core reset 1, 3, 6 or 12 clocks after its TLAST and by a frame whose row 1 ends at column 2. Only the reset 12 clocks after the TLAST of row 1 changed outputs, columns 6 to 15 of output rows 1 and 3 of the next frame, which are free rows of its short row 1. For mutant 6 no output or read changed.
+The answers for 6, 12, 25 and 28 come from reading the RTL. On release 1.1's RTL, where 25 was numbered 24, 27 was numbered 25 and 28 was numbered 26, two tests aimed at survivors were run with a copy of the testbench that prints every output and every register read, outside the repository, on the release 1.1 RTL with and without the mutant. For mutant 6, BIST was entered at 18 offsets from 12 clocks before to 5 clocks after a row start. For that mutant 25 (27 now), a row 5 that ends at column 8 was followed by a core reset 0 to 5 clocks after its TLAST and by frames whose row 5 ends at column 4, and a row 1 that ends at column 8 was followed by a core reset 1, 3, 6 or 12 clocks after its TLAST and by a frame whose row 1 ends at column 2. Only the reset 12 clocks after the TLAST of row 1 changed outputs, columns 6 to 15 of output rows 1 and 3 of the next frame, which are free rows of its short row 1. For mutant 6 no output or read changed.
 
 Earlier versions of this section rested on about 250 comparison runs of the release 1.0 RTL with a comparison bench that is not in the repository. Those runs are not repeated here, and no claim above rests on them. Five assertions that closed unit gates a few clocks after the last work were tried on a working copy of release 1.0 and caught no survivor, because the mutant runs simulate the netlist that Yosys writes without assertions.
 
@@ -105,7 +100,7 @@ Target          Runs                                                            
                 unit and a class by ``scripts/cell_classes.py``                 specification
 ==============  ==============================================================  ===================================================
 
-Two more targets run on the final netlist through ``scripts/test.mk`` (``make scan-capture``, ``make bist-netlist``, both part of ``make own-checks``).
+Two more targets run on the final netlist through ``scripts/test.mk`` (``make scan-capture``, ``make bist-netlist``, both part of ``make own-checks``). ``make bist-rtl`` runs the BIST check on the RTL instead, and ``make ci`` runs it on every landing.
 
 ================  ============================================================  ===================================================
 Target            Runs                                                          Passes when
@@ -115,11 +110,16 @@ Target            Runs                                                          
                   ``test_mode`` high, and an unload                             Liberty functions gives
 ``bist-netlist``  BIST entry, the three groups and exit with healthy SRAMs,     ``bist_done`` without ``bist_fail`` when healthy,
                   then with one stuck cell in each of the ten macros in turn,   ``bist_fail`` with exactly the faulty macro's
-                  forced into the kit's model from the testbench, and the       status bit otherwise, and the bench run passes
-                  bench's ``bist`` run on the netlist
+                  forced into the kit's model from the testbench, then with a   status bit otherwise, every port has the BIST
+                  stuck bit of port B's write address or data behind the        accesses of March C- (writes of ``ts0`` and
+                  macro's BIST multiplexer of ``ts0`` and ``ts1`` (four         ``ts1`` on port B, reads on port A), no port is
+                  runs), and the bench's ``bist`` run on the netlist            accessed in the clock before or after a change of
+                                                                                its BIST enable, no word of a statistics SRAM is
+                                                                                accessed through both ports at one edge, and the
+                                                                                bench run passes
 ================  ============================================================  ===================================================
 
-The specification defines the shift settings of the test pins only. The capture settings (``test_mode`` high, ``scan_en`` low, one ``scan_clk`` pulse) are the customary ones, and the capture check is no ATPG: it is zero-delay and two-state, it holds resets inactive and mission inputs at 0, and it observes the SRAM outputs without predicting them. Its simulation and its evaluation take the cell functions from the same Liberty file. The stuck cell is rewritten at every falling clock edge, which a write-through read would not see, and the BIST uses none.
+On the RTL of release 1.1, whose BIST drove port A alone, ``make bist-rtl`` failed: the four port-B faults ended with ``BIST_STATUS`` 0x00010000 and no ``bist_fail``, and every run failed the port counts, since port B took none of its 2,560 writes. On the RTL of release 1.2 all 16 runs pass (``bist_done`` 15,378 clocks after ``bist_en``, each fault in its own macro's bit). The specification defines the shift settings of the test pins only. The capture settings (``test_mode`` high, ``scan_en`` low, one ``scan_clk`` pulse) are the customary ones, and the capture check is no ATPG: it is zero-delay and two-state, it holds resets inactive and mission inputs at 0, and it observes the SRAM outputs without predicting them. Its simulation and its evaluation take the cell functions from the same Liberty file. The stuck cell is rewritten at every falling clock edge, which a write-through read would not see, and the BIST uses none.
 
 Scan shift
 ~~~~~~~~~~
