@@ -3,7 +3,7 @@ Enshi-LFM integration notes
 
 Enshi-LFM is delivered as one flat hard block, ``enshi_lfm``, in IHP SG13G2, with its ten SRAM macros inside. It sits behind the front sensor's CSI-2 receiver, takes one pixel a clock on ``core_clk`` at 115.2 MHz, and is programmed over AXI4-Lite on ``axi_clk`` at 57.6 MHz. The hand-off views are the GDS, the netlist, the SPEF, the SDC of each mode, the abstract LEF, and Liberty at the slow and fast corners. Ports and registers are specified in *Enshi-LFM interface*, and the function, clocks, resets and modes in *Enshi-LFM specification*. These notes give what the SoC must provide around the block and what it can rely on.
 
-The outline, the pins and the supply taps are given for the fixed outline of 2567.52 x 1719.90 um, as the flow configuration and its floorplan scripts place them. Every measured figure comes from the sixth pass (record ``runs/sixth_pass.rst``). The clean-checkout ``make signoff`` of release 1.0 (75ffc56, record ``runs/clean_checkout.rst``) built the same netlist and DEF byte for byte and repeated its sign-off figures. Its routed database passed sign-off except for the mutant score, which is listed under Open and not checked with the power ratios. The measured figures stand in tables of their own, headed as measured.
+The outline, the pins and the supply taps are given for the fixed outline of 2567.52 x 1719.90 um, as the flow configuration and its floorplan scripts place them. Every measured figure comes from release 1.2. ``make signoff NUM_CORES=8`` ran in a clean clone of commit 628d79d, and the figures are taken from its sign-off run and from ``make own-checks NUM_CORES=4`` on a copy of that clone's final database. The measured figures stand in tables of their own, headed as measured.
 
 Clocks
 ------
@@ -25,31 +25,31 @@ Every path between the two clocks is a timed synchronous path, and the block has
 - In the SoC's constraints ``axi_clk`` is a generated clock (``-divide_by 2``) of ``core_clk`` at the divider, and the two clocks are never declared asynchronous or exclusive.
 - Clock jitter and uncertainty stay within what the block was signed off with, 0.25 ns for setup and 0.05 ns for hold on every clock.
 
-``scan_clk`` reaches no register while ``test_mode`` is low. For its own tree the SoC takes the mean arrivals below as the insertion delay behind the two clock pins. The specification balances the axi_clk tree to the core_clk tree within 0.2 ns of mean sink arrival, and the sixth pass meets that at every corner. The window below is what the routed block allows.
+``scan_clk`` reaches no register while ``test_mode`` is low. For its own tree the SoC takes the mean arrivals below as the insertion delay behind the two clock pins. The specification balances the axi_clk tree to the core_clk tree within 0.2 ns of mean sink arrival, and release 1.2 meets that at every corner. The window below is what the routed block allows.
 
-Clock arrival at the register clock pins, measured (sixth pass)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock arrival at the register clock pins, measured (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Arrivals are counted from the clock port, with the SDC's ``sg13g2_buf_2`` driving it, and taken midway between the early and late arrival, which is the arrival without the 5 % derate. Clock gates are not counted as sinks.
 
 ============  ========  ===========  =========  =========  =========  =========
 Corner        Clock     Sinks        Mean ns    Min ns     Max ns     Spread ns
 ============  ========  ===========  =========  =========  =========  =========
-slow          core_clk  5,906 flops  3.725      3.378      4.394      1.016
-slow          core_clk  12 SRAM CLK  3.698      3.355      3.935      0.579
-slow          axi_clk   583 flops    3.795      3.741      3.839      0.098
-typical       core_clk  5,906 flops  2.364      2.125      2.842      0.717
-typical       core_clk  12 SRAM CLK  2.350      2.137      2.496      0.360
-typical       axi_clk   583 flops    2.386      2.344      2.421      0.077
-fast          core_clk  5,906 flops  1.585      1.410      1.941      0.531
-fast          core_clk  12 SRAM CLK  1.578      1.430      1.693      0.263
-fast          axi_clk   583 flops    1.617      1.598      1.646      0.048
+slow          core_clk  5,506 flops  3.313      3.004      3.791      0.787
+slow          core_clk  12 SRAM CLK  3.180      3.005      3.287      0.283
+slow          axi_clk   583 flops    3.388      3.215      3.437      0.223
+typical       core_clk  5,506 flops  2.056      1.850      2.424      0.574
+typical       core_clk  12 SRAM CLK  1.980      1.857      2.066      0.209
+typical       axi_clk   583 flops    2.120      2.015      2.153      0.138
+fast          core_clk  5,506 flops  1.341      1.197      1.625      0.428
+fast          core_clk  12 SRAM CLK  1.295      1.208      1.361      0.153
+fast          axi_clk   583 flops    1.417      1.348      1.439      0.091
 ============  ========  ===========  =========  =========  =========  =========
 
-The mean of the axi_clk flops lies 0.070 ns after that of the core_clk flops at the slow corner, 0.022 ns at typical and 0.032 ns at fast. Every port register lies within the specification's 0.5 ns of its clock's mean, the latest ``u_input.in_x[10]`` 0.432 ns after it at slow. The latest flops of the spread are window registers, which no port reaches. The port budgets below were met at sign-off with these arrivals.
+The mean of the axi_clk flops lies 0.075 ns after that of the core_clk flops at the slow corner, 0.065 ns at typical and 0.076 ns at fast. Every port register lies within the specification's 0.5 ns of its clock's mean. The latest is ``u_line_buffer.u_lb2a.dout[12]``, the last flop of scan chain 5, 0.430 ns after the core_clk mean at slow, and the earliest on axi_clk is ``u_regs.smooth_shift_q[2]``, 0.173 ns before its mean. The latest flops of the spread are line-buffer read registers (``u_line_buffer.u_lb1b.dout``), 0.478 ns after the mean at slow, which no port reaches. The port budgets below were met at sign-off with these arrivals.
 
-Crossing slack and port window, measured (sixth pass)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Crossing slack and port window, measured (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slacks are the worst of mode func, on the sign-off SPEF of each corner. A delay of ``axi_clk`` at its port against ``core_clk`` reduces the hold slack from core to axi and the setup slack from axi to core, and an advance reduces the other two. The window is the smaller of each pair.
 
@@ -57,12 +57,12 @@ The slacks are the worst of mode func, on the sign-off SPEF of each corner. A de
 Corner        core to axi     core to axi     axi to core     axi to core     axi_clk port edge against
               setup ns        hold ns         setup ns        hold ns         core_clk port edge
 ============  ==============  ==============  ==============  ==============  ==============================
-slow          +1.91           +0.53           +2.86           +0.71           0.71 ns early to 0.53 ns late
-typical       +4.54           +0.32           +5.07           +0.34           0.34 ns early to 0.32 ns late
-fast          +5.95           +0.20           +6.24           +0.18           0.18 ns early to 0.20 ns late
+slow          +1.12           +0.70           +2.33           +0.51           0.51 ns early to 0.70 ns late
+typical       +2.56           +0.42           +4.77           +0.30           0.30 ns early to 0.42 ns late
+fast          +3.16           +0.23           +6.12           +0.21           0.21 ns early to 0.23 ns late
 ============  ==============  ==============  ==============  ==============  ==============================
 
-Across the three corners the ``axi_clk`` port edge must therefore lie between 0.18 ns before and 0.20 ns after the ``core_clk`` port edge. The window is narrower than on the fifth pass (0.20 ns before to 0.36 ns after). The ECO of the sixth pass took delay buffers out above the register file's core_clk registers to bring them within the port-skew limit, and the worst core-to-axi hold paths end in the register file's read data.
+Across the three corners the ``axi_clk`` port edge must therefore lie between 0.21 ns before and 0.23 ns after the ``core_clk`` port edge. The early bound is set by the hold of the shadow settings, which core_clk copies from the register file (``u_regs.ratio_q`` to ``u_regs.ratio``), and the late bound by the hold of the register file's status and BIST result flops (``u_regs.status_q``, ``u_regs.bist_fail``). At the typical and fast corners the worst core-to-axi setup path starts at the ``core_rst_n`` port, on its budget of half a core_clk period, and ends at ``u_regs.s_axil_arready``.
 
 Resets
 ------
@@ -118,25 +118,26 @@ Memory BIST
 
 Register accesses are served while BIST runs, and settings written then are held and follow the usual commit rule. Statistics reads are not accepted, and one accepted before BIST started completes with SLVERR. The output stream is not specified while BIST runs.
 
-Test figures, measured (sixth pass)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Test figures, measured (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==============================  ==========================================================
 Item                            Value
 ==============================  ==========================================================
-Chain lengths, chains 0 to 7    583, 843, 844, 844, 843, 844, 844, 844 (6,489 flops)
-Longest load at 25 MHz          844 shifts, 33.76 us
-Scan shift                      1,752 shifts at 40 ns on the routed netlist, no mismatch
-Scan capture                    4 patterns on the routed netlist, 25,956 flop captures
-                                compared (11,505 of them change the loaded value), no
+Chain lengths, chains 0 to 7    583, 786, 787, 786, 787, 786, 787, 787 (6,089 flops)
+Longest load at 25 MHz          787 shifts, 31.48 us
+Scan shift                      1,638 shifts at 40 ns on the routed netlist, no mismatch
+Scan capture                    4 patterns on the routed netlist, 24,356 flop captures
+                                compared (10,756 of them change the loaded value), no
                                 mismatch
 BIST run time                   ``bist_done`` 15,378 core clocks after ``bist_en`` rose, on
                                 the RTL and on the routed netlist, groups at clocks 12 to
                                 5131, 5132 to 10251 and 10252 to 15371
-BIST fault detection            a healthy run and one stuck-at bit in each of the ten SRAMs
-                                on the routed netlist, each reported in its own
-                                ``BIST_STATUS`` bit
-BIST power                      0.67 times full load by report_power, 0.76 times with
+BIST fault detection            on the routed netlist, a healthy run, one stuck-at cell in
+                                each of the ten SRAMs, and two stuck address bits and two
+                                stuck data bits of port B of ``ts0`` and ``ts1``, each
+                                fault reported in its SRAM's own ``BIST_STATUS`` bit
+BIST power                      0.81 times full load by report_power, 0.92 times with
                                 the SRAM accesses counted, against 1.25
 Fault coverage                  not measured
 ==============================  ==========================================================
@@ -196,21 +197,21 @@ The origin is the lower-left corner of the die.
 ==============  ==============================================================
 Item            Value
 ==============  ==============================================================
-Die             0 0 2567.52 1719.90 um (4,415,877 um2)
+Die             0 0 2567.52 1719.90 um (4,415,878 um2)
 Core            11.52 11.34 2556.00 1708.56 um, 5301 sites by 449 rows
 Margins         11.52 um east and west, 11.34 um north and south
 ==============  ==============================================================
 
 ==============================================  =======  ========  =========  ============================  ============================
-Pins                                            Count    Edge      Layer      Span (um)                     Placed, sixth pass (um)
+Pins                                            Count    Edge      Layer      Span (um)                     Placed, release 1.2 (um)
 ==============================================  =======  ========  =========  ============================  ============================
-s_axis_*                                        51       west      Metal3     whole edge                    y 13.02 to 655.62
-m_axis_*                                        27       east      Metal3     y 0 to 859.95                 y 800.10 to 859.74
-all other signal ports                          133      south     Metal2     x 1065.01 to 2547.52          x 1065.12 to 1862.88
+s_axis_*                                        51       west      Metal3     whole edge                    y 230.58 to 674.94
+m_axis_*                                        27       east      Metal3     y 0 to 859.95                 y 837.90 to 859.74
+all other signal ports                          133      south     Metal2     x 1065.01 to 2547.52          x 1065.12 to 2518.56
 VDD, VSS                                        5 each   north     TopMetal2  see supply taps               see supply taps
 ==============================================  =======  ========  =========  ============================  ============================
 
-The south edge carries the AXI4-Lite, interrupt, BIST, scan, test, clock and reset pins. The west pins may lie anywhere on their edge and the east pins on the lower half of theirs. The south pins start 20 um east of the statistics pair (``ts0`` and ``ts1``, in the south-west corner) and end 20 um short of the south-east corner. The position of each pin within its span is set by the pin placer. The placed column gives the pin centres of the fifth pass, and the LEF of the pass gives every pin.
+The south edge carries the AXI4-Lite, interrupt, BIST, scan, test, clock and reset pins. The west pins may lie anywhere on their edge and the east pins on the lower half of theirs. The south pins start 20 um east of the statistics pair (``ts0`` and ``ts1``, in the south-west corner) and end 20 um short of the south-east corner. The position of each pin within its span is set by the pin placer. The placed column gives the pin centres of the release 1.2 layout, and its LEF gives every pin.
 
 Layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
@@ -234,36 +235,36 @@ Tap    VDD x (um)              VSS x (um)
 4      2503.52 to 2509.52      2548.52 to 2554.52
 =====  ======================  ======================
 
-Supply current and IR drop, measured (sixth pass)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Supply current and IR drop, measured (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Full load is the ``workload_full`` run at the typical corner, 46.49 mW with 2.07 mW in the SRAMs, or 38.74 mA per rail at 1.2 V. Each tap's current is the current through its TopVia2 array in the sign-off IR run, and the five add up to the rail's current. The taps are those of the table above.
+Full load is the ``workload_full`` run at the typical corner, 30.50 mW with 2.07 mW in the SRAMs, or 25.42 mA per rail at 1.2 V. Each tap's current is the current through its TopVia2 array in the sign-off IR run, and the five add up to the rail's current. The taps are those of the table above.
 
 =====  =============  ===========  =============  ===========
 Tap    VDD full load  VDD x 1.25   VSS full load  VSS x 1.25
 =====  =============  ===========  =============  ===========
-0      6.483 mA       8.10 mA      6.173 mA       7.72 mA
-1      9.188 mA       11.49 mA     9.579 mA       11.97 mA
-2      7.558 mA       9.45 mA      7.220 mA       9.03 mA
-3      9.067 mA       11.33 mA     9.573 mA       11.97 mA
-4      6.444 mA       8.06 mA      6.194 mA       7.74 mA
-all    38.74 mA       48.43 mA     38.74 mA       48.42 mA
+0      4.213 mA       5.27 mA      4.009 mA       5.01 mA
+1      6.005 mA       7.51 mA      6.260 mA       7.83 mA
+2      4.972 mA       6.22 mA      4.747 mA       5.93 mA
+3      5.976 mA       7.47 mA      6.314 mA       7.89 mA
+4      4.250 mA       5.31 mA      4.088 mA       5.11 mA
+all    25.42 mA       31.77 mA     25.42 mA       31.77 mA
 =====  =============  ===========  =============  ===========
 
-At idle the standard cells draw 4.07 mW, 9.1 % of full load (own power check, typical corner, ``runs/sixth_pass_power.txt``).
+At idle the standard cells draw 0.599 mW, 2.1 % of their full load (own power check, typical corner).
 
-The specification's limit is a static drop under 2 % of the 1.2 V supply per rail at 1.25 times full-load power, from the SoC's supply to every cell. The drops of the SoC grid and of the block add, so the limit is shared between them. The block's drop is counted from ideal sources at its five taps and scales with current, so the share left to the SoC is 2 % less 1.25 times the block's drop at full load. The block's own sign-off holds it to 1.6 % at full load, the whole limit, so this share rests on the measured drop and must be checked again on every pass.
+The specification's limit is a static drop under 2 % of the 1.2 V supply per rail at 1.25 times full-load power, from the SoC's supply to every cell. The drops of the SoC grid and of the block add, so the limit is shared between them. The block's drop is counted from ideal sources at its five taps and scales with current, so the share left to the SoC is 2 % less 1.25 times the block's drop at full load. The block's own sign-off holds it to 1.6 % at full load, the whole limit, so this share rests on the measured drop and must be checked again on every layout.
 
 ======  ===============================  ===================  ==========================
 Rail    Block, full load                 Block, 1.25 x        Left to the SoC, 1.25 x
 ======  ===============================  ===================  ==========================
-VDD     8.75 mV (0.729 %), worst at      10.94 mV (0.911 %)   13.06 mV (1.089 %)
-        (738.24, 355.32) um
-VSS     9.42 mV (0.785 %), worst at      11.77 mV (0.981 %)   12.23 mV (1.019 %)
-        (623.52, 351.54) um
+VDD     5.68 mV (0.474 %), worst at      7.10 mV (0.592 %)    16.90 mV (1.408 %)
+        (1998.24, 461.16) um
+VSS     5.80 mV (0.483 %), worst at      7.25 mV (0.604 %)    16.75 mV (1.396 %)
+        (1949.28, 434.70) um
 ======  ===============================  ===================  ==========================
 
-The SoC grid must therefore deliver every tap within 1.02 % (VSS) and 1.09 % (VDD) of the supply at 48.4 mA per rail, with the tap currents above.
+The SoC grid must therefore deliver every tap within 1.40 % (VSS) and 1.41 % (VDD) of the supply at 31.8 mA per rail, with the tap currents above.
 
 Programming
 -----------
@@ -280,30 +281,35 @@ Metal density                   Not checked. The block holds no metal fill on an
                                 kit's density rules were not run on it. Chip-level fill must
                                 cover the block's area on the merged layout, since the abstract
                                 obstructs every layer, and the density check runs there.
-Mutant score                    Open, 23 of 30 caught (76.7 %, 3 more proved equivalent)
-                                against 85 % (sixth pass). The seven survivors change no
-                                output for well-formed input.
-Partial-load power              Open, 62.6 % of full load against 45 % (sixth pass).
-Unit power budgets              Open, every unit but the gain match over its partial-load
-                                budget (sixth pass, specification, Power budget).
-Utilization                     Passes, 56.53 % of the core against 56 +- 1 % (sixth pass).
-Frame start in last flush row   Simulated on the RTL of the sixth pass. The bench starts a
-                                frame during the last flush row with a smaller
-                                ``FRAME_WIDTH`` (run ``frame_edges``), and the row runs on the
-                                width it was launched with.
-Tree balance                    Passes, 0.070 ns between the mean arrivals at the slow corner
-                                against the specification's 0.2 ns (sixth pass).
+Mutant score                    Open, 25 of 30 caught (83.3 %, one more proved equivalent and
+                                one set aside by the check's rule) against 85 %, control draw
+                                18 of 20 (release 1.2). The five survivors change no
+                                specified output.
+Partial-load power              Open, 56.3 % of full load against 45 % (release 1.2).
+Unit power budgets              Open, eight units over their partial-load budgets, all but the
+                                gain match, memory BIST and register file (release 1.2,
+                                specification, Power budget).
+Utilization                     Open, 53.66 % of the core against 56 +- 1 % (release 1.2).
+Frame start in flush rows       Simulated on the RTL of release 1.2. Frames start in and after
+                                the flush rows in parts 3 to 7 of run ``malformed`` and in run
+                                ``frame_edges``, and the rows run as *Enshi-LFM specification*
+                                (Pixel timing and latency) states.
+Tree balance                    Passes, at most 0.076 ns between the mean arrivals (fast
+                                corner) against the specification's 0.2 ns (release 1.2).
 Scan capture                    Not timed. Only shift is a timed test mode. Capture was
                                 simulated on the routed netlist (see Test figures).
 Fault coverage                  Not measured.
-Fixed outline                   Routed on the sixth pass and signed off except for the mutant
-                                score.
-Hand-off views                  Written from the sixth pass's routed database and checked,
-                                each corner's timing view in a session of its own: the
-                                stand-alone SDC of each mode and corner gives the slack and
-                                endpoint counts of the project's constraints, and the Liberty
-                                arcs keep within the port budgets by 0.342 ns (slow) and
-                                0.124 ns (fast) at worst.
+DRC                             Not known. The DRC of the release 1.2 sign-off run, which takes
+                                about five hours, had not ended when these notes were written.
+Fixed outline                   Routed in release 1.2. Every check of its sign-off run that
+                                had ended when these notes were written passed, except the
+                                mutant score.
+Hand-off views                  Written from release 1.2's routed database and checked, each
+                                corner's timing view in a session of its own: the stand-alone
+                                SDC of each mode and corner gives the slack and endpoint
+                                counts of the project's constraints, and the Liberty arcs keep
+                                within the port budgets by 0.341 ns (slow) and 0.121 ns (fast)
+                                at worst.
 ==============================  ==============================================================
 
 Sources of the measured figures
@@ -313,21 +319,28 @@ Sources of the measured figures
 Figures                           Source
 ================================  ================================================================
 Clock arrival and crossings       ``scripts/clock_arrivals.tcl`` in OpenROAD on ``6_final.odb`` of
-                                  the sixth pass, once for each of the three corners with that
+                                  release 1.2, once for each of the three corners with that
                                   corner's Liberty of the cells and both SRAMs and the SPEF of the
-                                  pass's full sign-off run, mode func
+                                  release's sign-off run (``parasitics/``, the typical SPEF being
+                                  the nominal extraction), mode func
+Port registers                    the clock pins that the timing audit of that run lists as port
+                                  registers (``timing/func/slow_1p08V_125C/audit.tsv``), with the
+                                  arrivals above
+Placed pins                       ``6_final.def`` of release 1.2
 Tap current                       the five TopMetal1 to TopMetal2 rows above the core in that run's
                                   ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 IR drop                           ir check of that run (``ir/VDD.log``, ``ir/VSS.log``, and the
                                   ``ir/*.voltage.csv`` tables for the worst point)
 Full-load power                   power check of that run, summed over its table of instances
                                   (``power/instances.tsv``)
-Chains, scan shift and capture,   ``make own-checks`` on ``6_final.odb`` of the sixth pass (scan
-BIST on the netlist               shift, scan capture, BIST on the netlist)
+Chains, scan shift and capture,   ``make own-checks`` on ``6_final.odb`` of release 1.2 (scan
+BIST on the netlist, BIST power,  shift, scan capture, BIST on the netlist, BIST power and the
+idle and partial-load power       power breakdown)
 BIST run time                     run ``bist`` of the testbench in that sign-off run, and the BIST
                                   runs on the netlist above
-Utilization                       ``scripts/check_floorplan.py`` on ``6_final.odb`` of the sixth
-                                  pass, within ``make own-checks``
+Utilization                       ``scripts/check_floorplan.py`` on ``6_final.odb`` of release
+                                  1.2, within ``make own-checks``
+Liberty margins                   the views check of ``make signoff`` (``scripts/check_views.py``)
 ================================  ================================================================
 
 The clock arrivals of one corner were measured as follows (slow shown, the typical and fast corners alike with their own Liberty and SPEF).
