@@ -107,10 +107,10 @@ N1   A 256 x 4 frame at ``LINE_PERIOD`` 320 is followed by a       low       The
      row. That row leaves 160 to 165 pixels without TLAST, and
      the next row starts with TUSER in the next clock. A sink
      that frames rows on TLAST alone joins the two rows.
-N2   The change adds two stage gates and 35 flops in the frame     low       None in the RTL. The clock-tree table and the unit    release 1.2 layout: ``power`` and
-     timing, and ``output_count`` counts on every output clock.              power figures are taken again from the release's      ``structure`` of the sign-off run,
-     The clock-tree table and the frame timing's power budget                layout.                                               ``make own-checks`` (``power``)
-     were written for release 1.1.
+N2   The change adds two stage gates and 35 flops in the frame     low       None in the RTL. Release 1.2's layout has 193 stage   release 1.2 layout: ``make
+     timing, and ``output_count`` counts on every output clock.              gates, and the frame timing draws 0.96 % of full      own-checks`` (``clock-gates``,
+     The clock-tree table and the frame timing's power budget                load at partial load against its budget of 0.7 %,     ``power``), ``signoff/pending``
+     were written for release 1.1.                                           which ``unit_power_budgets`` lists.
 ===  ============================================================  ========  ====================================================  ==================================
 
 Found sound in the same review: every new register is clocked in each clock in which it changes, including the clock after a reset and BIST, because ``output_count`` is nonzero only while ``row_run`` holds the unit gate open; ``row_last`` gives exactly one FRAME_DONE for each last flush row, cut or not; ``win_frame_start`` samples ``upper_source`` before a later launch can change it; ``frame_active``, now cleared only by a core reset or BIST, lets no unaccepted pixel launch a row. The line buffer and window still decode an old row with the new frame's ``FRAME_WIDTH`` after a frame start, which changes only that row's pixels, which are free. Not covered by the review: BIST entry and exit in the launch and load clocks (read, not simulated), a frame start inside an input row, a full 1920 x 1536 frame, gate-level simulation, timing and power.

@@ -371,7 +371,7 @@ The outline was fixed at RTL freeze from the routed block of the first full pass
 Size
 ~~~~
 
-The requirements give the block as about 31,000 standard cells as placed, and the specification's cell limit is 31,000. The size check allows synthesized cells up to 1.5 times the limit, which is 46,500. Release 1.1 synthesizes to 44,426 cells (``synth_cells`` in ``runs/signoff.csv``), 2,074 below that bound. Its routed block holds 46,294 core cells without fill, taps, diodes and SRAMs (the routed database of release 1.1's sign-off run), 1.49 times the requirements' figure. Trial synthesis (``runs/trial_synthesis.rst``) gave 50,365 cells at W = 5 and 46,089 at W = 3, the low end of the accepted widths. The gain-match arithmetic is about a third of the standard-cell area, and each flop without a reset needs a tie cell.
+The requirements give the block as about 31,000 standard cells as placed, and the specification's cell limit is 31,000. The size check allows synthesized cells up to 1.5 times the limit, which is 46,500. Release 1.2 synthesizes to 45,043 cells (``synth_cells`` in ``runs/signoff.csv``), 1,457 below that bound. Its routed block holds 46,985 core cells without fill, antenna diodes and SRAMs (``runs/release_1_2.rst``), 1.52 times the requirements' figure. Trial synthesis (``runs/trial_synthesis.rst``) gave 50,365 cells at W = 5 and 46,089 at W = 3, the low end of the accepted widths. The gain-match arithmetic is about a third of the standard-cell area, and each flop without a reset needs a tie cell.
 
 Floorplan
 ~~~~~~~~~
