@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.2 is commit 628d79d. It mends nine defects of release 1.1 (commit 7b1914a) at their causes: frame starts at and after the flush rows, the gain reload of a new frame's first row, the checks on a one-row frame's TUSER pixel, the frame number of a tile row that finishes after a frame start, statistics reads in the first axi clock of a core reset, and memory BIST, which now writes the statistics SRAMs through port B. Ports, latency, outline and the function of well-formed frames are those of release 1.1. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of 628d79d (`runs/release_1_2.rst`), which built the block from the RTL to GDS, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` and the own checks. Every check of that run but DRC ended, and of those only the mutant score is open. DRC had not ended when these figures were written: every part of the deck that had ended had 0 markers, and the latch-up part and one other part were still running. `runs/signoff.csv` holds the figures of `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the same clone. The own-check rows come from `make own-checks NUM_CORES=4` on that copy. Commits after 628d79d change documents and records only. The picture above is the GDS of release 1.2, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.2 coloured by unit (`make picture`).
+The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.2 is commit 628d79d. It mends nine defects of release 1.1 (commit 7b1914a) at their causes: frame starts at and after the flush rows, the gain reload of a new frame's first row, the checks on a one-row frame's TUSER pixel, the frame number of a tile row that finishes after a frame start, statistics reads in the first axi clock of a core reset, and memory BIST, which now writes the statistics SRAMs through port B. Ports, latency, outline and the function of well-formed frames are those of release 1.1. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of 628d79d (`runs/release_1_2.rst`), which built the block from the RTL to GDS, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` and the own checks. Every check of that run but DRC ended, and of those only the mutant score is open. DRC had not ended when these figures were written: every part of the deck that had ended had 0 markers, and the latch-up part and one other part were still running. `runs/signoff.csv` holds the figures of `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the same clone. The own-check rows come from `make own-checks NUM_CORES=4` on that copy. Commits after 628d79d change documents, records, `signoff/pending`, `runs/signoff.csv` and the CI target of the Makefile only. The picture above is the GDS of release 1.2, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.2 coloured by unit (`make picture`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,7 +50,7 @@ Worst paths of release 1.2 (the five of each mode and check, with launch and cap
 | shift | setup, slow | +13.19 | `axi_rst_n` | `u_regs.noise_q[8][19]` | 25 MHz leaves 40 ns |
 | shift | hold, fast | +0.072 | `u_regs.black[46]` | `u_input.in_data[46]` | the ECO's hold margin |
 
-Closed: the outline fixed at RTL freeze; the nine defects of release 1.1, each with a test that failed on release 1.1, and the review of the frame-timing change; the specified output of faulty frames and of settings out of range with its checks; setup and hold with the margin kept at sign-off; slew, capacitance, clock slew and port skew; the balance of the two clock trees; LVS, IR drop and routing; scan shift and capture and BIST on the netlist, port B of the statistics SRAMs included; the hand-off views and the integration notes issued from release 1.2's layout; the size against the requirements' cell count; the power measurement on one sensor scene with every cell attributed to a unit and a class; and one `make signoff` from a clean checkout of each release.
+Closed: the outline fixed at RTL freeze; the nine defects of release 1.1, each with a test that failed on release 1.1, and the review of the frame-timing change; the specified output of faulty frames and of settings out of range with its checks; setup and hold with the margin kept at sign-off; slew, capacitance, clock slew and port skew; the balance of the two clock trees; LVS, IR drop and routing; scan shift and capture and BIST on the netlist, port B of the statistics SRAMs included; the hand-off views and the integration notes issued from release 1.2's layout; the size check at the specification's limit of 31,000 cells; the power measurement on one sensor scene with every cell attributed to a unit and a class; and one `make signoff` from a clean checkout of each release.
 
 Standard-cell power at the typical corner, on each release's final database with extracted wires:
 
