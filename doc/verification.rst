@@ -45,6 +45,8 @@ Each check of the testbench was seen to fail on a bad input: 22 output faults pl
 
 The diff of the testbench, the case files and their generator against release 1.1 (7b1914a) was read in full, in two readings, up to 305b00a. Every case file of release 1.1 is byte-identical, the generator writes them again byte for byte, every run of the release 1.1 bench and of the new one prints the same results apart from the second part, and no check was removed or loosened. The readings found weak points in the second part (it could be skipped when a file was missing, the one-row frame's output was not checked, figure flags of two parts were mixed), and each was fixed and seen to fail on a bad input. a0bc7a4 then changed only a comment, allowed the quiet-bus flag in a second part and dropped a second message when the first part has already failed, as the second reading proposed, and a third reading of that change found no check loosened that release 1.1 had. The comment was worded again after the sign-off run, with no change to the code (``runs/malformed_outcomes.rst``).
 
+The bench of release 1.2 adds parts 3 to 8 of ``malformed`` and parts 2 and 3 of ``events``, and runs every part whatever the verdict of the part before. The case files of the earlier parts are byte-identical. One check was loosened: a statistics read whose ``s_axil_arready`` rose before a core reset may now complete its handshake at the first axi edge of the reset, as the interface states (Requests that meet). The diff of this bench was not read in full by a second reader.
+
 Not checked
 -----------
 
