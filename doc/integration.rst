@@ -299,11 +299,10 @@ Tree balance                    Passes, at most 0.076 ns between the mean arriva
 Scan capture                    Not timed. Only shift is a timed test mode. Capture was
                                 simulated on the routed netlist (see Test figures).
 Fault coverage                  Not measured.
-DRC                             Not known. The DRC of the release 1.2 sign-off run, which takes
-                                about five hours, had not ended when these notes were written.
-Fixed outline                   Routed in release 1.2. Every check of its sign-off run that
-                                had ended when these notes were written passed, except the
-                                mutant score.
+DRC                             Passes, 0 markers in every part of the kit's deck but the
+                                density rules, which were not run (release 1.2).
+Fixed outline                   Routed in release 1.2, whose sign-off run ended SIGNOFF OPEN
+                                with every check passed but the mutant score.
 Hand-off views                  Written from release 1.2's routed database and checked, each
                                 corner's timing view in a session of its own: the stand-alone
                                 SDC of each mode and corner gives the slack and endpoint

@@ -11,7 +11,7 @@ Stage                                     Start         Minutes
 synthesis to the fill stage               25 Dec 21:56  35
 five ECO rounds                           22:31         29
 finish and the views                      23:00         7
-``signoff run``                           23:06         DRC running
+``signoff run``                           23:06         151
 own checks of the copy                    23:11         25
 ========================================  ============  ========
 
@@ -40,7 +40,7 @@ Round  Mode   Setup before, after   Hold before, after    Changes
 Sign-off run
 ------------
 
-The sign-off run's lines, as far as it had come when this record was written:
+The sign-off run's lines:
 
 .. code-block:: text
 
@@ -74,8 +74,15 @@ The sign-off run's lines, as far as it had come when this record was written:
    OPEN  mutants      1 of 2 items passed, 753 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
    PASS  lvs          11 of 11 items passed, 914 s
+   PASS  drc          3 of 3 items passed, 9076 s
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN enshi_lfm (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
 
-Every check but DRC ended, and of those only the mutant score is open, as ``signoff/pending`` lists it. The DRC parts that had ended (the front and back ends of the deck, the wells, the maximum rule set and three more parts) had 0 markers each. The latch-up part and one other flat part, each on one thread, were still running after 40 minutes.
+The run ended SIGNOFF OPEN with 28 checks passed and only the mutant score open, and returned 0. DRC passed with 0 markers in every part of the deck. Its longest part was the latch-up rules (LU.c and LU.c1, flat on one thread), 8,582 s, and the whole check took 9,076 s. The record check compared the run's figures with release 1.1's ``runs/signoff.csv`` of the clone and found all 17 within 2 %. The file now holds release 1.2's figures from the ``--record`` run on the copy.
 
 Setup is +0.121 ns at slow in func and bist (``s_axis_tuser`` to the register file's core unit gate, on the port's budget), and hold +0.072 ns at fast in func, bist and shift, where the ECO's hold margin of 0.07 ns sets it. Every slack at each corner is in ``runs/signoff.csv`` and the worst paths of each mode in ``release_1_2_paths.txt``, written by ``scripts/path_summary.py`` from this run's path reports. The register clock arrivals are 3.313 ns for core_clk and 3.388 ns for axi_clk at slow, 0.075 ns apart against the specification's 0.2 ns. The clocks check passes with a clock slew of 110.7 ps at typical and port skew of 0.430 ns on core_clk (``u_line_buffer.u_lb2a.dout[12]``, the last flop of scan chain 5) and 0.173 ns on axi_clk at slow. The static IR drop is 5.68 mV (0.47 %) on VDD and 5.80 mV (0.48 %) on VSS. The integration notes give the arrivals, crossing slacks and window at all three corners, the tap currents and the test figures of this run.
 

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.2 is commit 628d79d. It mends nine defects of release 1.1 (commit 7b1914a) at their causes: frame starts at and after the flush rows, the gain reload of a new frame's first row, the checks on a one-row frame's TUSER pixel, the frame number of a tile row that finishes after a frame start, statistics reads in the first axi clock of a core reset, and memory BIST, which now writes the statistics SRAMs through port B. Ports, latency, outline and the function of well-formed frames are those of release 1.1. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of 628d79d (`runs/release_1_2.rst`), which built the block from the RTL to GDS, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` and the own checks. Every check of that run but DRC ended, and of those only the mutant score is open. DRC had not ended when these figures were written: every part of the deck that had ended had 0 markers, and the latch-up part and one other part were still running. `runs/signoff.csv` holds the figures of `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the same clone. The own-check rows come from `make own-checks NUM_CORES=4` on that copy. Commits after 628d79d change documents, records, `signoff/pending`, `runs/signoff.csv` and the CI target of the Makefile only. The picture above is the GDS of release 1.2, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.2 coloured by unit (`make picture`).
+The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.2 is commit 628d79d. It mends nine defects of release 1.1 (commit 7b1914a) at their causes: frame starts at and after the flush rows, the gain reload of a new frame's first row, the checks on a one-row frame's TUSER pixel, the frame number of a tile row that finishes after a frame start, statistics reads in the first axi clock of a core reset, and memory BIST, which now writes the statistics SRAMs through port B. Ports, latency, outline and the function of well-formed frames are those of release 1.1. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of 628d79d (`runs/release_1_2.rst`), which built the block from the RTL to GDS, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` and the own checks. The sign-off run ended SIGNOFF OPEN with 28 checks passed and only the mutant score open, DRC included with 0 markers in every part of the deck. `runs/signoff.csv` holds the figures of `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the same clone. The own-check rows come from `make own-checks NUM_CORES=4` on that copy. Commits after 628d79d change documents, records, `signoff/pending`, `runs/signoff.csv` and the CI target of the Makefile only. The picture above is the GDS of release 1.2, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.2 coloured by unit (`make picture`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,9 +25,9 @@ The block is not signed off: the mutant score, partial-load power with the units
 | Clock trees balanced | axi_clk and core_clk means within 0.2 ns | 0.075 ns at slow (3.313 and 3.388 ns), 0.065 ns typical, 0.076 ns fast | `signoff run` clocks, `doc/integration.rst` |
 | IR drop | 1.6 % at full load per rail | VDD 5.68 mV (0.47 %), VSS 5.80 mV (0.48 %) | `signoff run` ir |
 | LVS, routing, antenna | kit's deck, specification's limits | pass (11 of 11, 6 of 6, 1 of 1) | `signoff run` lvs, routing, antenna |
-| DRC | kit's deck | not ended; 0 markers in every part that ended (front and back end, wells, maximum rule set and three more), latch-up and one more part running | `signoff run` drc |
+| DRC | kit's deck | pass, 0 markers in every part of the deck (density rules not run) | `signoff run` drc |
 | Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl | specification's limits | pass | `signoff run` |
-| Overall | SIGNOFF PASS | not reached: the mutant score is open, DRC not ended | `signoff run` |
+| Overall | SIGNOFF PASS | not reached: SIGNOFF OPEN, the mutant score is open | `signoff run` |
 | Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 53.66 % (open), core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2 as fixed at RTL freeze; every other item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
 | Cells | about 31,000 placed (requirements), at most 46,500 synthesized (size check, 1.5 times the specification's 31,000) | 45,043 synthesized (size check passes); 46,985 placed core cells without fill, antenna diodes and SRAMs, 814,370 um2, 1.52 times the requirements' figure | `signoff run` size (`synth_cells` in `runs/signoff.csv`); core cells of `6_final.odb` |
 | Scan | 8 chains | 8 chains, 6,089 flops; shift passes, capture of 4 patterns passes (24,356 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
@@ -50,7 +50,7 @@ Worst paths of release 1.2 (the five of each mode and check, with launch and cap
 | shift | setup, slow | +13.19 | `axi_rst_n` | `u_regs.noise_q[8][19]` | 25 MHz leaves 40 ns |
 | shift | hold, fast | +0.072 | `u_regs.black[46]` | `u_input.in_data[46]` | the ECO's hold margin |
 
-Closed: the outline fixed at RTL freeze; the nine defects of release 1.1, each with a test that failed on release 1.1, and the review of the frame-timing change; the specified output of faulty frames and of settings out of range with its checks; setup and hold with the margin kept at sign-off; slew, capacitance, clock slew and port skew; the balance of the two clock trees; LVS, IR drop and routing; scan shift and capture and BIST on the netlist, port B of the statistics SRAMs included; the hand-off views and the integration notes issued from release 1.2's layout; the size check at the specification's limit of 31,000 cells; the power measurement on one sensor scene with every cell attributed to a unit and a class; and one `make signoff` from a clean checkout of each release.
+Closed: the outline fixed at RTL freeze; the nine defects of release 1.1, each with a test that failed on release 1.1, and the review of the frame-timing change; the specified output of faulty frames and of settings out of range with its checks; setup and hold with the margin kept at sign-off; slew, capacitance, clock slew and port skew; the balance of the two clock trees; DRC, LVS, IR drop and routing; scan shift and capture and BIST on the netlist, port B of the statistics SRAMs included; the hand-off views and the integration notes issued from release 1.2's layout; the size check at the specification's limit of 31,000 cells; the power measurement on one sensor scene with every cell attributed to a unit and a class; and one `make signoff` from a clean checkout of each release.
 
 Standard-cell power at the typical corner, on each release's final database with extracted wires:
 
