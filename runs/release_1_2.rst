@@ -13,6 +13,7 @@ five ECO rounds                           22:31         29
 finish and the views                      23:00         7
 ``signoff run``                           23:06         151
 own checks of the copy                    23:11         25
+own checks of ``make signoff``            26 Dec 01:38  26
 ========================================  ============  ========
 
 The flow took 71 minutes against 165 for release 1.1, on a machine of the same kind with faster cores.
@@ -89,7 +90,7 @@ Setup is +0.121 ns at slow in func and bist (``s_axis_tuser`` to the register fi
 Own checks and power
 --------------------
 
-``make own-checks NUM_CORES=4`` on the copy returned 2. Scan shift passed on all 8 chains (6,089 flops, 583 to 787 long), and scan capture passed (4 patterns, 24,356 flop captures, 0 mismatches). BIST on the netlist passed all 16 runs: a healthy run, a stuck cell in each SRAM, the four port-B faults of ``ts0`` and ``ts1``, and the frame after the exit (918 pixels at 4838 clocks). Each fault set its own macro's bit. BIST power is 0.81 times full load by report_power and 0.92 times with the SRAM accesses counted, against 1.25. Clock-gate coverage is 99.90 % (6,083 of 6,089 flops, 12 unit gates and 193 stage gates), the SRAM enables pass (at most 40.0 % of any 2,400 clocks, none between frames), and no control output is unknown after reset.
+``make own-checks NUM_CORES=4`` on the copy returned 2, and so did the own checks of ``make signoff`` itself (``NUM_CORES=8``), which ended at 02:04 with the same verdict on every line and the same power breakdown and budgets file for file. ``make signoff`` therefore returned 2 while its sign-off run returned 0. Scan shift passed on all 8 chains (6,089 flops, 583 to 787 long), and scan capture passed (4 patterns, 24,356 flop captures, 0 mismatches). BIST on the netlist passed all 16 runs: a healthy run, a stuck cell in each SRAM, the four port-B faults of ``ts0`` and ``ts1``, and the frame after the exit (918 pixels at 4838 clocks). Each fault set its own macro's bit. BIST power is 0.81 times full load by report_power and 0.92 times with the SRAM accesses counted, against 1.25. Clock-gate coverage is 99.90 % (6,083 of 6,089 flops, 12 unit gates and 193 stage gates), the SRAM enables pass (at most 40.0 % of any 2,400 clocks, none between frames), and no control output is unknown after reset.
 
 Standard-cell power at the typical corner on the final database with extracted wires (``release_1_2_power.txt``):
 

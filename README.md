@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.2 is commit 628d79d. It mends nine defects of release 1.1 (commit 7b1914a) at their causes: frame starts at and after the flush rows, the gain reload of a new frame's first row, the checks on a one-row frame's TUSER pixel, the frame number of a tile row that finishes after a frame start, statistics reads in the first axi clock of a core reset, and memory BIST, which now writes the statistics SRAMs through port B. Ports, latency, outline and the function of well-formed frames are those of release 1.1. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of 628d79d (`runs/release_1_2.rst`), which built the block from the RTL to GDS, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` and the own checks. The sign-off run ended SIGNOFF OPEN with 28 checks passed and only the mutant score open, DRC included with 0 markers in every part of the deck. `runs/signoff.csv` holds the figures of `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the same clone. The own-check rows come from `make own-checks NUM_CORES=4` on that copy. Commits after 628d79d change documents, records, `signoff/pending`, `runs/signoff.csv` and the CI target of the Makefile only. The picture above is the GDS of release 1.2, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.2 coloured by unit (`make picture`).
+The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.2 is commit 628d79d. It mends nine defects of release 1.1 (commit 7b1914a) at their causes: frame starts at and after the flush rows, the gain reload of a new frame's first row, the checks on a one-row frame's TUSER pixel, the frame number of a tile row that finishes after a frame start, statistics reads in the first axi clock of a core reset, and memory BIST, which now writes the statistics SRAMs through port B. Ports, latency, outline and the function of well-formed frames are those of release 1.1. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of 628d79d (`runs/release_1_2.rst`), which built the block from the RTL to GDS, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` and the own checks. The sign-off run ended SIGNOFF OPEN with 28 checks passed and only the mutant score open, DRC included with 0 markers in every part of the deck. `runs/signoff.csv` holds the figures of `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the same clone. The own checks of `make signoff` gave the same lines and the same power breakdown as `make own-checks NUM_CORES=4` on that copy. Commits after 628d79d change documents, records, `signoff/pending`, `runs/signoff.csv` and the CI target of the Makefile only. The picture above is the GDS of release 1.2, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.2 coloured by unit (`make picture`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
