@@ -53,6 +53,8 @@ module lfm_frame_timing #(
   logic [10:0] flush_width;
   logic [10:0] flush_row;
   logic        row_last;
+  logic        output_on;
+  logic        output_held;
   logic [10:0] output_count;
   logic        output_first;
   logic        output_last;
@@ -67,7 +69,11 @@ module lfm_frame_timing #(
   logic [10:0] row_width;
   logic [11:0] phase_last;
   logic        row_end;
+  logic [11:0] phase_output_end;
   logic        output_load;
+  logic        output_end;
+  logic        output_hold;
+  logic        output_change;
   logic        output_next;
   logic        line_start_next;
   logic        line_end_next;
@@ -235,47 +241,66 @@ module lfm_frame_timing #(
     end
   end
 
-  // output count
-  // A row's output is counted apart from its phase, so that the row keeps leaving after the next
-  // row's launch. The next row's count replaces it in the clock before that row's first pixel, so
-  // a row that would overlap ends there without TLAST and keeps its frame end.
-  assign output_load = row_run && !launch && !bist_active && (row_phase == OUTPUT_LEAD - 12'd1);
+  // output framing
+  // A row's output follows its phase. A launch while the row is still leaving moves the rest of the
+  // row into output_count, which counts down until the next row's first pixel replaces it, so a row
+  // that would overlap ends there without TLAST and keeps its frame end. These registers are clocked
+  // only around those events, not on every pixel.
+  assign phase_output_end = {1'b0, row_width} + OUTPUT_LEAD - 12'd1;
+  assign output_load      = row_run && !launch && !bist_active && (row_phase == OUTPUT_LEAD - 12'd1);
+  assign output_end       = (output_on && (row_phase == phase_output_end)) || (output_held && (output_count == 11'd1));
+  assign output_hold      = launch && output_on && !output_end;
+
+  assign output_next     = !bist_active && (output_on || output_held);
+  assign line_start_next = output_next && output_first;
+  assign line_end_next   = output_next && output_end;
+  assign frame_end_next  = output_next && output_last && (output_end || output_load);
+
+  assign output_change = output_load || output_first || output_end || output_hold || output_held
+                      || (bist_active && output_on)
+                      || (output_next != win_valid) || win_line_start || win_line_end || win_frame_end;
 
   lfm_clock_gate u_output_gate (
     .clk       (unit_clk),
-    .enable    (output_load || (output_count != 11'd0) || output_first || reset_open),
+    .enable    (output_change || reset_open),
     .test_mode (test_mode),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
+      output_on    <= 1'b0;
+      output_held  <= 1'b0;
       output_count <= 11'd0;
       output_first <= 1'b0;
       output_last  <= 1'b0;
     end else if (bist_active) begin
-      output_count <= 11'd0;
+      output_on    <= 1'b0;
+      output_held  <= 1'b0;
       output_first <= 1'b0;
     end else if (output_load) begin
-      output_count <= row_width;
+      output_on    <= 1'b1;
+      output_held  <= 1'b0;
       output_first <= 1'b1;
       output_last  <= row_last;
     end else begin
-      if (output_count != 11'd0) begin
+      output_first <= 1'b0;
+      if (output_hold) begin
+        output_on    <= 1'b0;
+        output_held  <= 1'b1;
+        output_count <= phase_output_end[10:0] - row_phase[10:0];
+      end else if (output_end) begin
+        output_on   <= 1'b0;
+        output_held <= 1'b0;
+      end else if (output_held) begin
         output_count <= output_count - 11'd1;
       end
-      output_first <= 1'b0;
     end
   end
 
-  assign output_next     = !bist_active && (output_count != 11'd0);
-  assign line_start_next = output_next && output_first;
-  assign line_end_next   = output_next && (output_count == 11'd1);
-  assign frame_end_next  = output_next && output_last && ((output_count == 11'd1) || output_load);
-
-  // output framing
+  // window framing
   // only the first output row takes its upper neighbors from the lower row
-  always_ff @(posedge row_clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid       <= 1'b0;
       win_line_start  <= 1'b0;
