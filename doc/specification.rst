@@ -97,7 +97,7 @@ Pixel timing and latency
 
 Output row ``r`` uses input rows ``r - 2`` to ``r + 2``, so it leaves while input row ``r + 2`` arrives. Its first pixel leaves exactly ``D = 38`` clocks after the first pixel of input row ``r + 2`` entered, and its pixels leave on consecutive clocks. The last two rows of a frame have no row ``r + 2``. They are flushed ``LINE_PERIOD`` and ``2 x LINE_PERIOD`` clocks after the start of the last input row, again with a lead of ``D``. The latency of every pixel is therefore ``2 x LINE_PERIOD + 38`` clocks, which is 4838 clocks at the sensor's timing, against the specification's bound of two lines plus 40 clocks. The stage budget below keeps ``D`` the same for every ``W`` from 3 to 9.
 
-A frame start after the last flush row has started, and before the next frame is due, is accepted without an error. A frame start in the clock in which a flush row starts comes after that flush row has started. The flush row keeps the width and line timing that it was launched with, even where the new frame's settings change ``FRAME_WIDTH``. It leaves whole, with TLAST on its last pixel and ``FRAME_DONE`` set with that pixel, whatever the spacing to the new frame. Where the new frame's first output row begins before a row of the previous frame has left, that row ends in the clock before, without TLAST, and a cut last flush row sets ``FRAME_DONE`` with the last pixel that leaves. The output pixels of the flush row are not specified, no other row of the previous frame is output, and the new frame is processed exactly.
+A frame start after the last flush row has started, and before the next frame is due, is accepted without an error. A frame start in the clock in which a flush row starts comes after that flush row has started. The flush row keeps the width and line timing that it was launched with, even where the new frame's settings change ``FRAME_WIDTH``. It leaves whole, with TLAST on its last pixel and ``FRAME_DONE`` set with that pixel, unless the new frame's first output row begins before it has left. Where the new frame's first output row begins before a row of the previous frame has left, that row ends in the clock before, without TLAST, and a cut last flush row sets ``FRAME_DONE`` with the last pixel that leaves. The output pixels of the flush row are not specified, no other row of the previous frame is output, and the new frame is processed exactly.
 
 Output rows 0 and 1 read mirrored rows above the frame and leave while input rows 2 and 3 arrive. No output row leaves during input rows 0 and 1 of a frame.
 
