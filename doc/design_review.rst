@@ -114,3 +114,11 @@ N2   The change adds two stage gates and 35 flops in the frame     low       Non
 ===  ============================================================  ========  ====================================================  ==================================
 
 Found sound in the same review: every new register is clocked in each clock in which it changes, including the clock after a reset and BIST, because ``output_count`` is nonzero only while ``row_run`` holds the unit gate open; ``row_last`` gives exactly one FRAME_DONE for each last flush row, cut or not; ``win_frame_start`` samples ``upper_source`` before a later launch can change it; ``frame_active``, now cleared only by a core reset or BIST, lets no unaccepted pixel launch a row. The line buffer and window still decode an old row with the new frame's ``FRAME_WIDTH`` after a frame start, which changes only that row's pixels, which are free. Not covered by the review: BIST entry and exit in the launch and load clocks (read, not simulated), a frame start inside an input row, a full 1920 x 1536 frame, gate-level simulation, timing and power.
+
+Release 1.3 review
+------------------
+
+The output framing of ``lfm_frame_timing`` follows the row phase again, as in release 1.1. A row that is still leaving when the next row is launched moves the count of its remaining pixels into ``output_count``, which counts down only until the next row's first pixel replaces it. The output and window framing registers sit behind ``u_output_gate``, which opens around row starts, row ends, launches and cuts and stays closed while a row leaves. The outputs of the unit are those of release 1.2 in every clock. The change was reviewed by reading it against the release 1.2 module and by a simulation outside the repository, in which both modules took the same random row starts, frame starts, settings, BIST and core resets for three runs of 2 million clocks each, at widths of 1 to 40 pixels, heights of 1 to 7 rows and line periods of 3 to 72 clocks. About 165,000 of those clocks had a held row. No output of the two modules differed. The same simulation with the held count set one lower differed in 9,020 clocks.
+
+Found sound in the same review: ``output_count`` is loaded only while a row leaves, so a launch in the clock of a row's last pixel leaves nothing held, exactly as the count of release 1.2 reached zero there; every clock in which an output or window framing register changes opens ``u_output_gate``, and ``u_unit_gate`` is open in each of them, since ``row_run`` holds from a launch until one clock after the last pixel of the row; the remaining count fits 11 bits for every width. No failing case was found. Not covered by the review: gate-level simulation, timing and power, which the release's sign-off run and own checks cover.
+
