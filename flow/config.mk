@@ -56,9 +56,11 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
 export WIRE_RC_SCALE = 1.2
 
 # placement
-# The cells take about 37 % of the area left free by SRAMs and blockages. A target below the
-# stock 0.65 keeps room for repair buffers and the clock tree near the logic.
-export PLACE_DENSITY = 0.55
+# The cells take about 37 % of the area left free by SRAMs and blockages. A target near the
+# utilization spreads every unit over the whole free core, so the units that work on every pixel
+# were split into the corners west and south of the statistics pair, with long wires between their
+# stages. At 0.70 they stay together and the corners are left empty.
+export PLACE_DENSITY = 0.70
 # Timing-driven placement weights the nets of failing paths, which keeps common control logic
 # near the SRAM wrappers that it feeds. Its own repair passes are reverted, because kept they
 # added 15 % of cell area on a trial netlist and broke the utilization of the floorplan.
