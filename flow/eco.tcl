@@ -273,10 +273,10 @@ proc relieve_slow_clock_sinks {limit reach fanout_limit prefix} {
 # replaced by the next drive strength of its kind. The ECO runs no design repair (see below), and
 # in the sign-off run of 9c71163 the test-enable net of one clock gate read 2.657 ns against the
 # kit's 2.507 ns behind a single-drive buffer.
-proc size_up {cell reason} {
+proc larger_master {cell} {
   set master [get_property $cell ref_name]
   if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind size]} {
-    return 0
+    return {}
   }
   set larger {}
   foreach lib_cell [get_lib_cells */${kind}_*] {
@@ -286,11 +286,17 @@ proc size_up {cell reason} {
       set larger [list $other $other_size]
     }
   }
+  return [lindex $larger 0]
+}
+
+proc size_up {cell reason} {
+  set larger [larger_master $cell]
   if {$larger eq {}} {
     return 0
   }
-  replace_cell $cell [lindex [get_lib_cells */[lindex $larger 0]] 0]
-  puts "ECO: [get_full_name $cell] $master to [lindex $larger 0] for $reason"
+  set master [get_property $cell ref_name]
+  replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+  puts "ECO: [get_full_name $cell] $master to $larger for $reason"
   return 1
 }
 
@@ -533,6 +539,39 @@ proc shorten_delay_chains {target} {
   return [llength $removed]
 }
 
+# A gate of the only size of its kind that drives a transition over the limit on a path still
+# failing setup after sizing gets a buffer on its output net, placed at the gate. In the second
+# round of the release 1.3 layout the kit's one nand3 (sg13g2_nand3_1) drove 61 fF at 0.86 ns
+# into the register file's core unit gate, and sizing left that path at -0.309 ns.
+proc buffer_slow_stages {margin limit prefix} {
+  set block [ord::get_db_block]
+  set seen [dict create]
+  set inserted 0
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      set cell [get_cells -of_objects $pin]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {$slew <= $limit || [larger_master $cell] ne {} || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      set location [[$block findInst [get_full_name $cell]] getLocation]
+      set x [ord::dbu_to_microns [lindex $location 0]]
+      set y [ord::dbu_to_microns [lindex $location 1]]
+      insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+        -buffer_name ${prefix}_stage_$inserted -net_name ${prefix}_stage_net_$inserted
+      puts "ECO: [get_full_name $cell] ([get_property $cell ref_name]) drives [format %.3f $slew] ns, buffered at $x $y"
+      incr inserted
+    }
+  }
+  return $inserted
+}
+
 remove_fillers
 # Buffer removal stops the incremental global router (GRT-0703, no route segment at a pin, in a
 # trial of this stage), so it comes first and its nets lose their wires before that starts. New
@@ -567,6 +606,7 @@ if {$mode eq "func"} {
   # that of 67e36e2 every buffering move failed (RSZ-0075) until one stopped the run with
   # RSZ-0074 (no tree from the global routes of a net).
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -verbose
+  puts "ECO: [buffer_slow_stages $::env(ECO_SETUP_MARGIN) 0.5 eco[regsub -all {[^0-9]} $round {}]] slow stages buffered"
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max -digits 3
