@@ -46,7 +46,7 @@ fast          core_clk  12 SRAM CLK  1.297      1.214      1.359      0.145
 fast          axi_clk   583 flops    1.444      1.376      1.464      0.088
 ============  ========  ===========  =========  =========  =========  =========
 
-The mean of the axi_clk flops lies 0.185 ns after that of the core_clk flops at the slow corner, 0.123 ns at typical and 0.106 ns at fast. Every port register lies within the specification's 0.5 ns of its clock's mean. The latest on core_clk are four shadow settings that ``core_rst_n`` clears (``u_regs.black[25]``, ``u_regs.black[27]``, ``u_regs.black[31]`` and ``u_regs.ratio[33]``), 0.293 ns after the core_clk mean at slow, and the earliest on axi_clk is ``u_regs.gain_max_q[1]``, 0.166 ns before its mean. The latest flops of the spread are line-buffer read registers (``u_line_buffer.u_lb1b.dout``), 0.624 ns after the mean at slow, which no port reaches. The port budgets below were met at sign-off with these arrivals.
+The mean of the axi_clk flops lies 0.185 ns after that of the core_clk flops at the slow corner, 0.123 ns at typical and 0.106 ns at fast. Every port register lies within the specification's 0.5 ns of its clock's mean. The latest on core_clk are four shadow settings that ``core_rst_n`` clears (``u_regs.black[25]``, ``u_regs.black[27]``, ``u_regs.black[31]`` and ``u_regs.ratio[33]``), 0.293 ns after the core_clk mean at slow. The earliest on core_clk is ``u_regs.smooth_shift[2]``, 0.296 ns before the mean, which is the largest offset that the sign-off run's clocks check reports, and the earliest on axi_clk is ``u_regs.gain_max_q[1]``, 0.166 ns before its mean. The latest flops of the spread are line-buffer read registers (``u_line_buffer.u_lb1b.dout``), 0.624 ns after the mean at slow, which no port reaches. The port budgets below were met at sign-off with these arrivals.
 
 Crossing slack and port window, measured (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +286,8 @@ Mutant score                    Open, 25 of 30 caught (83.3 %, three more proved
                                 draw 17 of 20 (release 1.3). Survivors 12, 25, 27 and 28 are
                                 the mutations that were found to change no specified output
                                 in release 1.2. Survivor 34 holds the estimator's clock gate
-                                open and has not been analysed.
+                                open, as survivor 32 of release 1.1 did. Each is answered in
+                                *Verification*, Mutant survivors.
 Partial-load power              Open, 56.0 % of full load against 45 % (release 1.3).
 Unit power budgets              Open, seven units over their partial-load budgets, all but the
                                 frame timing, gain match, memory BIST and register file

@@ -55,14 +55,11 @@ The data of free rows is not checked, nor are the statistics of a frame with a f
 Mutant survivors
 ----------------
 
-On the RTL of release 1.2 (commit 6fc8d5c) the sign-off mutant check catches 25 of the 30 mutants of the all draw (83.3 % against 85 %), proves mutant 11 equivalent and sets mutant 13 aside, and the control draw passes with 18 of 20 (``signoff run --only lock,design,bench,coverage,mutants -j 8``). Release 1.1's RTL with the same kind of bench caught 24 of 30. Each remaining survivor changes a clock-gate enable or a launch condition, and four of the five are the survivors of release 1.1 under new numbers. The proofs start from zeros with the SRAM macros cut out, so a counterexample can rest on read data that a macro never gives.
+On the RTL of release 1.3 (commit 331dc72) the sign-off mutant check catches 25 of the 30 mutants of the all draw (83.3 % against 85 %), proves mutants 11, 32 and 33 equivalent and sets mutants 6 and 13 aside by its rule, and the control draw passes with 17 of 20 (the sign-off run of release 1.3, ``runs/release_1_3.rst``). The draw differs from release 1.2's, whose RTL differs in the frame timing. Release 1.2's RTL caught 25 of 30 as well, and release 1.1's 24 of 30. Each remaining survivor changes a clock-gate enable, and every one of them is a survivor of an earlier release under the same or a new number. The proofs start from zeros with the SRAM macros cut out, so a counterexample can rest on read data that a macro never gives.
 
 =======  =================================================  ===============================================================
 Mutant   Change                                             Answer
 =======  =================================================  ===============================================================
-6        a row launched in the first BIST clock             no port shows it. BIST holds ``row_run`` low, so the launch
-                                                            only reloads ``row_phase`` and the row settings, and the
-                                                            first launch after BIST reloads them before any use
 12       window gate not opened by the reset                no port shows it. It differs only when the reset is low from
                                                             time zero with no edge, and then only in four strobe and
                                                             pointer registers that the first row rewrites before use,
@@ -79,9 +76,13 @@ Mutant   Change                                             Answer
 28       statistics control gate held open                  no port shows it. When the gate would be closed, every
                                                             register behind it loads the value it holds, except the
                                                             delay pointer, which is used relative to its own steps
+34       estimator unit gate held open                      no port shows it. With no pixel in flight the valid bits
+                                                            shift in zeros that they already hold and the stage gates
+                                                            stay closed, so only the delay pointer steps more, and its
+                                                            entries are read relative to its own steps
 =======  =================================================  ===============================================================
 
-The answers for 6, 12, 25 and 28 come from reading the RTL. On release 1.1's RTL, where 25 was numbered 24, 27 was numbered 25 and 28 was numbered 26, two tests aimed at survivors were run with a copy of the testbench that prints every output and every register read, outside the repository, on the release 1.1 RTL with and without the mutant. For mutant 6, BIST was entered at 18 offsets from 12 clocks before to 5 clocks after a row start. For that mutant 25 (27 now), a row 5 that ends at column 8 was followed by a core reset 0 to 5 clocks after its TLAST and by frames whose row 5 ends at column 4, and a row 1 that ends at column 8 was followed by a core reset 1, 3, 6 or 12 clocks after its TLAST and by a frame whose row 1 ends at column 2. Only the reset 12 clocks after the TLAST of row 1 changed outputs, columns 6 to 15 of output rows 1 and 3 of the next frame, which are free rows of its short row 1. For mutant 6 no output or read changed.
+The answers for 12, 25, 28 and 34 come from reading the RTL. Mutant 34 is the same change as mutant 32 of release 1.1's draw. On release 1.1's RTL, where 25 was numbered 24, 27 was numbered 25 and 28 was numbered 26, two tests aimed at survivors were run with a copy of the testbench that prints every output and every register read, outside the repository, on the release 1.1 RTL with and without the mutant. For mutant 6, BIST was entered at 18 offsets from 12 clocks before to 5 clocks after a row start. For that mutant 25 (27 now), a row 5 that ends at column 8 was followed by a core reset 0 to 5 clocks after its TLAST and by frames whose row 5 ends at column 4, and a row 1 that ends at column 8 was followed by a core reset 1, 3, 6 or 12 clocks after its TLAST and by a frame whose row 1 ends at column 2. Only the reset 12 clocks after the TLAST of row 1 changed outputs, columns 6 to 15 of output rows 1 and 3 of the next frame, which are free rows of its short row 1. For mutant 6 no output or read changed.
 
 Earlier versions of this section rested on about 250 comparison runs of the release 1.0 RTL with a comparison bench that is not in the repository. Those runs are not repeated here, and no claim above rests on them. Five assertions that closed unit gates a few clocks after the last work were tried on a working copy of release 1.0 and caught no survivor, because the mutant runs simulate the netlist that Yosys writes without assertions.
 

@@ -8,59 +8,63 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.2 is commit 628d79d. It mends nine defects of release 1.1 (commit 7b1914a) at their causes: frame starts at and after the flush rows, the gain reload of a new frame's first row, the checks on a one-row frame's TUSER pixel, the frame number of a tile row that finishes after a frame start, statistics reads in the first axi clock of a core reset, and memory BIST, which now writes the statistics SRAMs through port B. Ports, latency, outline and the function of well-formed frames are those of release 1.1. The figures below come from one `make signoff NUM_CORES=8` from a clean checkout of 628d79d (`runs/release_1_2.rst`), which built the block from the RTL to GDS, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` and the own checks. The sign-off run ended SIGNOFF OPEN with 28 checks passed and only the mutant score open, DRC included with 0 markers in every part of the deck. `runs/signoff.csv` holds the figures of `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the same clone. The own checks of `make signoff` gave the same lines and the same power breakdown as `make own-checks NUM_CORES=4` on that copy. Commits after 628d79d change documents, records, `signoff/pending`, `runs/signoff.csv` and the CI target of the Makefile only. The picture above is the GDS of release 1.2, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.2 coloured by unit (`make picture`).
+The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.3 is commit 331dc72. It takes back power that the repairs of release 1.2 added and keeps every repair of release 1.2 (commit 628d79d). The frame timing frames a row's output from the row phase and counts a row's rest only when the next row is launched before it has left, so that no second count runs on every pixel (`doc/design_review.rst`, Release 1.3 review). The placement density is 0.70 instead of 0.55, because at 0.55 the placer spread every unit over the whole free core and split the normalizer across the statistics band (`runs/normalizer_placement.rst`). Each func ECO round buffers a gate that has no larger size and drives a slow transition on a path that sizing left failing. Ports, latency, outline, testbench and the function are those of release 1.2. The figures below come from `make signoff NUM_CORES=8` in a clean clone of edff6ab, which built the block to its ECO rounds, and from `make signoff NUM_CORES=8` again in the same clone after it was updated to 331dc72, which changes only `flow/eco.tcl`, so that make rebuilt from the ECO rounds on, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` and the own checks (`runs/release_1_3.rst`). Every check of the sign-off run that had ended when these figures were written passed but the mutant score, and its DRC was still running. `runs/signoff.csv` holds the figures of `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the same clone, and the README's own-check figures come from `make own-checks NUM_CORES=4` on that copy. Commits after 331dc72 change documents, records, pictures, `runs/signoff.csv` and `signoff/pending` only. The picture above is the GDS of release 1.3, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.3 coloured by unit (`make picture`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pixel rate | 1000 permille | 1000 | `signoff run` bench, `workload_full`, `workload_partial` |
 | Latency, fixed | at most 4840 clocks, spread 0 | 4838 in every run | same |
 | Testbench | every run passes | 17 of 17 items on the RTL, the 12 runs passing with every part, and 24 of 24 in gate simulation on the synthesized and final netlists | `signoff run` bench, gatesim |
-| Coverage | lines and branches 90 % | lines 98.74 %, branches 98.14 % | `signoff run` coverage; in CI |
-| Mutants | 85 % of the all draw | 25 of 30 (83.3 %), open; control draw passes with 18 of 20 | `signoff run` mutants; in CI |
-| Setup, slow corner | 0 ns | +0.121 ns func and bist, `s_axis_tuser` to `u_regs.u_core_unit_gate` | `signoff run` slack |
-| Hold | 0 ns, a few tens of ps kept | +0.072 ns func, bist and shift, at fast | same |
+| Coverage | lines and branches 90 % | lines 98.75 %, branches 98.15 % | `signoff run` coverage; in CI |
+| Mutants | 85 % of the all draw | 25 of 30 (83.3 %), open; control draw passes with 17 of 20 | `signoff run` mutants; in CI |
+| Setup, slow corner | 0 ns | +0.079 ns func and bist, `u_normalizer.norm_value[1]` to `u_estimator.s1_spread[19]` | `signoff run` slack |
+| Hold | 0 ns, a few tens of ps kept | +0.072 ns func and bist, +0.053 ns shift, at fast | same |
 | Slew and capacitance | Liberty limits | pass (28 of 28) | `signoff run` electrical |
-| Clock slew | 150 ps at typical | 110.7 ps | `signoff run` clocks |
-| Port skew | 0.5 ns from the mean | 0.430 ns at slow on core_clk (`u_line_buffer.u_lb2a.dout[12]`), 0.173 ns on axi_clk, 0 of 1,030 and 582 port registers over | `signoff run` clocks |
-| Clock trees balanced | axi_clk and core_clk means within 0.2 ns | 0.075 ns at slow (3.313 and 3.388 ns), 0.065 ns typical, 0.076 ns fast | `signoff run` clocks, `doc/integration.rst` |
-| IR drop | 1.6 % at full load per rail | VDD 5.68 mV (0.47 %), VSS 5.80 mV (0.48 %) | `signoff run` ir |
+| Clock slew | 150 ps at typical | 115.1 ps | `signoff run` clocks |
+| Port skew | 0.5 ns from the mean | 0.296 ns at slow on core_clk (`u_regs.smooth_shift[2]`, early), 0.166 ns on axi_clk, 0 of 1,032 and 582 port registers over | `signoff run` clocks |
+| Clock trees balanced | axi_clk and core_clk means within 0.2 ns | 0.185 ns at slow (3.291 and 3.476 ns), 0.123 ns typical, 0.106 ns fast | `signoff run` clocks, `doc/integration.rst` |
+| IR drop | 1.6 % at full load per rail | VDD 5.65 mV (0.47 %), VSS 5.84 mV (0.49 %) | `signoff run` ir |
 | LVS, routing, antenna | kit's deck, specification's limits | pass (11 of 11, 6 of 6, 1 of 1) | `signoff run` lvs, routing, antenna |
-| DRC | kit's deck | pass, 0 markers in every part of the deck (density rules not run) | `signoff run` drc |
+| DRC | kit's deck | not ended when these figures were written (release 1.2: 0 markers in every part of the deck; density rules not run) | `signoff run` drc |
 | Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl | specification's limits | pass | `signoff run` |
-| Overall | SIGNOFF PASS | not reached: SIGNOFF OPEN, the mutant score is open | `signoff run` |
-| Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 53.66 % (open), core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2 as fixed at RTL freeze; every other item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
-| Cells | about 31,000 placed (requirements), at most 46,500 synthesized (size check, 1.5 times the specification's 31,000) | 45,043 synthesized (size check passes); 46,985 placed core cells without fill, antenna diodes and SRAMs, 814,370 um2, 1.52 times the requirements' figure | `signoff run` size (`synth_cells` in `runs/signoff.csv`); core cells of `6_final.odb` |
-| Scan | 8 chains | 8 chains, 6,089 flops; shift passes, capture of 4 patterns passes (24,356 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
+| Overall | SIGNOFF PASS | not reached: the mutant score is open, and the run had not ended its DRC | `signoff run` |
+| Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 53.45 % (open), core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2 as fixed at RTL freeze; every other item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
+| Cells | about 31,000 placed (requirements), at most 46,500 synthesized (size check, 1.5 times the specification's 31,000) | 44,878 synthesized, of which the size check counts 36,119 without buffers and ties (passes); 46,576 placed core cells without fill, antenna diodes and SRAMs, 805,683 um2, 1.50 times the requirements' figure | `signoff run` size (`synth_cells` in `runs/signoff.csv`); core cells of `6_final.odb` |
+| Scan | 8 chains | 8 chains, 6,091 flops; shift passes, capture of 4 patterns passes (24,364 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
 | BIST on the netlist | done without fail, the faulty macro alone with a fault | 16 of 16 runs pass: `bist_done` 15,378 clocks after `bist_en` with status 0x00010000; a stuck cell in each of the ten SRAMs and a stuck address or data bit of port B in `ts0` and `ts1` (four runs) each set `bist_fail` and that macro's bit alone; the frame after the exit matches the model (918 pixels) | `make own-checks` (`bist-netlist`); on the RTL in CI (`make bist-rtl`) |
-| Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | SDC of each mode and corner equal in worst slack and endpoint counts; pins 27 east, 2 north, 133 south, 51 west, layers and obstructions as planned; Liberty arcs within the port budgets by 0.341 ns (slow) and 0.121 ns (fast) at worst, each corner's view written in a session of its own | `make views` |
-| Flops behind clock gates | at least 92 % | 99.90 % (6,083 of 6,089), 12 unit gates above 193 stage gates | `make own-checks` (`clock-gates`) |
+| Hand-off views | stand-alone SDC equal to the project's constraints; LEF and Liberty as planned | SDC of each mode and corner equal in worst slack and endpoint counts; pins 27 east, 2 north, 133 south, 51 west, layers and obstructions as planned; Liberty arcs within the port budgets by 0.397 ns (slow) and 0.117 ns (fast) at worst, each corner's view written in a session of its own | `make views` |
+| Flops behind clock gates | at least 92 % | 99.90 % (6,085 of 6,091), 12 unit gates above 193 stage gates | `make own-checks` (`clock-gates`) |
 | Control outputs known after reset | none unknown | none | `make own-checks` (`xcheck`) |
-| Idle and partial-load power | 15 %, 45 % | idle 2.1 %, partial 56.3 % (open), eight units over their partial-load budgets (open); full load 28.54 mW of standard cells | `make own-checks` (`power`), `runs/release_1_2_power.txt` |
-| BIST power, SRAM enables | 1.25 x, 45 % | 0.81 x (report_power) and 0.92 x (counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames | `make own-checks` (`bist-power`, `sram-enables`) |
+| Idle and partial-load power | 15 %, 45 % | idle 2.1 %, partial 56.0 % (open, best 54.9 % in release 1.1), seven units over their partial-load budgets (open); full load 27.85 mW of standard cells | `make own-checks` (`power`), `runs/release_1_3_power.txt` |
+| BIST power, SRAM enables | 1.25 x, 45 % | 0.81 x (report_power) and 0.93 x (counted accesses); SRAM enables at most 40.0 % of any 2,400 clocks, none between frames | `make own-checks` (`bist-power`, `sram-enables`) |
 
-`make own-checks` returned 2 on the partial-load power ratio, the units' budgets and the utilization, so `make signoff` fails on them.
+`make own-checks NUM_CORES=4` on the copy returned 2 on the partial-load power ratio, the units' budgets and the utilization, so `make signoff` fails on them.
 
-Worst paths of release 1.2 (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/release_1_2_paths.txt`, written by `scripts/path_summary.py`):
+Worst paths of release 1.3 (the five of each mode and check, with launch and capture arrivals and the largest step of each, are in `runs/release_1_3_paths.txt`, written by `scripts/path_summary.py`):
 
 | Mode | Check | Slack ns | Start | End | What limits it |
 |---|---|---|---|---|---|
-| func, bist | setup, slow | +0.121 | `s_axis_tuser` | `u_regs.u_core_unit_gate` | the port's 3.5 ns budget and the register file's unit-gate enable |
-| func, bist | setup, slow | +0.226 | `u_normalizer.norm_value[61]` | `u_estimator.s1_spread[18]` | the estimator's first stage |
-| func, bist | hold, fast | +0.072 | `u_regs.black[46]` | `u_input.in_data[46]` | the ECO's hold margin of 0.07 ns |
-| shift | setup, slow | +13.19 | `axi_rst_n` | `u_regs.noise_q[8][19]` | 25 MHz leaves 40 ns |
-| shift | hold, fast | +0.072 | `u_regs.black[46]` | `u_input.in_data[46]` | the ECO's hold margin |
+| func, bist | setup, slow | +0.079 | `u_normalizer.norm_value[1]` | `u_estimator.s1_spread[19]` | the estimator's first stage |
+| func, bist | setup, slow | +0.203 | `s_axis_tuser` | `u_regs.u_core_unit_gate` | the port's 3.5 ns budget and the register file's unit-gate enable, after the ECO's buffer |
+| func, bist | hold, fast | +0.072 | `u_line_buffer.u_lb2a.addr_q[3]` | `u_line_buffer.u_lb2a.u_macro` | the ECO's hold margin of 0.07 ns |
+| shift | setup, slow | +13.44 | `axi_rst_n` | `u_regs.noise_q[1][12]` | 25 MHz leaves 40 ns |
+| shift | hold, fast | +0.053 | `s_axil_awaddr[5]` | `u_regs.ratio_q[0][14]` | the last shift round's hold margin of 0.07 ns, less 0.017 ns after that round's routing |
 
-Closed: the outline fixed at RTL freeze; the nine defects of release 1.1, each with a test that failed on release 1.1, and the review of the frame-timing change; the specified output of faulty frames and of settings out of range with its checks; setup and hold with the margin kept at sign-off; slew, capacitance, clock slew and port skew; the balance of the two clock trees; DRC, LVS, IR drop and routing; scan shift and capture and BIST on the netlist, port B of the statistics SRAMs included; the hand-off views and the integration notes issued from release 1.2's layout; the size check at the specification's limit of 31,000 cells; the power measurement on one sensor scene with every cell attributed to a unit and a class; and one `make signoff` from a clean checkout of each release.
+Closed: the outline fixed at RTL freeze; the nine defects of release 1.1, each with a test that failed on release 1.1, and the reviews of the frame-timing changes of releases 1.2 and 1.3; the frame timing's power, within its budget again; the specified output of faulty frames and of settings out of range with its checks; setup and hold with the margin kept at sign-off; slew, capacitance, clock slew and port skew; the balance of the two clock trees; LVS, IR drop and routing; scan shift and capture and BIST on the netlist, port B of the statistics SRAMs included; the hand-off views and the integration notes issued from release 1.3's layout; the size check at the specification's limit of 31,000 cells; the power measurement on one sensor scene with every cell attributed to a unit and a class; and one `make signoff` of each release.
 
 Standard-cell power at the typical corner, on each release's final database with extracted wires:
 
-| Workload | Release 1.0 (`runs/sixth_pass_power.txt`) | Release 1.1 (`runs/release_1_1_power.txt`) | Release 1.2 (`runs/release_1_2_power.txt`) |
-|---|---|---|---|
-| Full load | 44.53 mW | 28.86 mW | 28.54 mW |
-| Partial load | 27.89 mW (62.6 %) | 15.85 mW (54.9 %) | 16.05 mW (56.3 %) |
-| Idle | 4.07 mW (9.1 %) | 0.62 mW (2.1 %) | 0.60 mW (2.1 %) |
+| Workload | Release 1.0 (`runs/sixth_pass_power.txt`) | Release 1.1 (`runs/release_1_1_power.txt`) | Release 1.2 (`runs/release_1_2_power.txt`) | Release 1.3 (`runs/release_1_3_power.txt`) |
+|---|---|---|---|---|
+| Full load | 44.53 mW | 28.86 mW | 28.54 mW | 27.85 mW |
+| Partial load | 27.89 mW (62.6 %) | 15.85 mW (54.9 %) | 16.05 mW (56.3 %) | 15.59 mW (56.0 %) |
+| Idle | 4.07 mW (9.1 %) | 0.62 mW (2.1 %) | 0.60 mW (2.1 %) | 0.58 mW (2.1 %) |
+| Frame timing at partial load (budget 0.7 %) | -- | 0.199 mW (0.69 %) | 0.273 mW (0.96 %) | 0.190 mW (0.68 %) |
+| Units over their partial-load budgets | -- | seven | eight | seven |
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score (25 of 30; the five survivors change clock-gate enables or a launch in the first BIST clock and no specified output, `doc/verification.rst`, Mutant survivors), partial-load power with the units' budgets (56.3 % on release 1.2's final database, where the registers and logic of the every-pixel units limit it; the frame timing's new output context put that unit over its budget too), and the routed utilization of 53.66 % against 56 +- 1 % in the fixed outline, since the power RTL and tree have less cell area than the RTL for which the outline was sized. The ECO steps rewritten for the designed tree were tried on release 1.1 and did not land (`runs/release_1_1.rst`); release 1.2's ECO is the release's own (`flow/eco.tcl`). Not run: the kit's density rules, and `signoff run --release`, since items are open.
+Release 1.3 draws the least partial-load power of the four, but its full load fell by 1.01 mW against release 1.1, mostly in the gain match and in shorter wires, so partial load is 56.0 % of full load against 54.9 % in release 1.1. The release set out to bring it to 54.9 % or less and misses that. The normalizer (3.03 mW at partial load against 2.89 mW in release 1.1) still has part of a multiplier in the corner west of the statistics pair, and the input capture rose to 1.33 mW, in the stage clocks below its data gate (`runs/release_1_3.rst`).
+
+Open, each in `signoff/pending` with its figure and cause: the mutant score (25 of 30; the five survivors change clock-gate enables and no specified output, `doc/verification.rst`, Mutant survivors), partial-load power with the units' budgets (56.0 % on release 1.3's final database, best 54.9 % in release 1.1, where the registers, logic and clock trees of the every-pixel units limit it; seven units over their budgets, the frame timing within its own again), and the routed utilization of 53.45 % against 56 +- 1 % in the fixed outline, since the power RTL and tree have less cell area than the RTL for which the outline was sized. The ECO steps rewritten for the designed tree were tried on release 1.1 and did not land (`runs/release_1_1.rst`); release 1.3's ECO is the release's own (`flow/eco.tcl`), and no ECO or metal-change script outside the flow is left in the tree. Not run: the kit's density rules, and `signoff run --release`, since items are open.
 
 ## Layout of the repository
 
