@@ -85,7 +85,7 @@ The sign-off run's lines:
            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 2 set aside)
    PASS  lvs          11 of 11 items passed, 1066 s
 
-DRC was still running when this record was written, so the run had not given its verdict. Every other check that had ended passed but the mutant score. The record check, which the run prints last, compares the run's figures with release 1.2's ``runs/signoff.csv`` of the clone, from which this layout's wire length (2,944,404 against 3,160,130 um) and power (29.81 against 30.50 mW) lie more than 2 % away, so it is expected to fail. The file now holds release 1.3's figures from the ``--record`` run on the copy.
+DRC was still running when this record was written, so the run had not given its verdict. Every other check that had ended passed but the mutant score. The record check, which the run prints last, compares the run's figures with release 1.2's ``runs/signoff.csv`` of the clone, from which this layout's wire length (2,944,404 against 3,160,130 um) and power (29.81 against 30.50 mW) lie more than 2 % away, so it is expected to fail. The file now holds release 1.3's figures from the ``--record`` run on the copy. A second run on the copy, ``signoff run --only`` with every check but lock, mutants and DRC at ``-j 4``, compared its figures with the renewed file: record passed 16 of 16, and every other check passed (SIGNOFF PARTIAL, 27 passed).
 
 Setup is +0.079 ns at slow in func and bist (``u_normalizer.norm_value[1]`` to ``u_estimator.s1_spread[19]``). The path that builds 2 and 3 repaired, ``s_axis_tuser`` to the register file's core unit gate, has +0.203 ns. Hold is +0.072 ns at fast in func and bist, and +0.053 ns in shift (``s_axil_awaddr[5]`` to ``u_regs.ratio_q[0][14]``). The worst paths of each mode are in ``release_1_3_paths.txt``, written by ``scripts/path_summary.py`` from this run's path reports. The register clock arrivals are 3.291 ns for core_clk and 3.476 ns for axi_clk at slow, 0.185 ns apart against the specification's 0.2 ns (0.075 ns in release 1.2). The clocks check passes with a clock slew of 115.1 ps at typical and port skew of 0.296 ns on core_clk (``u_regs.smooth_shift[2]``, early) and 0.166 ns on axi_clk at slow. The static IR drop is 5.65 mV (0.47 %) on VDD and 5.84 mV (0.49 %) on VSS. The integration notes give the arrivals, crossing slacks and window at all three corners, the tap currents and the test figures of this run.
 

@@ -91,7 +91,7 @@ The project needs the installed `signoff` command (version 1.6d), which is the p
 |---|---|
 | `make ci` | the test command: what `.ci/run` runs on every landing |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, in `build/flow` |
-| `make eco` | five ECO rounds on the routed database (`flow/eco.tcl`), func, func, shift, func, shift: a func round takes rebuffer chains out, removes buffers of the tree's delay chains above port registers that arrive over 0.35 ns after their clock's mean, gives far clock sinks copies of their leaf buffer, moves repeaters of loaded SRAM outputs, sizes up weak and loaded drivers, then repairs setup by sizing and pin swaps and hold; a shift round repairs hold at the fast corner alone. Each round reads the extraction of the round before (`flow/extract.tcl`); `ECO_SPEF_DIR=` names the parasitics folder of a sign-off run for the first round |
+| `make eco` | five ECO rounds on the routed database (`flow/eco.tcl`), func, func, shift, func, shift: a func round takes rebuffer chains out, removes buffers of the tree's delay chains above port registers that arrive over 0.35 ns after their clock's mean, gives far clock sinks copies of their leaf buffer, moves repeaters of loaded SRAM outputs, sizes up weak and loaded drivers, then repairs setup by sizing and pin swaps, buffers the output of a gate that has no larger size where it still drives a slow transition on a failing path, and repairs hold; a shift round repairs hold at the fast corner alone. Each round reads the extraction of the round before (`flow/extract.tcl`); `ECO_SPEF_DIR=` names the parasitics folder of a sign-off run for the first round |
 | `make timing STAGE=... SPEF=...` | timing of one database in mode func, with extracted wires when SPEF is given |
 | `make views` | hand-off views: GDS, netlist, SPEF, LEF and Liberty per corner, and an SDC of each mode and corner with plain numbers, checked against the project's constraints and the pin plan (`scripts/views.mk`) |
 | `make own-checks` | scan shift and capture, power, clock gates, SRAM enables, BIST power, BIST on the netlist, four-state check and floorplan on `6_final.odb` |
