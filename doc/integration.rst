@@ -303,10 +303,11 @@ Tree balance                    Passes at every corner against the specification
 Scan capture                    Not timed. Only shift is a timed test mode. Capture was
                                 simulated on the routed netlist (see Test figures).
 Fault coverage                  Not measured.
-DRC                             Not ended when these notes were written (release 1.3).
-Fixed outline                   Routed in release 1.3. Every check of its sign-off run that
-                                had ended when these notes were written passed but the mutant
-                                score, and DRC was still running.
+DRC                             Passes, 0 markers in every part of the kit's deck but the
+                                density rules, which were not run (release 1.3).
+Fixed outline                   Routed in release 1.3, whose sign-off run passed every check
+                                but the mutant score and the record check, which compared its
+                                figures with those of release 1.2.
 Hand-off views                  Written from release 1.3's routed database and checked, each
                                 corner's timing view in a session of its own: the stand-alone
                                 SDC of each mode and corner gives the slack and endpoint

@@ -19,7 +19,7 @@ build 2: synthesis to the fill stage      26 Dec 03:59  41
 build 2: ECO rounds 1 to 4                04:40         39
 five ECO rounds                           05:20         47
 finish and the views                      06:07         9
-``signoff run``                           06:15         DRC not ended
+``signoff run``                           06:15         170
 own checks of a copy                      06:11         27
 ========================================  ============  ========
 
@@ -84,8 +84,17 @@ The sign-off run's lines:
    OPEN  mutants      1 of 2 items passed, 864 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 2 set aside)
    PASS  lvs          11 of 11 items passed, 1066 s
+   PASS  drc          3 of 3 items passed, 9786 s
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       15 of 17 items passed, 0 s
+           fail power_mw: 29.805, recorded as 30.501 (within 0.61)
+           fail wire_length_um: 2.944e+06, recorded as 3.1601e+06 (within 6.32e+04)
+   SIGNOFF FAIL enshi_lfm (not signed off): 27 passed; failed: record; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
 
-DRC was still running when this record was written, so the run had not given its verdict. Every other check that had ended passed but the mutant score. The record check, which the run prints last, compares the run's figures with release 1.2's ``runs/signoff.csv`` of the clone, from which this layout's wire length (2,944,404 against 3,160,130 um) and power (29.81 against 30.50 mW) lie more than 2 % away, so it is expected to fail. The file now holds release 1.3's figures from the ``--record`` run on the copy. A second run on the copy, ``signoff run --only`` with every check but lock, mutants and DRC at ``-j 4``, compared its figures with the renewed file: record passed 16 of 16, and every other check passed (SIGNOFF PARTIAL, 27 passed).
+The run ended SIGNOFF FAIL and returned 1. DRC passed with 0 markers in every part of the deck in 9,786 s, its latch-up part last. The mutant score is open. The record check compared the run's figures with release 1.2's ``runs/signoff.csv`` of the clone and failed on the two figures that this layout moved by more than 2 %: wire length (2,944,404 against 3,160,130 um) and power (29.81 against 30.50 mW). Every other check passed. The file now holds release 1.3's figures from the ``--record`` run on the copy, and a second run on the copy, ``signoff run --only`` with every check but lock, mutants and DRC at ``-j 4``, compared its figures with the renewed file: record passed 16 of 16, and every other check passed (SIGNOFF PARTIAL, 27 passed).
 
 Setup is +0.079 ns at slow in func and bist (``u_normalizer.norm_value[1]`` to ``u_estimator.s1_spread[19]``). The path that builds 2 and 3 repaired, ``s_axis_tuser`` to the register file's core unit gate, has +0.203 ns. Hold is +0.072 ns at fast in func and bist, and +0.053 ns in shift (``s_axil_awaddr[5]`` to ``u_regs.ratio_q[0][14]``). The worst paths of each mode are in ``release_1_3_paths.txt``, written by ``scripts/path_summary.py`` from this run's path reports. The register clock arrivals are 3.291 ns for core_clk and 3.476 ns for axi_clk at slow, 0.185 ns apart against the specification's 0.2 ns (0.075 ns in release 1.2). The clocks check passes with a clock slew of 115.1 ps at typical and port skew of 0.296 ns on core_clk (``u_regs.smooth_shift[2]``, early) and 0.166 ns on axi_clk at slow. The static IR drop is 5.65 mV (0.47 %) on VDD and 5.84 mV (0.49 %) on VSS. The integration notes give the arrivals, crossing slacks and window at all three corners, the tap currents and the test figures of this run.
 
@@ -94,7 +103,7 @@ The mutant draw differs from release 1.2's, because the frame timing's RTL chang
 Own checks and power
 --------------------
 
-``make own-checks NUM_CORES=4`` on a copy of the clone with its ``build/flow`` returned 2, on the partial-load power ratio, the units' budgets and utilization. Scan shift passed on all 8 chains (6,091 flops, 583 to 787 long), and scan capture passed (4 patterns, 24,364 flop captures, 0 mismatches). BIST on the netlist passed all 16 runs: a healthy run, a stuck cell in each SRAM, the four port-B faults of ``ts0`` and ``ts1``, and the frame after the exit (918 pixels at 4838 clocks). BIST power is 0.81 times full load by report_power and 0.93 times with the SRAM accesses counted, against 1.25. Clock-gate coverage is 99.90 % (6,085 of 6,091 flops, 12 unit gates and 193 stage gates), the SRAM enables pass (at most 40.0 % of any 2,400 clocks, none between frames), and no control output is unknown after reset. ``signoff run --only`` with every check but lock and DRC, ``-j 4 --record``, on the same copy wrote ``runs/signoff.csv``. The own checks of ``make signoff`` itself run after its sign-off run, which had not ended when this record was written.
+``make own-checks NUM_CORES=4`` on a copy of the clone with its ``build/flow`` returned 2, on the partial-load power ratio, the units' budgets and utilization. Scan shift passed on all 8 chains (6,091 flops, 583 to 787 long), and scan capture passed (4 patterns, 24,364 flop captures, 0 mismatches). BIST on the netlist passed all 16 runs: a healthy run, a stuck cell in each SRAM, the four port-B faults of ``ts0`` and ``ts1``, and the frame after the exit (918 pixels at 4838 clocks). BIST power is 0.81 times full load by report_power and 0.93 times with the SRAM accesses counted, against 1.25. Clock-gate coverage is 99.90 % (6,085 of 6,091 flops, 12 unit gates and 193 stage gates), the SRAM enables pass (at most 40.0 % of any 2,400 clocks, none between frames), and no control output is unknown after reset. ``signoff run --only`` with every check but lock and DRC, ``-j 4 --record``, on the same copy wrote ``runs/signoff.csv``. The own checks of ``make signoff`` itself start after its sign-off run, at 09:05, and were still running when this record was written, so they are not reported and ``make signoff`` has no status of its own here. The figures here are the copy's, on the same ``6_final.odb`` and ``6_final.spef``.
 
 Standard-cell power at the typical corner on the final database with extracted wires (``release_1_3_power.txt``):
 

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.3 is commit 331dc72. It takes back power that the repairs of release 1.2 added and keeps every repair of release 1.2 (commit 628d79d). The frame timing frames a row's output from the row phase and counts a row's rest only when the next row is launched before it has left, so that no second count runs on every pixel (`doc/design_review.rst`, Release 1.3 review). The placement density is 0.70 instead of 0.55, because at 0.55 the placer spread every unit over the whole free core and split the normalizer across the statistics band (`runs/normalizer_placement.rst`). Each func ECO round buffers a gate that has no larger size and drives a slow transition on a path that sizing left failing. Ports, latency, outline, testbench and the function are those of release 1.2. The figures below come from `make signoff NUM_CORES=8` in a clean clone of edff6ab, which built the block to its ECO rounds, and from `make signoff NUM_CORES=8` again in the same clone after it was updated to 331dc72, which changes only `flow/eco.tcl`, so that make rebuilt from the ECO rounds on, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` and the own checks (`runs/release_1_3.rst`). Every check of the sign-off run that had ended when these figures were written passed but the mutant score, and its DRC was still running. `runs/signoff.csv` holds the figures of `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the same clone, and the README's own-check figures come from `make own-checks NUM_CORES=4` on that copy. Commits after 331dc72 change documents, records, pictures, `runs/signoff.csv` and `signoff/pending` only. The picture above is the GDS of release 1.3, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.3 coloured by unit (`make picture`).
+The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.3 is commit 331dc72. It takes back power that the repairs of release 1.2 added and keeps every repair of release 1.2 (commit 628d79d). The frame timing frames a row's output from the row phase and counts a row's rest only when the next row is launched before it has left, so that no second count runs on every pixel (`doc/design_review.rst`, Release 1.3 review). The placement density is 0.70 instead of 0.55, because at 0.55 the placer spread every unit over the whole free core and split the normalizer across the statistics band (`runs/normalizer_placement.rst`). Each func ECO round buffers a gate that has no larger size and drives a slow transition on a path that sizing left failing. Ports, latency, outline, testbench and the function are those of release 1.2. The figures below come from `make signoff NUM_CORES=8` in a clean clone of edff6ab, which built the block to its ECO rounds, and from `make signoff NUM_CORES=8` again in the same clone after it was updated to 331dc72, which changes only `flow/eco.tcl`, so that make rebuilt from the ECO rounds on, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` and the own checks (`runs/release_1_3.rst`). The sign-off run ended SIGNOFF FAIL. Every check passed, DRC included with 0 markers in every part of the deck, but the mutant score, which is open, and the record check, which compared this layout's figures with release 1.2's `runs/signoff.csv` and failed on wire length and power, both more than 2 % lower. `runs/signoff.csv` now holds the figures of `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the same clone, and a second `--only` run on the copy passed the record check against it (16 of 16). The own-check figures come from `make own-checks NUM_CORES=4` on that copy, because the own checks of `make signoff` start after its sign-off run and had not ended. Commits after 331dc72 change documents, records, pictures, `runs/signoff.csv` and `signoff/pending` only. The picture above is the GDS of release 1.3, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.3 coloured by unit (`make picture`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,9 +25,9 @@ The block is not signed off: the mutant score, partial-load power with the units
 | Clock trees balanced | axi_clk and core_clk means within 0.2 ns | 0.185 ns at slow (3.291 and 3.476 ns), 0.123 ns typical, 0.106 ns fast | `signoff run` clocks, `doc/integration.rst` |
 | IR drop | 1.6 % at full load per rail | VDD 5.65 mV (0.47 %), VSS 5.84 mV (0.49 %) | `signoff run` ir |
 | LVS, routing, antenna | kit's deck, specification's limits | pass (11 of 11, 6 of 6, 1 of 1) | `signoff run` lvs, routing, antenna |
-| DRC | kit's deck | not ended when these figures were written (release 1.2: 0 markers in every part of the deck; density rules not run) | `signoff run` drc |
+| DRC | kit's deck | pass, 0 markers in every part of the deck (density rules not run) | `signoff run` drc |
 | Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl | specification's limits | pass | `signoff run` |
-| Overall | SIGNOFF PASS | not reached: the mutant score is open, and the run had not ended its DRC | `signoff run` |
+| Overall | SIGNOFF PASS | not reached: SIGNOFF FAIL, the mutant score open and the record check failed against release 1.2's `runs/signoff.csv` (wire length and power more than 2 % lower); with the renewed file the record check passes | `signoff run` |
 | Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 53.45 % (open), core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2 as fixed at RTL freeze; every other item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
 | Cells | about 31,000 placed (requirements), at most 46,500 synthesized (size check, 1.5 times the specification's 31,000) | 44,878 synthesized, of which the size check counts 36,119 without buffers and ties (passes); 46,576 placed core cells without fill, antenna diodes and SRAMs, 805,683 um2, 1.50 times the requirements' figure | `signoff run` size (`synth_cells` in `runs/signoff.csv`); core cells of `6_final.odb` |
 | Scan | 8 chains | 8 chains, 6,091 flops; shift passes, capture of 4 patterns passes (24,364 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
@@ -50,7 +50,7 @@ Worst paths of release 1.3 (the five of each mode and check, with launch and cap
 | shift | setup, slow | +13.44 | `axi_rst_n` | `u_regs.noise_q[1][12]` | 25 MHz leaves 40 ns |
 | shift | hold, fast | +0.053 | `s_axil_awaddr[5]` | `u_regs.ratio_q[0][14]` | the last shift round's hold margin of 0.07 ns, less 0.017 ns after that round's routing |
 
-Closed: the outline fixed at RTL freeze; the nine defects of release 1.1, each with a test that failed on release 1.1, and the reviews of the frame-timing changes of releases 1.2 and 1.3; the frame timing's power, within its budget again; the specified output of faulty frames and of settings out of range with its checks; setup and hold with the margin kept at sign-off; slew, capacitance, clock slew and port skew; the balance of the two clock trees; LVS, IR drop and routing; scan shift and capture and BIST on the netlist, port B of the statistics SRAMs included; the hand-off views and the integration notes issued from release 1.3's layout; the size check at the specification's limit of 31,000 cells; the power measurement on one sensor scene with every cell attributed to a unit and a class; and one `make signoff` of each release.
+Closed: the outline fixed at RTL freeze; the nine defects of release 1.1, each with a test that failed on release 1.1, and the reviews of the frame-timing changes of releases 1.2 and 1.3; the frame timing's power, within its budget again; the specified output of faulty frames and of settings out of range with its checks; setup and hold with the margin kept at sign-off; slew, capacitance, clock slew and port skew; the balance of the two clock trees; DRC, LVS, IR drop and routing; scan shift and capture and BIST on the netlist, port B of the statistics SRAMs included; the hand-off views and the integration notes issued from release 1.3's layout; the size check at the specification's limit of 31,000 cells; the power measurement on one sensor scene with every cell attributed to a unit and a class; and one `make signoff` of each release.
 
 Standard-cell power at the typical corner, on each release's final database with extracted wires:
 
