@@ -118,7 +118,7 @@ Found sound in the same review: every new register is clocked in each clock in w
 Release 1.3 review
 ------------------
 
-The output framing of ``lfm_frame_timing`` follows the row phase again, as in release 1.1. A row that is still leaving when the next row is launched moves the count of its remaining pixels into ``output_count``, which counts down only until the next row's first pixel replaces it. The output and window framing registers sit behind ``u_output_gate``, which opens around row starts, row ends, launches and cuts and stays closed while a row leaves. The outputs of the unit are those of release 1.2 in every clock. The change was reviewed by reading it against the release 1.2 module and by a simulation outside the repository, in which both modules took the same random row starts, frame starts, settings, BIST and core resets for three runs of 2 million clocks each, at widths of 1 to 40 pixels, heights of 1 to 7 rows and line periods of 3 to 72 clocks. About 165,000 of those clocks had a held row. No output of the two modules differed. The same simulation with the held count set one lower differed in 9,020 clocks.
+The output framing of ``lfm_frame_timing`` follows the row phase again, as in release 1.1. A row that is still leaving when the next row is launched moves the count of its remaining pixels into ``output_count``, which counts down only until the next row's first pixel replaces it. The output and window framing registers sit behind ``u_output_gate``, which opens around row starts, row ends, launches and cuts and stays closed while a row leaves. The outputs of the unit are those of release 1.2 in every clock at every ``FRAME_WIDTH`` but 0, whose output is free. At a ``FRAME_WIDTH`` of 0 a row's output does not end until the next row's output begins, because ``output_end`` compares ``row_phase`` for equality with ``row_width + OUTPUT_LEAD - 1``, a phase that lies before the row's first output clock, so ``m_axis_tvalid`` stays high from that clock until the next row's output, BIST or a core reset. Release 1.2 sends no pixel for such a row. The change was reviewed by reading it against the release 1.2 module and by a simulation outside the repository, in which both modules took the same random row starts, frame starts, settings, BIST and core resets for three runs of 2 million clocks each, at widths of 1 to 40 pixels, heights of 1 to 7 rows and line periods of 3 to 72 clocks. About 165,000 of those clocks had a held row. No output of the two modules differed. The same simulation with the held count set one lower differed in 9,020 clocks. Three more runs of 2 million clocks with widths of 0 to 40 showed no difference before the first row of width 0 and differed in about 50,000 clocks each after it.
 
 Found sound in the same review: ``output_count`` is loaded only while a row leaves, so a launch in the clock of a row's last pixel leaves nothing held, exactly as the count of release 1.2 reached zero there; every clock in which an output or window framing register changes opens ``u_output_gate``, and ``u_unit_gate`` is open in each of them, since ``row_run`` holds from a launch until one clock after the last pixel of the row; the remaining count fits 11 bits for every width. No failing case was found. Not covered by the review: gate-level simulation, timing and power, which the release's sign-off run and own checks cover.
 

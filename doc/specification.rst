@@ -166,7 +166,7 @@ Settings out of range
 
 A frame that runs on a width that is odd, below 16 or above 1920, on a height that is odd, below 4 or above 1536, on lines that start less than ``FRAME_WIDTH + 64`` clocks apart, or with ``LINE_PERIOD`` below ``FRAME_WIDTH + 64``, has free output. Its pixel data, the number, length and timing of its output rows, their TUSER and TLAST, ``FRAME_DONE`` and its statistics are not specified. The following still hold:
 
-* The error bits of ``STATUS`` follow the conditions above, taken with the stored ``FRAME_WIDTH`` and ``FRAME_HEIGHT``.
+* The error bits of ``STATUS`` follow the conditions above, taken with the stored ``FRAME_WIDTH`` and ``FRAME_HEIGHT``, where a ``FRAME_WIDTH`` of 0 counts as 2048.
 * The data outputs are zero while ``m_axis_tvalid`` is low.
 * No reset is needed. A frame on settings within range that starts three line periods or more after the last row of such a frame is processed exactly.
 * A frame of one row (``FRAME_HEIGHT`` of 1) starts no flush row, sends no output row and does not set ``FRAME_DONE``. It has received all its rows after that row, so a frame start after it is not early.
