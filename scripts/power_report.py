@@ -150,7 +150,10 @@ def main():
                 "partially_unannotated": found["partially unannotated"][0],
                 "missing_with_loads": loaded(found["unannotated"][1] + found["partially unannotated"][1])}
     elif placed:
-        parasitics = "estimated from placement"
+        # Ideal clocks leave the clock nets out of the estimate, which left 44 pF of tree wire out
+        # of the tree-stage figures of release 1.3's layout (48 pF once extracted).
+        parasitics = "estimated from placement, clocks propagated"
+        tcl("set_propagated_clock [all_clocks]")
         tcl(f"source {PLATFORM}/setRC.tcl")
         tcl("estimate_parasitics -placement")
     else:
