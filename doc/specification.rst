@@ -279,7 +279,7 @@ Clock tree
 Each clock gate drives a tree of its own, and a gate that drove a tree of ``sg13g2_buf_16`` took up to 0.8 ns, which is what made the tree builder's delay chains necessary in release 1.0. The tree is therefore built with buffers sized to their loads, and its branches are balanced by their structure:
 
 - Where a clock net feeds clock gates and registers alike, the registers are moved behind a head buffer of their own, so that they get a tree apart from the gates.
-- Every tree buffer takes the smallest of ``sg13g2_buf_2``, 4, 8 and 16 that keeps the transition at its loads within 0.12 ns at the slow corner, working from the leaves up. Gates then take 0.17 to 0.22 ns. The trunk below a gate whose enable comes from an input port is held to 0.06 ns, because such a gate is clocked near the root while the port's budget counts from the mean register arrival, so the latency below it comes off the port's path.
+- Every tree buffer takes the smallest of ``sg13g2_buf_2``, 4, 8 and 16 that keeps the transition at its loads within 0.12 ns at leaves and 0.06 ns in the trunk at the slow corner, working from the leaves up. Gates then take 0.17 to 0.22 ns.
 - A gate clock pin or register-branch head whose registers arrive over 0.1 ns before the core_clk mean gets a short chain of ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd3_1`` (1.4 fF input), in three passes from the root down, and axi_clk is brought to the core_clk mean in the same way.
 - The tree builder's latency balancing and dummy loads are not used. The fanout limit of 8 binds every level.
 

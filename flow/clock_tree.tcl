@@ -131,12 +131,11 @@ proc load_slew {inst} {
 # buffer sizes
 # Every buffer of the tree gets the smallest size that keeps the transition at its loads within
 # CLOCK_LEAF_SLEW where it drives registers alone, and within CLOCK_TRUNK_SLEW where it drives
-# other buffers or gates, at the slow corner. The deepest buffers are sized first, so that each
-# buffer above sees the input capacitance of the sizes below it. A new size drops the estimate of
-# the net at the buffer's input, so the wires are estimated again before each level.
-# Below a gate whose enable comes from an input port, the trunk keeps the tighter
-# CLOCK_PORT_TRUNK_SLEW. Such a gate is clocked near the root while the port's budget counts from
-# the mean register arrival, so every ps of latency below it is a ps off the port's path.
+# other buffers or gates, at the slow corner. The trunk's tighter limit keeps its stages fast,
+# because every ps of latency below a gate is a ps of the gate's enable budget and of derated
+# clock path. The deepest buffers are sized first, so that each buffer above sees the input
+# capacitance of the sizes below it. A new size drops the estimate of the net at the buffer's
+# input, so the wires are estimated again before each level.
 proc is_leaf {inst} {
   foreach iterm [sink_iterms [[$inst findITerm X] getNet]] {
     set load [$iterm getInst]
@@ -146,25 +145,6 @@ proc is_leaf {inst} {
   }
   return 1
 }
-
-proc port_enabled {gate} {
-  foreach start [get_fanin -to [get_pins [$gate getName]/GATE] -startpoints_only -flat] {
-    if {[get_ports -quiet [get_full_name $start]] ne ""} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set port_trunk [dict create]
-foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL" && [port_enabled $inst]} {
-    foreach entry [clock_buffers [[$inst findITerm GCLK] getNet] 0] {
-      dict set port_trunk [lindex $entry 0] 1
-    }
-  }
-}
-puts "clock tree buffers below port-enabled gates: [dict size $port_trunk]"
 
 set sizes $::env(CLOCK_TREE_BUFFERS)
 set levels [dict create]
@@ -177,13 +157,7 @@ set resized [dict create]
 foreach depth [lsort -integer -decreasing [dict keys $levels]] {
   estimate_parasitics -placement
   foreach inst [dict get $levels $depth] {
-    if {[is_leaf $inst]} {
-      set limit $::env(CLOCK_LEAF_SLEW)
-    } elseif {[dict exists $port_trunk $inst]} {
-      set limit $::env(CLOCK_PORT_TRUNK_SLEW)
-    } else {
-      set limit $::env(CLOCK_TRUNK_SLEW)
-    }
+    set limit [expr {[is_leaf $inst] ? $::env(CLOCK_LEAF_SLEW) : $::env(CLOCK_TRUNK_SLEW)}]
     set cell [get_cells [$inst getName]]
     foreach size $sizes {
       if {[[$inst getMaster] getName] ne $size} {
