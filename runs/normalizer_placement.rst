@@ -3,7 +3,7 @@ Normalizer split by the placement density
 
 Release 1.2 drew 0.36 mW more in the normalizer than release 1.1 at both loads, with unchanged RTL, and 0.14 mW more in the tile statistics. Its placed picture shows the normalizer in three pieces: one beside the register file, one along the statistics band and one in the corner west of the statistics pair, next to the input pins. The unit's cell classes in the final breakdown rose in the clock tree below its unit gate (0.173 to 0.250 mW) and in logic (0.959 to 1.160 mW at full load), not in its registers.
 
-The tree-stage databases of release 1.1 (7b1914a, built again to the tree stage at 8 threads for this comparison), release 1.2 (628d79d), the first build of the release 1.3 RTL (6bbd6a9) and the release 1.3 build (edff6ab, the same RTL at a placement density of 0.70) were compared unit by unit, with ``scripts/cell_classes.py`` for the units and ``make -f scripts/power.mk power`` on each ``4_cts.odb`` for power on placement estimates. The script that measured the distances and the cells west of x = 400 um read the databases outside the repository.
+The tree-stage databases of release 1.1 (7b1914a, built again to the tree stage at 8 threads for this comparison), release 1.2 (628d79d), the first build of the release 1.3 RTL (6bbd6a9) and the release 1.3 build (edff6ab, the same RTL at a placement density of 0.70) were compared unit by unit, with ``scripts/cell_classes.py`` for the units and ``make -f scripts/power.mk power`` on each ``4_cts.odb`` for power on placement estimates. Those estimates leave the clock nets without wire, because the clocks were ideal in the check before 4bf99ab (``clock_trunk.rst``). The script that measured the distances and the cells west of x = 400 um read the databases outside the repository.
 
 ========================================  ============  ============  ============  ============
 Tree stage                                Release 1.1   Release 1.2   6bbd6a9       edff6ab

@@ -119,7 +119,7 @@ Tile statistics, partial    1.08 mW               1.22 mW               1.08 mW
 Units over their budgets    seven                 eight                 seven
 ==========================  ====================  ====================  ====================
 
-The frame timing is within its budget of 0.7 % again, at 0.190 mW, and its registers draw 0.067 mW against 0.132 mW in release 1.2. Partial load is the lowest of the three releases, 0.26 mW under release 1.1, but full load fell by 1.01 mW against release 1.1, mostly in the gain match (12.12 against 12.83 mW) and in logic, so partial load is 56.0 % of full load against 54.9 % in release 1.1. The target of at most 54.9 % that this release set out to meet is missed. The statistics unit is back at release 1.1's figure. The normalizer is 0.13 mW over release 1.1's and 0.23 mW under release 1.2's, with 680 of its cells still in the corner west of the statistics pair at the tree stage. The input capture rose to 1.33 mW (1.26 mW in release 1.1, 1.22 mW in release 1.2), mostly in the stage clocks below its data gate (0.524 against 0.454 mW in release 1.2), where the first ECO round copied and moved leaf buffers. Seven units are over their partial-load budgets, the same seven as in release 1.1. The frame timing, gain match, memory BIST (0.09 % against 0.1 %) and register file are within theirs.
+The frame timing is within its budget of 0.7 % again, at 0.190 mW, and its registers draw 0.067 mW against 0.132 mW in release 1.2. Partial load is the lowest of the three releases, 0.26 mW under release 1.1, but full load fell by 1.01 mW against release 1.1, mostly in the gain match (12.12 against 12.83 mW) and in logic, so partial load is 56.0 % of full load against 54.9 % in release 1.1. The target of at most 54.9 % that this release set out to meet is missed. The statistics unit is back at release 1.1's figure. The normalizer is 0.13 mW over release 1.1's and 0.23 mW under release 1.2's, with 680 of its cells still in the corner west of the statistics pair at the tree stage. The input capture rose to 1.33 mW (1.26 mW in release 1.1, 1.22 mW in release 1.2), mostly in the stage clocks below its data gate (0.524 against 0.454 mW in release 1.2). These clocks already draw 0.500 mW at the tree stage once its clock wires are counted, so the rise comes from the spread of the unit's flops and not from the first ECO round's leaf copies (``clock_trunk.rst``). Seven units are over their partial-load budgets, the same seven as in release 1.1. The frame timing, gain match, memory BIST (0.09 % against 0.1 %) and register file are within theirs.
 
 Other registers that release 1.2 added and that are clocked with the pixels were looked at too. The line-start marks of the gain match (``s1_first`` to ``s11_first`` and the recurrence's ``input_first``) travel with flagged pixels only: 1.5 uW together at partial load and 50 uW at full load in release 1.2. ``line_open`` draws 1.0 uW, ``stats_stale_q`` under 0.1 uW and the two BIST flags of each statistics SRAM wrapper, one flop more a wrapper than in release 1.1, 2.7 uW together. None of them was changed.
 

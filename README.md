@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.3 is commit 331dc72. It takes back power that the repairs of release 1.2 added and keeps every repair of release 1.2 (commit 628d79d). The frame timing frames a row's output from the row phase and counts a row's rest only when the next row is launched before it has left, so that no second count runs on every pixel (`doc/design_review.rst`, Release 1.3 review). The placement density is 0.70 instead of 0.55, because at 0.55 the placer spread every unit over the whole free core and split the normalizer across the statistics band (`runs/normalizer_placement.rst`). Each func ECO round buffers a gate that has no larger size and drives a slow transition on a path that sizing left failing. Ports, latency, outline, testbench and the function are those of release 1.2. The figures below come from `make signoff NUM_CORES=8` in a clean clone of edff6ab, which built the block to its ECO rounds, and from `make signoff NUM_CORES=8` again in the same clone after it was updated to 331dc72, which changes only `flow/eco.tcl`, so that make rebuilt from the ECO rounds on, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` and the own checks (`runs/release_1_3.rst`). The sign-off run ended SIGNOFF FAIL. Every check passed, DRC included with 0 markers in every part of the deck, but the mutant score, which is open, and the record check, which compared this layout's figures with release 1.2's `runs/signoff.csv` and failed on wire length and power, both more than 2 % lower. `runs/signoff.csv` now holds the figures of `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the same clone, and a second `--only` run on the copy passed the record check against it (16 of 16). The own-check figures come from `make own-checks NUM_CORES=4` on that copy, because the own checks of `make signoff` start after its sign-off run and had not ended. Commits after 331dc72 change documents, records, pictures, `runs/signoff.csv` and `signoff/pending` only. The picture above is the GDS of release 1.3, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.3 coloured by unit (`make picture`).
+The block is not signed off: the mutant score, partial-load power with the units' budgets and the routed utilization are open (see below). Release 1.3 is commit 331dc72. It takes back power that the repairs of release 1.2 added and keeps every repair of release 1.2 (commit 628d79d). The frame timing frames a row's output from the row phase and counts a row's rest only when the next row is launched before it has left, so that no second count runs on every pixel (`doc/design_review.rst`, Release 1.3 review). The placement density is 0.70 instead of 0.55, because at 0.55 the placer spread every unit over the whole free core and split the normalizer across the statistics band (`runs/normalizer_placement.rst`). Each func ECO round buffers a gate that has no larger size and drives a slow transition on a path that sizing left failing. Ports, latency, outline, testbench and the function are those of release 1.2. The figures below come from `make signoff NUM_CORES=8` in a clean clone of edff6ab, which built the block to its ECO rounds, and from `make signoff NUM_CORES=8` again in the same clone after it was updated to 331dc72, which changes only `flow/eco.tcl`, so that make rebuilt from the ECO rounds on, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` and the own checks (`runs/release_1_3.rst`). The sign-off run ended SIGNOFF FAIL. Every check passed, DRC included with 0 markers in every part of the deck, but the mutant score, which is open, and the record check, which compared this layout's figures with release 1.2's `runs/signoff.csv` and failed on wire length and power, both more than 2 % lower. `runs/signoff.csv` now holds the figures of `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the same clone, and a second `--only` run on the copy passed the record check against it (16 of 16). The own-check figures come from `make own-checks NUM_CORES=4` on that copy, because the own checks of `make signoff` start after its sign-off run and had not ended. Commits after 331dc72 change documents, records, pictures, `runs/signoff.csv`, `signoff/pending` and the placement-estimate branch of `scripts/power_report.py` (4bf99ab, which counts the clock nets of a tree-stage database), and one flow change that was built and then reverted (ed50230 and 348bbf2), so `flow/`, `constraints/` and `rtl/` are those of 331dc72. The picture above is the GDS of release 1.3, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.3 coloured by unit (`make picture`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,7 +62,7 @@ Standard-cell power at the typical corner, on each release's final database with
 | Frame timing at partial load (budget 0.7 %) | -- | 0.199 mW (0.69 %) | 0.273 mW (0.96 %) | 0.190 mW (0.68 %) |
 | Units over their partial-load budgets | -- | seven | eight | seven |
 
-Release 1.3 draws the least partial-load power of the four, but its full load fell by 1.01 mW against release 1.1, mostly in the gain match and in shorter wires, so partial load is 56.0 % of full load against 54.9 % in release 1.1. The release set out to bring it to 54.9 % or less and misses that. The normalizer (3.03 mW at partial load against 2.89 mW in release 1.1) still has part of a multiplier in the corner west of the statistics pair, and the input capture rose to 1.33 mW, in the stage clocks below its data gate (`runs/release_1_3.rst`).
+Release 1.3 draws the least partial-load power of the four, but its full load fell by 1.01 mW against release 1.1, mostly in the gain match and in shorter wires, so partial load is 56.0 % of full load against 54.9 % in release 1.1. The release set out to bring it to 54.9 % or less and misses that. The normalizer (3.03 mW at partial load against 2.89 mW in release 1.1) still has part of a multiplier in the corner west of the statistics pair, and the input capture rose to 1.33 mW, in the stage clocks below its data gate (`runs/release_1_3.rst`). A layout whose clock trunk was sized to the leaves' transition (ed50230) drew 14.97 mW at partial and 26.72 mW at full load, also 56.0 %, and put the memory BIST over its budget with extra delay cells ahead of its gate, so it was not released (`runs/clock_trunk.rst`). The ratio falls only with power that the every-pixel units draw and the gain match does not, and every layout change so far that lowered the every-pixel units' power lowered the gain match's full-load power as much or more.
 
 Open, each in `signoff/pending` with its figure and cause: the mutant score (25 of 30; the five survivors change clock-gate enables and no specified output, `doc/verification.rst`, Mutant survivors), partial-load power with the units' budgets (56.0 % on release 1.3's final database, best 54.9 % in release 1.1, where the registers, logic and clock trees of the every-pixel units limit it; seven units over their budgets, the frame timing within its own again), and the routed utilization of 53.45 % against 56 +- 1 % in the fixed outline, since the power RTL and tree have less cell area than the RTL for which the outline was sized. The ECO steps rewritten for the designed tree were tried on release 1.1 and did not land (`runs/release_1_1.rst`); release 1.3's ECO is the release's own (`flow/eco.tcl`), and no ECO or metal-change script outside the flow is left in the tree. Not run: the kit's density rules, and `signoff run --release`, since items are open.
 
