@@ -54,7 +54,7 @@ Round  Mode   Setup before, after   Hold before, after    Changes
 5      shift  --                    +0.021, +0.071 ns     1 hold buffer
 =====  =====  ====================  ====================  ============================================
 
-Its sign-off run passed every check that had ended when this record was written (slack, clocks, electrical, ir, lvs among them) and left the mutant score open as in release 1.3. Setup is +0.084 ns at slow (``u_normalizer.norm_value[41]`` to ``u_estimator.s1_spread[19]``), hold +0.071 ns in func and +0.062 ns in shift. The final database holds 46,868 core cells with 803,425 um2.
+Its sign-off run passed every check but DRC (slack, clocks, electrical, ir and lvs among them) and left the mutant score open as in release 1.3. DRC was stopped after 10 minutes, once the layout was not to be released. Setup is +0.084 ns at slow (``u_normalizer.norm_value[41]`` to ``u_estimator.s1_spread[19]``), hold +0.071 ns in func and +0.062 ns in shift. The final database holds 46,868 core cells with 803,425 um2.
 
 ``make own-checks NUM_CORES=4`` on a copy of that clone gave the power below, on the final database with extracted wires, typical corner:
 
@@ -83,4 +83,4 @@ Placement trials
 * An inclusive region for the register file's 1,213 flops, x = 1,600 to 2,500 um and y = 20 to 300 um, at 4 threads: global placement stopped in its first step with ``GPL-0305`` (``RePlAce diverged during gradient descent calculation``), its region overflow fixed at 5.80 for 390 iterations, as the normalizer's region did in ``normalizer_placement.rst``.
 * Clock nets routed on Metal4 and Metal5 only, from the tree stage of the built layout: a global route alone read 47.6 pF of clock wire against 52.3 pF on the stock layers (placement parasitics from global route, not extracted). No layout was built with it.
 
-Not run: DRC of the built layout had not ended when this record was written. The density rules and ``signoff run --release`` were not run.
+Not run: DRC of the built layout (stopped), the density rules and ``signoff run --release``.

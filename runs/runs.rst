@@ -38,7 +38,7 @@ release 1.1 again, tree stage   7b1914a  3           cts        -0.043      not 
 release 1.3 RTL, density 0.55   6bbd6a9  3           final      -0.152      -0.191     +0.073    0      stopped     815,076
 density 0.70 trial              --       3           cts        +0.058      not kept   +0.083    0      --          not kept
 release 1.3, make signoff       331dc72  3           final      +0.079      0          +0.053    0      0           805,683
-clock trunk 0.12 ns, signoff    ed50230  3           final      +0.084      0          +0.062    0      not ended   803,425
+clock trunk 0.12 ns, signoff    ed50230  3           final      +0.084      0          +0.062    0      stopped     803,425
 density 0.80 trial              --       3           place      --          --         --        --     --          not kept
 register file region            --       3           place      --          --         --        --     --          not kept
 ==============================  =======  ==========  =========  ==========  =========  ========  =====  ==========  ===========
