@@ -54,7 +54,7 @@ Round  Mode   Setup before, after   Hold before, after    Changes
 5      shift  --                    +0.021, +0.071 ns     1 hold buffer
 =====  =====  ====================  ====================  ============================================
 
-Its sign-off run passed every check but DRC (slack, clocks, electrical, ir and lvs among them) and left the mutant score open as in release 1.3. DRC was stopped after 10 minutes, once the layout was not to be released. Setup is +0.084 ns at slow (``u_normalizer.norm_value[41]`` to ``u_estimator.s1_spread[19]``), hold +0.071 ns in func and +0.062 ns in shift. The final database holds 46,868 core cells with 803,425 um2.
+Its sign-off run passed every check but DRC (slack, clocks, electrical, ir and lvs among them) and left the mutant score open as in release 1.3 (25 of 30 in the all draw, and 18 of 20 in the control draw, where release 1.3's run of the same RTL gave 17 of 20). DRC was stopped after 10 minutes, once the layout was not to be released. Setup is +0.084 ns at slow (``u_normalizer.norm_value[41]`` to ``u_estimator.s1_spread[19]``), hold +0.071 ns in func and +0.062 ns in shift. The final database holds 46,868 core cells with 803,425 um2.
 
 ``make own-checks NUM_CORES=4`` on a copy of that clone gave the power below, on the final database with extracted wires, typical corner:
 
