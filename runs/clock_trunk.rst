@@ -1,7 +1,7 @@
 Clock trunk sized to the leaves' transition
 ===========================================
 
-Release 1.3 draws 15.59 mW of standard-cell power at partial load, 56.0 % of its full load of 27.85 mW, against 54.9 % in release 1.1. The units that work on every pixel are the same at both loads, so the ratio can only fall through power that they draw and the gain match does not. This record covers one layout that was built and signed off as far as its DRC, and three trials that stopped at placement or the tree stage. None of them was kept, and release 1.3 (331dc72) stays the released layout.
+Release 1.3 draws 15.59 mW of standard-cell power at partial load, 56.0 % of its full load of 27.85 mW, against 54.9 % in release 1.1. The units that work on every pixel are the same at both loads, so the ratio can only fall through power that they draw and the gain match does not. This record covers one layout that was built and signed off as far as its DRC, and four trials that stopped at placement, the tree stage or global route. None of them was kept, and release 1.3 (331dc72) stays the released layout.
 
 Clock wires in the tree-stage estimates
 ---------------------------------------
@@ -81,6 +81,7 @@ Placement trials
 
 * Placement density 0.80, at 4 threads from release 1.3's floorplan: the legalized HPWL was 2,316,247 um against 2,307,628 um at 0.70. The trial was stopped in its tree stage.
 * An inclusive region for the register file's 1,213 flops, x = 1,600 to 2,500 um and y = 20 to 300 um, at 4 threads: global placement stopped in its first step with ``GPL-0305`` (``RePlAce diverged during gradient descent calculation``), its region overflow fixed at 5.80 for 390 iterations, as the normalizer's region did in ``normalizer_placement.rst``.
+* The register file's 1,213 flops placed in a grid at x = 1,650 to 2,070 um and y = 30 to 280 um after the first global placement and held there (FIRM) through the second, at 4 threads with the 0.06 ns trunk: the legalized HPWL rose to 2,818,298 um, mostly on the static register outputs, and setup at the tree stage was +0.442 ns. The every-pixel units moved east towards the register file, and the estimator's flops span 434 um instead of 915 um (10 to 90 %). With clock wires counted, the tree stage read 14.28 mW at partial and 26.41 mW at full load, 54.1 % against release 1.3's 54.6 %, with the normalizer at 10.6 %, and the frame timing at 0.8 % (0.203 mW), over its budget. It was not built further.
 * Clock nets routed on Metal4 and Metal5 only, from the tree stage of the built layout: a global route alone read 47.6 pF of clock wire against 52.3 pF on the stock layers (placement parasitics from global route, not extracted). No layout was built with it.
 
 Not run: DRC of the built layout (stopped), the density rules and ``signoff run --release``.
