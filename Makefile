@@ -218,7 +218,25 @@ own-checks:
 	done; \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
 		$(FINAL_DB) flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory antenna || status=1; \
 	exit $$status
+
+# The SRAMs' abstracts hide their own wires and gates from the flow's antenna check and from
+# sign-off's, so the final GDS is checked with the kit's deck, counting a diode or driver only from
+# the metal that joins it. Its first run on a layout can take over half an hour.
+.PHONY: antenna antenna-probe
+antenna:
+	python3 scripts/antenna_check.py $(RESULTS)/6_final.gds enshi_lfm build/checks/antenna --threads $(NUM_CORES)
+
+# the check on two small layouts: a bare inverter input with 300 um of Metal2 must fail, and the
+# same input with a diode must pass
+antenna-probe:
+	python3 scripts/antenna_probe.py build/checks/antenna_probe
+	! python3 scripts/antenna_check.py build/checks/antenna_probe/antenna_probe_bare.gds antenna_probe \
+		build/checks/antenna_probe/bare --threads 2
+	grep -q "^ANTENNA FAIL" build/checks/antenna_probe/bare/antenna.txt
+	python3 scripts/antenna_check.py build/checks/antenna_probe/antenna_probe_diode.gds antenna_probe \
+		build/checks/antenna_probe/diode --threads 2
 
 # scan capture and BIST on the final netlist (make scan-capture, make bist-netlist)
 include scripts/test.mk

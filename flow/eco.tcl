@@ -13,6 +13,7 @@
 #         the fast corner alone
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/rebuffer_chains.tcl
+source $::env(FLOW_DIR)/block_diodes.tcl
 set mode $::env(ECO_MODE)
 set round $::env(ECO_OUTPUT)
 if {$mode ni {func shift}} {
@@ -405,7 +406,7 @@ proc relieve_macro_outputs {limit} {
       set iterm [sta::sta_to_db_pin $pin]
       set loads {}
       foreach load [[$iterm getNet] getITerms] {
-        if {![$load isOutputSignal]} {
+        if {![$load isOutputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
           lappend loads $load
         }
       }
@@ -612,6 +613,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# gates that the repairs put on SRAM nets, or moved, get their diodes
+puts "ECO: [place_block_diodes block_diode_] SRAM diodes placed or moved"
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
