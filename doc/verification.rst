@@ -13,7 +13,8 @@ workload_full      1920 x 16 at full line timing, every pixel flagged, pixel rat
 workload_partial   the same with about 3 % flagged in singles, pairs of both colors and blocks
 workload_idle      no pixels, register traffic for the same number of clocks
 frame_edges        widths 16 to 40, heights 4 to 10, all CFA phases, mirroring, minimum blanking,
-                   a frame start of width 16 in the last clock of the last flush row of width 40
+                   a frame start of width 16 in the last clock of the last flush row of width 40,
+                   and two frames of substituted pixels at the carries of the Newton step
 core_reset         reset held low from time zero with no falling edge, reset with pixels and a
                    statistics read in flight, held read, frame at release, a first frame after
                    reset whose last line is one pixel, followed at once by a frame start
@@ -46,6 +47,13 @@ Each check of the testbench was seen to fail on a bad input: 22 output faults pl
 The diff of the testbench, the case files and their generator against release 1.1 (7b1914a) was read in full, in two readings, up to 305b00a. Every case file of release 1.1 is byte-identical, the generator writes them again byte for byte, every run of the release 1.1 bench and of the new one prints the same results apart from the second part, and no check was removed or loosened. The readings found weak points in the second part (it could be skipped when a file was missing, the one-row frame's output was not checked, figure flags of two parts were mixed), and each was fixed and seen to fail on a bad input. a0bc7a4 then changed only a comment, allowed the quiet-bus flag in a second part and dropped a second message when the first part has already failed, as the second reading proposed, and a third reading of that change found no check loosened that release 1.1 had. The comment was worded again after the sign-off run, with no change to the code (``runs/malformed_outcomes.rst``).
 
 The bench of release 1.2 adds parts 3 to 8 of ``malformed`` and parts 2 and 3 of ``events``, and runs every part whatever the verdict of the part before. The case files of the earlier parts are byte-identical. One check was loosened: a statistics read whose ``s_axil_arready`` rose before a core reset may now complete its handshake at the first axi edge of the reset, as the interface states (Requests that meet). The diff of this bench was not read in full by a second reader.
+
+Reciprocal at the carries
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A low-order error of the Newton product ``T * e`` changes the reciprocal ``r`` only where the product lies close to a carry into bit 31, and a wrong ``r`` reaches the output only where its last bit changes the gain. The last two frames of ``frame_edges`` are built for such pixels. ``model/make_cases.py`` takes the 65 of the 32,768 mantissas whose product lies within 2^21 of a carry into bit 31 and places each as the value of a substituted pixel. The two frames are 24 x 4 and 16 x 4 with ``SMOOTH_SHIFT`` 0, ``GAIN_MIN`` 0 and ``GAIN_MAX`` 0xFFFF, and rows 0 and 1 hold their 80 substituted pixels. The reference of each comes from the unflagged pixel two rows below, and it is chosen near the pixel's value so that one LSB of ``r`` on the side of the nearest carry changes the output. A flagged pixel has one sub-capture above zero, so each sub-capture ratio reaches only 4096 values. The eight ratios of the two frames are set to reach every one of the 65 mantissas, and the generator fails if one is left out. The frames add 28,776 clocks to the run, at the line period of 2400 that keeps its latency (146,128 clocks in all, ``python3 model/make_cases.py``).
+
+The carry out of bits 21:0 of the Newton product was taken from ``s6_term0[21:1]`` in place of ``s6_term0[21:0]`` in a copy of ``rtl/lfm_gain_match.sv``. That lowers ``r`` by one LSB at 13 mantissas, all among the 65. On that copy ``frame_edges`` failed on 19 of its 80 substituted pixels, the pixels that a copy of the model's reciprocal with the same change gives (a script outside the repository), and every other run passed. Before these frames were added, every run passed on it (``signoff run signoff/enshi_lfm.toml --only lock,design,bench -j 4`` on both copies). Line and branch coverage are 98.752 % and 98.153 % with and without the new frames (``--only lock,design,bench,coverage``), so coverage does not show such a gap.
 
 Not checked
 -----------

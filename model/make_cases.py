@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the bench's case files into tests/cases/ (python3 model/make_cases.py)."""
 
+import itertools
 import os
 import random
 import sys
@@ -898,8 +899,135 @@ def frame_edges():
     run.wait(g.out_last + 200)
     run.read("FRAME_COUNT")
     run.read("STATUS")
+
+    # substituted pixels whose reciprocal lies at a carry of the newton product
+    placed = set()
+    for ratios, width in BOUNDARY_FRAMES:
+        s, image, mantissas = boundary_frame(ratios, width)
+        placed |= mantissas
+        run.set(s)
+        g = run.frame(max(run.next_start(g), even(run.now + 100)), image)
+        run.wait(g.out_last + 200)
+        run.read("STATUS", mask=STATUS_ERRORS)
+    assert placed == set(boundary_mantissas()), "mantissas at a carry left out: %s" % sorted(
+        set(boundary_mantissas()) - placed)
     run.finish()
     return run
+
+
+# gain at the carries of the newton product
+
+CARRY_REACH = 1 << 21
+
+# Sub-capture ratios of the two boundary frames, at least 128 so that an unflagged neighbor can
+# reach every reference. Each sub-capture reaches only 4096 values, so between them the eight
+# ratios are picked to reach every mantissa that boundary_mantissas gives.
+BOUNDARY_FRAMES = [((39595, 33514, 45247, 39192), 24), ((46826, 36540, 50338, 32859), 16)]
+
+
+def newton_product(mantissa):
+    seed = m.SEED[(mantissa >> 10) & 0x1F]
+    product = seed * ((1 << 32) - mantissa * seed)
+    assert product >> 31 == m.reciprocal_step(mantissa)
+    return product
+
+
+def carry_distance(mantissa):
+    """Signed distance of the newton product to its nearest carry into bit 31."""
+    low = newton_product(mantissa) & ((1 << 31) - 1)
+    return low if low < (1 << 30) else low - (1 << 31)
+
+
+def boundary_mantissas():
+    """Mantissas whose newton product lies within CARRY_REACH of a carry into bit 31, nearest first."""
+    near = [x for x in range(1 << 15, 1 << 16) if abs(carry_distance(x)) < CARRY_REACH]
+    return sorted(near, key=lambda x: (abs(carry_distance(x)), x))
+
+
+def split_mantissa(value):
+    lz = m.leading_zeros(value)
+    return ((value << lz) & m.MASK20) >> 4, lz
+
+
+def last_bit_counts(value, ref, reciprocal, lz, side):
+    """True when one LSB more (side 1) or less (side -1) of the reciprocal changes the output."""
+    gains = [m.clamp((ref * r) >> (23 - lz), 0, 0xFFFF) for r in (reciprocal, reciprocal + side)]
+    return m.apply_gain(value, gains[0]) != m.apply_gain(value, gains[1])
+
+
+def unflagged_word(ref, s):
+    """Sub-captures of an unflagged pixel whose mean is exactly ref, or None."""
+    ratios = s.ratio
+    base = [(ref << 8) // r for r in ratios[:3]]
+    for steps in itertools.product(range(-1, 2), repeat=3):
+        captures = [d + step for d, step in zip(base, steps)]
+        if min(captures) < 0 or max(captures) > 0xFFF:
+            continue
+        rest = 4 * ref - sum((c * r) >> 8 for c, r in zip(captures, ratios))
+        last = -(-(rest << 8) // ratios[3])
+        if not 0 <= last <= 0xFFF or (last * ratios[3]) >> 8 > rest + 3:
+            continue
+        word = sum(c << (12 * i) for i, c in enumerate(captures + [last]))
+        e = m.estimate(word, s)
+        if not e.flag and e.value == ref:
+            return word
+    return None
+
+
+def nearest_first(centre, low, high):
+    yield centre
+    for step in range(1, max(centre - low, high - centre) + 1):
+        for value in (centre - step, centre + step):
+            if low <= value <= high:
+                yield value
+
+
+def boundary_frame(ratios, width):
+    """A 4-row frame whose rows 0 and 1 are substituted pixels at boundary mantissas, each with a
+    reference from row 2 or 3 for which one LSB of the reciprocal changes the output."""
+    s = m.Settings(FRAME_WIDTH=width, FRAME_HEIGHT=4, LINE_PERIOD=2400, SMAX_FACTOR=0x100, SMOOTH_SHIFT=0,
+                   GAIN_MIN=0, GAIN_MAX=0xFFFF)
+    s.update(**{"RATIO_%d" % i: r for i, r in enumerate(ratios)})
+    s.update(**{"BLACK_%d" % i: 0 for i in range(4)})
+    # a flat threshold of 4096 flags a pixel with one sub-capture above it and the others at zero
+    s.update(**{"NOISE_%d" % k: 0x1000 for k in range(16)})
+
+    # one sub-capture alone makes a flagged pixel whose value is that capture normalized
+    wanted = boundary_mantissas()
+    choices = {x: [] for x in wanted}
+    for i, ratio in enumerate(ratios):
+        for capture in range(1, 0x1000):
+            value = (capture * ratio) >> 8
+            if 0x1000 < value <= m.MASK20 and split_mantissa(value)[0] in choices:
+                choices[split_mantissa(value)[0]].append(capture << (12 * i))
+    reached = [x for x in wanted if choices[x]]
+    assert len(reached) <= 2 * width
+
+    # spare slots take a second value of the nearest mantissas, then repeat
+    words = [choices[x][0] for x in reached] + [choices[x][-1] for x in reached if len(choices[x]) > 1]
+    words = list(itertools.islice(itertools.cycle(words), 2 * width))
+
+    # references nearest the value first, up to what every sub-capture of a neighbor reaches
+    highest = min((0xFFF * r) >> 8 for r in ratios) - 2
+    image = [[0] * width for _ in range(4)]
+    for slot, word in enumerate(words):
+        e = m.estimate(word, s)
+        assert e.flag
+        fraction, lz = split_mantissa(e.value)
+        reciprocal = m.reciprocal_step(fraction)
+        side = 1 if carry_distance(fraction) < 0 else -1
+        centre = min(e.value, highest)
+        for ref in nearest_first(centre, centre // 2, min(2 * centre, highest)):
+            if last_bit_counts(e.value, ref, reciprocal, lz, side):
+                neighbor = unflagged_word(ref, s)
+                if neighbor is not None:
+                    break
+        else:
+            raise RuntimeError("no reference for value %d" % e.value)
+        column, row = slot // 2, slot % 2
+        image[row][column] = word
+        image[row + 2][column] = neighbor
+    return s, image, set(reached)
 
 
 def core_reset():
