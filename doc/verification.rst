@@ -162,3 +162,10 @@ Command                                                                  Results
 ``make -f scripts/power.mk bist-power POWER_DB=DATABASE``                ``build/power/sim``, ``build/power/report/bist``
 ``make -f scripts/power.mk power POWER_DB=DATABASE POWER_SPEF=SPEF``     ``build/power/sim``, ``build/power/report``
 =======================================================================  ===================================================
+
+Antennas at the SRAMs
+---------------------
+
+The flow's antenna check and the sign-off antenna check read the SRAMs' abstracts, which hold none of a macro's own wire and gates. ``make antenna`` (part of ``make own-checks``) therefore runs the kit's KLayout antenna deck on the final GDS, SRAM layouts included. ``scripts/antenna_check.py`` edits a copy of the deck at run time so that a diode, or a transistor's source or drain, counts for a layer only where metal up to that layer joins it to the gate. The kit's deck counts any diode on the net for every layer, also one that only a higher metal reaches. The kit's limits apply unchanged, 200 for cumulative metal (Ant.b) and 20 for cumulative vias (Ant.d). The check fails on any marker, when a line that it edits is not found exactly once in the deck, and when the deck ends without its report.
+
+``make antenna-probe`` runs the check on two layouts written by ``scripts/antenna_probe.py``: the input of an ``sg13g2_inv_1`` (gate area 0.24 um2) with 300 um of Metal2, which must fail, and the same input with an ``sg13g2_antennanp`` joined on Metal1, which must pass. The first fails with a ratio of 253.5 on Metal2 and every layer above it (12 markers, two gates on six layers), and the second passes.

@@ -13,7 +13,8 @@ proc place_block_diodes {prefix} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set core [$block getCoreArea]
-  set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
+  # the macros' halo (MACRO_PLACE_HALO), which the later stages are not given
+  set halo [expr {round(5.0 * $dbu)}]
   set near [expr {round(20.0 * $dbu)}]
 
   # diode sites wanted: net and location

@@ -22,8 +22,5 @@ puts "non-default rule taken off $ndr_nets nets"
 source $::env(FLOW_DIR)/block_diodes.tcl
 place_block_diodes block_diode_
 global_connect
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
