@@ -63,7 +63,7 @@ The data of free rows is not checked, nor are the statistics of a frame with a f
 Mutant survivors
 ----------------
 
-On the RTL of release 1.3 (commit 331dc72) the sign-off mutant check catches 25 of the 30 mutants of the all draw (83.3 % against 85 %), proves mutants 11, 32 and 33 equivalent and sets mutants 6 and 13 aside by its rule, and the control draw passes with 17 of 20 (the sign-off run of release 1.3, ``runs/release_1_3.rst``). The draw differs from release 1.2's, whose RTL differs in the frame timing. Release 1.2's RTL caught 25 of 30 as well, and release 1.1's 24 of 30. Each remaining survivor changes a clock-gate enable, and every one of them is a survivor of an earlier release under the same or a new number. The proofs start from zeros with the SRAM macros cut out, so a counterexample can rest on read data that a macro never gives.
+On the RTL of releases 1.3 and 1.4 (commit 6ecf314) the sign-off mutant check catches 25 of the 30 mutants of the all draw (83.3 % against 85 %), proves mutants 11, 32 and 33 equivalent and sets mutants 6 and 13 aside by its rule (the sign-off run of release 1.4, ``runs/release_1_4.rst``). The control draw passes with 16 of 20 in that run, with survivors 95, 96, 101 and 109. Release 1.3's runs recorded 17 of 20, and the bench of e6636ee, without the new frames of ``frame_edges``, also gave 25 of 30 and 16 of 20 in ``signoff run --only lock,design,bench,mutants -j 3`` on the machine of release 1.4, with the same four control survivors. Which control mutant differs from release 1.3's runs was not found, because their ``mutants.csv`` is not kept. The draw differs from release 1.2's, whose RTL differs in the frame timing. Release 1.2's RTL caught 25 of 30 as well, and release 1.1's 24 of 30. Each remaining survivor changes a clock-gate enable, and every one of them is a survivor of an earlier release under the same or a new number. The proofs start from zeros with the SRAM macros cut out, so a counterexample can rest on read data that a macro never gives.
 
 =======  =================================================  ===============================================================
 Mutant   Change                                             Answer
@@ -169,3 +169,5 @@ Antennas at the SRAMs
 The flow's antenna check and the sign-off antenna check read the SRAMs' abstracts, which hold none of a macro's own wire and gates. ``make antenna`` (part of ``make own-checks``) therefore runs the kit's KLayout antenna deck on the final GDS, SRAM layouts included. ``scripts/antenna_check.py`` edits a copy of the deck at run time so that a diode, or a transistor's source or drain, counts for a layer only where metal up to that layer joins it to the gate. The kit's deck counts any diode on the net for every layer, also one that only a higher metal reaches. The kit's limits apply unchanged, 200 for cumulative metal (Ant.b) and 20 for cumulative vias (Ant.d). The check fails on any marker, when a line that it edits is not found exactly once in the deck, and when the deck ends without its report.
 
 ``make antenna-probe`` runs the check on two layouts written by ``scripts/antenna_probe.py``: the input of an ``sg13g2_inv_1`` (gate area 0.24 um2) with 300 um of Metal2, which must fail, and the same input with an ``sg13g2_antennanp`` joined on Metal1, which must pass. The first fails with a ratio of 253.5 on Metal2 and every layer above it (12 markers, two gates on six layers), and the second passes.
+
+On the GDS of release 1.4 the check finds no marker. On release 1.3's flow built again without the SRAM diodes from the same tree stage, it finds two gates inside ``u_line_buffer.u_lb0b.u_macro`` at a ratio of 225.2 on Metal3 and every layer above, which the flow's ``check_antennas`` and the sign-off antenna check do not see (``runs/release_1_4.rst``). A run on the full block takes about half an hour at 3 or 4 threads.
