@@ -3,7 +3,7 @@ Enshi-LFM integration notes
 
 Enshi-LFM is delivered as one flat hard block, ``enshi_lfm``, in IHP SG13G2, with its ten SRAM macros inside. It sits behind the front sensor's CSI-2 receiver, takes one pixel a clock on ``core_clk`` at 115.2 MHz, and is programmed over AXI4-Lite on ``axi_clk`` at 57.6 MHz. The hand-off views are the GDS, the netlist, the SPEF, the SDC of each mode, the abstract LEF, and Liberty at the slow and fast corners. Ports and registers are specified in *Enshi-LFM interface*, and the function, clocks, resets and modes in *Enshi-LFM specification*. These notes give what the SoC must provide around the block and what it can rely on.
 
-The outline, the pins and the supply taps are given for the fixed outline of 2567.52 x 1719.90 um, as the flow configuration and its floorplan scripts place them. Every measured figure comes from release 1.4, commit 6ecf314. Its sign-off run had not ended when these notes were written, because the latch-up part of its DRC was still running, so the DRC result and the outcome of the whole run under Open and not checked are given as they then stood. Release 1.4 is the flow of release 1.3 with an antenna diode (``sg13g2_antennanp``) beside every SRAM input pin and beside every gate that an SRAM output drives, placed before global routing and kept beside its pin after each ECO round (``flow/block_diodes.tcl``), and with a stricter antenna check of the GDS (``make antenna``). Its RTL, constraints, ports, pins, outline and grid are those of release 1.3. Its layout was built in a clone made at commit e6636ee, which ``make cts NUM_CORES=8`` built up to the clock tree. The clone was then updated to commit 6ecf314, which changes no input of the stages up to the clock tree, and ``make signoff NUM_CORES=8`` rebuilt it from global routing on, wrote the views and ran ``signoff run``. The figures are taken from that sign-off run and from ``make own-checks NUM_CORES=4`` on a copy of the clone. The measured figures stand in tables of their own, headed as measured.
+The outline, the pins and the supply taps are given for the fixed outline of 2567.52 x 1719.90 um, as the flow configuration and its floorplan scripts place them. Every measured figure comes from release 1.4, commit 6ecf314. Release 1.4 is the flow of release 1.3 with an antenna diode (``sg13g2_antennanp``) beside every SRAM input pin and beside every gate that an SRAM output drives, placed before global routing and kept beside its pin after each ECO round (``flow/block_diodes.tcl``), and with a stricter antenna check of the GDS (``make antenna``). Its RTL, constraints, ports, pins, outline and grid are those of release 1.3. Its layout was built in a clone made at commit e6636ee, which ``make cts NUM_CORES=8`` built up to the clock tree. The clone was then updated to commit 6ecf314, which changes no input of the stages up to the clock tree, and ``make signoff NUM_CORES=8`` rebuilt it from global routing on, wrote the views and ran ``signoff run``. The figures are taken from that sign-off run and from ``make own-checks NUM_CORES=4`` on a copy of the clone. The measured figures stand in tables of their own, headed as measured.
 
 Clocks
 ------
@@ -304,12 +304,11 @@ Tree balance                    Open, 0.282 ns between the mean arrivals at the 
 Scan capture                    Not timed. Only shift is a timed test mode. Capture was
                                 simulated on the routed netlist (see Test figures).
 Fault coverage                  Not measured.
-DRC                             Not ended. Every part of the kit's deck but the latch-up
-                                rules had ended with 0 markers, and the latch-up part had run
-                                for over three hours (release 1.4). Release 1.3 passed with 0
-                                markers in every part. The density rules were not run.
+DRC                             Passes, 0 markers in every part of the kit's deck but the
+                                density rules, which were not run (release 1.4).
 Fixed outline                   Routed in release 1.4, whose sign-off run passed every check
-                                that had ended but the mutant score, which is open.
+                                but the mutant score and the record check, which compared its
+                                figures with those of release 1.3.
 Hand-off views                  Written from release 1.4's routed database and checked, each
                                 corner's timing view in a session of its own: the stand-alone
                                 SDC of each mode and corner gives the slack and endpoint

@@ -18,7 +18,7 @@ synthesis to the tree stage               27 Dec 03:01  17
 global route and detailed route           03:20         30
 five ECO rounds                           03:52         56
 finish and the views                      04:48         11
-``signoff run``                           04:59         not ended
+``signoff run``                           04:59         204
 own checks of a copy                      05:00         62
 ========================================  ============  ========
 
@@ -47,7 +47,7 @@ The same 273 diodes are moved in every round from round 3 on. Each lies more tha
 Sign-off run
 ------------
 
-The sign-off run's lines up to 08:30, three and a half hours after it started:
+The sign-off run's lines:
 
 .. code-block:: text
 
@@ -79,10 +79,17 @@ The sign-off run's lines up to 08:30, three and a half hours after it started:
    PASS  ir           2 of 2 items passed, 978 s
    PASS  rtl          6 of 6 items passed, 978 s
    OPEN  mutants      1 of 2 items passed, 1077 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 2 set aside); see build
    PASS  lvs          11 of 11 items passed, 1314 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 2 set aside)
+   PASS  drc          3 of 3 items passed, 12002 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       16 of 17 items passed, 0 s
+           fail cell_area_um2: 8.2623e+05, recorded as 8.063e+05 (within 1.61e+04)
+   SIGNOFF FAIL enshi_lfm (not signed off): 27 passed; failed: record; open: mutants; not applicable: lock, froze
 
-DRC had not ended. Every part of the deck but the latch-up rules (LU.c and LU.c1) had written its report with 0 markers, and the latch-up part had run for over three hours on one core, against 2 hours 43 minutes for the whole DRC of release 1.3. The record check comes after it, so the run has no outcome here. Every other check passed but the mutant score, which is open. ``signoff run --only`` with every check but lock and DRC, ``-j 4 --record``, on a copy of the clone wrote ``runs/signoff.csv`` (SIGNOFF PARTIAL, 26 passed, the mutant score open).
+The run ended SIGNOFF FAIL and returned 1. DRC passed with 0 markers in every part of the deck in 12,002 s, its latch-up part last (9,786 s in release 1.3), with the SRAMs as black boxes as before. The mutant score is open. The record check compared the run's figures with release 1.3's ``runs/signoff.csv`` of the clone and failed on cell area, 826,227 against 806,298 um2 (2.5 %), which counts the 3,680 antenna diodes (20,031 um2). Every other check passed. ``signoff run --only`` with every check but lock and DRC, ``-j 4 --record``, on a copy of the clone wrote release 1.4's figures into ``runs/signoff.csv`` (SIGNOFF PARTIAL, 26 passed, the mutant score open).
 
 Setup is +0.088 ns at slow in func and bist (``u_output.pointer[3]`` to ``u_output.m_axis_tdata[13]``, with one ``sg13g2_nor2_1`` of 1.228 ns). Hold is +0.071 ns at fast in func and bist and +0.061 ns in shift (``s_axil_awaddr[5]`` to ``u_regs.ratio_q[0][14]``). The worst paths of each mode are in ``release_1_4_paths.txt``. The clocks check passes with a clock slew of 91.9 ps at typical and port skew of 0.310 ns on core_clk (``u_regs.smooth_shift[2]``, early) and 0.167 ns on axi_clk at slow. The static IR drop is 5.66 mV (0.47 %) on VDD and 5.85 mV (0.49 %) on VSS. The views keep the Liberty arcs within the port budgets by 0.411 ns (slow) and 0.111 ns (fast).
 
@@ -124,7 +131,7 @@ Both gates lie at x 735.4 um, y 1366.6 to 1369.2 um, inside ``u_line_buffer.u_lb
 Own checks and power
 --------------------
 
-``make own-checks NUM_CORES=4`` on a copy of the clone without its sign-off, view and check folders returned 2, on the partial-load power ratio, the units' budgets and utilization, as for release 1.3. Scan shift passed on all 8 chains (6,091 flops, 583 to 787 long), and scan capture passed (4 patterns, 24,364 flop captures, 0 mismatches). BIST on the netlist passed all 16 runs (``bist_done`` 15,378 clocks after ``bist_en``, each fault in its own SRAM's bit, the frame after the exit with 918 pixels at 4838 clocks). BIST power is 0.82 times full load by report_power and 0.93 times with the SRAM accesses counted, against 1.25. Clock-gate coverage is 99.90 % (6,085 of 6,091 flops, 12 unit gates and 193 stage gates), the SRAM enables pass (at most 40.0 % of any 2,400 clocks, none between frames), and no control output is unknown after reset.
+``make own-checks NUM_CORES=4`` on a copy of the clone without its sign-off, view and check folders returned 2, on the partial-load power ratio, the units' budgets and utilization, as for release 1.3. The own checks of ``make signoff`` itself start after its sign-off run, at 08:23, and had not ended when this record was written, so ``make signoff`` has no status of its own here. Scan shift passed on all 8 chains (6,091 flops, 583 to 787 long), and scan capture passed (4 patterns, 24,364 flop captures, 0 mismatches). BIST on the netlist passed all 16 runs (``bist_done`` 15,378 clocks after ``bist_en``, each fault in its own SRAM's bit, the frame after the exit with 918 pixels at 4838 clocks). BIST power is 0.82 times full load by report_power and 0.93 times with the SRAM accesses counted, against 1.25. Clock-gate coverage is 99.90 % (6,085 of 6,091 flops, 12 unit gates and 193 stage gates), the SRAM enables pass (at most 40.0 % of any 2,400 clocks, none between frames), and no control output is unknown after reset.
 
 Standard-cell power at the typical corner on the final database with extracted wires (``release_1_4_power.txt``):
 

@@ -42,7 +42,7 @@ clock trunk 0.12 ns, signoff    ed50230  3           final      +0.084      0   
 density 0.80 trial              --       3           place      --          --         --        --     --          not kept
 register file region            --       3           place      --          --         --        --     --          not kept
 register file held south-east   --       3           cts        +0.442      0          +0.059    --     --          not kept
-release 1.4, make signoff       6ecf314  3           final      +0.088      0          +0.061    0      not ended   806,196
+release 1.4, make signoff       6ecf314  3           final      +0.088      0          +0.061    0      0           806,196
 release 1.3 flow, no diodes     e6636ee  3           final      +0.079      0          +0.072    0      not run     not kept
 ==============================  =======  ==========  =========  ==========  =========  ========  =====  ==========  ===========
 
