@@ -89,7 +89,7 @@ The sign-off run's lines:
            fail cell_area_um2: 8.2623e+05, recorded as 8.063e+05 (within 1.61e+04)
    SIGNOFF FAIL enshi_lfm (not signed off): 27 passed; failed: record; open: mutants; not applicable: lock, froze
 
-The run ended SIGNOFF FAIL and returned 1. DRC passed with 0 markers in every part of the deck in 12,002 s, its latch-up part last (9,786 s in release 1.3), with the SRAMs as black boxes as before. The mutant score is open. The record check compared the run's figures with release 1.3's ``runs/signoff.csv`` of the clone and failed on cell area, 826,227 against 806,298 um2 (2.5 %), which counts the 3,680 antenna diodes (20,031 um2). Every other check passed. ``signoff run --only`` with every check but lock and DRC, ``-j 4 --record``, on a copy of the clone wrote release 1.4's figures into ``runs/signoff.csv`` (SIGNOFF PARTIAL, 26 passed, the mutant score open).
+The run ended SIGNOFF FAIL and returned 1. DRC passed with 0 markers in every part of the deck in 12,002 s, its latch-up part last (9,786 s in release 1.3), with the SRAMs as black boxes as before. The mutant score is open. The record check compared the run's figures with release 1.3's ``runs/signoff.csv`` of the clone and failed on cell area, 826,227 against 806,298 um2 (2.5 %), which counts the 3,680 antenna diodes (20,031 um2). Every other check passed. ``signoff run --only`` with every check but lock and DRC, ``-j 4 --record``, on a copy of the clone wrote release 1.4's figures into ``runs/signoff.csv`` (SIGNOFF PARTIAL, 26 passed, the mutant score open). A second ``--only`` run on the copy, with design, size, bench, structure, placement, parasitics, electrical, slack, corners, constrained, exceptions, sdc, routing, power, goals and record at ``-j 6``, passed the record check against the renewed file (16 of 16, SIGNOFF PARTIAL, 16 passed).
 
 Setup is +0.088 ns at slow in func and bist (``u_output.pointer[3]`` to ``u_output.m_axis_tdata[13]``, with one ``sg13g2_nor2_1`` of 1.228 ns). Hold is +0.071 ns at fast in func and bist and +0.061 ns in shift (``s_axil_awaddr[5]`` to ``u_regs.ratio_q[0][14]``). The worst paths of each mode are in ``release_1_4_paths.txt``. The clocks check passes with a clock slew of 91.9 ps at typical and port skew of 0.310 ns on core_clk (``u_regs.smooth_shift[2]``, early) and 0.167 ns on axi_clk at slow. The static IR drop is 5.66 mV (0.47 %) on VDD and 5.85 mV (0.49 %) on VSS. The views keep the Liberty arcs within the port budgets by 0.411 ns (slow) and 0.111 ns (fast).
 

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off: the mutant score, partial-load power with the units' budgets, the routed utilization and the balance of the two clock trees are open, and the sign-off antenna check does not see the SRAMs' own wire and gates, so an own check stands in for it (see below). Release 1.4 is commit 6ecf314. It is release 1.3 with an antenna diode beside every SRAM input and every gate that an SRAM output drives (`flow/block_diodes.tcl`), placed before global routing and kept beside their pins by each ECO round. Measured on the GDS with the macros' layout, and with a diode or driver counted only from the metal that joins it, release 1.3's flow leaves nets across the SRAMs' edges over the kit's antenna ratio of 200, although the flow's antenna repair and the sign-off antenna check pass them. Built again without the diodes from release 1.4's tree stage, its GDS has two gates inside `u_line_buffer.u_lb0b.u_macro` at a ratio of 225.2 on Metal3 and every layer above (10 markers). `make antenna` checks every final GDS that way now and finds no marker on release 1.4. The bench's `frame_edges` run gained two frames of substituted pixels at the carries of the gain's Newton step, which catch a wrong low partial product in the gain match's carry that every run passed before (`doc/verification.rst`, Reciprocal at the carries). RTL, constraints, ports, latency, outline and the function are those of release 1.3. The figures below come from `make signoff NUM_CORES=8` in a clone of e6636ee that was built to its tree stage and then updated to 6ecf314, which changes no input of the stages up to the tree, so that make rebuilt from global routing on, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` (`runs/release_1_4.rst`). The sign-off run ended SIGNOFF FAIL. Every check passed, DRC included with 0 markers in every part of the deck after 3 hours 20 minutes, but the mutant score, which is open, and the record check, which compared this layout's figures with release 1.3's `runs/signoff.csv` and failed on cell area, 826,227 against 806,298 um2, which now counts the 3,680 antenna diodes. `runs/signoff.csv` now holds release 1.4's figures from `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the clone (SIGNOFF PARTIAL, 26 passed, the mutant score open). The own-check figures come from `make own-checks NUM_CORES=4` on a copy of the clone, started with the sign-off run. Commits after 6ecf314 change documents, records, pictures, `runs/signoff.csv` and `signoff/pending`, so `flow/`, `constraints/`, `rtl/`, `tb/` and `tests/` are those of 6ecf314. The picture above is the GDS of release 1.4, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.3 coloured by unit (`make picture`), whose placement flow release 1.4 keeps.
+The block is not signed off: the mutant score, partial-load power with the units' budgets, the routed utilization and the balance of the two clock trees are open, and the sign-off antenna check does not see the SRAMs' own wire and gates, so an own check stands in for it (see below). Release 1.4 is commit 6ecf314. It is release 1.3 with an antenna diode beside every SRAM input and every gate that an SRAM output drives (`flow/block_diodes.tcl`), placed before global routing and kept beside their pins by each ECO round. Measured on the GDS with the macros' layout, and with a diode or driver counted only from the metal that joins it, release 1.3's flow leaves nets across the SRAMs' edges over the kit's antenna ratio of 200, although the flow's antenna repair and the sign-off antenna check pass them. Built again without the diodes from release 1.4's tree stage, its GDS has two gates inside `u_line_buffer.u_lb0b.u_macro` at a ratio of 225.2 on Metal3 and every layer above (10 markers). `make antenna` checks every final GDS that way now and finds no marker on release 1.4. The bench's `frame_edges` run gained two frames of substituted pixels at the carries of the gain's Newton step, which catch a wrong low partial product in the gain match's carry that every run passed before (`doc/verification.rst`, Reciprocal at the carries). RTL, constraints, ports, latency, outline and the function are those of release 1.3. The figures below come from `make signoff NUM_CORES=8` in a clone of e6636ee that was built to its tree stage and then updated to 6ecf314, which changes no input of the stages up to the tree, so that make rebuilt from global routing on, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8` (`runs/release_1_4.rst`). The sign-off run ended SIGNOFF FAIL. Every check passed, DRC included with 0 markers in every part of the deck after 3 hours 20 minutes, but the mutant score, which is open, and the record check, which compared this layout's figures with release 1.3's `runs/signoff.csv` and failed on cell area, 826,227 against 806,298 um2, which now counts the 3,680 antenna diodes. `runs/signoff.csv` now holds release 1.4's figures from `signoff run --only` with every check but lock and DRC and `--record`, run on a copy of the clone (SIGNOFF PARTIAL, 26 passed, the mutant score open), and a second `--only` run on the copy with the checks that give the recorded figures passed the record check against it (16 of 16). The own-check figures come from `make own-checks NUM_CORES=4` on a copy of the clone, started with the sign-off run. Commits after 6ecf314 change documents, records, pictures, `runs/signoff.csv` and `signoff/pending`, so `flow/`, `constraints/`, `rtl/`, `tb/` and `tests/` are those of 6ecf314. The picture above is the GDS of release 1.4, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.3 coloured by unit (`make picture`), whose placement flow release 1.4 keeps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,7 +28,7 @@ The block is not signed off: the mutant score, partial-load power with the units
 | Antennas with the SRAMs' layout | kit's ratios (200 on metal, 20 on vias), a diode or driver counted only from the metal that joins it | 0 markers; release 1.3's flow without the diodes, built from the same tree stage, 10 markers at a ratio of 225.2 (two gates inside `u_lb0b`'s SRAM) | `make antenna` (`scripts/antenna_check.py`), standing in for the sign-off check (pending row `sram_antennas`) |
 | DRC | kit's deck | pass, 0 markers in every part of the deck (density rules not run) | `signoff run` drc |
 | Placement, parasitics, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl | specification's limits | pass | `signoff run` |
-| Overall | SIGNOFF PASS | not reached: SIGNOFF FAIL, the mutant score open and the record check failed against release 1.3's `runs/signoff.csv` (cell area 2.5 % higher with the diodes); the file now holds release 1.4's figures | `signoff run` |
+| Overall | SIGNOFF PASS | not reached: SIGNOFF FAIL, the mutant score open and the record check failed against release 1.3's `runs/signoff.csv` (cell area 2.5 % higher with the diodes); with the file renewed from release 1.4 the record check passes | `signoff run` |
 | Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 53.92 % (open), core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2 as fixed at RTL freeze; every other item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
 | Cells | about 31,000 placed (requirements), at most 46,500 synthesized (size check, 1.5 times the specification's 31,000) | 44,878 synthesized, of which the size check counts 36,119 without buffers and ties (passes); 46,690 placed core cells without fill, antenna diodes and SRAMs, 806,196 um2, 1.51 times the requirements' figure, and 3,680 antenna diodes | `signoff run` size (`synth_cells` in `runs/signoff.csv`); core cells of `6_final.odb` |
 | Scan | 8 chains | 8 chains, 6,091 flops; shift passes, capture of 4 patterns passes (24,364 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
