@@ -42,7 +42,7 @@ cts route: place
 # router's minimum-area patches from the database of its session. The last round's database takes
 # the place of the routed one that finish reads.
 ECO_SPEF_DIR ?=
-ECO_SCRIPTS = flow/eco.tcl flow/rebuffer_chains.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/rebuffer_chains.tcl flow/block_diodes.tcl flow/clock_cells.tcl
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 ECO1_SLOW = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/slow_*.spef),$(RESULTS)/5_3_fillcell_slow.spef)
 ECO1_FAST = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/fast_*.spef),$(RESULTS)/5_3_fillcell_fast.spef)
@@ -195,8 +195,8 @@ views: eco
 	$(MAKE) --no-print-directory -j 3 -f scripts/views.mk view-sdcs view-checks RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR)
 
 # sign-off from a clean checkout: the block to GDS, the sign-off command, then the own checks
-# on the final database (power, gating, scan shift and capture, BIST on the netlist, floorplan),
-# each run even when an earlier one fails
+# on the final database (power, gating, scan shift and capture, BIST on the netlist, floorplan,
+# clock-tree balance, antennas), each run even when an earlier one fails
 FINAL_DB = $(RESULTS)/6_final.odb
 OWN_CHECKS = scan-shift power clock-gates sram-enables bist-power xcheck
 
@@ -218,8 +218,16 @@ own-checks:
 	done; \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit -python scripts/check_floorplan.py \
 		$(FINAL_DB) flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory clock-balance || status=1; \
 	$(MAKE) --no-print-directory antenna || status=1; \
 	exit $$status
+
+# mean flop clock arrivals of core_clk and axi_clk within 0.2 ns of each other at the slow, typical
+# and fast corners, on the last ECO round's extraction and the final one
+.PHONY: clock-balance
+clock-balance:
+	python3 scripts/clock_balance.py $(FINAL_DB) --slow $(RESULTS)/5_8_eco_slow.spef \
+		--typ $(RESULTS)/6_final.spef --fast $(RESULTS)/5_8_eco_fast.spef --out build/checks/clock_balance
 
 # The SRAMs' abstracts hide their own wires and gates from the flow's antenna check and from
 # sign-off's, so the final GDS is checked with the kit's deck, counting a diode or driver only from

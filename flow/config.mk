@@ -124,6 +124,9 @@ export ECO_SLEW = 2.2
 # port registers whose clock arrives later than this (ns) after their clock's mean at slow lose
 # buffers from the tree's delay chain above them (sign-off's port-skew limit is 0.5 ns)
 export ECO_PORT_SKEW = 0.35
+# the earlier clock tree is delayed at its root when its mean register clock arrival at slow lies
+# more than this (ns) before the other's (the specification's bound is 0.2 ns)
+export ECO_CLOCK_BALANCE = 0.1
 # drivers of loads over this share of their Liberty capacitance limit are sized up
 export ECO_CAP_SHARE = 0.9
 # SRAM outputs over this load (pF) get their repeater moved closer; the macros' limit is 64 fF

@@ -4,7 +4,7 @@
 # session would drop the router's minimum-area patches from the database written here: in the
 # sign-off run of 9c71163, whose ECO extracted before it wrote, routing found 9,884 minimum-area
 # misses on Metal2 to Metal4 and DRC 51,890 (M2.d, M3.d, M4.d).
-#   func: rebuffer chains out, far clock sinks on a copy of their leaf buffer, repeaters of
+#   func: rebuffer chains out, the two clock trees balanced at their roots, far clock sinks on a copy of their leaf buffer, repeaters of
 #         heavily loaded SRAM outputs moved towards them, weak drivers of slow transitions sized
 #         up, then setup by sizing and pin swaps, and hold, in the flow's constraints (func, with
 #         scan_en and bist_en free), at the slow and fast corners
@@ -14,6 +14,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/rebuffer_chains.tcl
 source $::env(FLOW_DIR)/block_diodes.tcl
+source $::env(FLOW_DIR)/clock_cells.tcl
 set mode $::env(ECO_MODE)
 set round $::env(ECO_OUTPUT)
 if {$mode ni {func shift}} {
@@ -573,6 +574,80 @@ proc buffer_slow_stages {margin limit prefix} {
   return $inserted
 }
 
+# clock roots
+# The tree stage balances the two trees on estimated wires, and the clock port nets from the south
+# pins to the clock multiplexers, several hundred um long and driven from outside the block, are
+# routed freely, so another route anywhere can move one tree against the other. Each func round
+# therefore takes the mean register clock arrival of both clocks on the round's extracted wires at
+# the slow corner and, where one tree's mean lies more than ECO_CLOCK_BALANCE before the other's,
+# delays that tree at its root, between its multiplexer and the first buffer, by cells chosen
+# largest first from their nominal delays at the slow corner that leave it at most
+# ECO_CLOCK_BALANCE after the other. SRAM clock pins are left out, as in the tree stage's balance.
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      utl::error FLW 968 "ECO: no clock arrival at [get_full_name $pin]."
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 967 "ECO: no registers on $clock."
+  }
+  return [expr {$sum / $count}]
+}
+
+proc balance_clock_roots {tolerance} {
+  set block [ord::get_db_block]
+  set muxes [dict create core_clk u_core_clock_mux.u_cell axi_clk u_axi_clock_mux.u_cell]
+  set cells [dict create sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.31 sg13g2_dlygate4sd1_1 0.23]
+  set core [mean_register_arrival core_clk]
+  set axi [mean_register_arrival axi_clk]
+  puts [format "ECO: mean register clock arrival at slow, core_clk %.3f ns, axi_clk %.3f ns" $core $axi]
+  if {$axi > $core} {
+    set early core_clk
+  } else {
+    set early axi_clk
+  }
+  set deficit [expr {abs($axi - $core)}]
+  set added 0
+  while {$deficit > $tolerance} {
+    set chosen {}
+    dict for {cell delay} $cells {
+      if {$delay <= $deficit + $tolerance} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq {}} {
+      break
+    }
+    set mux [$block findInst [dict get $muxes $early]]
+    set net [[$mux findITerm X] getNet]
+    set name clock_root_delay_[string map {_clk {}} $early]_$added
+    while {[$block findInst $name] ne "NULL"} {
+      append name _
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $mux} {
+        lappend loads $iterm
+      }
+    }
+    add_buffer $net $loads $name $chosen
+    puts [format "ECO: %s delayed at its root by %s (%.2f ns nominal)" $early $chosen [dict get $cells $chosen]]
+    set deficit [expr {$deficit - [dict get $cells $chosen]}]
+    incr added
+  }
+  return $added
+}
+
 remove_fillers
 # Buffer removal stops the incremental global router (GRT-0703, no route segment at a pin, in a
 # trial of this stage), so it comes first and its nets lose their wires before that starts. New
@@ -589,6 +664,7 @@ if {$mode eq "func"} {
 }
 global_route -start_incremental
 if {$mode eq "func"} {
+  puts "ECO: [balance_clock_roots $::env(ECO_CLOCK_BALANCE)] clock root delay cells"
   puts "ECO: [relieve_slow_clock_sinks $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_REACH) 8 eco[regsub -all {[^0-9]} $round {}]] clock groups relieved"
   puts "ECO: [relieve_macro_outputs $::env(ECO_MACRO_CAP)] SRAM output repeaters moved"
   # test_mode is held by case analysis here, and its transitions count at sign-off all the same
