@@ -39,8 +39,9 @@ cts route: place
 # alone. The last two rounds repair what the first three leave: in the fifth pass (8b70099) the
 # shift round's hold buffers were followed by one setup miss of 8 ps and a load over its limit in
 # func. Extraction runs in a session of its own (flow/extract.tcl), since OpenRCX drops the
-# router's minimum-area patches from the database of its session. The last round's database takes
-# the place of the routed one that finish reads.
+# router's minimum-area patches from the database of its session. The last round's database, with
+# any net that its extraction splits routed again, takes the place of the routed one that finish
+# reads.
 ECO_SPEF_DIR ?=
 ECO_SCRIPTS = flow/eco.tcl flow/rebuffer_chains.tcl flow/block_diodes.tcl flow/clock_cells.tcl
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
@@ -52,11 +53,21 @@ ECO1_FAST = $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/fast_*.spef),$(RESUL
 .PRECIOUS: $(RESULTS)/%_slow.spef $(RESULTS)/%_fast.spef
 .PHONY: eco finish
 eco: route
-	$(MAKE) --no-print-directory $(RESULTS)/5_8_eco.applied
+	$(MAKE) --no-print-directory $(RESULTS)/5_9_wires.applied
 
-# The copy is made once for each new last round, so that a later call leaves finish up to date.
-$(RESULTS)/5_8_eco.applied: $(RESULTS)/5_8_eco_slow.spef
-	cp $(RESULTS)/5_8_eco.odb $(RESULTS)/5_route.odb
+# Nets that the last round's extraction splits (scripts/spef_nets.py) are routed again
+# (flow/reroute_nets.tcl), and the extraction of the result must split none. The copy is made once
+# for each new result, so that a later call leaves finish up to date.
+$(RESULTS)/5_9_wires.odb: $(RESULTS)/5_8_eco.odb $(RESULTS)/5_8_eco_slow.spef flow/reroute_nets.tcl scripts/spef_nets.py
+	rm -f $@
+	python3 scripts/spef_nets.py $(RESULTS)/5_8_eco.spef --list $(RESULTS)/5_9_wires.nets
+	WIRES_INPUT=5_8_eco WIRES_OUTPUT=5_9_wires WIRES_NETS=$(abspath $(RESULTS)/5_9_wires.nets) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reroute_nets.tcl RUN_LOG_NAME_STEM=5_9_wires
+	test -f $@
+
+$(RESULTS)/5_9_wires.applied: $(RESULTS)/5_9_wires_slow.spef
+	python3 scripts/spef_nets.py $(RESULTS)/5_9_wires.spef
+	cp $(RESULTS)/5_9_wires.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_7_eco.sdc $(RESULTS)/5_route.sdc
 	touch $@
 
@@ -97,8 +108,8 @@ finish: eco
 	$(ORFS) finish
 
 # The flow's finish merges the GDS again on every call (its merge depends on a phony target), so
-# the views run it only when the last ECO round is newer than the GDS.
-$(RESULTS)/6_final.gds: $(RESULTS)/5_8_eco.applied
+# the views run it only when the rerouted last round is newer than the GDS.
+$(RESULTS)/6_final.gds: $(RESULTS)/5_9_wires.applied
 	$(ORFS) finish
 
 # rerun one stage from the results of the stage before it
@@ -183,7 +194,7 @@ ci-flow: global-place
 # Each Liberty corner is written in a session of its own, because with both corners loaded the
 # fast view takes the slow clock-to-output.
 VIEWS_DIR ?= build/views
-VIEW_FILES = 6_final.gds 6_final.v 6_final.spef 5_8_eco_slow.spef 5_8_eco_fast.spef enshi_lfm.lef enshi_lfm_slow.lib enshi_lfm_fast.lib
+VIEW_FILES = 6_final.gds 6_final.v 6_final.spef 5_9_wires_slow.spef 5_9_wires_fast.spef enshi_lfm.lef enshi_lfm_slow.lib enshi_lfm_fast.lib
 
 .PHONY: views
 views: eco
@@ -223,11 +234,11 @@ own-checks:
 	exit $$status
 
 # mean flop clock arrivals of core_clk and axi_clk within 0.2 ns of each other at the slow, typical
-# and fast corners, on the last ECO round's extraction and the final one
+# and fast corners, on the extraction of the routed database after the ECO rounds and the final one
 .PHONY: clock-balance
 clock-balance:
-	python3 scripts/clock_balance.py $(FINAL_DB) --slow $(RESULTS)/5_8_eco_slow.spef \
-		--typ $(RESULTS)/6_final.spef --fast $(RESULTS)/5_8_eco_fast.spef --out build/checks/clock_balance
+	python3 scripts/clock_balance.py $(FINAL_DB) --slow $(RESULTS)/5_9_wires_slow.spef \
+		--typ $(RESULTS)/6_final.spef --fast $(RESULTS)/5_9_wires_fast.spef --out build/checks/clock_balance
 
 # The SRAMs' abstracts hide their own wires and gates from the flow's antenna check and from
 # sign-off's, so the final GDS is checked with the kit's deck, counting a diode or driver only from

@@ -12,8 +12,8 @@ VIEW_MODES = func shift bist
 
 # The SPEF of each corner is the last ECO round's extraction, which finish leaves unchanged
 # (its nominal file is 6_final.spef).
-VIEW_SPEF_slow = $(RESULTS)/5_8_eco_slow.spef
-VIEW_SPEF_fast = $(RESULTS)/5_8_eco_fast.spef
+VIEW_SPEF_slow = $(RESULTS)/5_9_wires_slow.spef
+VIEW_SPEF_fast = $(RESULTS)/5_9_wires_fast.spef
 
 VIEW_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 VIEW_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
