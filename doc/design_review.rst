@@ -38,8 +38,8 @@ R8   About 1,600 flop clocks per cycle on the every-pixel path     high      Nei
 R9   March C- on all ten SRAMs at once draws about 78 mW, about    medium    BIST runs in three groups of at most four SRAMs.      BIST power from the ``bist`` run against
      twice the full-load power for which the grid is sized.                                                                        full load
 R10  The core_clk tree reaches the north-west bands 1.5 to 2 ns    medium    The axi_clk tree is balanced to the core_clk tree     clock report after the tree, hold-buffer
-     later than the axi_clk tree reaches its sinks, so axi-to-               within 0.2 ns of mean sink arrival.                   count in each run
-     core paths miss hold by 1 to 2 ns.
+     later than the axi_clk tree reaches its sinks, so axi-to-               within 0.2 ns of mean sink arrival.                   count in each run, ``make clock-balance``
+     core paths miss hold by 1 to 2 ns.                                                                                            on the routed layout
 ===  ============================================================  ========  ====================================================  =========================================
 
 Second review

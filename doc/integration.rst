@@ -3,7 +3,7 @@ Enshi-LFM integration notes
 
 Enshi-LFM is delivered as one flat hard block, ``enshi_lfm``, in IHP SG13G2, with its ten SRAM macros inside. It sits behind the front sensor's CSI-2 receiver, takes one pixel a clock on ``core_clk`` at 115.2 MHz, and is programmed over AXI4-Lite on ``axi_clk`` at 57.6 MHz. The hand-off views are the GDS, the netlist, the SPEF, the SDC of each mode, the abstract LEF, and Liberty at the slow and fast corners. Ports and registers are specified in *Enshi-LFM interface*, and the function, clocks, resets and modes in *Enshi-LFM specification*. These notes give what the SoC must provide around the block and what it can rely on.
 
-The outline, the pins and the supply taps are given for the fixed outline of 2567.52 x 1719.90 um, as the flow configuration and its floorplan scripts place them. Every measured figure comes from release 1.4, commit 6ecf314. Release 1.4 is the flow of release 1.3 with an antenna diode (``sg13g2_antennanp``) beside every SRAM input pin and beside every gate that an SRAM output drives, placed before global routing and kept beside its pin after each ECO round (``flow/block_diodes.tcl``), and with a stricter antenna check of the GDS (``make antenna``). Its RTL, constraints, ports, pins, outline and grid are those of release 1.3. Its layout was built in a clone made at commit e6636ee, which ``make cts NUM_CORES=8`` built up to the clock tree. The clone was then updated to commit 6ecf314, which changes no input of the stages up to the clock tree, and ``make signoff NUM_CORES=8`` rebuilt it from global routing on, wrote the views and ran ``signoff run``. The figures are taken from that sign-off run and from ``make own-checks NUM_CORES=4`` on a copy of the clone. The measured figures stand in tables of their own, headed as measured.
+The outline, the pins and the supply taps are given for the fixed outline of 2567.52 x 1719.90 um, as the flow configuration and its floorplan scripts place them. Every measured figure comes from release 1.5, commit f3834ff. Release 1.5 is release 1.4 with the two clock trees balanced on the routed wires: each func ECO round delays the earlier tree at its root, after its clock multiplexer, when the mean register clock arrivals at the slow corner lie more than 0.1 ns apart (``flow/eco.tcl``), and a net that the last round's extraction splits is routed again before finish (``flow/reroute_nets.tcl``). Its RTL, constraints, ports, pins, outline, grid, placement and clock tree stage are those of release 1.4. Its layout was built in a clone of commit 6372f8c that took release 1.4's results up to the fill stage and ran the five ECO rounds, and then in a clone of commit f3834ff that took those results, where ``make signoff NUM_CORES=8`` routed the split net again, wrote the views and ran ``signoff run``. The figures are taken from that sign-off run and from ``make own-checks NUM_CORES=4`` on a copy of the clone. The measured figures stand in tables of their own, headed as measured.
 
 Clocks
 ------
@@ -25,9 +25,9 @@ Every path between the two clocks is a timed synchronous path, and the block has
 - In the SoC's constraints ``axi_clk`` is a generated clock (``-divide_by 2``) of ``core_clk`` at the divider, and the two clocks are never declared asynchronous or exclusive.
 - Clock jitter and uncertainty stay within what the block was signed off with, 0.25 ns for setup and 0.05 ns for hold on every clock.
 
-``scan_clk`` reaches no register while ``test_mode`` is low. For its own tree the SoC takes the mean arrivals below as the insertion delay behind the two clock pins. The specification balances the axi_clk tree to the core_clk tree within 0.2 ns of mean sink arrival. Release 1.4 meets that at the typical and fast corners but not at the slow corner. The window below is what the routed block allows.
+``scan_clk`` reaches no register while ``test_mode`` is low. For its own tree the SoC takes the mean arrivals below as the insertion delay behind the two clock pins. The specification balances the axi_clk tree to the core_clk tree within 0.2 ns of mean sink arrival. Release 1.5 meets that at the slow, typical and fast corners. The window below is what the routed block allows.
 
-Clock arrival at the register clock pins, measured (release 1.4)
+Clock arrival at the register clock pins, measured (release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Arrivals are counted from the clock port, with the SDC's ``sg13g2_buf_2`` driving it, and taken midway between the early and late arrival, which is the arrival without the 5 % derate. Clock gates are not counted as sinks.
@@ -35,20 +35,20 @@ Arrivals are counted from the clock port, with the SDC's ``sg13g2_buf_2`` drivin
 ============  ========  ===========  =========  =========  =========  =========
 Corner        Clock     Sinks        Mean ns    Min ns     Max ns     Spread ns
 ============  ========  ===========  =========  =========  =========  =========
-slow          core_clk  5,508 flops  3.221      2.893      3.913      1.020
-slow          core_clk  12 SRAM CLK  3.102      2.904      3.218      0.315
-slow          axi_clk   583 flops    3.503      3.335      3.542      0.206
-typical       core_clk  5,508 flops  2.004      1.793      2.498      0.705
-typical       core_clk  12 SRAM CLK  1.938      1.809      2.036      0.227
-typical       axi_clk   583 flops    2.184      2.079      2.210      0.130
-fast          core_clk  5,508 flops  1.313      1.172      1.688      0.516
-fast          core_clk  12 SRAM CLK  1.276      1.189      1.361      0.171
-fast          axi_clk   583 flops    1.453      1.386      1.470      0.084
+slow          core_clk  5,508 flops  3.539      3.210      4.228      1.018
+slow          core_clk  12 SRAM CLK  3.421      3.219      3.541      0.321
+slow          axi_clk   583 flops    3.503      3.335      3.540      0.206
+typical       core_clk  5,508 flops  2.203      1.992      2.696      0.704
+typical       core_clk  12 SRAM CLK  2.138      2.007      2.234      0.227
+typical       axi_clk   583 flops    2.184      2.079      2.209      0.130
+fast          core_clk  5,508 flops  1.445      1.304      1.819      0.515
+fast          core_clk  12 SRAM CLK  1.408      1.320      1.492      0.171
+fast          axi_clk   583 flops    1.452      1.385      1.469      0.084
 ============  ========  ===========  =========  =========  =========  =========
 
-The mean of the axi_clk flops lies 0.282 ns after that of the core_clk flops at the slow corner, 0.180 ns at typical and 0.139 ns at fast, so the slow corner is outside the specification's 0.2 ns. Every port register lies within the specification's 0.5 ns of its clock's mean. The latest on core_clk are eight shadow settings that ``core_rst_n`` clears (bits 24, 25, 27, 30, 31, 33 and 34 of ``u_regs.black`` and ``u_regs.ratio[33]``), 0.288 ns after the core_clk mean at slow. The earliest on core_clk is ``u_regs.smooth_shift[2]``, 0.310 ns before the mean, which is the largest offset in mode func that the sign-off run's clocks check reports, and the earliest on axi_clk is ``u_regs.axi_reset_q``, 0.167 ns before its mean. The latest flops of the spread are line-buffer read registers (``u_line_buffer.u_lb1b.dout``), 0.692 ns after the mean at slow, which no port reaches. The port budgets below were met at sign-off with these arrivals.
+The mean of the axi_clk flops lies 0.036 ns before that of the core_clk flops at the slow corner, 0.019 ns before at typical and 0.007 ns after at fast, within the specification's 0.2 ns at every corner. Every port register lies within the specification's 0.5 ns of its clock's mean. The latest on core_clk are eight shadow settings that ``core_rst_n`` clears (bits 24, 25, 27, 30, 31, 33 and 34 of ``u_regs.black`` and ``u_regs.ratio[33]``), 0.294 ns after the core_clk mean at slow. The earliest on core_clk is ``u_regs.smooth_shift[2]``, 0.306 ns before the mean, and the earliest on axi_clk is ``u_regs.axi_reset_q``, 0.168 ns before its mean. The latest flops of the spread are line-buffer read registers (``u_line_buffer.u_lb1b.dout``), 0.689 ns after the mean at slow, which no port reaches. The port budgets below were met at sign-off with these arrivals.
 
-Crossing slack and port window, measured (release 1.4)
+Crossing slack and port window, measured (release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slacks are the worst of mode func, on the sign-off SPEF of each corner. A delay of ``axi_clk`` at its port against ``core_clk`` reduces the hold slack from core to axi and the setup slack from axi to core, and an advance reduces the other two. The window is the smaller of each pair.
@@ -57,12 +57,12 @@ The slacks are the worst of mode func, on the sign-off SPEF of each corner. A de
 Corner        core to axi     core to axi     axi to core     axi to core     axi_clk port edge against
               setup ns        hold ns         setup ns        hold ns         core_clk port edge
 ============  ==============  ==============  ==============  ==============  ==============================
-slow          +1.03           +0.58           +3.45           +0.71           0.71 ns early to 0.58 ns late
-typical       +2.83           +0.31           +5.44           +0.42           0.42 ns early to 0.31 ns late
-fast          +3.33           +0.14           +6.53           +0.27           0.27 ns early to 0.14 ns late
+slow          +0.60           +0.48           +3.65           +0.31           0.31 ns early to 0.48 ns late
+typical       +2.57           +0.26           +5.56           +0.16           0.16 ns early to 0.26 ns late
+fast          +3.15           +0.11           +6.61           +0.10           0.10 ns early to 0.11 ns late
 ============  ==============  ==============  ==============  ==============  ==============================
 
-Across the three corners the ``axi_clk`` port edge must therefore lie between 0.27 ns before and 0.14 ns after the ``core_clk`` port edge. Both bounds come from the fast corner. The early bound is set by the hold of the statistics read address, which core_clk copies from the register file (``u_regs.stats_read_index`` to ``u_tile_stats.u_ts0.read_addr_q`` and ``u_tile_stats.u_ts1.read_addr_q``), and the late bound by the hold of the register file's read handshake and BIST result flops (``u_regs.bist_active_q`` to ``u_regs.s_axil_arready``, ``u_regs.bist_complete_q`` to ``u_regs.bist_done``). At the typical and fast corners the worst core-to-axi setup path starts at the ``core_rst_n`` port, on its budget of half a core_clk period, and ends at ``u_regs.s_axil_arready``.
+Across the three corners the ``axi_clk`` port edge must therefore lie between 0.10 ns before and 0.11 ns after the ``core_clk`` port edge. Both bounds come from the fast corner. The early bound is set by the hold of the statistics read address, which core_clk copies from the register file (``u_regs.stats_read_index`` to ``u_tile_stats.u_ts0.read_addr_q``), and the late bound by the hold of ``u_regs.status_q[1]``, which axi_clk takes from core_clk state. With the two trees balanced, the hold of both directions ends near the ECO's hold margin of 0.07 ns at fast, so the window is narrower than release 1.4's (0.27 ns early to 0.14 ns late), whose late axi_clk tree left the axi-to-core holds 0.27 ns. At the typical and fast corners the worst core-to-axi setup path ends at ``u_regs.s_axil_arready``, and at slow at ``u_regs.s_axil_rdata[3]``.
 
 Resets
 ------
@@ -118,7 +118,7 @@ Memory BIST
 
 Register accesses are served while BIST runs, and settings written then are held and follow the usual commit rule. Statistics reads are not accepted, and one accepted before BIST started completes with SLVERR. The output stream is not specified while BIST runs.
 
-Test figures, measured (release 1.4)
+Test figures, measured (release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==============================  ==========================================================
@@ -203,7 +203,7 @@ Margins         11.52 um east and west, 11.34 um north and south
 ==============  ==============================================================
 
 ==============================================  =======  ========  =========  ============================  ============================
-Pins                                            Count    Edge      Layer      Span (um)                     Placed, release 1.4 (um)
+Pins                                            Count    Edge      Layer      Span (um)                     Placed, release 1.5 (um)
 ==============================================  =======  ========  =========  ============================  ============================
 s_axis_*                                        51       west      Metal3     whole edge                    y 238.14 to 626.22
 m_axis_*                                        27       east      Metal3     y 0 to 859.95                 y 837.90 to 859.74
@@ -211,7 +211,7 @@ all other signal ports                          133      south     Metal2     x 
 VDD, VSS                                        5 each   north     TopMetal2  see supply taps               see supply taps
 ==============================================  =======  ========  =========  ============================  ============================
 
-The south edge carries the AXI4-Lite, interrupt, BIST, scan, test, clock and reset pins. The west pins may lie anywhere on their edge and the east pins on the lower half of theirs. The south pins start 20 um east of the statistics pair (``ts0`` and ``ts1``, in the south-west corner) and end 20 um short of the south-east corner. The position of each pin within its span is set by the pin placer. The placed column gives the pin centres of the release 1.4 layout, and its LEF gives every pin.
+The south edge carries the AXI4-Lite, interrupt, BIST, scan, test, clock and reset pins. The west pins may lie anywhere on their edge and the east pins on the lower half of theirs. The south pins start 20 um east of the statistics pair (``ts0`` and ``ts1``, in the south-west corner) and end 20 um short of the south-east corner. The position of each pin within its span is set by the pin placer. The placed column gives the pin centres of the release 1.5 layout, the same as release 1.4's, and its LEF gives every pin.
 
 Layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
@@ -235,23 +235,23 @@ Tap    VDD x (um)              VSS x (um)
 4      2503.52 to 2509.52      2548.52 to 2554.52
 =====  ======================  ======================
 
-Supply current and IR drop, measured (release 1.4)
+Supply current and IR drop, measured (release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Full load is the ``workload_full`` run at the typical corner, 29.86 mW with 2.06 mW in the SRAMs, or 24.89 mA per rail at 1.2 V. Each tap's current is the current through its TopVia2 array in the sign-off IR run, and the five add up to the rail's current. The taps are those of the table above.
+Full load is the ``workload_full`` run at the typical corner, 29.87 mW with 2.06 mW in the SRAMs, or 24.89 mA per rail at 1.2 V. Each tap's current is the current through its TopVia2 array in the sign-off IR run, and the five add up to the rail's current. The taps are those of the table above.
 
 =====  =============  ===========  =============  ===========
 Tap    VDD full load  VDD x 1.25   VSS full load  VSS x 1.25
 =====  =============  ===========  =============  ===========
-0      4.126 mA       5.16 mA      3.927 mA       4.91 mA
-1      5.885 mA       7.36 mA      6.137 mA       7.67 mA
-2      4.868 mA       6.09 mA      4.647 mA       5.81 mA
-3      5.852 mA       7.32 mA      6.181 mA       7.73 mA
-4      4.154 mA       5.19 mA      3.994 mA       4.99 mA
+0      4.127 mA       5.16 mA      3.928 mA       4.91 mA
+1      5.887 mA       7.36 mA      6.139 mA       7.67 mA
+2      4.869 mA       6.09 mA      4.648 mA       5.81 mA
+3      5.854 mA       7.32 mA      6.182 mA       7.73 mA
+4      4.155 mA       5.19 mA      3.995 mA       4.99 mA
 all    24.89 mA       31.11 mA     24.89 mA       31.11 mA
 =====  =============  ===========  =============  ===========
 
-At idle the standard cells draw 0.581 mW, 2.1 % of their full load (own power check, typical corner).
+At idle the standard cells draw 0.585 mW, 2.1 % of their full load (own power check, typical corner).
 
 The specification's limit is a static drop under 2 % of the 1.2 V supply per rail at 1.25 times full-load power, from the SoC's supply to every cell. The drops of the SoC grid and of the block add, so the limit is shared between them. The block's drop is counted from ideal sources at its five taps and scales with current, so the share left to the SoC is 2 % less 1.25 times the block's drop at full load. The block's own sign-off holds it to 1.6 % at full load, the whole limit, so this share rests on the measured drop and must be checked again on every layout.
 
@@ -260,7 +260,7 @@ Rail    Block, full load                 Block, 1.25 x        Left to the SoC, 1
 ======  ===============================  ===================  ==========================
 VDD     5.66 mV (0.472 %), worst at      7.08 mV (0.590 %)    16.92 mV (1.410 %)
         (1829.76, 423.36) um
-VSS     5.85 mV (0.488 %), worst at      7.31 mV (0.609 %)    16.69 mV (1.391 %)
+VSS     5.85 mV (0.487 %), worst at      7.31 mV (0.609 %)    16.69 mV (1.391 %)
         (1058.40, 449.82) um
 ======  ===============================  ===================  ==========================
 
@@ -281,39 +281,44 @@ Metal density                   Not checked. The block holds no metal fill on an
                                 kit's density rules were not run on it. Chip-level fill must
                                 cover the block's area on the merged layout, since the abstract
                                 obstructs every layer, and the density check runs there.
-Mutant score                    Open, 25 of 30 caught (83.3 %, three more proved equivalent
-                                and two set aside by the check's rule) against 85 %, control
-                                draw 16 of 20 (release 1.4). Survivors 12, 25, 27 and 28 are
-                                the mutations that were found to change no specified output
-                                in release 1.2. Survivor 34 holds the estimator's clock gate
-                                open, as survivor 32 of release 1.1 did. Each is answered in
-                                *Verification*, Mutant survivors.
-Partial-load power              Open, 56.1 % of full load against 45 % (release 1.4).
+Mutant score                    Open, 25 of 30 caught (83.3 %, one more proved equivalent and
+                                one set aside by the check's rule) against 85 %, control draw
+                                17 of 20 (release 1.5). Survivors 12, 25, 27 and 28 are the
+                                mutations that were found to change no specified output in
+                                release 1.2. Survivor 6 leaves BIST out of the frame timing's
+                                row launch, which release 1.4's run set aside. Each is
+                                answered in *Verification*, Mutant survivors.
+Partial-load power              Open, 56.1 % of full load against 45 % (release 1.5).
 Unit power budgets              Open, seven units over their partial-load budgets, all but the
                                 frame timing, gain match, memory BIST and register file
-                                (release 1.4, specification, Power budget).
-Utilization                     Open, 53.92 % of the core against 56 +- 1 % (release 1.4).
-Frame start in flush rows       Simulated on the RTL of release 1.4. Frames start in and after
+                                (release 1.5, specification, Power budget).
+Utilization                     Open, 53.90 % of the core against 56 +- 1 % (release 1.5).
+Frame start in flush rows       Simulated on the RTL of release 1.5. Frames start in and after
                                 the flush rows in parts 3 to 7 of run ``malformed`` and in run
                                 ``frame_edges``, and the rows run as *Enshi-LFM specification*
                                 (Pixel timing and latency) states.
-Tree balance                    Open, 0.282 ns between the mean arrivals at the slow corner
-                                against the specification's 0.2 ns. The typical and fast
-                                corners pass (release 1.4, Clock arrival at the register clock
-                                pins).
+Tree balance                    Met at the slow, typical and fast corners (release 1.5, Clock
+                                arrival at the register clock pins), and checked on every
+                                layout by ``make clock-balance``.
+Port window of axi_clk          0.10 ns early to 0.11 ns late at fast (release 1.5), narrower
+                                than release 1.4's 0.27 ns early to 0.14 ns late, because both
+                                directions of the crossings end near the ECO's hold margin. A
+                                wider window needs a larger hold margin on those paths in
+                                another layout.
 Scan capture                    Not timed. Only shift is a timed test mode. Capture was
                                 simulated on the routed netlist (see Test figures).
 Fault coverage                  Not measured.
-DRC                             Passes, 0 markers in every part of the kit's deck but the
-                                density rules, which were not run (release 1.4).
-Fixed outline                   Routed in release 1.4, whose sign-off run passed every check
-                                but the mutant score and the record check, which compared its
-                                figures with those of release 1.3.
-Hand-off views                  Written from release 1.4's routed database and checked, each
+DRC                             Passed with 0 markers in every part of the kit's deck but the
+                                density rules, which were not run, on release 1.4. On release
+                                1.5 the sign-off DRC had not ended when these notes were issued.
+Fixed outline                   Routed in release 1.5, whose sign-off run passed every check
+                                that had ended when these notes were issued but the mutant
+                                score.
+Hand-off views                  Written from release 1.5's routed database and checked, each
                                 corner's timing view in a session of its own: the stand-alone
                                 SDC of each mode and corner gives the slack and endpoint
                                 counts of the project's constraints, and the Liberty arcs keep
-                                within the port budgets by 0.411 ns (slow) and 0.111 ns (fast)
+                                within the port budgets by 0.398 ns (slow) and 0.130 ns (fast)
                                 at worst.
 ==============================  ==============================================================
 
@@ -324,27 +329,27 @@ Sources of the measured figures
 Figures                           Source
 ================================  ================================================================
 Clock arrival and crossings       ``scripts/clock_arrivals.tcl`` in OpenROAD on ``6_final.odb`` of
-                                  release 1.4, once for each of the three corners with that
+                                  release 1.5, once for each of the three corners with that
                                   corner's Liberty of the cells and both SRAMs and the SPEF of the
                                   release's sign-off run (``parasitics/``, the typical SPEF being
                                   the nominal extraction), mode func
 Port registers                    the clock pins that the timing audit of that run lists as port
                                   registers (``timing/func/slow_1p08V_125C/audit.tsv``), with the
                                   arrivals above
-Placed pins                       ``6_final.def`` written from ``6_final.odb`` of release 1.4
+Placed pins                       ``6_final.def`` written from ``6_final.odb`` of release 1.5
 Tap current                       the five TopMetal1 to TopMetal2 rows above the core in that run's
                                   ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 IR drop                           ir check of that run (``ir/VDD.log``, ``ir/VSS.log``, and the
                                   ``ir/*.voltage.csv`` tables for the worst point)
 Full-load power                   power check of that run, summed over its table of instances
                                   (``power/instances.tsv``)
-Chains, scan shift and capture,   ``make own-checks`` on ``6_final.odb`` of release 1.4 (scan
+Chains, scan shift and capture,   ``make own-checks`` on ``6_final.odb`` of release 1.5 (scan
 BIST on the netlist, BIST power,  shift, scan capture, BIST on the netlist, BIST power and the
 idle and partial-load power       power breakdown)
 BIST run time                     run ``bist`` of the testbench in that sign-off run, and the BIST
                                   runs on the netlist above
 Utilization                       ``scripts/check_floorplan.py`` on ``6_final.odb`` of release
-                                  1.4, within ``make own-checks``
+                                  1.5, within ``make own-checks``
 Liberty margins                   the views check of ``make signoff`` (``scripts/check_views.py``)
 ================================  ================================================================
 

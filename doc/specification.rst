@@ -281,6 +281,7 @@ Each clock gate drives a tree of its own, and a gate that drove a tree of ``sg13
 - Where a clock net feeds clock gates and registers alike, the registers are moved behind a head buffer of their own, so that they get a tree apart from the gates.
 - Every tree buffer takes the smallest of ``sg13g2_buf_2``, 4, 8 and 16 that keeps the transition at its loads within 0.12 ns at leaves and 0.06 ns in the trunk at the slow corner, working from the leaves up. Gates then take 0.17 to 0.22 ns.
 - A gate clock pin or register-branch head whose registers arrive over 0.1 ns before the core_clk mean gets a short chain of ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd3_1`` (1.4 fF input), in three passes from the root down, and axi_clk is brought to the core_clk mean in the same way.
+- After routing, each func ECO round takes the mean register arrival of both clocks on its extracted wires at the slow corner and, where one tree's mean lies more than 0.1 ns before the other's, delays that tree at its root, between its multiplexer and its first buffer, with ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` or ``sg13g2_dlygate4sd3_1``. The tree stage balances on estimated wires, and the clock port nets from the south pins to the multiplexers are routed freely, so routes elsewhere can move one tree against the other.
 - The tree builder's latency balancing and dummy loads are not used. The fanout limit of 8 binds every level.
 
 The levels below are those of power attempt 4 on the release placement (``runs/power_attempt4.rst``), with power at partial and full load on placement estimates.

@@ -63,11 +63,21 @@ The data of free rows is not checked, nor are the statistics of a frame with a f
 Mutant survivors
 ----------------
 
-On the RTL of releases 1.3 and 1.4 (commit 6ecf314) the sign-off mutant check catches 25 of the 30 mutants of the all draw (83.3 % against 85 %), proves mutants 11, 32 and 33 equivalent and sets mutants 6 and 13 aside by its rule (the sign-off run of release 1.4, ``runs/release_1_4.rst``). The control draw passes with 16 of 20 in that run, with survivors 95, 96, 101 and 109. Release 1.3's runs recorded 17 of 20, and the bench of e6636ee, without the new frames of ``frame_edges``, also gave 25 of 30 and 16 of 20 in ``signoff run --only lock,design,bench,mutants -j 3`` on the machine of release 1.4, with the same four control survivors. Which control mutant differs from release 1.3's runs was not found, because their ``mutants.csv`` is not kept. The draw differs from release 1.2's, whose RTL differs in the frame timing. Release 1.2's RTL caught 25 of 30 as well, and release 1.1's 24 of 30. Each remaining survivor changes a clock-gate enable, and every one of them is a survivor of an earlier release under the same or a new number. The proofs start from zeros with the SRAM macros cut out, so a counterexample can rest on read data that a macro never gives.
+On the RTL of releases 1.3 to 1.5 the sign-off mutant check catches 25 of the 30 mutants of the all draw (83.3 % against 85 %). In the sign-off run of release 1.5 (commit f3834ff, ``runs/release_1_5.rst``) it proves mutant 11 equivalent, sets mutant 13 aside by its rule and leaves survivors 6, 12, 25, 27 and 28, and the control draw passes with 17 of 20 (survivors 95, 96 and 101, mutant 109 set aside). In the sign-off run of release 1.4 (commit 6ecf314) the same draw had mutants 6 and 13 set aside, mutants 11, 32 and 33 proved equivalent and survivor 34 in their place, and the control draw passed with 16 of 20 (survivors 95, 96, 101 and 109); which mutants the check sets aside differs between runs of the same RTL. Release 1.3's runs recorded 17 of 20 in the control draw, and the bench of e6636ee, without the new frames of ``frame_edges``, also gave 25 of 30 and 16 of 20 in ``signoff run --only lock,design,bench,mutants -j 3`` on the machine of release 1.4. The draw differs from release 1.2's, whose RTL differs in the frame timing. Release 1.2's RTL caught 25 of 30 as well, and release 1.1's 24 of 30. Each survivor but 6 changes a clock-gate enable, and 12, 25, 27 and 28 are survivors of earlier releases under the same or a new number. Mutant 6 is the change that release 1.4's run set aside. The proofs start from zeros with the SRAM macros cut out, so a counterexample can rest on read data that a macro never gives.
 
 =======  =================================================  ===============================================================
 Mutant   Change                                             Answer
 =======  =================================================  ===============================================================
+6        ``!bist_active`` left out of the frame timing's    none found. The input capture takes no pixel or frame start
+         row launch                                         while BIST runs and the frame timing clears
+                                                            ``frame_active`` in BIST's first clock, so the change can
+                                                            launch a row only in that clock. BIST holds ``row_run`` and
+                                                            the output state at zero, and the row's phase and settings
+                                                            are loaded again at the next launch, which needs a frame
+                                                            start after BIST. The line buffer reads the phase only
+                                                            with ``row_run``. The window's and the output unit's use of
+                                                            the row outputs were not read. The output while BIST runs
+                                                            is not specified
 12       window gate not opened by the reset                no port shows it. It differs only when the reset is low from
                                                             time zero with no edge, and then only in four strobe and
                                                             pointer registers that the first row rewrites before use,
@@ -84,13 +94,9 @@ Mutant   Change                                             Answer
 28       statistics control gate held open                  no port shows it. When the gate would be closed, every
                                                             register behind it loads the value it holds, except the
                                                             delay pointer, which is used relative to its own steps
-34       estimator unit gate held open                      no port shows it. With no pixel in flight the valid bits
-                                                            shift in zeros that they already hold and the stage gates
-                                                            stay closed, so only the delay pointer steps more, and its
-                                                            entries are read relative to its own steps
 =======  =================================================  ===============================================================
 
-The answers for 12, 25, 28 and 34 come from reading the RTL. Mutant 34 is the same change as mutant 32 of release 1.1's draw. On release 1.1's RTL, where 25 was numbered 24, 27 was numbered 25 and 28 was numbered 26, two tests aimed at survivors were run with a copy of the testbench that prints every output and every register read, outside the repository, on the release 1.1 RTL with and without the mutant. For mutant 6, BIST was entered at 18 offsets from 12 clocks before to 5 clocks after a row start. For that mutant 25 (27 now), a row 5 that ends at column 8 was followed by a core reset 0 to 5 clocks after its TLAST and by frames whose row 5 ends at column 4, and a row 1 that ends at column 8 was followed by a core reset 1, 3, 6 or 12 clocks after its TLAST and by a frame whose row 1 ends at column 2. Only the reset 12 clocks after the TLAST of row 1 changed outputs, columns 6 to 15 of output rows 1 and 3 of the next frame, which are free rows of its short row 1. For mutant 6 no output or read changed.
+The answers for 6, 12, 25 and 28 come from reading the RTL, for 6 as far as the answer says. On release 1.1's RTL, where 25 was numbered 24, 27 was numbered 25 and 28 was numbered 26, two tests aimed at survivors were run with a copy of the testbench that prints every output and every register read, outside the repository, on the release 1.1 RTL with and without the mutant. For release 1.1's mutant 6, BIST was entered at 18 offsets from 12 clocks before to 5 clocks after a row start. For that mutant 25 (27 now), a row 5 that ends at column 8 was followed by a core reset 0 to 5 clocks after its TLAST and by frames whose row 5 ends at column 4, and a row 1 that ends at column 8 was followed by a core reset 1, 3, 6 or 12 clocks after its TLAST and by a frame whose row 1 ends at column 2. Only the reset 12 clocks after the TLAST of row 1 changed outputs, columns 6 to 15 of output rows 1 and 3 of the next frame, which are free rows of its short row 1. For release 1.1's mutant 6 no output or read changed.
 
 Earlier versions of this section rested on about 250 comparison runs of the release 1.0 RTL with a comparison bench that is not in the repository. Those runs are not repeated here, and no claim above rests on them. Five assertions that closed unit gates a few clocks after the last work were tried on a working copy of release 1.0 and caught no survivor, because the mutant runs simulate the netlist that Yosys writes without assertions.
 
@@ -170,4 +176,16 @@ The flow's antenna check and the sign-off antenna check read the SRAMs' abstract
 
 ``make antenna-probe`` runs the check on two layouts written by ``scripts/antenna_probe.py``: the input of an ``sg13g2_inv_1`` (gate area 0.24 um2) with 300 um of Metal2, which must fail, and the same input with an ``sg13g2_antennanp`` joined on Metal1, which must pass. The first fails with a ratio of 253.5 on Metal2 and every layer above it (12 markers, two gates on six layers), and the second passes.
 
-On the GDS of release 1.4 the check finds no marker. On release 1.3's flow built again without the SRAM diodes from the same tree stage, it finds two gates inside ``u_line_buffer.u_lb0b.u_macro`` at a ratio of 225.2 on Metal3 and every layer above, which the flow's ``check_antennas`` and the sign-off antenna check do not see (``runs/release_1_4.rst``). A run on the full block takes about half an hour at 3 or 4 threads.
+On the GDS of releases 1.4 and 1.5 the check finds no marker. On release 1.3's flow built again without the SRAM diodes from the same tree stage, it finds two gates inside ``u_line_buffer.u_lb0b.u_macro`` at a ratio of 225.2 on Metal3 and every layer above, which the flow's ``check_antennas`` and the sign-off antenna check do not see (``runs/release_1_4.rst``). A run on the full block takes about half an hour at 3 or 4 threads.
+
+Clock-tree balance
+------------------
+
+The specification (Clock tree) puts the mean clock arrival of the axi_clk flops within 0.2 ns of the core_clk flops' mean. ``make clock-balance`` (part of ``make own-checks``) runs ``scripts/clock_balance.py`` on the final database. It times the database with ``scripts/clock_arrivals.tcl`` once for each corner, each in an OpenROAD session of its own: slow and fast with the corner's extraction of the routed database after the ECO rounds (``5_9_wires_slow.spef``, ``5_9_wires_fast.spef``), typical with the final nominal extraction (``6_final.spef``), each with that corner's Liberty of the cells and both SRAMs and the func constraints. The arrival of a flop is taken midway between its early and late arrival, so without the 5 % derate, and SRAM clock pins are left out. The check fails when the two means lie more than 0.2 ns apart at any corner, when a session fails, when a corner's report lacks a clock's mean, and when any register clock pin has no arrival.
+
+On release 1.4's final database the check fails at the slow corner: core_clk 3.220 ns, axi_clk 3.503 ns, 0.283 ns apart (0.180 ns at typical and 0.140 ns at fast pass). On release 1.5's (commit f3834ff) it passes, with axi_clk 0.036 ns before core_clk at slow, 0.019 ns before at typical and 0.007 ns after at fast (``runs/release_1_5.rst``). Since release 1.5 the ECO rounds balance the two trees on their extracted wires (*Enshi-LFM specification*, Clock tree).
+
+Nets that an extraction splits
+------------------------------
+
+``scripts/spef_nets.py`` reads a SPEF and lists every net whose pins do not all lie on one connected network of its resistors, and every net of two or more pins without resistors. The flow runs it on the last ECO round's extraction, routes the nets it lists again (stage ``5_9_wires``, ``flow/reroute_nets.tcl``), and runs it as a check on the extraction of the result, which must list none before finish. On the last round of release 1.5's first build (6372f8c) it listed ``tie_hi_82_out``, the net on which the sign-off parasitics check of that build failed, and no other of the 47,347 nets. The extraction after stage ``5_9_wires`` splits none, nor does release 1.4's final extraction. An empty SPEF fails it too.
