@@ -303,8 +303,8 @@ Tree balance                    Met at the slow, typical and fast corners (relea
 Port window of axi_clk          0.10 ns early to 0.11 ns late at fast (release 1.5), narrower
                                 than release 1.4's 0.27 ns early to 0.14 ns late, because both
                                 directions of the crossings end near the ECO's hold margin. A
-                                wider window needs a larger hold margin on those paths in
-                                another layout.
+                                trial ECO with a hold margin of 0.25 ns on the crossings gave
+                                0.24 ns on each side; it was not built to GDS.
 Scan capture                    Not timed. Only shift is a timed test mode. Capture was
                                 simulated on the routed netlist (see Test figures).
 Fault coverage                  Not measured.

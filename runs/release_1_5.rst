@@ -115,7 +115,18 @@ typical       +2.57           +0.26           +5.56           +0.16           0.
 fast          +3.15           +0.11           +6.61           +0.10           0.10 ns early to 0.11 ns late
 ============  ==============  ==============  ==============  ==============  ==============================
 
-Every crossing keeps positive slack, but the window in which the SoC must place the ``axi_clk`` port edge narrows from 0.27 ns early to 0.14 ns late (release 1.4) to 0.10 ns early to 0.11 ns late, both bounds at the fast corner. With the trees balanced, the hold of both directions ends near the ECO's hold margin of 0.07 ns at fast: the statistics read address, which core_clk copies from the register file (``u_regs`` to ``u_tile_stats.u_ts0.read_addr_q``, +0.10 ns), and ``u_regs.status_q[1]`` from core_clk (+0.11 ns). In release 1.4 the late axi_clk tree gave the axi-to-core holds 0.27 ns. A wider window needs a hold margin on the paths between the two clocks beyond the ECO's 0.07 ns, for example an inter-clock hold uncertainty in the flow's constraints, and another layout; it was not tried.
+Every crossing keeps positive slack, but the window in which the SoC must place the ``axi_clk`` port edge narrows from 0.27 ns early to 0.14 ns late (release 1.4) to 0.10 ns early to 0.11 ns late, both bounds at the fast corner. With the trees balanced, the hold of both directions ends near the ECO's hold margin of 0.07 ns at fast: the statistics read address, which core_clk copies from the register file (``u_regs`` to ``u_tile_stats.u_ts0.read_addr_q``, +0.10 ns), and ``u_regs.status_q[1]`` from core_clk (+0.11 ns). In release 1.4 the late axi_clk tree gave the axi-to-core holds 0.27 ns. A wider window needs a hold margin on the paths between the two clocks beyond the ECO's 0.07 ns. One trial measured that and was not released: a clone of this release's commit with two lines added to ``constraints/enshi_lfm_flow.sdc`` (``set_clock_uncertainty -hold 0.25`` from core_clk to axi_clk and from axi_clk to core_clk, which only the flow reads) took build 2's results up to the fill stage and ran ``make eco NUM_CORES=8``. Its ECO rounds inserted 136 hold buffers against 62, its last func round read setup +0.075 ns and hold +0.071 ns, and its detailed route has 2,973,217 um of wire. ``scripts/clock_arrivals.tcl`` on its database after ``5_9_wires``, with the flow's extraction (nominal for typical) and the func constraints, gave the trees 0.018 ns, 0.008 ns and 0.014 ns apart at slow, typical and fast, and these crossing slacks:
+
+============  ==============  ==============  ==============  ==============  ==============================
+Corner        core to axi     core to axi     axi to core     axi to core     axi_clk port edge against
+              setup ns        hold ns         setup ns        hold ns         core_clk port edge
+============  ==============  ==============  ==============  ==============  ==============================
+slow          +0.66           +0.80           +3.56           +0.60           0.60 ns early to 0.80 ns late
+typical       +2.58           +0.46           +5.50           +0.36           0.36 ns early to 0.46 ns late
+fast          +3.16           +0.24           +6.57           +0.24           0.24 ns early to 0.24 ns late
+============  ==============  ==============  ==============  ==============  ==============================
+
+So a hold margin of 0.25 ns on the crossings in the flow's constraints would give a window of 0.24 ns on each side at fast for 74 more hold buffers. It was not built to GDS or signed off.
 
 Antennas
 --------

@@ -47,6 +47,7 @@ release 1.3 flow, no diodes     e6636ee  3           final      +0.079      0   
 unit trunk trial                --       3           cts        +0.005      not kept   +0.085    --     --          not kept
 release 1.5, first build        6372f8c  3           final      +0.088      0          +0.071    0      stopped     805,639
 release 1.5, make signoff       f3834ff  3           final      +0.088      0          +0.071    0      not ended   805,639
+crossing hold margin trial      --       3           route      +0.075      0          +0.071    0      --          not kept
 ==============================  =======  ==========  =========  ==========  =========  ========  =====  ==========  ===========
 
-Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``, ``clock_tree_route.rst``, ``second_pass.rst``, ``third_pass.rst``, ``power_breakdown.rst``, ``fourth_pass.rst``, ``power_attempt1.rst``, ``power_attempt2.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_checkout.rst``, ``power_attempt4.rst``, ``power_attempt5.rst``, ``power_attempt6.rst``, ``power_combined.rst``, ``statistics_band.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``normalizer_placement.rst``, ``release_1_3.rst``, ``clock_trunk.rst``, ``release_1_4.rst``, ``unit_trunk.rst``, ``release_1_5.rst``, and ``malformed_outcomes.rst`` for the bench and mutant run on release 1.1's netlists, which has no row here because it builds no layout. The ECO rows of the third pass give the flow's own extraction; the opens of 40c1f62 were found by its sign-off run. The sign-off row's figures come from the full run that ended SIGNOFF OPEN (``third_pass.rst``), its area from ``runs/signoff.csv``. The clean rebuild wrote the same databases byte for byte, so no sign-off ran on it. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database. The fourth pass ran the RTL of the freeze in the fixed outline; its area leaves out fill, tap and antenna cells and is counted from ``6_final.odb``, since its sign-off run had not written ``signoff.csv`` when the row was added. The fifth pass's rows count area the same way; its first sign-off ran on the layout after three ECO rounds, and its DRC was stopped when the second run started on the layout after five. The sixth pass was built again from synthesis on a new machine; its trial A ran the ECO of 5330cc9 and its sign-off row the ECO of a4580b4 from the same fill stage, with area counted the same way. The clean-checkout row is release 1.0, one ``make signoff NUM_CORES=8`` in a fresh clone, whose final netlist and DEF equal the sixth pass's sign-off row byte for byte; its area is counted the same way. The power rows give the worst slack of each tree stage's own log after its repair, on placement estimates with wires scaled by 1.2 and propagated clocks. The baseline is release 1.0 built again to its tree stage; the attempts were built from working copies that the records describe, and their RTL landed with the combined build's. The overflow of attempt 4 is from a global route of its tree database, and the combined build's global route stopped on its overflow. The statistics band row is the combined build from its synthesis again with the wider band, its WNS from the tree stage's log. The release 1.1 row is one ``make signoff NUM_CORES=8`` in a fresh clone of 7b1914a, with the sign-off run's slack, and its area is that of the core cells in ``6_final.odb`` without fill, tap, decap and antenna cells. The rewritten ECO's second trial ran the ECO steps of a working copy on that run's fill stage; its figures are from ``make timing`` on the extraction after its fourth round. The release 1.2 row is one ``make signoff NUM_CORES=8`` in a fresh clone of 628d79d, with the sign-off run's slack, and its area is that of the core cells in ``6_final.odb`` without fill, decap and antenna cells. The release 1.1 tree-stage row is 7b1914a built again to its tree stage at 8 threads, for the comparison in ``normalizer_placement.rst``, with the slack of that stage's log. The row of the release 1.3 RTL at density 0.55 is one ``make signoff NUM_CORES=8`` in a fresh clone of 6bbd6a9, whose sign-off run was stopped after its slack check failed, with that check's slack and the area counted as for release 1.2. The density trial is the release 1.3 RTL at a placement density of 0.70, built at 4 threads from a working copy to its tree stage and global route, with the tree stage's slack and the global route's overflow. The release 1.3 row is ``make signoff NUM_CORES=8`` of a clone of edff6ab, run again after the clone was updated to 331dc72 (``release_1_3.rst``), with the sign-off run's slack and the area counted the same way. The clock trunk row is ``make signoff NUM_CORES=8`` of a clone of ed50230 into which release 1.3's results up to placement were copied, so that make rebuilt from the tree stage on (``clock_trunk.rst``), with the sign-off run's slack and the area counted as for release 1.2. It was not released. The density, region and held register file trials ran at 4 threads from release 1.3's floorplan. The first was stopped in its tree stage and the second stopped in global placement, so neither has timing; the third has the slack of ``make timing STAGE=4_cts``. The release 1.4 row is ``make signoff NUM_CORES=8`` of a clone of e6636ee built to its tree stage and then updated to 6ecf314 (``release_1_4.rst``), with the sign-off run's slack and the area counted as for release 1.2. The row of release 1.3's flow without the SRAM diodes is e6636ee built at 4 threads from that tree stage to GDS for the antenna check, with the slack of its last ECO round's log; its detailed route has 2,944,868 um of wire, as release 1.3's. The unit trunk trial is release 1.4's placement with the trunk below the unit gates of seven units sized to 0.12 ns, built at 4 threads to its tree stage, with the slack of that stage's log after its repair (``unit_trunk.rst``). The first build of release 1.5 is a clone of 6372f8c with release 1.4's results up to the fill stage, rebuilt by ``make signoff NUM_CORES=8`` from the first ECO round on; its sign-off run failed the parasitics check on one split net and was stopped before its DRC ended, and its slack is that of the run's slack check. The release 1.5 row is a clone of f3834ff with that build's results up to the last ECO round, rebuilt by ``make signoff NUM_CORES=8`` from ``5_9_wires`` on (``release_1_5.rst``), with the sign-off run's slack and the area counted as for release 1.2.
+Records: ``trial_synthesis.rst``, ``first_placement.rst``, ``w3_placement.rst``, ``rtl3_placement.rst``, ``clock_tree_route.rst``, ``second_pass.rst``, ``third_pass.rst``, ``power_breakdown.rst``, ``fourth_pass.rst``, ``power_attempt1.rst``, ``power_attempt2.rst``, ``fifth_pass.rst``, ``sixth_pass.rst``, ``clean_checkout.rst``, ``power_attempt4.rst``, ``power_attempt5.rst``, ``power_attempt6.rst``, ``power_combined.rst``, ``statistics_band.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``normalizer_placement.rst``, ``release_1_3.rst``, ``clock_trunk.rst``, ``release_1_4.rst``, ``unit_trunk.rst``, ``release_1_5.rst``, and ``malformed_outcomes.rst`` for the bench and mutant run on release 1.1's netlists, which has no row here because it builds no layout. The ECO rows of the third pass give the flow's own extraction; the opens of 40c1f62 were found by its sign-off run. The sign-off row's figures come from the full run that ended SIGNOFF OPEN (``third_pass.rst``), its area from ``runs/signoff.csv``. The clean rebuild wrote the same databases byte for byte, so no sign-off ran on it. The clock-tree trial stopped in its timing repair, and its overflow is from a global route of the unrepaired tree database. The fourth pass ran the RTL of the freeze in the fixed outline; its area leaves out fill, tap and antenna cells and is counted from ``6_final.odb``, since its sign-off run had not written ``signoff.csv`` when the row was added. The fifth pass's rows count area the same way; its first sign-off ran on the layout after three ECO rounds, and its DRC was stopped when the second run started on the layout after five. The sixth pass was built again from synthesis on a new machine; its trial A ran the ECO of 5330cc9 and its sign-off row the ECO of a4580b4 from the same fill stage, with area counted the same way. The clean-checkout row is release 1.0, one ``make signoff NUM_CORES=8`` in a fresh clone, whose final netlist and DEF equal the sixth pass's sign-off row byte for byte; its area is counted the same way. The power rows give the worst slack of each tree stage's own log after its repair, on placement estimates with wires scaled by 1.2 and propagated clocks. The baseline is release 1.0 built again to its tree stage; the attempts were built from working copies that the records describe, and their RTL landed with the combined build's. The overflow of attempt 4 is from a global route of its tree database, and the combined build's global route stopped on its overflow. The statistics band row is the combined build from its synthesis again with the wider band, its WNS from the tree stage's log. The release 1.1 row is one ``make signoff NUM_CORES=8`` in a fresh clone of 7b1914a, with the sign-off run's slack, and its area is that of the core cells in ``6_final.odb`` without fill, tap, decap and antenna cells. The rewritten ECO's second trial ran the ECO steps of a working copy on that run's fill stage; its figures are from ``make timing`` on the extraction after its fourth round. The release 1.2 row is one ``make signoff NUM_CORES=8`` in a fresh clone of 628d79d, with the sign-off run's slack, and its area is that of the core cells in ``6_final.odb`` without fill, decap and antenna cells. The release 1.1 tree-stage row is 7b1914a built again to its tree stage at 8 threads, for the comparison in ``normalizer_placement.rst``, with the slack of that stage's log. The row of the release 1.3 RTL at density 0.55 is one ``make signoff NUM_CORES=8`` in a fresh clone of 6bbd6a9, whose sign-off run was stopped after its slack check failed, with that check's slack and the area counted as for release 1.2. The density trial is the release 1.3 RTL at a placement density of 0.70, built at 4 threads from a working copy to its tree stage and global route, with the tree stage's slack and the global route's overflow. The release 1.3 row is ``make signoff NUM_CORES=8`` of a clone of edff6ab, run again after the clone was updated to 331dc72 (``release_1_3.rst``), with the sign-off run's slack and the area counted the same way. The clock trunk row is ``make signoff NUM_CORES=8`` of a clone of ed50230 into which release 1.3's results up to placement were copied, so that make rebuilt from the tree stage on (``clock_trunk.rst``), with the sign-off run's slack and the area counted as for release 1.2. It was not released. The density, region and held register file trials ran at 4 threads from release 1.3's floorplan. The first was stopped in its tree stage and the second stopped in global placement, so neither has timing; the third has the slack of ``make timing STAGE=4_cts``. The release 1.4 row is ``make signoff NUM_CORES=8`` of a clone of e6636ee built to its tree stage and then updated to 6ecf314 (``release_1_4.rst``), with the sign-off run's slack and the area counted as for release 1.2. The row of release 1.3's flow without the SRAM diodes is e6636ee built at 4 threads from that tree stage to GDS for the antenna check, with the slack of its last ECO round's log; its detailed route has 2,944,868 um of wire, as release 1.3's. The unit trunk trial is release 1.4's placement with the trunk below the unit gates of seven units sized to 0.12 ns, built at 4 threads to its tree stage, with the slack of that stage's log after its repair (``unit_trunk.rst``). The first build of release 1.5 is a clone of 6372f8c with release 1.4's results up to the fill stage, rebuilt by ``make signoff NUM_CORES=8`` from the first ECO round on; its sign-off run failed the parasitics check on one split net and was stopped before its DRC ended, and its slack is that of the run's slack check. The release 1.5 row is a clone of f3834ff with that build's results up to the last ECO round, rebuilt by ``make signoff NUM_CORES=8`` from ``5_9_wires`` on (``release_1_5.rst``), with the sign-off run's slack and the area counted as for release 1.2. The crossing hold margin trial is a clone of f3834ff with a hold uncertainty of 0.25 ns between the two clocks in the flow's constraints, which took release 1.5's results up to the fill stage and ran ``make eco NUM_CORES=8``, with the slack of its last func ECO round's log (``release_1_5.rst``, Clock trees).

@@ -65,7 +65,7 @@ Standard-cell power at the typical corner, on each release's final database with
 
 Release 1.5 draws what release 1.4 draws, within 0.01 mW, since only its ECO rounds differ. The release set out to bring partial load to 54.9 % of full load or less, release 1.1's figure, with no unit more than 4.1 points of full load over its budget, and misses both: 56.1 %, the normalizer 4.7 points over. Against release 1.1 the every-pixel units draw less in all, and the ratio rose because the gain match's full-load power fell by 0.72 mW. The ratio falls only with power that the every-pixel units draw and the gain match does not. A tree whose trunk is sized to 0.12 ns at slow only below the unit gates of the seven units over budget, so that the gain match keeps its full-load power, read 53.9 % at the tree stage against release 1.4's 54.6 %, about 55.4 % if it ends 1.5 points higher on a final database as release 1.4 does, and put the frame timing and the memory BIST over their budgets; it was not built further (`runs/unit_trunk.rst`). Release 1.4's routed database before its ECO rounds already reads 56.1 %, so the 1.5 points over the tree stage's estimate come with the routed wires (`runs/release_1_5.rst`). A layout whose whole clock trunk was sized to the leaves' transition (ed50230) drew 14.97 mW at partial and 26.72 mW at full load, 56.0 %, and was not released (`runs/clock_trunk.rst`).
 
-Open, each in `signoff/pending` with its figure and cause: the mutant score (25 of 30; the five survivors change no specified output that was found, `doc/verification.rst`, Mutant survivors), partial-load power with the units' budgets (56.1 % on release 1.5's final database, best 54.9 % in release 1.1, where the registers, logic and clock trees of the every-pixel units limit it; seven units over their budgets), and the routed utilization of 53.90 % against 56 +- 1 % in the fixed outline, since the power RTL and tree have less cell area than the RTL for which the outline was sized. The sign-off antenna check reads the SRAMs' abstracts and passes nets that break the kit's rule in the GDS; tried again with signoff 1.6d, it still passes release 1.3's flow without the diodes, so it stays listed with a reason starting 'tool:' (`sram_antennas`), and `make antenna` stands in for it. With the trees balanced, the window in which the SoC must place the axi_clk port edge against core_clk's narrows to 0.10 ns early and 0.11 ns late at fast (0.27 and 0.14 ns in release 1.4), because both directions of the crossings now end near the ECO's hold margin of 0.07 ns; every crossing keeps positive slack, and a wider window needs a larger hold margin on those paths in another layout (`doc/integration.rst`, `runs/release_1_5.rst`). The ECO steps rewritten for the designed tree were tried on release 1.1 and did not land (`runs/release_1_1.rst`); release 1.5's ECO and its reroute stage are the release's own (`flow/eco.tcl`, `flow/reroute_nets.tcl`), and no ECO or metal-change script outside the flow is left in the tree. Not run: the kit's density rules, and `signoff run --release`, since items are open.
+Open, each in `signoff/pending` with its figure and cause: the mutant score (25 of 30; the five survivors change no specified output that was found, `doc/verification.rst`, Mutant survivors), partial-load power with the units' budgets (56.1 % on release 1.5's final database, best 54.9 % in release 1.1, where the registers, logic and clock trees of the every-pixel units limit it; seven units over their budgets), and the routed utilization of 53.90 % against 56 +- 1 % in the fixed outline, since the power RTL and tree have less cell area than the RTL for which the outline was sized. The sign-off antenna check reads the SRAMs' abstracts and passes nets that break the kit's rule in the GDS; tried again with signoff 1.6d, it still passes release 1.3's flow without the diodes, so it stays listed with a reason starting 'tool:' (`sram_antennas`), and `make antenna` stands in for it. With the trees balanced, the window in which the SoC must place the axi_clk port edge against core_clk's narrows to 0.10 ns early and 0.11 ns late at fast (0.27 and 0.14 ns in release 1.4), because both directions of the crossings now end near the ECO's hold margin of 0.07 ns; every crossing keeps positive slack. A trial ECO with a hold uncertainty of 0.25 ns between the two clocks in the flow's constraints gave 0.24 ns on each side at fast for 74 more hold buffers; it was not built to GDS or signed off (`doc/integration.rst`, `runs/release_1_5.rst`). The ECO steps rewritten for the designed tree were tried on release 1.1 and did not land (`runs/release_1_1.rst`); release 1.5's ECO and its reroute stage are the release's own (`flow/eco.tcl`, `flow/reroute_nets.tcl`), and no ECO or metal-change script outside the flow is left in the tree. Not run: the kit's density rules, and `signoff run --release`, since items are open.
 
 ## Layout of the repository
 
