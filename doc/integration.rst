@@ -308,12 +308,10 @@ Port window of axi_clk          0.10 ns early to 0.11 ns late at fast (release 1
 Scan capture                    Not timed. Only shift is a timed test mode. Capture was
                                 simulated on the routed netlist (see Test figures).
 Fault coverage                  Not measured.
-DRC                             Passed with 0 markers in every part of the kit's deck but the
-                                density rules, which were not run, on release 1.4. On release
-                                1.5 the sign-off DRC had not ended when these notes were issued.
+DRC                             Passes, 0 markers in every part of the kit's deck but the
+                                density rules, which were not run (release 1.5).
 Fixed outline                   Routed in release 1.5, whose sign-off run passed every check
-                                that had ended when these notes were issued but the mutant
-                                score.
+                                but the mutant score.
 Hand-off views                  Written from release 1.5's routed database and checked, each
                                 corner's timing view in a session of its own: the stand-alone
                                 SDC of each mode and corner gives the slack and endpoint

@@ -17,7 +17,7 @@ Stage                                     Start         Minutes
 five ECO rounds (build 1)                 27 Dec 11:52  50
 ``5_9_wires`` and its extraction          13:17         6
 finish and the views                      13:23         7
-``signoff run``                           13:30         not ended
+``signoff run``                           13:30         148
 own checks of a copy                      13:32         54
 ========================================  ============  ========
 
@@ -49,7 +49,7 @@ The means are the late arrivals at slow in the ECO's session, with the 5 % derat
 Sign-off run
 ------------
 
-The sign-off run's lines up to LVS (DRC had not ended when this was written):
+The sign-off run's lines:
 
 .. code-block:: text
 
@@ -81,9 +81,16 @@ The sign-off run's lines up to LVS (DRC had not ended when this was written):
    PASS  rtl          6 of 6 items passed, 783 s
    PASS  ir           2 of 2 items passed, 793 s
    OPEN  mutants      1 of 2 items passed, 902 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside); see build
    PASS  lvs          11 of 11 items passed, 1084 s
+   PASS  drc          3 of 3 items passed, 8821 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN enshi_lfm (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
 
-Every check that had ended passed but the mutant score, which is open. The parasitics check, which failed on the first build, passes: no net lacks its parasitics. DRC, started with the run at 13:30, had not ended at 14:30; in release 1.4 it took 12,002 s. The record check, which compares the run's figures with release 1.4's ``runs/signoff.csv``, runs after it.
+The run ended SIGNOFF OPEN and returned 0: every check passed but the mutant score, which is open and listed in ``signoff/pending``. DRC passed with 0 markers in every part of the deck in 8,821 s (12,002 s in release 1.4), with the SRAMs as black boxes as before. The parasitics check, which failed on the first build, passes: no net lacks its parasitics. The record check compared the run's figures with release 1.4's ``runs/signoff.csv`` and passed (17 of 17), with a cell area of 825,650 um2, 2,971,400 um of wire and 29.87 mW, so the file keeps release 1.4's figures. The clocks check gives a clock slew of 91.9 ps at typical and port skew of 0.306 ns on core_clk (``u_regs.smooth_shift[2]``, early) and 0.168 ns on axi_clk at slow.
 
 Setup is +0.088 ns at slow in func and bist (``u_output.pointer[3]`` to ``u_output.m_axis_tdata[13]``, with one ``sg13g2_nor2_1`` of 1.229 ns), as in release 1.4. Hold is +0.071 ns at fast in func, bist and shift (``u_line_buffer.g_word[7].low[26]`` to ``u_line_buffer.u_lb3b.dout[24]``). The worst paths of each mode are in ``release_1_5_paths.txt``. The static IR drop is 5.66 mV (0.47 %) on VDD and 5.85 mV (0.49 %) on VSS, as in release 1.4. The views keep the Liberty arcs within the port budgets by 0.398 ns (slow) and 0.130 ns (fast), against 0.411 and 0.111 ns.
 
@@ -136,7 +143,7 @@ Antennas
 Own checks and power
 --------------------
 
-``make own-checks NUM_CORES=4`` on a copy of the clone without its sign-off, view and check folders returned 2, on the partial-load power ratio, the units' budgets and utilization, as for release 1.4. The clock-balance check passed (above) and the antenna check found no marker. Scan shift passed on all 8 chains (6,091 flops, 583 to 787 long), and scan capture passed (4 patterns, 24,364 flop captures, 0 mismatches). BIST on the netlist passed all 16 runs (``bist_done`` 15,378 clocks after ``bist_en``, each fault in its own SRAM's bit, the frame after the exit with 918 pixels at 4838 clocks). BIST power is 0.82 times full load by report_power and 0.93 times with the SRAM accesses counted, against 1.25. Clock-gate coverage is 99.90 % (6,085 of 6,091 flops, 12 unit gates and 193 stage gates), the SRAM enables pass (at most 40.0 % of any 2,400 clocks, none between frames), and no control output is unknown after reset. The floorplan check passes every item but utilization, 53.90 % against 56 +- 1 % (53.92 % in release 1.4). The own checks of ``make signoff`` itself start after its sign-off run.
+``make own-checks NUM_CORES=4`` on a copy of the clone without its sign-off, view and check folders returned 2, on the partial-load power ratio, the units' budgets and utilization, as for release 1.4. The clock-balance check passed (above) and the antenna check found no marker. Scan shift passed on all 8 chains (6,091 flops, 583 to 787 long), and scan capture passed (4 patterns, 24,364 flop captures, 0 mismatches). BIST on the netlist passed all 16 runs (``bist_done`` 15,378 clocks after ``bist_en``, each fault in its own SRAM's bit, the frame after the exit with 918 pixels at 4838 clocks). BIST power is 0.82 times full load by report_power and 0.93 times with the SRAM accesses counted, against 1.25. Clock-gate coverage is 99.90 % (6,085 of 6,091 flops, 12 unit gates and 193 stage gates), the SRAM enables pass (at most 40.0 % of any 2,400 clocks, none between frames), and no control output is unknown after reset. The floorplan check passes every item but utilization, 53.90 % against 56 +- 1 % (53.92 % in release 1.4). The own checks of ``make signoff`` itself started after its sign-off run, at 15:58, and had not ended when this record was written, so ``make signoff`` has no status of its own here.
 
 Standard-cell power at the typical corner on the final database with extracted wires (``release_1_5_power.txt``):
 

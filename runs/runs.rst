@@ -46,7 +46,7 @@ release 1.4, make signoff       6ecf314  3           final      +0.088      0   
 release 1.3 flow, no diodes     e6636ee  3           final      +0.079      0          +0.072    0      not run     not kept
 unit trunk trial                --       3           cts        +0.005      not kept   +0.085    --     --          not kept
 release 1.5, first build        6372f8c  3           final      +0.088      0          +0.071    0      stopped     805,639
-release 1.5, make signoff       f3834ff  3           final      +0.088      0          +0.071    0      not ended   805,639
+release 1.5, make signoff       f3834ff  3           final      +0.088      0          +0.071    0      0           805,639
 crossing hold margin trial      --       3           route      +0.075      0          +0.071    0      --          not kept
 ==============================  =======  ==========  =========  ==========  =========  ========  =====  ==========  ===========
 

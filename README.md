@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The block is not signed off: the mutant score and partial-load power with the units' budgets are open, the routed utilization is under its target in the fixed outline, and the sign-off antenna check does not see the SRAMs' own wire and gates, so an own check stands in for it (see below). Release 1.5 is commit f3834ff. It is release 1.4 with the two clock trees balanced on the routed wires: each func ECO round takes the mean register clock arrival of core_clk and axi_clk on its extracted wires at the slow corner and delays the earlier tree at its root, after its clock multiplexer, when it lies more than 0.1 ns before the other (`flow/eco.tcl`). The tree stage balances on estimated wires, and the clock port nets from the south pins to the multiplexers are routed freely, which left release 1.4's axi_clk mean 0.283 ns after core_clk's at slow. `make clock-balance`, part of `make own-checks`, checks the 0.2 ns of the specification at the slow, typical and fast corners; it fails on release 1.4's database and passes on release 1.5's. A net that the last ECO round's extraction splits is now routed again before finish (`flow/reroute_nets.tcl`, `scripts/spef_nets.py`), since that round left one tie net with a via inside a segment, which the extraction split in two. RTL, constraints, ports, latency, outline, placement, tree stage and routes up to the ECO rounds are those of release 1.4. The figures below come from `make signoff NUM_CORES=8` in a clone of f3834ff into which the results of a first build up to its last ECO round were copied, so that make rebuilt from `5_9_wires` on, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8`. The first build was a clone of 6372f8c that took release 1.4's results up to the fill stage and ran the five ECO rounds (`runs/release_1_5.rst`). The sign-off run passed every check that had ended by 14:30 but the mutant score, which is open: LVS, IR, slack, clocks and parasitics among them. DRC had not ended then (it took 3 hours 20 minutes in release 1.4), and the record check, which compares the figures with release 1.4's `runs/signoff.csv`, runs after it. The own-check figures come from `make own-checks NUM_CORES=4` on a copy of the clone, started with the sign-off run. Commits after f3834ff change documents, records, pictures, `runs/signoff.csv` and `signoff/pending`, so `flow/`, `constraints/`, `rtl/`, `tb/` and `tests/` are those of f3834ff. The picture above is the GDS of release 1.5, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.3 coloured by unit (`make picture`), whose placement flow release 1.5 keeps.
+The block is not signed off: the mutant score and partial-load power with the units' budgets are open, the routed utilization is under its target in the fixed outline, and the sign-off antenna check does not see the SRAMs' own wire and gates, so an own check stands in for it (see below). Release 1.5 is commit f3834ff. It is release 1.4 with the two clock trees balanced on the routed wires: each func ECO round takes the mean register clock arrival of core_clk and axi_clk on its extracted wires at the slow corner and delays the earlier tree at its root, after its clock multiplexer, when it lies more than 0.1 ns before the other (`flow/eco.tcl`). The tree stage balances on estimated wires, and the clock port nets from the south pins to the multiplexers are routed freely, which left release 1.4's axi_clk mean 0.283 ns after core_clk's at slow. `make clock-balance`, part of `make own-checks`, checks the 0.2 ns of the specification at the slow, typical and fast corners; it fails on release 1.4's database and passes on release 1.5's. A net that the last ECO round's extraction splits is now routed again before finish (`flow/reroute_nets.tcl`, `scripts/spef_nets.py`), since that round left one tie net with a via inside a segment, which the extraction split in two. RTL, constraints, ports, latency, outline, placement, tree stage and routes up to the ECO rounds are those of release 1.4. The figures below come from `make signoff NUM_CORES=8` in a clone of f3834ff into which the results of a first build up to its last ECO round were copied, so that make rebuilt from `5_9_wires` on, wrote the views and ran `signoff run signoff/enshi_lfm.toml -j 8`. The first build was a clone of 6372f8c that took release 1.4's results up to the fill stage and ran the five ECO rounds (`runs/release_1_5.rst`). The sign-off run ended SIGNOFF OPEN: every check passed, DRC included with 0 markers in every part of the deck after 2 hours 27 minutes, but the mutant score, which is open and listed in `signoff/pending`. Its record check compared the run's figures with release 1.4's `runs/signoff.csv` and passed (17 of 17), so that file still holds release 1.4's figures. The own-check figures come from `make own-checks NUM_CORES=4` on a copy of the clone, started with the sign-off run. Commits after f3834ff change documents, records, pictures, `runs/signoff.csv` and `signoff/pending`, so `flow/`, `constraints/`, `rtl/`, `tb/` and `tests/` are those of f3834ff. The picture above is the GDS of release 1.5, drawn by `make picture-routed` (Metal1 to TopMetal1), and `runs/enshi_lfm_placed.png` shows every placed cell of release 1.3 coloured by unit (`make picture`), whose placement flow release 1.5 keeps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,9 +26,9 @@ The block is not signed off: the mutant score and partial-load power with the un
 | IR drop | 1.6 % at full load per rail | VDD 5.66 mV (0.47 %), VSS 5.85 mV (0.49 %) | `signoff run` ir |
 | LVS, routing, antenna, parasitics | kit's deck, specification's limits | pass (11 of 11, 6 of 6, 1 of 1, 3 of 3); the antenna check reads the SRAMs' abstracts | `signoff run` lvs, routing, antenna, parasitics |
 | Antennas with the SRAMs' layout | kit's ratios (200 on metal, 20 on vias), a diode or driver counted only from the metal that joins it | 0 markers; release 1.3's flow without the diodes, built from release 1.4's tree stage, 10 markers at a ratio of 225.2 (two gates inside `u_lb0b`'s SRAM) | `make antenna` (`scripts/antenna_check.py`), standing in for the sign-off check (pending row `sram_antennas`) |
-| DRC | kit's deck | not ended at 14:30 (started 13:30; release 1.4 passed with 0 markers in every part) | `signoff run` drc |
+| DRC | kit's deck | pass, 0 markers in every part of the deck (density rules not run) | `signoff run` drc |
 | Placement, corners, grid, macros, equivalence, crossings, SDC, constraints, exceptions, power, size, structure, rtl | specification's limits | pass | `signoff run` |
-| Overall | SIGNOFF PASS | not reached: the mutant score open; DRC and the record check had not ended at 14:30 | `signoff run` |
+| Overall | SIGNOFF PASS | not reached: SIGNOFF OPEN, the mutant score open; every other check passes, the record check against release 1.4's `runs/signoff.csv` included | `signoff run` |
 | Utilization, outline | 56 +- 1 %, 1.5:1, die 4,395,000 to 4,431,000 um2 | 53.90 % (open), core 2544.48 x 1697.22 um (1.499), die 4,415,878 um2 as fixed at RTL freeze; every other item of the floorplan check passes | `scripts/check_floorplan.py` on `6_final.odb` (`make own-checks`) |
 | Cells | about 31,000 placed (requirements), at most 46,500 synthesized (size check, 1.5 times the specification's 31,000) | 44,878 synthesized, of which the size check counts 36,119 without buffers and ties (passes); 46,656 placed core cells without fill, antenna diodes and SRAMs, 805,639 um2, 1.50 times the requirements' figure, and 3,676 antenna diodes | `signoff run` size; core cells of `6_final.odb` |
 | Scan | 8 chains | 8 chains, 6,091 flops; shift passes, capture of 4 patterns passes (24,364 flop captures, 0 mismatches) | `make own-checks` (`scan-shift`, `scan-capture`) |
@@ -51,7 +51,7 @@ Worst paths of release 1.5 (the five of each mode and check, with launch and cap
 | shift | setup, slow | +13.10 | `axi_rst_n` | `u_regs.noise_q[1][12]` | 25 MHz leaves 40 ns |
 | shift | hold, fast | +0.071 | `u_line_buffer.g_word[7].low[26]` | `u_line_buffer.u_lb3b.dout[24]` | the ECO's hold margin of 0.07 ns |
 
-Closed: the outline fixed at RTL freeze; the nine defects of release 1.1, each with a test that failed on release 1.1, and the reviews of the frame-timing changes of releases 1.2 and 1.3; the frame timing's power, within its budget again; the specified output of faulty frames and of settings out of range with its checks; setup and hold with the margin kept at sign-off; slew, capacitance, clock slew and port skew; the balance of the two clock trees, with its own check; LVS, IR drop, routing and parasitics; scan shift and capture and BIST on the netlist, port B of the statistics SRAMs included; the hand-off views and the integration notes issued from release 1.5's layout; antennas on the GDS with the SRAMs' layout (own check); the size check at the specification's limit of 31,000 cells; the power measurement on one sensor scene with every cell attributed to a unit and a class; and one `make signoff` of each release.
+Closed: the outline fixed at RTL freeze; the nine defects of release 1.1, each with a test that failed on release 1.1, and the reviews of the frame-timing changes of releases 1.2 and 1.3; the frame timing's power, within its budget again; the specified output of faulty frames and of settings out of range with its checks; setup and hold with the margin kept at sign-off; slew, capacitance, clock slew and port skew; the balance of the two clock trees, with its own check; DRC, LVS, IR drop, routing and parasitics; scan shift and capture and BIST on the netlist, port B of the statistics SRAMs included; the hand-off views and the integration notes issued from release 1.5's layout; antennas on the GDS with the SRAMs' layout (own check); the size check at the specification's limit of 31,000 cells; the power measurement on one sensor scene with every cell attributed to a unit and a class; and one `make signoff` of each release.
 
 Standard-cell power at the typical corner, on each release's final database with extracted wires:
 
